@@ -1,0 +1,535 @@
+SCH interface
+=============
+
+SCH sits between the stream parser, the eight slice decode cores and the
+deblocking post-filter of the 8K decoder. Every transfer is a valid/ready
+handshake on ``clk`` unless the table says otherwise. A transfer happens in a
+cycle where valid and ready are both high at the rising edge. A sender must
+hold valid and data until the transfer. Every input is captured in a register
+right behind its pin, and every output leaves from a register.
+
+Macroblocks are addressed by column ``x`` (0 to 479) and row ``y`` (0 to 269),
+or by the linear address ``m = 480 y + x`` (0 to 129,599). Slices are numbered
+inside their picture (0 to 63). The block holds two pictures, so a slice has a
+7-bit slice-table index ``{picture slot, slice number}``. Every descriptor
+also gets an 8-bit sequence number ``seq``, counted over all descriptors since
+reset. Sequence order is picture order, then slice order.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 952 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     - register ring clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core-domain reset, active low, asynchronous assertion
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     - ring-domain reset, active low, asynchronous assertion
+   * - ``core<n>_rec_valid``, ``_ready``, ``_data``
+     - in
+     - 1, 1, 272
+     - west n < 4, east n >= 4
+     - boundary records from core n (``ready`` is an output)
+   * - ``core<n>_asg_valid``, ``_ready``, ``_data``
+     - out
+     - 1, 1, 128
+     - as core n
+     - slice assignment to core n (``ready`` is an input)
+   * - ``core<n>_evt_valid``, ``_ready``, ``_data``
+     - in
+     - 1, 1, 32
+     - as core n
+     - macroblock events from core n (``ready`` is an output)
+   * - ``core<n>_rsp_valid``, ``_data``
+     - out
+     - 1, 32
+     - as core n
+     - query answers, valid only; the core always accepts
+   * - ``prs_desc_valid``, ``_ready``, ``_data``
+     - in
+     - 1, 1, 128
+     - north
+     - slice descriptors from the stream parser
+   * - ``pf_task_valid``, ``_ready``, ``_data``
+     - out
+     - 1, 1, 96
+     - south
+     - deblocking tasks to the post-filter
+   * - ``ring_in_valid``, ``_ready``, ``_data``
+     - in
+     - 1, 1, 48
+     - north
+     - ring frames from the previous node, on ``ring_clk``
+   * - ``ring_out_valid``, ``_ready``, ``_data``
+     - out
+     - 1, 1, 48
+     - north
+     - ring frames to the next node, on ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - south
+     - scan chains; ``scan_out`` is low until scan is stitched
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - test configuration: bypasses both reset synchronisers
+
+Each core has 471 signal pins. Inputs are timed with 380 ps (cores),
+475 ps (parser), 430 ps (post-filter) and 4 ns (ring) of external delay
+against the mean clock arrival at the block's registers. ``scan_in``,
+``scan_en`` and ``test_mode`` have a 2 ns budget against ``clk`` and
+``scan_out`` 2 ns, since they only move at the 10 ns shift clock.
+
+Slice descriptor (``prs_desc_data``)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 16:0
+     - ``first_mb``
+     - linear address of the slice's first macroblock
+   * - 33:17
+     - ``mb_count``
+     - macroblocks in the slice, 1 to 129,600
+   * - 34
+     - ``last``
+     - last slice of its picture
+   * - 47:35
+     - reserved
+     - ignored
+   * - 55:48
+     - ``picture_id``
+     - passed to the cores unchanged
+   * - 63:56
+     - reserved
+     - ignored
+   * - 127:64
+     - ``params``
+     - slice parameters for the cores, passed unchanged
+
+Descriptors arrive in slice order. A picture's slices must cover it without a
+gap: the first has ``first_mb`` 0, each later one starts one past the end of
+the one before, and the one flagged ``last`` ends at 129,599. A descriptor
+that breaks this, or a 65th slice, is still stored, and sets error bit 4.
+The dispatcher numbers the slices of a picture from 0 itself.
+
+The parser can run one picture ahead. A descriptor for a picture slot that is
+still in use (its picture not yet released) waits: ``prs_desc_ready`` stays
+low until the slot is released.
+
+Slice assignment (``core<n>_asg_data``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16:0
+     - ``first_mb``
+   * - 33:17
+     - ``mb_count``
+   * - 34
+     - ``last``
+   * - 41:35
+     - slice-table index ``{picture slot, slice number}``
+   * - 47:42
+     - zero
+   * - 55:48
+     - ``picture_id``
+   * - 63:56
+     - zero
+   * - 127:64
+     - ``params``
+
+A core holds one slice at a time. It is given its next slice only after its
+slice-done event has been accepted and every record that it sent for the
+slice has left its port for a bank. Slices go to idle cores in sequence order;
+when several cores are idle, the lowest-numbered one gets the slice. The
+slices of picture p+1 are assigned only after every slice of picture p is
+finished and the macroblock map has been cleared for p+1. The configuration
+bit ``dispatch_enable`` must be set for any assignment to start.
+
+Boundary record (``core<n>_rec_data``)
+--------------------------------------
+
+Bits 255:0 are the record and 271:256 its header. The header gives the
+record's kind and its position among the macroblocks that have that kind of
+edge in the sender's slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 257:256
+     - ``kind``
+     - 0 lower side of a top edge, 1 upper side of a top edge, 2 right side
+       of a left edge, 3 left side of a left edge
+   * - 266:258
+     - ``pos``
+     - position, 0 to 479
+   * - 271:267
+     - reserved
+     - must be zero
+
+With ``first`` and ``last`` the slice's first and last linear addresses,
+``len`` its length and ``k = min(480, len)``, the record's macroblock ``m``
+and its edge are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - macroblock ``m``
+     - edge (upper or left macroblock, lower or right macroblock)
+     - legal when
+   * - 0
+     - ``first + pos``
+     - (m - 480, m)
+     - ``pos < k`` and ``m >= 480``
+   * - 1
+     - ``last - k + 1 + pos``
+     - (m, m + 480)
+     - ``pos < k`` and ``m < 129120``
+   * - 2
+     - ``first``
+     - (m - 1, m)
+     - ``pos = 0``, ``first mod 480 != 0``
+   * - 3
+     - ``last``
+     - (m, m + 1)
+     - ``pos = 0``, slice not last, ``(last + 1) mod 480 != 0``
+
+A record that is not legal, or has a reserved bit set, is accepted and
+dropped, and sets error bit 0. A core must send a slice's records in
+macroblock order, with the kind 0 record of a macroblock before its kind 1
+record.
+
+Record layout (bits 255:0), for the four 4x4 blocks along the edge (left to
+right for a top edge, top to bottom for a left edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 3:0
+     - nonzero coefficients, one bit a block
+   * - 4
+     - intra macroblock
+   * - 10:5
+     - QP
+   * - 17:11
+     - ignored on input; the store writes the sender's slice-table index
+       here
+   * - 45:18
+     - reference picture of the two 8x8 partitions along the edge, 7 bits
+       each: partition 0 list 0, partition 0 list 1, partition 1 list 0,
+       partition 1 list 1; 127 means that list is not used
+   * - 47:46
+     - ignored
+   * - 255:48
+     - motion vectors, 13-bit two's complement in quarter samples: block b,
+       list l, component c (0 horizontal, 1 vertical) at
+       ``48 + 13 (4 b + 2 l + c)``
+
+Edges and sets
+--------------
+
+Edges are grouped in sets. Set ``u`` holds the top edges whose upper
+macroblock is in slice ``u`` and whose lower macroblock is not, that is the
+lower neighbours of ``u``'s last ``k`` macroblocks that lie inside the
+picture, and the left edge between ``u``'s last macroblock and the next
+slice's first, when that edge exists (kind 3 rules above). A kind 1 or kind 3
+record belongs to its own slice's set. A kind 2 record belongs to the set of
+the slice before its own. A kind 0 record belongs to the set of the slice
+that holds ``m - 480``. The last slice of a picture has an empty set, which
+closes as soon as it is opened.
+
+A set is open from its slice's descriptor until all its edges have paired.
+It then closes. A record is admitted to a bank only if one of these holds:
+
+* its set is one of the eight oldest sets in sequence order starting with the
+  oldest open set, and no older open set among them shares its plane and
+  overlaps its columns (plane and columns below);
+* its sender's slice is the oldest unfinished slice;
+* it is a left-edge record (kind 2 or 3).
+
+A record that is not admitted waits at the head of its port's queue, and the
+records behind it wait too.
+
+Record pairing
+--------------
+
+Each edge has one slot in the store. A top edge's slot is given by the column
+``x`` of its lower macroblock and the plane ``seq(u) mod 4`` of its set;
+a left edge's slot by the slice-table index of its right-hand slice. A slot is
+empty, holds an upper (or left) half, or holds a lower (or right) half.
+
+* A record whose slot is empty is written, and the slot holds its half.
+* A record whose slot holds the other half pairs with it. The store reads the
+  other half, computes the boundary strengths, queues a task, and empties the
+  slot. The set's count of closed edges grows by one.
+* A record whose slot holds its own half is dropped and sets error bit 1. The
+  slot is unchanged.
+* A record whose slot holds a half of another set that shares the plane (a
+  stale half) replaces it and sets error bit 2.
+
+When a set closes and its count of halves still held is not zero, error bit 2
+is set. The halves stay until a later record replaces them.
+
+Deblocking task (``pf_task_data``)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - ``x`` of the lower (top edge) or right (left edge) macroblock q
+   * - 17:9
+     - ``y`` of q
+   * - 18
+     - edge: 0 top edge, 1 left edge
+   * - 30:19
+     - boundary strength of block pair b at bits 19 + 3 b upward, 3 bits
+       each (block 0 in 21:19, block 3 in 30:28)
+   * - 36:31
+     - QP of p (upper or left macroblock)
+   * - 42:37
+     - QP of q
+   * - 49:43
+     - slice-table index of q's slice
+   * - 56:50
+     - slice-table index of p's slice
+   * - 95:57
+     - zero
+
+The strength of block pair b is 4 if either macroblock is intra, else 2 if
+either block has nonzero coefficients, else 1 if the two partitions use
+different reference pictures in either list, or the motion vectors of a used
+list differ by 4 or more quarter samples in either component, else 0. Lists
+are compared in order (list 0 with list 0); the core sends its reference
+pictures in that order. Tasks leave in the order the banks produced them,
+round robin over the banks, at most one a cycle.
+
+Macroblock event (``core<n>_evt_data``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind: 0 completion, 1 query, 2 slice done, 3 reserved
+   * - 10:2
+     - ``x``
+   * - 19:11
+     - ``y``
+   * - 31:20
+     - zero
+
+A completion says that macroblock (x, y) is reconstructed. It must lie in the
+core's slice, or it is dropped with error bit 3 set. A query asks for the
+state of (x, y)'s four causal neighbours. Slice done says that the core has
+finished its slice; the core sends it only after its last record has been
+accepted. Kind 3, an event from a core with no slice, or a query or
+completion outside the picture is dropped with error bit 3 set.
+
+Query answer (``core<n>_rsp_data``)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - ``x`` of the query
+   * - 17:9
+     - ``y`` of the query
+   * - 21:18
+     - reconstructed: left, upper-left, upper, upper-right (bit 18 left)
+   * - 25:22
+     - available for prediction: reconstructed and inside the querying
+       core's slice (bit 22 left)
+   * - 31:26
+     - zero
+
+The answer comes exactly 6 cycles after the query is captured in the pin
+register when no other request meets it at the map bank, and later under
+contention. A query always sees every completion whose event was captured
+before it on any port and has reached the bank first; a query and a
+completion that reach one map word in the same cycle are served query first,
+and the query does not see that completion. A neighbour outside the picture
+is never reconstructed.
+
+Ring frame (``ring_in_data``, ``ring_out_data``)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - data
+   * - 39:32
+     - register address
+   * - 45:40
+     - hop count
+   * - 46
+     - write
+   * - 47
+     - response
+
+A frame with the response bit set passes unchanged. A request frame with a
+hop count above zero passes with its hop count less one. A request with hop
+count zero is for this node: a write updates the register, a read replaces
+the data with the register's value, and either way the frame leaves with the
+response bit set and the hop count zero. The node forwards one frame a
+``ring_clk`` cycle and holds ``ring_in_ready`` low while its output register
+is full and not taken.
+
+Ring registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5C480001
+   * - 0x01
+     - ``CONFIG``
+     - read, write
+     - 0 ``dispatch_enable`` (reset 0); 8 ``error_clear`` (write 1 to clear
+       ``ERRORS``, reads 0)
+   * - 0x02
+     - ``STATUS``
+     - read
+     - 0 core domain in reset; 1 dispatcher idle (no slice held by a core);
+       2 picture slot 0 in use; 3 picture slot 1 in use
+   * - 0x03
+     - ``OCCUPANCY``
+     - read
+     - 11:0 slots holding a half (0 to 2,048)
+   * - 0x04
+     - ``ERRORS``
+     - read
+     - sticky: 0 bad record, 1 own half already held, 2 stale half, 3 bad
+       event, 4 bad descriptor
+   * - 0x05
+     - ``OLDEST``
+     - read
+     - 2:0 core that holds the oldest open slice, 3 that core is valid,
+       15:8 ``seq`` of the oldest open set
+   * - 0x06
+     - ``PICTURES``
+     - read
+     - 15:0 pictures released since reset
+
+Other addresses read 0 and ignore writes. Reads of 0x02 to 0x06 return the
+status word that the ring domain last sampled from the core domain. The
+sample is refreshed continuously by a request and acknowledge handshake, so
+a value is at most about four ``ring_clk`` cycles old. While the core domain
+is in reset, these reads return 0 with ``STATUS`` bit 0 set.
+
+A ring write of ``error_clear`` and a hardware error in the same core cycle:
+the new error stays set. A ring write of ``CONFIG`` reaches the core domain
+about three ``ring_clk`` cycles later, as one word.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two links' records for one slot
+     - the bank's round-robin arbiter grants one; the other is handled in a
+       later cycle and sees the first one's effect
+   * - two links' records for one bank
+     - round robin; one record a bank a cycle
+   * - a record and its partner in one cycle
+     - at different banks this cannot happen (one slot, one bank); at one
+       bank they are granted in round-robin order, and the second pairs with
+       the first
+   * - a query and a completion update on one map word
+     - the query is served first; an update already in the bank is seen by
+       the query
+   * - two completions on one map word
+     - both bits are set; order free
+   * - a ring write and a hardware update of one register
+     - ``ERRORS``: the hardware set wins over the clear
+   * - a descriptor for a table slot still in use
+     - held (``prs_desc_ready`` low) until the slot is released
+   * - two idle cores and one slice
+     - the lowest-numbered core gets it
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+synchronised into its own domain with asynchronous assertion and synchronous
+release, two flops deep. ``rst_n`` is also synchronised into ``ring_clk`` in
+the same way, so the ring domain sees any core reset, however short.
+
+While the core domain is in reset, every ``ready`` and ``valid`` output of
+the core domain is low, and nothing is accepted. All slices, sets, records,
+tasks, map contents and error bits are lost, and the map is cleared before
+the first assignment after reset (256 cycles). ``CONFIG`` in the ring domain
+is kept, and it is sent to the core domain again after the reset ends. Until
+it arrives, ``dispatch_enable`` is 0 in the core domain.
+
+While the ring domain is in reset, ``ring_in_ready`` and ``ring_out_valid``
+are low. ``CONFIG`` returns to its reset value, and that value is sent to the
+core domain after the reset ends. The core domain keeps working with the
+configuration it has until then.
+
+Every input port of a domain is ready within three cycles of its domain's
+reset ending, and an access presented from the first cycle after the reset
+ends is accepted then. Assignments start only after the map clear.

@@ -1,0 +1,310 @@
+SCH specification
+=================
+
+SCH is the slice-parallel decode coordinator of the 8K H.264 decoder. Eight
+decode cores outside the block decode the slices of a 7680x4320 progressive
+High-profile picture (480 x 270 = 129,600 macroblocks) out of order. SCH
+takes slice descriptors from the stream parser, hands slices to idle cores,
+keeps the reconstruction state of every macroblock, pairs the boundary
+records that cores send for the first and last rows of each slice, and sends
+a deblocking task to the post-filter for every slice edge whose two sides are
+reconstructed. It is one flat hardened block, ``sch``, in ASAP7 with 26 SRAM
+macros, clocked at 1.05 GHz (952 ps).
+
+The ports, encodings, ring registers, reset behaviour and the outcome of
+requests that meet are in the interface document (doc/interface.rst). This
+document describes how the block does it: units, pipelines, memories,
+clocking and floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - clock
+   * - ``sch_port`` x 8
+     - pin registers of one core's four links, record checks and slot
+       address, set tracking, credits toward its central queue, event
+       checks, answer and assignment output registers
+     - ``clk``
+   * - ``sch_dispatch``
+     - descriptor intake into the slice table (two 128x64 SRAMs), set
+       opening, slice assignment, oldest unfinished slice, picture release,
+       map clear
+     - ``clk``
+   * - ``sch_mbmap`` with ``sch_map_bank`` x 16
+     - macroblock map: completions and queries
+     - ``clk``
+   * - ``sch_xbar``
+     - eight port queues, one arbiter and one 8:1 record multiplexer per bank
+     - ``clk``
+   * - ``sch_bstore_bank`` x ``BOUNDARY_BANKS``
+     - slot state, SRAM access, pairing, boundary strength, task queue
+     - ``clk``
+   * - ``sch_window``
+     - set table, admission window, occupancy
+     - ``clk``
+   * - ``sch_task_merge``
+     - round robin over the banks' task queues into ``pf_task_``
+     - ``clk``
+   * - ``sch_ring_node``
+     - ring framing, registers, crossings to and from ``clk``
+     - ``ring_clk`` and ``clk``
+   * - wrappers
+     - ``sch_sram_128x64``, ``sch_sram_256x128``, ``sch_sram_256x256``,
+       ``sch_clock_gate``, ``sch_sync``, ``sch_reset_sync``
+     -
+
+``BOUNDARY_BANKS`` (2, 4 or 8) is a parameter of the top. Every unit is
+written for all three values; the first synthesis picks the value.
+
+Slice flow
+----------
+
+The dispatcher writes each descriptor into the slice table at
+``{picture slot, slice number}``. A picture takes the slot after the one
+before it. The table is two 128x64 macros side by side, read and written as
+one 128-bit word. Each descriptor gets the next sequence number (``seq``,
+8 bits), and the dispatcher keeps each picture slot's first ``seq``, so the
+``seq`` of any table entry follows from its slice number.
+
+The dispatcher converts linear macroblock addresses to (x, y) with a
+sequential divider (nine steps of subtracting 480 times a power of two).
+Assignment and set opening are rare next to decoding, so the divider's
+latency costs nothing.
+
+Assignment: when ``dispatch_enable`` is set, a descriptor is waiting in
+sequence order, its picture may start, and a port is idle, the dispatcher
+reads the descriptor, works out the port's slice information (slice-table
+index, ``seq``, first and last address and their (x, y), ``k = min(480,
+len)``, last flag) and hands both to the lowest-numbered idle port in one
+cycle. The port registers the 128-bit assignment word toward its core.
+
+A port is idle from reset until it takes a slice, and again once its core's
+slice-done event has been accepted and every record of the slice has left the
+port for a bank (pin register, check stage, transport register and all four
+credits back). Only then is the slice finished. The dispatcher tracks the
+oldest unfinished slice (lowest ``seq`` not finished) and the core that holds
+it, in registers.
+
+Picture start and release: the slices of picture p+1 are assigned only when
+every slice of p is finished and the map has been cleared for p+1 (all 16
+banks write zeros to their 256 words at once, 256 cycles, once the map is
+idle). Picture p's table slot is released when every slice of p is finished,
+the window's oldest open set is past p's last slice, and eight more cycles
+have passed. A record of p still in a bank pipeline then has left it, since
+the pipeline is seven stages deep and nothing of p waits in a queue.
+
+Set opening: the dispatcher opens sets in sequence order while the window has
+room, reading each descriptor back from the table. A set's expected count is
+the number of the slice's last ``k`` macroblocks below row 269, plus one for
+its left edge when it has one. Its columns are those of its last ``k``
+macroblocks, a range that may wrap past column 479; ``k = 480`` means all
+columns.
+
+Table reads: the dispatcher's own reads (assignment, set opening) and the
+ports' set-tracking reads share the table's one port, round robin, one read
+a cycle. A read's data comes two cycles after its grant.
+
+Records
+-------
+
+A record passes these stages, one clock each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - where
+     - work
+   * - pin
+     - port, at the block edge
+     - two-entry input register, so ``core<n>_rec_ready`` is a register
+   * - check
+     - port
+     - position check, edge, set, slot address; a kind 0 record may wait
+       here while its set is tracked
+   * - transport
+     - port to central channel
+     - register; the record is written into the port's central queue
+   * - arbitration
+     - crossbar, one arbiter a bank
+     - grant one admitted queue head, pop it, return its credit
+   * - bank input
+     - register beside the macro
+     - record, slot, side, set
+   * - slot
+     - bank
+     - read and update the slot state; drive the SRAM's input register
+   * - SRAM
+     - macro
+     - write the half, or read the partner
+   * - strength 1, 2
+     - bank
+     - boundary strengths, task word
+   * - task queue
+     - bank
+     - four entries, then ``sch_task_merge`` and its output register
+
+The bank input register and the SRAM input register are two stages, not one
+as first planned, because the slot state decides between read and write and
+that decision must be registered before the SRAM pins. The extra stage costs
+latency only.
+
+Credits: each port holds four credits for its four-entry central queue. A
+credit is spent when the record enters the transport register and returned
+when the arbiter pops the record. The loop is four cycles (transport, queue
+write, grant and credit return, counter update), so four credits sustain one
+record a cycle. The pin stage's ready is computed from the counter's next
+value.
+
+Set tracking: a kind 0 record of macroblock m belongs to the set of the slice
+that holds ``m - 480``. The port keeps a tracked slice index and its first
+address. It starts at its own slice and steps back one slice per table read
+while ``m - 480`` lies before the tracked slice's first address, and steps
+forward while it lies at or past the next slice's first address. Records
+arrive in macroblock order, so after the first record of a slice the tracker
+moves forward only, and rarely. The set's ``seq`` is the own ``seq`` less
+the distance in slice numbers.
+
+Slot address: top edges use ``g = x div 60`` and ``i = x mod 60`` of the
+lower macroblock's column. The bank is ``(x + g) mod B``. The word inside the
+plane is ``g * floor(60/B) + i div B`` for ``i < B floor(60/B)``, and
+``8 floor(60/B) + (i - 56)`` for the four columns 56 to 59 of each group when
+``B = 8``. A plane has ``480 / B`` words, plane ``seq mod 4`` starts at word
+``(480 / B) * (seq mod 4)``. Left edges use bank ``t mod B`` and word
+``4 (480/B) + t div B``, with t the right-hand slice's table index. Eight
+60-macroblock slices side by side then start in eight different banks and stay
+apart, one record a bank a cycle, which the throughput run needs.
+
+Admission (``sch_window``): the window holds up to 16 sets in sequence
+order, from the oldest open one. It reports each entry's state and, for the
+first eight, whether the set may be admitted: entry d (d = 4 to 7) is held
+back while entry d - 4, which shares its plane, is open and its columns
+overlap. The admission rules are in the interface document. A record whose
+set is older than the oldest open set, or closed, is granted and then dropped
+at the bank with error bit 1. Entries open in order; an empty set closes at
+once. The oldest entry retires when closed, one a cycle.
+
+Pairing decisions at the arbiter: a record that will pair needs a free task
+queue entry, and the arbiter must know that before the grant, while up to two
+earlier grants to the bank have not yet reached the slot stage. The arbiter
+keeps a credit count for its bank's task queue. A grant of a record that
+might pair reserves a credit; the slot stage returns the reservation when the
+record did not pair. With no free credit, the arbiter grants only a record
+that a probe has shown to be a write: each cycle the bank looks up the slot
+state for one queue head that targets it (round robin over the ports) and
+compares it with the grants still in flight, and the result holds for one
+cycle unless a grant to the same slot intervenes. So a full task queue slows
+writes to the bank but never stops them.
+
+Slot state: each slot has two state bits (empty, upper or left half, lower
+or right half) and a generation bit (bit 2 of the set's ``seq``), in flops.
+The slot stage reads and updates them in one cycle, so a later record sees an
+earlier one. The table of outcomes is in the interface document.
+
+Boundary strength: the slot stage keeps the arriving record for the cycle in
+which the partner's data leaves the SRAM. Strength stage 1 compares
+references and motion vectors and registers per-block flags; stage 2 forms
+the four strengths and the task word. Which record is p (upper or left) and
+which is q follows from the sides.
+
+Occupancy: the window counts slots holding a half (write plus one, pair
+minus one), up to 2,048, in a register that the ring reads.
+
+Macroblock map
+--------------
+
+Each macroblock has 4 bits: whether its left, upper-left, upper and
+upper-right neighbours are reconstructed. Bank = x mod 16, so a bank has 30
+columns (x div 16). Entry ``e = 30 y + x div 16`` lies in word ``e div 32``,
+bits ``4 (e mod 32)`` upward (bit order left, upper-left, upper,
+upper-right). 8,100 entries fill 254 words of a bank.
+
+A completion of (x, y) sets the left bit of (x+1, y), the upper-right bit of
+(x-1, y+1), the upper bit of (x, y+1) and the upper-left bit of (x+1, y+1),
+where these lie in the picture. That is up to four updates in banks x-1, x
+and x+1. Completion of (479, 269) sets bit 0 of entry 8,100 of bank 15. Each
+update is a read-modify-write. The bank extracts the bit's old value and
+skips the write when it is already set.
+
+A query of (x, y) reads entry (x, y) and answers with its four bits and, for
+each, whether the neighbour also lies inside the querying slice (its linear
+address is at least the slice's first).
+
+Query timing without contention: pin register (edge 1), bank input register
+beside the macro, also the SRAM's input register (edge 2), SRAM read
+(edge 3), extraction register (edge 4), transport register (edge 5),
+answer register at the port (edge 6). The bank arbiter takes at most one new
+request a cycle, queries first in round robin, then completion updates.
+An update is read in one cycle and written two cycles later; a query or update
+of the same word in between takes the pending value, so nothing is lost and a
+query sees an update already in the bank.
+
+Each port's completion waits in the map's per-port register until every bank
+that it touches has taken it. The map reports idle when no event is pending.
+
+Ring node
+---------
+
+The ring node forwards frames on ``ring_clk`` and owns the ring registers.
+``CONFIG`` lives in the ring domain and reaches the core domain by a
+four-phase request and acknowledge handshake with the word held stable
+(qualified crossing through two-flop synchronisers). It is sent after every
+write and after either domain's reset ends. The core side keeps the sticky
+error bits and the status word. A second handshake runs continuously: the ring
+side requests, the core side captures the status word into a held register
+and acknowledges, and the ring side copies the held word. While the ring
+domain sees the core domain in reset it stops the status handshake, answers
+reads with the core-in-reset bit, and starts both handshakes clean after the
+reset ends.
+
+Resets and test
+---------------
+
+Three reset synchronisers, two flops each with asynchronous assertion: core
+reset into ``clk``, ring reset into ``ring_clk``, and core reset into
+``ring_clk``. They hold the only flops with an asynchronous reset, since no
+ASAP7 scan flop has one. With ``test_mode`` high each output follows its
+reset pin directly. All other state is reset synchronously, or not at all
+where its value is never used before it is written (data registers behind a
+valid bit, SRAM contents).
+
+``sch_clock_gate`` wraps the kit's integrated clock gate, with ``scan_en`` on
+its test enable, and gates each bank, each map bank and each central queue.
+Scan flops, chain stitching and lockup latches are added by the flow after
+the floorplan; ``scan_out`` is tied low in the RTL.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organisation
+     - power for IR
+   * - slice table
+     - fakeram7_128x64
+     - 2
+     - 128 x 128 bits, side by side
+     - 0.5 mW each
+   * - macroblock map
+     - fakeram_256x128
+     - 16
+     - one bank each
+     - 1.2 mW each
+   * - boundary store
+     - fakeram7_256x256
+     - 8
+     - 8 / B macros a bank
+     - 2.0 mW each
+
+The wrappers drive chip enable, write enable, address and data from
+registers. Read data is used only in the cycle after a read. The macros have
+typical views only, so timing through them is an estimate with a 10% derate.

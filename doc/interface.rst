@@ -103,11 +103,13 @@ Ports
      - south
      - test configuration: bypasses both reset synchronisers
 
-Each core has 471 signal pins. Inputs are timed with 380 ps (cores),
-475 ps (parser), 430 ps (post-filter) and 4 ns (ring) of external delay
-against the mean clock arrival at the block's registers. ``scan_in``,
-``scan_en`` and ``test_mode`` have a 2 ns budget against ``clk`` and
-``scan_out`` 2 ns, since they only move at the 10 ns shift clock.
+Each core has 471 signal pins. Inputs and outputs are timed with 380 ps
+(cores), 475 ps (parser), 430 ps (post-filter) and 4 ns (ring) of external
+delay against the mean clock arrival at the block's registers, in every mode.
+``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out`` have 300 ps against
+``clk``: in capture mode ``scan_en`` is timed as data at the functional
+period. The resets are asynchronous inputs. Every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output drives 4 fF.
 
 Slice descriptor (``prs_desc_data``)
 ------------------------------------
@@ -143,7 +145,8 @@ Slice descriptor (``prs_desc_data``)
 Descriptors arrive in slice order. A picture's slices must cover it without a
 gap: the first has ``first_mb`` 0, each later one starts one past the end of
 the one before, and the one flagged ``last`` ends at 129,599. A descriptor
-that breaks this, or a 65th slice, is still stored, and sets error bit 4.
+that breaks this sets error bit 4 and is stored as it came. A 65th or later
+slice of a picture sets error bit 4 and is dropped.
 The dispatcher numbers the slices of a picture from 0 itself.
 
 The parser can run one picture ahead. A descriptor for a picture slot that is
@@ -441,7 +444,7 @@ Ring registers
    * - 0x00
      - ``ID``
      - read
-     - 0x5C480001
+     - 31:16 0x5C48; 15:8 version 0x01; 7:0 ``BOUNDARY_BANKS``
    * - 0x01
      - ``CONFIG``
      - read, write

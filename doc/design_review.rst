@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time later by reading the plan and
+the requirements. Each finding below is a concrete failing case. The fix is
+in the specification (doc/spec.rst, doc/interface.rst). The last column
+names the testbench run or model that covers it; a run name is the bench's
+``+test=`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A window keyed by macroblock rows admits one slice edge at a time.
+       With 64 slices of 2,025 macroblocks only about two cores decode, and
+       the occupancy never passes 480, so the three-quarters trigger of the
+       oldest-slice change could never fire.
+     - Edges are grouped in sets by the slice that holds the upper
+       macroblock. A record is admitted when its set is among the oldest
+       open sets, or when it comes from the oldest unfinished slice.
+     - protocol model; run ``slices64`` (stall cycles, peak occupancy)
+   * - R2
+     - serious
+     - Slice-done overtakes the core's last record. The record waits at the
+       pin, the core gets its next slice, and the record is translated with
+       the new slice's range into a key that the window never reaches.
+     - The port tags every accepted record with the sender's slice. A slice
+       finishes only when slice-done has arrived and every record has left
+       the port for a bank. A picture is released only after that.
+     - run ``review`` (last record held at a full queue)
+   * - R3
+     - serious
+     - 480 closing halves make 480 tasks through one task port at one a
+       cycle, and full task queues would stall writes behind them.
+     - The figure stays the record intake. A record that may pair is
+       granted only with a task credit; a probe lets proven writes pass a
+       bank whose task queue is full. The pairing rate is reported.
+     - run ``review`` (post-filter stalled); run ``workload``
+   * - R4
+     - serious
+     - Rows with no descriptor yet had zero expected edges, so the window ran
+       past a late slice and the decoder deadlocked.
+     - A set's expected count comes from its own descriptor, and sets open
+       in order, so the window never passes a slice that has not arrived.
+     - protocol model; run ``review`` (parser stalled)
+   * - R5
+     - serious
+     - A ring status read during a core-only reset waited for a handshake
+       that the reset held, stalling the whole ring.
+     - The core reset is synchronised into ``ring_clk``. Status reads answer
+       at once from a copy, with the core-in-reset bit during the reset, and
+       both handshakes restart clean afterwards.
+     - run ``resets``
+   * - R6
+     - serious
+     - A duplicated record written after its edge closed later paired with
+       a different edge in the same slot and gave wrong strengths; a record
+       outside its slice waited at its queue head forever.
+     - The port checks each record against its slice and the picture and
+       drops a bad one with an error bit. A record that finds its own half
+       held is dropped with an error bit. A slot keeps its set's generation
+       bit, so a half from another set is replaced and flagged.
+     - protocol model; run ``review`` (duplicate and stray records)
+   * - R7
+     - serious
+     - The window had no picture change, so every core stalled at the first
+       picture boundary.
+     - Sets are ordered by sequence number across pictures; the last slice
+       of a picture has an empty set; a picture's table slot is released
+       only after the window has passed it.
+     - run ``review`` (picture change with records and tasks in flight)
+   * - R8
+     - minor
+     - Macroblock (479, 269) is nobody's neighbour, so its completion was
+       recorded nowhere and a duplicate could not be flagged.
+     - Its completion sets a marker in a spare entry of map bank 15.
+     - run ``queries`` (completion of (479, 269) twice)
+   * - R9
+     - minor
+     - The duplicate-completion change had no old bit to read; extracting it
+       after netlist freeze would take far more than 300 cells.
+     - Each map bank's update extracts the old bit and skips a redundant
+       write with it, so the change only ORs 17 existing signals.
+     - the change's run record (cells added)
+   * - R10
+     - minor
+     - A five-cycle credit loop gives 0.8 records a cycle per link, so the
+       drain figure would be 600 against 480.
+     - The credit loop is four cycles with four credits, and the pin
+       stage's ready is computed from the counter's next value.
+     - run ``workload`` (``edge_drain_cycles``)
+   * - R11
+     - minor
+     - The count of SRAM inputs needing hold was wrong and the SRAM clock
+       offset was not sized.
+     - 4,482 SRAM inputs. The specification states the SRAM clock offset at
+       the fast and slow corners.
+     - hold at the fast corner in sign-off; the clock tree's run record
+   * - R12
+     - minor
+     - Eight banks at 96,000 cells would still fit one level, but the sizing
+       rule could pick four.
+     - Not adopted: the parameter is set nearest the planned size within its
+       range.
+     - the first synthesis's run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - With four oldest open sets chosen after gaps, sets 0 and 4 could both
+       be admitted in plane 0. Slice 5's records then met set 0's halves and
+       paired with the wrong slice.
+     - The window is consecutive from the oldest open set, and a closed set
+       keeps its place. Sets d and d - 4 share a plane, so d is held back
+       while d - 4 is open and their columns overlap. The generation bit
+       catches what is left.
+     - protocol model; run ``review2``
+   * - S2
+     - serious
+     - Closing set 0 cleared its whole plane and erased slice 4's valid
+       halves (admitted as the oldest unfinished slice), so 96 tasks were
+       never sent and the picture never released.
+     - A slot returns to empty when its edge pairs. Closing a set clears
+       nothing; a set that closes with halves still held sets an error bit.
+     - protocol model; run ``review2``
+   * - S3
+     - serious
+     - A finished core's blocked record sat ahead of its next slice's
+       records in the same queue, and the store deadlocked.
+     - A slice is finished, and its core idle, only when slice-done has
+       arrived and every record has left the port for a bank.
+     - protocol model; run ``review2``
+   * - S4
+     - serious
+     - The arbiter judged pairing from slot state that two granted records
+       had not yet updated, so a pairing record could be granted without a
+       task credit and a task was lost with the post-filter stalled.
+     - A record that might pair reserves a credit at the grant. Without a
+       credit, only a record that a probe has shown to be a write, compared
+       with the grants in flight, is granted.
+     - bank pipeline model; run ``review2``; an assertion that no task
+       enters a full queue
+   * - S5
+     - serious
+     - The planned drain run could not happen: eight last-row slices need a
+       ninth core for the slice above, and slices of 61 macroblocks give
+       61 x 8 = 488 against 480. With bank = x mod 8, eight 60-macroblock
+       slices start on two banks.
+     - The run measures the upper halves of eight 60-macroblock slices side
+       by side in row 268. The bank is (x + x div 60) mod B, so the eight
+       links start in eight banks, and the window admits all eight sets
+       because their columns are disjoint.
+     - run ``workload``
+   * - S6
+     - serious
+     - A core reset of five cycles between two ``ring_clk`` edges was not
+       seen by the ring domain, so the configuration was not sent again and
+       a status handshake could hang.
+     - ``rst_n`` asserts a reset synchroniser on ``ring_clk`` directly, so
+       any core reset reaches the ring side.
+     - run ``resets`` (short core reset)

@@ -1,0 +1,71 @@
+#!/bin/bash
+# Equivalence of a synthesised or laid-out netlist against the RTL
+# usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR RTL_FILES...
+# EQUIV_SCAN=1 takes the stitched scan outputs off both sides.
+set -euo pipefail
+
+netlist=$1
+stages=$2
+# The checker refuses paths through a link and inputs in its own folder.
+work=$(realpath -m "$3")
+shift 3
+lib_dir=$PLATFORM_DIR/lib/NLDM
+
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# cell libraries, unpacked
+libs=()
+for vt in $SYNTH_VT; do
+  for file in INVBUF_${vt}_SS_nldm_220122 SIMPLE_${vt}_SS_nldm_211120 AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120; do
+    gunzip -c "$lib_dir/asap7sc7p5t_$file.lib.gz" > "$work/in/$file.lib"
+    libs+=("in/$file.lib")
+  done
+  cp "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$work/in/SEQ_${vt}.lib"
+  libs+=("in/SEQ_${vt}.lib")
+done
+macros=("$lib_dir/fakeram7_128x64.lib" "$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_256x256.lib")
+
+# reference from the RTL
+remove=()
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+  remove=(--remove-port scan_out)
+fi
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$work/$lib"); done
+for lib in "${macros[@]}"; do lib_args+=(--lib "$lib"); done
+gatesyn ref --top sch -G BOUNDARY_BANKS="$BOUNDARY_BANKS" "${lib_args[@]}" "${remove[@]}" \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
+
+# candidate
+if [ "${EQUIV_SCAN:-0}" = 1 ]; then
+  sed -E '/^\s*(output|wire)\s.*\bscan_out\b/d; s/,\s*scan_out\b//; s/\bscan_out\s*,//' "$netlist" > "$work/in/net.v"
+else
+  cp "$netlist" "$work/in/net.v"
+fi
+cp -r "$stages" "$work/in/stages"
+
+# job
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: 'sch'"
+  echo "verilog_design2_top: 'sch'"
+  printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libs[@]}" | sed 's/, $//')"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: ['clk', 'ring_clk']"
+  # Two clocks: glitches and crossings are left to the crossing check of sign-off.
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['in/stages']"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: 3600"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+} > "$work/job.yaml"
+
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,52 @@
+# Synthesis of sch at the slow corner
+# Arguments: RTL files in design.json order. Environment: PLATFORM_DIR, SYNTH_DIR, BOUNDARY_BANKS, SYNTH_VT.
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set out $::env(SYNTH_DIR)
+set_thread_count 8
+
+# cell libraries, SS
+# The first library sets the units (ps, fF), so the cells come before the macros, which are in ns and pF.
+foreach vt $::env(SYNTH_VT) {
+  read_liberty [list \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+
+# macros, typical view only
+read_liberty [list \
+  $lib_dir/fakeram7_128x64.lib \
+  $lib_dir/fakeram_256x128.lib \
+  $lib_dir/fakeram7_256x256.lib]
+
+# barred cells
+# DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the layout can swap for an SDFH.
+# The small xp and x1p cells are barred as in the platform, for pin access.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# registers
+# Registers keep their names and polarity, and constant or equal ones stay, so the netlist pairs with the RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# design
+read_rtl -top sch -parameter BOUNDARY_BANKS=$::env(BOUNDARY_BANKS) $argv
+link_design
+
+# The bank clock gates are instantiated cells. Keep them even where an enable is constant.
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+read_sdc -read_dir /opt/signoff flow/constraints/sch_func.sdc
+
+synthesize -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+write_netlist $out/sch.v

@@ -1,0 +1,21 @@
+# Tool commands of the SCH build, included by the top Makefile
+
+THREADS := 8
+SYNTH_VT ?= LVT RVT
+
+# synthesis: $(call synthesize,OUT_DIR,RTL_FILES)
+synthesize = SYNTH_DIR=$(1) SYNTH_VT="$(SYNTH_VT)" BOUNDARY_BANKS=$(BOUNDARY_BANKS) \
+	gatesyn tools/synth.tcl $(2) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+
+# place and route stage: $(call layout,SCRIPT,LOG)
+layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null || { tail -40 $(2); exit 1; }
+
+# equivalence: $(call equivalence,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES)
+equivalence = SYNTH_VT="$(SYNTH_VT)" BOUNDARY_BANKS=$(BOUNDARY_BANKS) THREADS=$(THREADS) \
+	tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# simulation of the bench: $(call simulate,FILE_LIST,PLUSARGS)
+simulate = poppy sim -f $(1) --top sch_tb --seed 1 $(2)
+
+# versions, for the run records
+tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version

@@ -24,7 +24,11 @@ for vt in $SYNTH_VT; do
   cp "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$work/in/SEQ_${vt}.lib"
   libs+=("in/SEQ_${vt}.lib")
 done
-macros=("$lib_dir/fakeram7_128x64.lib" "$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_256x256.lib")
+# macros, compared at their pins
+for macro in fakeram7_128x64 fakeram_256x128 fakeram7_256x256; do
+  cp "$lib_dir/$macro.lib" "$work/in/$macro.lib"
+  libs+=("in/$macro.lib")
+done
 
 # reference from the RTL
 remove=()
@@ -33,7 +37,6 @@ if [ "${EQUIV_SCAN:-0}" = 1 ]; then
 fi
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$work/$lib"); done
-for lib in "${macros[@]}"; do lib_args+=(--lib "$lib"); done
 gatesyn ref --top sch -G BOUNDARY_BANKS="$BOUNDARY_BANKS" "${lib_args[@]}" "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 

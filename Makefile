@@ -1,0 +1,110 @@
+# SCH build
+
+include tools/tools.mk
+
+BOUNDARY_BANKS ?= 8
+BUILD := build/sch
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+SIGNOFF_OUT := build/signoff
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR := $(BUILD)
+export SDC_FILE := flow/constraints/sch_func.sdc
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constraints/sch_crossings.sdc
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan place picture bench early equiv check model ci signoff clean FORCE
+all: place picture
+
+# A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
+# when that changes. Stages depend on stamps, so they rerun on content, not on dates.
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } | sha256sum | cut -c1-64 > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+synth: $(BUILD)/synth/sch.v
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC),$(BOUNDARY_BANKS) $(SYNTH_VT))
+
+$(BUILD)/synth/sch.v: $(STAMPS)/synth
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	$(call synthesize,$(BUILD)/synth,$(RTL))
+
+# floorplan, macros, pins, grid, taps, scan flops
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(BUILD)/synth/sch.v FORCE
+	$(call stamp,$(BUILD)/synth/sch.v $(FLOORPLAN_SCRIPTS) $(SDC))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	mkdir -p $(LOGS) $(BUILD)/reports
+	$(call layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+# placement, scan stitching, repair
+place: $(BUILD)/3_place.odb
+
+$(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.def $(PLACE_SCRIPTS) $(SDC))
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	mkdir -p $(LOGS) $(BUILD)/reports
+	$(call layout,flow/place.tcl,$(LOGS)/3_place.log)
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+# picture of the placement, drawn by OpenROAD from the DEF
+picture: $(BUILD)/3_place.png
+
+$(BUILD)/3_place.png: $(BUILD)/3_place.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/3_place_image.log flow/image.tcl > /dev/null
+
+# testbench under sign-off's rules
+bench:
+	signoff run signoff/sch.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/sch.bench
+
+# constraints and taps on the placed layout
+early: $(BUILD)/3_place.def
+	signoff run signoff/sch.toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/sch.early
+
+# synthesised netlist against the RTL
+equiv: $(BUILD)/equiv/passed
+
+$(STAMPS)/equiv: $(BUILD)/synth/sch.v FORCE
+	$(call stamp,$(BUILD)/synth/sch.v $(RTL) tools/equiv.sh)
+
+$(BUILD)/equiv/passed: $(STAMPS)/equiv
+	$(call equivalence,$(BUILD)/synth/sch.v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL))
+	touch $@
+
+# floorplan rules on the placed layout
+check: $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
+
+model:
+	$(MAKE) -C model model
+
+# Every step runs even after a failure, so one run shows all that is broken.
+CI_STEPS := bench synth floorplan place picture early equiv check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: $(BUILD)/synth/sch.v
+	signoff run signoff/sch.toml -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -1,0 +1,74 @@
+# SCH sign-off configuration, following the implementation
+include = "signoff/sch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sch/synth/sch.v"
+def = "build/sch/6_final.def"
+gds = "build/sch/6_final.gds"
+
+# modes, the main one first
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/sch_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/sch_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/sch_capture.sdc"]
+
+# SRAM macros, with our own simulation models
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+# test ports, south, against clk
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func", "capture", "shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# clocks and resets, north
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+modes = ["func", "capture", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the two-flop synchronisers u_core_reset, u_ring_reset and u_core_reset_ring"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high the tester drives the synchronised resets directly through the bypass mux, as a static input during a test"
+
+[power]
+workload = "test=workload"
+corner = "TT"

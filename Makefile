@@ -8,6 +8,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SIGNOFF_OUT := build/signoff
 
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := flow/constraints/sch_func.sdc
@@ -93,13 +94,14 @@ model:
 # Every step runs even after a failure, so one run shows all that is broken.
 CI_STEPS := bench synth floorplan place picture early equiv check
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; \
 	  else failed=$$((failed + 1)); result=FAIL; fi; \
 	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
+	echo "CI time $$(( $$(date +%s) - ci_start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -69,6 +69,29 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "with test_mode high the tester drives the synchronised resets directly through the bypass mux, as a static input during a test"
 
+# ring handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.status_request"]
+to = ["u_ring.u_request_sync.stage1"]
+reason = "the ring side's CONFIG and status requests enter clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_ack", "u_ring.status_ack"]
+to = ["u_ring.u_ack_sync.stage1"]
+reason = "the core side's acknowledges return to ring_clk through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_word"]
+reason = "CONFIG is held stable while its request is up and is captured on clk only when the synchronised request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_held"]
+reason = "the status word is held from its capture until the ring side has copied it after the synchronised acknowledge"
+
 [power]
 workload = "test=workload"
 corner = "TT"

@@ -19,7 +19,7 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth floorplan place picture bench early equiv check model ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place picture bench early equiv check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -37,6 +37,13 @@ $(BUILD)/synth/sch.v: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	$(call synthesize,$(BUILD)/synth,$(RTL))
+
+# OpenSTA on the synthesised netlist: ideal clocks, no wires
+synth-timing: $(BUILD)/reports/synth_timing.txt
+
+$(BUILD)/reports/synth_timing.txt: $(BUILD)/synth/sch.v scripts/time_netlist.tcl $(SDC)
+	mkdir -p $(BUILD)/reports $(LOGS)
+	NETLIST=$(BUILD)/synth/sch.v REPORT=$@ sta -no_splash -threads $(THREADS) -exit scripts/time_netlist.tcl > $(LOGS)/synth_timing.log
 
 # floorplan, macros, pins, grid, taps, scan flops
 floorplan: $(BUILD)/2_floorplan.odb

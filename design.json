@@ -39,7 +39,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=slices64", "+test=queries", "+test=resets", "+test=review", "+test=review2"]
   },
   "spec": "doc/spec.rst",
   "model": null,

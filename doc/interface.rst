@@ -476,13 +476,20 @@ Ring registers
 
 Other addresses read 0 and ignore writes. Reads of 0x02 to 0x06 return the
 status word that the ring domain last sampled from the core domain. The
-sample is refreshed continuously by a request and acknowledge handshake, so
-a value is at most about four ``ring_clk`` cycles old. While the core domain
-is in reset, these reads return 0 with ``STATUS`` bit 0 set.
+sample is refreshed continuously by a toggle request and acknowledge
+handshake, every three ``ring_clk`` cycles, so a value is at most six
+``ring_clk`` cycles old. From the cycle in which the ring domain sees a core
+reset until the first fresh sample after it ends (four to five ``ring_clk``
+cycles), these reads return 0 with ``STATUS`` bit 0 set. A ring reset alone
+keeps the last sample. A write to any address but 0x01 is ignored, and its
+frame still returns with the response bit set.
 
 A ring write of ``error_clear`` and a hardware error in the same core cycle:
-the new error stays set. A ring write of ``CONFIG`` reaches the core domain
-about three ``ring_clk`` cycles later, as one word.
+the new error stays set. The clear acts one ``clk`` cycle after the
+``CONFIG`` word reaches the core domain, and a clear written while the core
+domain is in reset is dropped. A ring write of ``CONFIG`` reaches the core
+domain about three ``ring_clk`` cycles later, as one word. A write during a
+transfer is sent after it, and the last value wins.
 
 Requests that meet
 ------------------

@@ -47,9 +47,12 @@ set_output_delay {*}$core_clock -max 300 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # resets
-# rst_n and ring_rst_n are asynchronous: they clear the synchronisers at once and, with test_mode high, reach the synchronous resets through the bypass. They get a bound of one core period in place of a clocked budget.
-set_max_delay -ignore_clock_latency 952 -from [get_ports {rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# rst_n and ring_rst_n are asynchronous. They clear the synchronisers at once and, with test_mode high, reach the synchronous resets through the bypass, so each is bounded by the period of the domain it resets in place of a clocked budget.
+set_max_delay -ignore_clock_latency 952 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n resets only ring_clk registers.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -1,0 +1,31 @@
+# Power grid
+# M1 rails under the rows and M9 straps across the die, joined by via stacks,
+# so that M2 to M7 stay free for signals. The M9 straps are the block's
+# supply pins.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+# A cut pitch of 0.114 keeps the V6 and V8 cuts of the stacks at the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+
+# M8 straps only over the macros
+# Over rows, an M8 strap of one net sits on the stacks of the other net's
+# rails, which then stay unconnected (PDN-0179). Above a macro there are no
+# rails, and the M8 straps there tie its M9 straps together.
+# The M9 pitch is under the map macro's width, so every macro has a strap of
+# each net above it, reached from its M4 supply pins.
+define_pdn_grid -name sram -macro -cells {fakeram.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+
+pdngen
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}

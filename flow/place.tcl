@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $sdc_file
+load_wire_values
+set_dont_use $dont_use_cells
+
+proc stage_time {label} {
+  set now [clock seconds]
+  puts [format "time: %s %d s" $label [expr {$now - $::stage_start}]]
+  set ::stage_start $now
+}
+set stage_start [clock seconds]
+
+# Global placement
+global_placement -timing_driven -density $place_density
+stage_time global_placement
+
+source $flow_dir/scan_stitch.tcl
+stage_time scan_stitch
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+stage_time repair_design
+
+# Setup repair on ideal clocks
+estimate_parasitics -placement
+repair_timing -setup
+stage_time repair_timing
+
+detailed_placement
+file delete -force $build_dir/reports/3_place_check.rpt
+check_placement -verbose -report_file_name $build_dir/reports/3_place_check.rpt
+stage_time detailed_placement
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+
+# Reports
+estimate_parasitics -placement
+proc slack_report {mode} {
+  set file $::build_dir/reports/3_place_$mode.rpt
+  report_worst_slack -max -digits 1 > $file
+  report_tns -max -digits 1 >> $file
+  report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} >> $file
+  puts "place $mode: [sta::worst_slack_cmd max] worst setup slack"
+}
+slack_report func
+
+set block [ord::get_db_block]
+set counts [dict create total 0 SL 0 L 0 R 0]
+set areas [dict create total 0.0 SL 0.0 L 0.0 R 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  dict incr counts total
+  dict incr counts $vt
+  dict set areas total [expr {[dict get $areas total] + $area}]
+  dict set areas $vt [expr {[dict get $areas $vt] + $area}]
+}
+set stream [open $build_dir/reports/3_place_cells.rpt w]
+puts $stream [format "cells %d, area %.0f um2" [dict get $counts total] [dict get $areas total]]
+foreach vt {SL L R} {
+  puts $stream [format "%s: %d cells (%.1f%%), %.0f um2 (%.1f%%)" $vt [dict get $counts $vt] \
+    [expr {100.0 * [dict get $counts $vt] / [dict get $counts total]}] [dict get $areas $vt] \
+    [expr {100.0 * [dict get $areas $vt] / [dict get $areas total]}]]
+}
+close $stream
+report_design_area
+
+# Scan enable tree
+set level_nets [list [[$block findBTerm scan_en] getNet]]
+set depth 0
+set buffers 0
+set widest 0
+while {[llength $level_nets]} {
+  set next_nets {}
+  foreach net $level_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        incr buffers
+        lappend next_nets [[$load findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level_nets $next_nets
+  incr depth
+}
+puts "scan_en tree: $buffers buffers, $depth levels, largest fanout $widest"
+
+# Capture mode
+# Reading it as a mode of its own drops the functional constraints first.
+read_sdc -mode capture $capture_sdc_file
+estimate_parasitics -placement
+slack_report capture

@@ -1,0 +1,182 @@
+# Scan chains by placement
+# The scan flops are cut into equal groups by alternate x and y medians, one
+# group a chain, and each group is walked in a snake over bins of rows. The
+# ring_clk flops form one segment at the head of the chain nearest to them,
+# closed by a lockup latch on ring_clk, so the domains meet once.
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Clock root of a net, through clock gates, buffers and inverters
+set clock_roots [dict create]
+proc clock_root {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_roots $name]} {
+    return [dict get $::clock_roots $name]
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    set root [$bterm getName]
+  }
+  if {$root eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      foreach input {CLK A} {
+        set pin [$driver findITerm $input]
+        if {$pin ne "NULL" && [regexp {^(ICG|BUF|INV|CKINV|HB)} $master]} {
+          set root [clock_root [$pin getNet]]
+          break
+        }
+      }
+    }
+  }
+  dict set ::clock_roots $name $root
+  return $root
+}
+
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set entry [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$inst getName]]
+  switch [clock_root [[$inst findITerm CLK] getNet]] {
+    clk { lappend core_flops $entry }
+    ring_clk { lappend ring_flops $entry }
+    default { error "scan: [$inst getName] is clocked by neither clk nor ring_clk" }
+  }
+}
+
+# Recursive median cuts
+proc cut {flops sizes axis} {
+  if {[llength $sizes] == 1} {
+    return [list $flops]
+  }
+  set half [expr {[llength $sizes] / 2}]
+  set low_sizes [lrange $sizes 0 $half-1]
+  set count [tcl::mathop::+ {*}$low_sizes]
+  set sorted [lsort -real -index $axis $flops]
+  set next [expr {1 - $axis}]
+  concat [cut [lrange $sorted 0 $count-1] $low_sizes $next] \
+         [cut [lrange $sorted $count end] [lrange $sizes $half end] $next]
+}
+
+proc snake {flops} {
+  set bottom [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 1 }]]
+  set keyed {}
+  foreach flop $flops {
+    set bin [expr {int(([lindex $flop 1] - $bottom) / $::scan_bin_height)}]
+    set x [lindex $flop 0]
+    lappend keyed [list $bin [expr {$bin % 2 ? -$x : $x}] [lindex $flop 2]]
+  }
+  lmap flop [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $flop 2 }
+}
+
+set total [expr {[llength $core_flops] + [llength $ring_flops]}]
+set sizes {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend sizes [expr {($total * ($chain + 1)) / $scan_chain_count - ($total * $chain) / $scan_chain_count}]
+}
+
+# Chain that takes the ring segment: the group nearest to the ring flops
+set ring_x [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 0 }]] / [llength $ring_flops]}]
+set ring_y [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 1 }]] / [llength $ring_flops]}]
+set best_distance inf
+set index 0
+foreach group [cut $core_flops [lmap size $sizes { expr {$size * [llength $core_flops] / $total} }] 0] {
+  set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group]}]
+  set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set ring_chain $index
+  }
+  incr index
+}
+lset sizes $ring_chain [expr {[lindex $sizes $ring_chain] - [llength $ring_flops]}]
+set groups [cut $core_flops $sizes 0]
+
+# Stitch
+proc output_net {inst} {
+  set term [$inst findITerm QN]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
+    $term connect $net
+  }
+  return $net
+}
+
+set lockup_master_db [[ord::get_db] findMaster $lockup_master]
+set stream [open $build_dir/scan_chains.txt w]
+puts $stream "# chain index, flop count, then the chain from scan_in to scan_out"
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set order [snake [lindex $groups $chain]]
+  set ring_order {}
+  if {$chain == $ring_chain} {
+    set ring_order [snake $ring_flops]
+  }
+
+  # No chain ends on a synchroniser's first stage
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [string match $sync_first_stage_pattern [lindex $order $last]]} {
+    incr last -1
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set names [concat $ring_order $order]
+  puts $stream "chain $chain [llength $names]"
+  puts $stream "  scan_in\[$chain\]"
+  set position 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$position == [llength $ring_order] && $position > 0} {
+      set previous [$block findInst [lindex $ring_order end]]
+      set latch [odb::dbInst_create $block $lockup_master_db scan_lockup_$chain]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_q]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$previous getLocation]
+      $latch setPlacementStatus PLACED
+      puts $stream "  [$latch getName] (lockup latch)"
+    }
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+    puts $stream "  $name"
+    incr position
+  }
+  puts $stream "  scan_out\[$chain\]"
+  lappend lengths [llength $names]
+
+  # The scan output takes the chain's end in place of its tie
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect $net
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+close $stream
+global_connect
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "scan: %d chains of %d to %d flops (%.1f%% apart), ring_clk segment of %d on chain %d" \
+  $scan_chain_count $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] \
+  [llength $ring_flops] $ring_chain]

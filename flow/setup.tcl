@@ -1,0 +1,106 @@
+# Settings of the layout flow, sourced by every stage
+
+set_thread_count 8
+
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set sdc_file $::env(SDC_FILE)
+if {[info exists ::env(CAPTURE_SDC_FILE)]} {
+  set capture_sdc_file $::env(CAPTURE_SDC_FILE)
+} else {
+  set capture_sdc_file [string map {_func.sdc _capture.sdc} $sdc_file]
+}
+file mkdir $build_dir/reports
+
+# Views: slow corner, all three threshold flavours, the three SRAMs
+set vt_tags {R L SL}
+set macro_masters {fakeram_256x128 fakeram7_256x256 fakeram7_128x64}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $vt_tags {
+  set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt_name}_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Floorplan
+# The core is sized from the netlist until the first real synthesis fixes it;
+# core_width and core_height then hold the frozen numbers.
+set target_utilisation 0.55
+set utilisation_band {0.53 0.60}
+set aspect_ratio 1.4
+set core_width {}
+set core_height {}
+set core_margin 2.16
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+set keepout_size 40.0
+set keepout_centre {0.75 0.75}
+
+# Macros
+set map_master fakeram_256x128
+set store_master fakeram7_256x256
+set table_master fakeram7_128x64
+set macro_halo 2.16
+set macro_gap 1.08
+set map_channel 20.0
+set store_channel 18.0
+set store_row_channel_share 0.15
+set table_channel 14.0
+
+# Pins
+set side_pin_layers {M4 M6}
+set top_pin_layers {M5 M7}
+set side_pin_margin 6.0
+set top_pin_pitch 0.576
+
+# Power grid
+set rail_width 0.018
+set strap_width 0.8
+set m8_width 1.6
+set m9_pitch 12.96
+set m8_pitch 8.64
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Scan
+set scan_chain_count 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_R
+set sync_first_stage_pattern {*stage1*}
+set scan_bin_height 4.32
+
+# Placement
+set place_density 0.55
+set place_utilisation_limit 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Wire values
+proc load_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+}

@@ -1,0 +1,334 @@
+#!/usr/bin/env python3
+"""Floorplan rules of sch, checked on a floorplan or placement DEF."""
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+SIDES = [
+    (r"core[0-3]_", "west"),
+    (r"core[4-7]_", "east"),
+    (r"(prs_|ring_in_|ring_out_)", "north"),
+    (r"(clk|ring_clk|rst_n|ring_rst_n)$", "north"),
+    (r"(pf_|scan_in|scan_out|scan_en|test_mode)", "south"),
+]
+LOW_LAYERS = {"M1", "M2", "M3", "M4"}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if not match:
+            continue
+        value = match.group(2)
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(platform_dir):
+    sizes = {}
+    site = None
+    for path in glob.glob(os.path.join(platform_dir, "lef", "*.lef")):
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 2 and words[0] == "SITE" and macro is None and site is None:
+                site = "pending"
+            elif words[:1] == ["SIZE"] and len(words) >= 4:
+                if macro is not None:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif site == "pending":
+                    site = (float(words[1]), float(words[3]))
+            elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                macro = None
+    return sizes, site
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": [], "pins": [], "wires": [], "rows": []}
+    design["units"] = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    scale = design["units"]
+    points = re.search(r"DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text).group(1)
+    xy = [float(v) / scale for v in re.findall(r"-?\d+", points)]
+    design["die"] = (min(xy[0::2]), min(xy[1::2]), max(xy[0::2]), max(xy[1::2]))
+
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        design["rows"].append((float(x) / scale, float(y) / scale,
+                               float(x) / scale + int(count_x) * float(step_x) / scale))
+
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"].append((name, master, float(x) / scale, float(y) / scale, orient))
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            design["components"].append((entry.split()[1], entry.split()[2], None, None, None))
+
+    section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        placed = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        design["pins"].append({
+            "name": name.group(1).replace("\\", ""),
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "location": (float(placed.group(1)) / scale, float(placed.group(2)) / scale) if placed else None,
+        })
+
+    for section_name in ("NETS", "SPECIALNETS"):
+        section = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section_name, section_name), text, re.M | re.S)
+        if not section:
+            continue
+        for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d|Pad)\s+(?:(\d+)\s+)?((?:\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)\s*)+)", section.group(1)):
+            layer, width, chain = match.groups()
+            last = None
+            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", chain):
+                x = last[0] if px == "*" else float(px) / scale
+                y = last[1] if py == "*" else float(py) / scale
+                if last is not None:
+                    half = float(width) / scale / 2 if width else 0.0
+                    design["wires"].append((section_name, layer, min(last[0], x) - half, min(last[1], y) - half,
+                                            max(last[0], x) + half, max(last[1], y) + half))
+                last = (x, y)
+    return design
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def component_box(component, sizes):
+    name, master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def utilisation_of(design, sizes, core_area):
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, master, *rest in design["components"]:
+        if master not in sizes:
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master.startswith("fakeram"):
+            macro_area += area
+        elif not master.startswith("TAPCELL"):
+            cell_area += area
+    return cell_area, macro_area, (cell_area + macro_area) / core_area
+
+
+def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_path=None):
+    settings = read_settings(settings_path)
+    sizes, site = read_lef_sizes(platform_dir)
+    design = read_def(def_path)
+    failures = []
+    notes = []
+
+    def fail(rule, message):
+        failures.append((rule, message))
+
+    row_height = site[1]
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row_height)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    notes.append("core %.2f x %.2f um" % (core_width, core_height))
+
+    # Utilisation
+    for component in design["components"]:
+        if component[1] not in sizes:
+            fail("lef", "%s: no LEF size for %s" % (component[0], component[1]))
+        elif component[2] is None and stage == "place":
+            fail("placement", "%s is not placed" % component[0])
+    macro_masters = {c[1] for c in design["components"] if c[1].startswith("fakeram")}
+    floorplans = [("floorplan", design)]
+    if stage == "place":
+        floorplans = [("place", design)]
+        if floorplan_path and os.path.exists(floorplan_path):
+            floorplans.append(("floorplan", read_def(floorplan_path)))
+        else:
+            fail("utilisation", "no floorplan DEF beside the placement to hold to the band")
+    for label, layout in floorplans:
+        cell_area, macro_area, utilisation = utilisation_of(layout, sizes, core_width * core_height)
+        notes.append("%s: cells %.0f um2, macros %.0f um2, utilisation %.1f%%"
+                     % (label, cell_area, macro_area, 100 * utilisation))
+        if label == "floorplan":
+            low, high = (float(v) for v in settings["utilisation_band"])
+        else:
+            low, high = 0.0, float(settings["place_utilisation_limit"])
+        if not low <= utilisation <= high:
+            fail("utilisation", "%s at %.1f%% lies outside %.0f%% to %.0f%%"
+                 % (label, 100 * utilisation, 100 * low, 100 * high))
+
+    # Keep-out
+    size = float(settings["keepout_size"])
+    centre_x = core[0] + float(settings["keepout_centre"][0]) * core_width
+    centre_y = core[1] + float(settings["keepout_centre"][1]) * core_height
+    keepout = (centre_x - size / 2, centre_y - size / 2, centre_x + size / 2, centre_y + size / 2)
+    for component in design["components"]:
+        if component[2] is not None and component[1] in sizes and overlaps(component_box(component, sizes), keepout):
+            fail("keepout", "%s (%s) lies in the keep-out" % (component[0], component[1]))
+    for section_name, layer, *box in design["wires"]:
+        if layer in LOW_LAYERS and overlaps(box, keepout):
+            fail("keepout", "%s wire on %s at (%.2f %.2f) in the keep-out" % (section_name, layer, box[0], box[1]))
+
+    # Pins
+    die = design["die"]
+    top_layer = settings["max_routing_layer"]
+    if top_layer != "M7":
+        fail("layers", "top signal layer is %s, not M7" % top_layer)
+    top_index = SIGNAL_LAYERS.index(top_layer)
+    for pin in design["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["location"] is None:
+            fail("pins", "%s is not placed" % pin["name"])
+            continue
+        x, y = pin["location"]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distances, key=distances.get)
+        wanted = [want for pattern, want in SIDES if re.match(pattern, pin["name"])]
+        if not wanted:
+            fail("pins", "%s has no side in the rules" % pin["name"])
+        elif side != wanted[0]:
+            fail("pins", "%s is on the %s edge, not the %s" % (pin["name"], side, wanted[0]))
+        if pin["layer"] and SIGNAL_LAYERS.index(pin["layer"]) > top_index:
+            fail("layers", "%s is on %s, above %s" % (pin["name"], pin["layer"], top_layer))
+    for section_name, layer, *box in design["wires"]:
+        if section_name == "NETS" and SIGNAL_LAYERS.index(layer) > top_index:
+            fail("layers", "signal wire on %s at (%.2f %.2f)" % (layer, box[0], box[1]))
+            break
+
+    # Macros: R0 or MY, pins facing a channel
+    # Macro positions are snapped to sites, which can take up to two sites off a channel.
+    channel = min(float(settings[name]) for name in ("map_channel", "store_channel", "table_channel")) - 0.11
+    macros = [c for c in design["components"] if c[1] in macro_masters and c[2] is not None]
+    boxes = {c[0]: component_box(c, sizes) for c in macros}
+    for component in macros:
+        name, master, x, y, orient = component
+        if orient not in ("N", "FN"):
+            fail("macros", "%s is placed %s, not R0 or MY" % (name, orient))
+            continue
+        box = boxes[name]
+        if orient == "N":
+            mouth = (box[0] - channel, box[1], box[0], box[3])
+        else:
+            mouth = (box[2], box[1], box[2] + channel, box[3])
+        if mouth[0] < core[0] - 1e-6 or mouth[2] > core[2] + 1e-6:
+            fail("macros", "%s faces its pins to the core edge with under %.1f um to spare" % (name, channel))
+        for other, other_box in boxes.items():
+            if other != name and overlaps(mouth, other_box):
+                fail("macros", "%s faces %s across under %.1f um" % (name, other, channel))
+
+    # Scan chains
+    if chains_path and os.path.exists(chains_path):
+        chains = {}
+        current = None
+        for line in open(chains_path):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                current = int(words[1])
+                chains[current] = {"stated": int(words[2]), "flops": []}
+            elif current is not None and not re.match(r"scan_(in|out)\[", words[0]) and "(lockup" not in line:
+                chains[current]["flops"].append(words[0])
+        count = int(settings["scan_chain_count"])
+        first_stage = settings["sync_first_stage_pattern"]
+        if not isinstance(first_stage, str):
+            first_stage = " ".join(first_stage)
+        if len(chains) != count:
+            fail("chains", "%d chains, not %d" % (len(chains), count))
+        seen = set()
+        for index, chain in sorted(chains.items()):
+            if len(chain["flops"]) != chain["stated"]:
+                fail("chains", "chain %d lists %d flops, its header %d" % (index, len(chain["flops"]), chain["stated"]))
+            if chain["flops"] and fnmatch.fnmatchcase(chain["flops"][-1], first_stage):
+                fail("chains", "chain %d ends on %s, a synchroniser's first stage" % (index, chain["flops"][-1]))
+            for flop in chain["flops"]:
+                if flop in seen:
+                    fail("chains", "%s is in two places" % flop)
+                seen.add(flop)
+        lengths = [len(chain["flops"]) for chain in chains.values()]
+        if lengths:
+            mean = sum(lengths) / len(lengths)
+            spread = (max(lengths) - min(lengths)) / mean
+            notes.append("chains %d to %d flops, %.1f%% apart" % (min(lengths), max(lengths), 100 * spread))
+            if spread > 0.05:
+                fail("chains", "lengths %d to %d differ by %.1f%% of the mean" % (min(lengths), max(lengths), 100 * spread))
+    return failures, notes
+
+
+def self_test(case_dir, platform_dir):
+    settings = os.path.join(case_dir, "settings.tcl")
+    results = []
+    for def_path in sorted(glob.glob(os.path.join(case_dir, "*.def"))):
+        stem = os.path.basename(def_path)[:-4]
+        chains = os.path.join(case_dir, stem + ".scan_chains.txt")
+        failures, _ = check(def_path, settings, platform_dir, "floorplan", chains)
+        rules = sorted({rule for rule, _ in failures})
+        if stem.startswith("good"):
+            ok = not failures
+            expected = "pass"
+        else:
+            wanted = stem.split("_")[1]
+            ok = wanted in rules
+            expected = "fail on " + wanted
+        results.append(ok)
+        print("%-28s expected %-18s got %-30s %s" % (stem, expected, ",".join(rules) or "pass", "ok" if ok else "WRONG"))
+        for rule, message in failures[:3]:
+            print("    %s: %s" % (rule, message))
+    if not results:
+        print("no cases in %s" % case_dir)
+        return 1
+    return 0 if all(results) else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", nargs="?")
+    parser.add_argument("--stage", choices=["floorplan", "place"],
+                        help="default: floorplan for a DEF named 2_*, else place")
+    parser.add_argument("--floorplan", help="floorplan DEF for the band; default 2_floorplan.def beside the DEF")
+    parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "setup.tcl"))
+    parser.add_argument("--chains", help="scan chain list; default scan_chains.txt beside the DEF")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
+                        os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
+    parser.add_argument("--self-test", metavar="CASE_DIR")
+    args = parser.parse_args()
+
+    if args.self_test:
+        return self_test(args.self_test, args.platform)
+    if not args.def_file:
+        parser.error("a DEF file is needed")
+    chains = args.chains or os.path.join(os.path.dirname(args.def_file), "scan_chains.txt")
+    stage = args.stage or ("floorplan" if os.path.basename(args.def_file).startswith("2_") else "place")
+    floorplan = args.floorplan or os.path.join(os.path.dirname(args.def_file), "2_floorplan.def")
+    failures, notes = check(args.def_file, args.settings, args.platform, stage, chains, floorplan)
+    for note in notes:
+        print(note)
+    for rule, message in failures:
+        print("FAIL %s: %s" % (rule, message))
+    print("%s: %s" % (args.def_file, "FAIL" if failures else "pass"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -87,8 +87,14 @@ module sch_ring_node
   logic frame_local;
   logic config_write;
 
-  assign ring_in_ready = ring_rst_n & (~frame_valid | ring_out_ready);
-  assign frame_take = ring_in_valid & ring_in_ready;
+  // A second entry behind the output register lets ring_in_ready come
+  // from a register, so no combinational path runs along the ring.
+  logic input_ready;
+  logic skid_valid;
+  logic [47:0] skid_data;
+
+  assign ring_in_ready = input_ready & ring_rst_n;
+  assign frame_take = ring_in_valid & input_ready;
   assign frame_local = ~in_response & (in_hops == 6'd0);
   assign config_write = frame_take & frame_local & in_write & (in_address == REG_CONFIG);
 
@@ -125,17 +131,46 @@ module sch_ring_node
     end
   end
 
-  // Output register
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n)
-      frame_valid <= 1'b0;
-    else if (ring_in_ready)
-      frame_valid <= ring_in_valid;
+  // Output register and its second entry
+  logic output_free;
+  logic frame_valid_next;
+  logic skid_valid_next;
+
+  assign output_free = ~frame_valid | ring_out_ready;
+
+  always_comb begin
+    frame_valid_next = frame_valid;
+    skid_valid_next = skid_valid;
+    if (output_free) begin
+      frame_valid_next = skid_valid | frame_take;
+      skid_valid_next = skid_valid & frame_take;
+    end else if (frame_take) begin
+      skid_valid_next = 1'b1;
+    end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (frame_take)
+    if (!ring_rst_n) begin
+      frame_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      input_ready <= 1'b0;
+    end else begin
+      frame_valid <= frame_valid_next;
+      skid_valid <= skid_valid_next;
+      input_ready <= ~skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (output_free && skid_valid)
+      frame_data <= skid_data;
+    else if (output_free && frame_take)
       frame_data <= next_frame;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (frame_take && (!output_free || skid_valid))
+      skid_data <= next_frame;
   end
 
   assign ring_out_valid = frame_valid;

@@ -91,9 +91,10 @@ $(BUILD)/equiv/passed: $(STAMPS)/equiv
 	$(call equivalence,$(BUILD)/synth/sch.v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL))
 	touch $@
 
-# floorplan rules on the placed layout
+# floorplan rules: the failing cases first, then the placed layout
 check: $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py $(BUILD)/3_place.def
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
+	python3 scripts/check_floorplan.py --stage place $(BUILD)/3_place.def
 
 model:
 	$(MAKE) -C model model

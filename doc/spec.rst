@@ -244,8 +244,25 @@ An update is read in one cycle and written two cycles later; a query or update
 of the same word in between takes the pending value, so nothing is lost and a
 query sees an update already in the bank.
 
-Each port's completion waits in the map's per-port register until every bank
-that it touches has taken it. The map reports idle when no event is pending.
+A completion becomes up to four one-bit updates when it is accepted. They
+wait in a four-slot queue per port, and the queue's head offers one update a
+cycle to its bank, so a completion costs at least four cycles of its port's
+update queue. A completion is accepted only when the queue is empty. An
+update takes two SRAM cycles (read, then write-back two edges later), and
+the bank takes no new request in the write-back cycle, even when the write is
+skipped. The only stale data is the write-back waiting in the SRAM input
+register, and a read of the same word takes its value.
+
+Queries go strictly first at a bank, so updates wait as long as queries keep
+arriving there. A port's own completion followed at once by its own query
+has no order between them: the query may not see the completion. The
+interface allows this (a completion is seen once it has reached the bank).
+
+The clear starts one cycle after the request and writes 256 words, so it ends
+257 cycles after the request. The map reports idle when no event is queued,
+in flight or being answered, and not during a clear. Each bank's clock gate
+is enabled while a request targets the bank, the bank is busy, a clear runs,
+or reset is asserted, so the synchronous reset reaches the gated flops.
 
 Ring node
 ---------
@@ -254,10 +271,14 @@ The ring node forwards frames on ``ring_clk`` and owns the ring registers.
 ``CONFIG`` lives in the ring domain and reaches the core domain by a
 four-phase request and acknowledge handshake with the word held stable
 (qualified crossing through two-flop synchronisers). It is sent after every
-write and after either domain's reset ends. The core side keeps the sticky
-error bits and the status word. A second handshake runs continuously: the ring
-side requests, the core side captures the status word into a held register
-and acknowledges, and the ring side copies the held word. While the ring
+write and after either domain's reset ends; a write during a transfer is sent
+after it. The core side keeps the sticky error bits and the status word. A
+second handshake, by toggles, runs continuously: the ring side requests, the
+core side captures the status word into a held register and acknowledges,
+and the ring side copies the held word. It refreshes the copy every three
+ring cycles. The core side's acknowledge comes out of reset high, so a
+request left from before a reset is never captured. The output register has
+a second entry behind it, so ``ring_in_ready`` comes from a register. While the ring
 domain sees the core domain in reset it stops the status handshake, answers
 reads with the core-in-reset bit, and starts both handshakes clean after the
 reset ends.

@@ -37,6 +37,7 @@ $(BUILD)/synth/sch.v: $(STAMPS)/synth
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	$(call synthesize,$(BUILD)/synth,$(RTL))
+	python3 scripts/count_cells.py $@ | tee $(BUILD)/synth/counts.txt
 
 # OpenSTA on the synthesised netlist: ideal clocks, no wires
 synth-timing: $(BUILD)/reports/synth_timing.txt

@@ -2,8 +2,16 @@ source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [info script]]
 
 read_db $build_dir/2_floorplan.odb
-read_sdc $sdc_file
 load_wire_values
+
+# Functional and capture constraints, each timed at the slow corner
+# In capture, scan_en is timed as data at the functional period, so placement
+# and repair see its tree too.
+set libraries [lmap library [get_libs *] { get_name $library }]
+read_sdc -mode func $sdc_file
+define_scene func_ss -mode func -liberty $libraries
+read_sdc -mode capture $capture_sdc_file
+define_scene capture_ss -mode capture -liberty $libraries
 set_dont_use $dont_use_cells
 
 proc stage_time {label} {
@@ -23,7 +31,7 @@ stage_time scan_stitch
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -max_wire_length $max_wire_length
 stage_time repair_design
 
 # Setup repair on ideal clocks
@@ -43,12 +51,23 @@ write_def $build_dir/3_place.def
 estimate_parasitics -placement
 proc slack_report {mode} {
   set file $::build_dir/reports/3_place_$mode.rpt
-  report_worst_slack -max -digits 1 > $file
-  report_tns -max -digits 1 >> $file
-  report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} >> $file
-  puts "place $mode: [sta::worst_slack_cmd max] worst setup slack"
+  with_output_to_variable groups { report_checks -path_delay max -scenes ${mode}_ss -format slack_only }
+  set slacks {}
+  foreach line [split $groups "\n"] {
+    if {[regexp {\s(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+      lappend slacks $slack
+    }
+  }
+  set worst [tcl::mathfunc::min {*}$slacks]
+  set stream [open $file w]
+  puts $stream "worst setup slack $worst ps\n$groups"
+  close $stream
+  report_checks -path_delay max -scenes ${mode}_ss -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} >> $file
+  puts "place $mode: worst setup slack $worst ps"
 }
 slack_report func
+slack_report capture
 
 set block [ord::get_db_block]
 set counts [dict create total 0 SL 0 L 0 R 0]
@@ -98,8 +117,3 @@ while {[llength $level_nets]} {
 }
 puts "scan_en tree: $buffers buffers, $depth levels, largest fanout $widest"
 
-# Capture mode
-# Reading it as a mode of its own drops the functional constraints first.
-read_sdc -mode capture $capture_sdc_file
-estimate_parasitics -placement
-slack_report capture

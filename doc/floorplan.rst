@@ -260,7 +260,8 @@ Checks
 
 ``scripts/check_floorplan.py`` reads a floorplan or placement DEF, the
 settings in ``flow/setup.tcl`` and the platform's LEF sizes, and fails on
-any of these:
+any of these. Given a placement, it also reads ``2_floorplan.def`` beside
+it for the utilisation band.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +282,10 @@ any of these:
      - every macro is R0 or MY, and the 14 um in front of its pins hold no
        other macro and stay inside the core
    * - chains
-     - 16 chains, no flop twice, none ending on a synchroniser's first
-       stage, lengths within 5% of their mean
+     - every ``scan_in[i]`` reaches ``scan_out[i]`` in the DEF through
+       buffers, scan flops and lockup latches, and agrees with
+       ``scan_chains.txt``; 16 chains, no flop twice, none ending on a
+       synchroniser's first stage, lengths within 5% of their mean
 
 Macro positions are snapped to sites, so a channel is allowed to come out
 0.11 um short. The cases in ``tests/cases/floorplan/`` are small layouts

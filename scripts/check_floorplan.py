@@ -90,6 +90,15 @@ def read_def(path):
             "location": (float(placed.group(1)) / scale, float(placed.group(2)) / scale) if placed else None,
         })
 
+    design["nets"] = {}
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            head = re.match(r"\s*-\s+(\S+)", entry)
+            if head:
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+                design["nets"][head.group(1)] = [(a.replace("\\", ""), b) for a, b in pins]
+
     for section_name in ("NETS", "SPECIALNETS"):
         section = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section_name, section_name), text, re.M | re.S)
         if not section:
@@ -106,6 +115,58 @@ def read_def(path):
                                             max(last[0], x) + half, max(last[1], y) + half))
                 last = (x, y)
     return design
+
+
+def trace_chains(design):
+    """Follows each scan_in port through buffers, scan flops and latches to its scan_out."""
+    masters = {c[0].replace("\\", ""): c[1] for c in design["components"]}
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+
+    def next_stop(net, port):
+        # Scan inputs are driven by the chain alone, so a search through
+        # buffers from a flop's output finds exactly one of them.
+        found = []
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, term in design["nets"].get(current, []):
+                master = masters.get(inst, "")
+                if (inst, term) == ("PIN", port):
+                    found.append((inst, term))
+                elif term == "SI" and master.startswith("SDFH"):
+                    found.append((inst, term))
+                elif term == "D" and master.startswith("DLL"):
+                    found.append((inst, term))
+                elif term == "A" and re.match(r"(BUF|HB|INV|CKINV)", master) and (inst, "Y") in net_of:
+                    queue.append(net_of[(inst, "Y")])
+        return found
+
+    chains = {}
+    for pin in [p for p in design["pins"] if re.match(r"scan_in\[\d+\]$", p["name"])]:
+        index = int(re.search(r"\d+", pin["name"]).group())
+        port = "scan_out[%d]" % index
+        net = net_of.get(("PIN", pin["name"]))
+        flops = []
+        while True:
+            found = next_stop(net, port) if net else []
+            if len(found) != 1:
+                chains[index] = None
+                break
+            inst, term = found[0]
+            if inst == "PIN":
+                chains[index] = flops
+                break
+            if term == "SI":
+                flops.append(inst)
+            net = net_of.get((inst, "QN" if term == "SI" else "Q"))
+    return chains
 
 
 def overlaps(a, b):
@@ -238,8 +299,12 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
                 fail("macros", "%s faces %s across under %.1f um" % (name, other, channel))
 
     # Scan chains
+    traced = trace_chains(design) if design["nets"] else {}
+    for index, flops in sorted(traced.items()):
+        if flops is None:
+            fail("chains", "scan_in[%d] does not reach scan_out[%d] through one scan input at a time" % (index, index))
+    chains = {}
     if chains_path and os.path.exists(chains_path):
-        chains = {}
         current = None
         for line in open(chains_path):
             words = line.split()
@@ -249,7 +314,14 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
                 current = int(words[1])
                 chains[current] = {"stated": int(words[2]), "flops": []}
             elif current is not None and not re.match(r"scan_(in|out)\[", words[0]) and "(lockup" not in line:
-                chains[current]["flops"].append(words[0])
+                chains[current]["flops"].append(words[0].replace("\\", ""))
+        for index, flops in traced.items():
+            if flops is not None and index in chains and flops != chains[index]["flops"]:
+                fail("chains", "chain %d in the DEF (%d flops) differs from the list (%d)"
+                     % (index, len(flops), len(chains[index]["flops"])))
+    else:
+        chains = {index: {"stated": len(flops), "flops": flops} for index, flops in traced.items() if flops}
+    if chains:
         count = int(settings["scan_chain_count"])
         first_stage = settings["sync_first_stage_pattern"]
         if not isinstance(first_stage, str):
@@ -267,12 +339,12 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
                     fail("chains", "%s is in two places" % flop)
                 seen.add(flop)
         lengths = [len(chain["flops"]) for chain in chains.values()]
-        if lengths:
-            mean = sum(lengths) / len(lengths)
-            spread = (max(lengths) - min(lengths)) / mean
-            notes.append("chains %d to %d flops, %.1f%% apart" % (min(lengths), max(lengths), 100 * spread))
-            if spread > 0.05:
-                fail("chains", "lengths %d to %d differ by %.1f%% of the mean" % (min(lengths), max(lengths), 100 * spread))
+        mean = sum(lengths) / len(lengths)
+        spread = (max(lengths) - min(lengths)) / mean
+        notes.append("chains %d to %d flops, %.1f%% apart%s" % (min(lengths), max(lengths), 100 * spread,
+                     ", traced in the DEF" if traced else ""))
+        if spread > 0.05:
+            fail("chains", "lengths %d to %d differ by %.1f%% of the mean" % (min(lengths), max(lengths), 100 * spread))
     return failures, notes
 
 

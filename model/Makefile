@@ -1,0 +1,111 @@
+RUMUR ?= rumur
+CC ?= cc
+CFLAGS ?= -O2 -mcx16
+RUMURFLAGS ?= --deadlock-detection stuck
+BUILD ?= ../build/murphi
+
+CROWDED := LAYOUT=1 TABLE=4 SETS=15 MAX_SLICES=6
+WIDE := LAYOUT=2 COLS=5 MBS=15 EDGES=30 PICTURES=1 SETS=6 MAX_SLICES=6
+AS_WRITTEN := UNOPENED_WAITS=false GEN_BITS=1 RETIRE_CLEARS=false
+
+# checks of the design with its fixes
+sets_MODEL := sch_sets.m
+sets_SET :=
+sets_stray_MODEL := sch_sets.m
+sets_stray_SET := STRAY=true
+sets_crowded_MODEL := sch_sets.m
+sets_crowded_SET := $(CROWDED)
+sets_crowded_stray_MODEL := sch_sets.m
+sets_crowded_stray_SET := $(CROWDED) STRAY=true
+sets_wide_MODEL := sch_sets.m
+sets_wide_SET := $(WIDE)
+sets_wide_stray_MODEL := sch_sets.m
+sets_wide_stray_SET := $(WIDE) STRAY=true
+bank_MODEL := sch_bank.m
+bank_SET :=
+bank_stall_MODEL := sch_bank.m
+bank_stall_SET := PF_STALL=true
+
+CHECKS := sets sets_stray sets_crowded sets_crowded_stray sets_wide \
+          sets_wide_stray bank bank_stall
+
+# the specification as written, kept to replay its counterexamples
+written_MODEL := sch_sets.m
+written_SET := $(AS_WRITTEN)
+written_stray_MODEL := sch_sets.m
+written_stray_SET := $(AS_WRITTEN) STRAY=true
+written_crowded_MODEL := sch_sets.m
+written_crowded_SET := $(AS_WRITTEN) $(CROWDED)
+
+WRITTEN := written written_stray written_crowded
+
+# broken variants, each of which must fail with its own message
+probe_blind_MODEL := sch_bank.m
+probe_blind_SET := PROBE_CHECKS_SLOT_STAGE=false
+probe_blind_EXPECT := without a free queue entry|granted without a credit
+wide_one_bit_MODEL := sch_sets.m
+wide_one_bit_SET := $(WIDE) GEN_BITS=1
+wide_one_bit_EXPECT := deadlock
+wide_table4_MODEL := sch_sets.m
+wide_table4_SET := $(WIDE) TABLE=4
+wide_table4_EXPECT := deadlock
+
+BROKEN := probe_blind wide_one_bit wide_table4
+
+.PHONY: model as-written broken clean
+.SECONDEXPANSION:
+.PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.bin
+
+model: $(CHECKS:%=$(BUILD)/%.log)
+	@for c in $(CHECKS); do \
+	  printf '%-20s %s, %s\n' $$c "$$(grep -E '^\s+[0-9]+ states, ' $(BUILD)/$$c.log | tr -d '\t')" \
+	    "$$(grep '^wall time' $(BUILD)/$$c.log)"; \
+	done
+
+as-written: $(WRITTEN:%=$(BUILD)/%.log)
+
+broken: $(BROKEN:%=$(BUILD)/%.broken)
+
+$(BUILD):
+	mkdir -p $@
+
+# Constants are overridden line by line, and an override that matches no
+# line stops the build.
+$(BUILD)/%.m: $$($$*_MODEL) Makefile | $(BUILD)
+	cp $< $@.tmp
+	for o in $($*_SET); do \
+	  name=$${o%%=*}; value=$${o#*=}; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $@.tmp; \
+	  grep -q "^  $$name: $$value;" $@.tmp || { echo "no constant $$name"; exit 1; }; \
+	done
+	mv $@.tmp $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMURFLAGS) --output $@ $<
+
+$(BUILD)/%.bin: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+$(BUILD)/%.log: $(BUILD)/%.bin
+	@echo "checking $*"
+	@start=$$(date +%s); \
+	if $< > $@.tmp 2>&1; then \
+	  echo "wall time $$(( $$(date +%s) - start )) s" >> $@.tmp; mv $@.tmp $@; \
+	else \
+	  mv $@.tmp $(BUILD)/$*.failed; \
+	  grep -m1 -A2 'error trace for\|violated' $(BUILD)/$*.failed; \
+	  echo "$*: error found, trace in $(BUILD)/$*.failed"; exit 1; \
+	fi
+
+$(BUILD)/%.broken: $(BUILD)/%.bin
+	@echo "checking that $* fails"
+	@if $< > $@.tmp 2>&1; then \
+	  echo "$*: no error found"; exit 1; \
+	elif grep -Eq '$($*_EXPECT)' $@.tmp; then \
+	  mv $@.tmp $@; \
+	else \
+	  echo "$*: failed without '$($*_EXPECT)'"; exit 1; \
+	fi
+
+clean:
+	rm -rf $(BUILD)

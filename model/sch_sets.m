@@ -1,0 +1,745 @@
+-- SCH edge sets and slices at message level
+
+const
+  COLS: 4;
+  MBS: 12;
+  CORES: 2;
+  PICTURES: 3;
+  SETS: 11;
+  MAX_SLICES: 4;
+  MAX_RECORDS: 12;
+  QUEUE_DEPTH: 2;
+  PLANES: 2;
+  WINDOW: 4;
+  TABLE: 8;
+  EDGES: 24;
+
+  LAYOUT: 0;
+  STRAY: false;
+
+  -- fixes
+  UNOPENED_WAITS: true;
+  GEN_BITS: 2;
+  RETIRE_CLEARS: true;
+
+type
+  mb_t: 0..MBS - 1;
+  col_t: 0..COLS - 1;
+  core_t: 0..CORES - 1;
+  picture_t: 0..PICTURES - 1;
+  seq_t: 0..SETS - 1;
+  seq_count_t: 0..SETS;
+  slice_num_t: 0..MAX_SLICES - 1;
+  record_index_t: 0..MAX_RECORDS - 1;
+  record_count_t: 0..MAX_RECORDS;
+  queue_count_t: 0..QUEUE_DEPTH;
+  plane_t: 0..PLANES - 1;
+  gen_t: 0..3;
+  kind_t: 0..3;
+  edge_t: 0..EDGES - 1;
+  count_t: 0..MBS;
+
+  record_t: record
+    kind: kind_t;
+    mb: mb_t;
+    set: seq_t;
+  end;
+
+  half_t: enum { EMPTY, UPPER, LOWER };
+
+  slot_t: record
+    half: half_t;
+    gen: gen_t;
+    owner: seq_t;
+    edge: edge_t;
+  end;
+
+  set_state_t: enum { UNOPENED, OPEN, CLOSED, RETIRED };
+
+  port_t: record
+    busy: boolean;
+    slice: seq_t;
+    sent: record_count_t;
+    done: boolean;
+    count: queue_count_t;
+    queue: array [0..QUEUE_DEPTH - 1] of record_index_t;
+  end;
+
+var
+  parser_next: seq_count_t;
+  assign_next: seq_count_t;
+  open_next: seq_count_t;
+  release_next: 0..PICTURES;
+
+  finished: array [seq_t] of boolean;
+  set_state: array [seq_t] of set_state_t;
+  closed_edges: array [seq_t] of count_t;
+  halves_held: array [seq_t] of count_t;
+
+  port: array [core_t] of port_t;
+  top_slot: array [plane_t] of array [col_t] of slot_t;
+  left_slot: array [0..1] of array [slice_num_t] of slot_t;
+
+  tasks: array [picture_t] of array [edge_t] of 0..2;
+
+  -- layout tables, filled once at reset to keep the rules cheap
+  layout_picture: array [seq_t] of picture_t;
+  layout_records: array [seq_t] of record_count_t;
+  layout_record: array [seq_t] of array [record_index_t] of record_t;
+  layout_overlap: array [seq_t] of boolean;
+  error_bit: array [0..4] of boolean;
+  stray_sent: boolean;
+
+-- picture layouts
+--
+-- Layout 0 cuts pictures 0 and 2 into slices of 2, 2, 3 and 5 macroblocks and
+-- picture 1 into 5, 3 and 4. Layout 1 crowds a row: pictures 0 and 2 are cut
+-- 4, 1, 1, 1, 1, 4, so four slices hold the lower neighbours of one set.
+-- Layout 2 is one picture five columns wide, cut 5, 1, 1, 1, 2, 5, so the
+-- fourth slice after the first holds two of its lower neighbours.
+
+function last_seq(p: picture_t): seq_t;
+begin
+  if LAYOUT = 2 then return 5; end;
+  if LAYOUT = 0 then
+    switch p
+    case 0: return 3;
+    case 1: return 6;
+    else return 10;
+    endswitch;
+  else
+    switch p
+    case 0: return 5;
+    case 1: return 8;
+    else return 14;
+    endswitch;
+  end;
+end;
+
+function compute_picture_of(s: seq_t): picture_t;
+begin
+  for p: picture_t do
+    if s <= last_seq(p) then return p; end;
+  end;
+  return PICTURES - 1;
+end;
+
+function picture_of(s: seq_t): picture_t;
+begin
+  return layout_picture[s];
+end;
+
+function seq_base(p: picture_t): seq_t;
+begin
+  if p = 0 then return 0; else return last_seq(p - 1) + 1; end;
+end;
+
+function first_mb(s: seq_t): mb_t;
+var n: slice_num_t;
+begin
+  n := s - seq_base(picture_of(s));
+  if LAYOUT = 2 then
+    switch n
+    case 0: return 0;
+    case 5: return 10;
+    else return n + 4;
+    endswitch;
+  end;
+  if picture_of(s) = 1 then
+    switch n
+    case 1: return 5;
+    case 2: return 8;
+    else return 0;
+    endswitch;
+  elsif LAYOUT = 0 then
+    switch n
+    case 1: return 2;
+    case 2: return 4;
+    case 3: return 7;
+    else return 0;
+    endswitch;
+  else
+    switch n
+    case 0: return 0;
+    case 5: return 8;
+    else return n + 3;
+    endswitch;
+  end;
+end;
+
+function number_of(s: seq_t): slice_num_t;
+begin
+  return s - seq_base(picture_of(s));
+end;
+
+function is_last(s: seq_t): boolean;
+begin
+  return s = last_seq(picture_of(s));
+end;
+
+function last_mb(s: seq_t): mb_t;
+begin
+  if is_last(s) then return MBS - 1; else return first_mb(s + 1) - 1; end;
+end;
+
+function slice_len(s: seq_t): count_t;
+begin
+  return last_mb(s) - first_mb(s) + 1;
+end;
+
+function k_of(s: seq_t): count_t;
+begin
+  if slice_len(s) < COLS then return slice_len(s); else return COLS; end;
+end;
+
+function slice_at(p: picture_t; m: mb_t): seq_t;
+var s: seq_t;
+begin
+  s := seq_base(p);
+  while last_mb(s) < m do s := s + 1; end;
+  return s;
+end;
+
+-- record legality
+
+function has_kind0(s: seq_t; m: mb_t): boolean;
+begin
+  return m - first_mb(s) < k_of(s) & m >= COLS;
+end;
+
+function has_kind1(s: seq_t; m: mb_t): boolean;
+begin
+  return m + k_of(s) > last_mb(s) & m < MBS - COLS;
+end;
+
+function has_kind2(s: seq_t): boolean;
+begin
+  return first_mb(s) % COLS != 0;
+end;
+
+function has_kind3(s: seq_t): boolean;
+begin
+  return !is_last(s) & (last_mb(s) + 1) % COLS != 0;
+end;
+
+-- records in sending order: kind 2, 0, 1, 3 within a macroblock
+
+function compute_record_count(s: seq_t): record_count_t;
+var n: record_count_t;
+begin
+  n := 0;
+  if has_kind2(s) then n := n + 1; end;
+  for m: mb_t do
+    if m >= first_mb(s) & m <= last_mb(s) then
+      if has_kind0(s, m) then n := n + 1; end;
+      if has_kind1(s, m) then n := n + 1; end;
+    end;
+  end;
+  if has_kind3(s) then n := n + 1; end;
+  return n;
+end;
+
+function compute_record_at(s: seq_t; i: record_index_t): record_t;
+var n: record_count_t; r: record_t;
+begin
+  n := 0;
+  if has_kind2(s) then
+    if n = i then r.kind := 2; r.mb := first_mb(s); return r; end;
+    n := n + 1;
+  end;
+  for m: mb_t do
+    if m >= first_mb(s) & m <= last_mb(s) then
+      if has_kind0(s, m) then
+        if n = i then r.kind := 0; r.mb := m; return r; end;
+        n := n + 1;
+      end;
+      if has_kind1(s, m) then
+        if n = i then r.kind := 1; r.mb := m; return r; end;
+        n := n + 1;
+      end;
+    end;
+  end;
+  r.kind := 3;
+  r.mb := last_mb(s);
+  return r;
+end;
+
+function record_count(s: seq_t): record_count_t;
+begin
+  return layout_records[s];
+end;
+
+function record_at(s: seq_t; i: record_index_t): record_t;
+begin
+  return layout_record[s][i];
+end;
+
+-- set tracking
+
+function record_set(s: seq_t; r: record_t): seq_t;
+begin
+  if !isundefined(r.set) then return r.set; end;
+  switch r.kind
+  case 0: return slice_at(picture_of(s), r.mb - COLS);
+  case 2: return s - 1;
+  else return s;
+  endswitch;
+end;
+
+function record_edge(r: record_t): edge_t;
+begin
+  switch r.kind
+  case 0: return r.mb;
+  case 1: return r.mb + COLS;
+  case 2: return MBS + r.mb;
+  else return MBS + r.mb + 1;
+  endswitch;
+end;
+
+function edge_exists(p: picture_t; e: edge_t): boolean;
+var m: mb_t;
+begin
+  if e < MBS then
+    return e >= COLS & slice_at(p, e - COLS) != slice_at(p, e);
+  end;
+  m := e - MBS;
+  return m % COLS != 0 & first_mb(slice_at(p, m)) = m;
+end;
+
+-- sets and the window
+
+function expected_edges(s: seq_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for m: mb_t do
+    if m + k_of(s) > last_mb(s) & m <= last_mb(s) & m < MBS - COLS then
+      n := n + 1;
+    end;
+  end;
+  if has_kind3(s) then n := n + 1; end;
+  return n;
+end;
+
+function has_column(s: seq_t; c: col_t): boolean;
+begin
+  for m: mb_t do
+    if m + k_of(s) > last_mb(s) & m <= last_mb(s) & m % COLS = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function columns_overlap(a: seq_t; b: seq_t): boolean;
+begin
+  for c: col_t do
+    if has_column(a, c) & has_column(b, c) then return true; end;
+  end;
+  return false;
+end;
+
+function oldest_open(): seq_count_t;
+begin
+  for s: seq_t do
+    if set_state[s] = OPEN then return s; end;
+  end;
+  return open_next;
+end;
+
+function table_entries(): seq_count_t;
+var n: seq_count_t;
+begin
+  n := 0;
+  for s: seq_t do
+    if set_state[s] = OPEN | set_state[s] = CLOSED then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function oldest_unfinished(): seq_count_t;
+begin
+  for s: seq_t do
+    if !finished[s] then return s; end;
+  end;
+  return SETS;
+end;
+
+function in_window(u: seq_t): boolean;
+var oldest: seq_count_t;
+begin
+  oldest := oldest_open();
+  if set_state[u] = UNOPENED | u < oldest | u >= oldest + WINDOW then
+    return false;
+  end;
+  if u >= oldest + PLANES then
+    if set_state[u - PLANES] = OPEN & layout_overlap[u] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function admitted(c: core_t): boolean;
+var s: seq_t; r: record_t; u: seq_t;
+begin
+  s := port[c].slice;
+  r := record_at(s, port[c].queue[0]);
+  u := record_set(s, r);
+  if UNOPENED_WAITS & set_state[u] = UNOPENED then
+    return false;
+  end;
+  return in_window(u) | s = oldest_unfinished() | r.kind >= 2;
+end;
+
+-- slot stage
+
+function gen_of(u: seq_t): gen_t;
+begin
+  if GEN_BITS = 1 then return (u / PLANES) % 2; else return (u / PLANES) % 4; end;
+end;
+
+procedure clear_slot(var slot: slot_t);
+begin
+  slot.half := EMPTY;
+  undefine slot.gen;
+  undefine slot.owner;
+  undefine slot.edge;
+end;
+
+-- Only a stray half can still be held when its set retires.
+procedure clear_strays(u: seq_t);
+var index: slice_num_t;
+begin
+  for col: col_t do
+    if top_slot[u % PLANES][col].half != EMPTY
+       & top_slot[u % PLANES][col].gen = gen_of(u) then
+      clear_slot(top_slot[u % PLANES][col]);
+    end;
+  end;
+  if !is_last(u) then
+    index := number_of(u) + 1;
+    if left_slot[picture_of(u) % 2][index].half != EMPTY
+       & left_slot[picture_of(u) % 2][index].gen = gen_of(u) then
+      clear_slot(left_slot[picture_of(u) % 2][index]);
+    end;
+  end;
+end;
+
+-- Closed entries at the head of the table retire one a cycle, which is
+-- taken as immediate here.
+procedure close_set(u: seq_t);
+var head: boolean;
+begin
+  set_state[u] := CLOSED;
+  closed_edges[u] := 0;
+  if halves_held[u] != 0 then
+    error_bit[2] := true;
+  end;
+  head := true;
+  for s: seq_t do
+    if head & set_state[s] = CLOSED then
+      set_state[s] := RETIRED;
+      halves_held[s] := 0;
+      if RETIRE_CLEARS then clear_strays(s); end;
+    elsif set_state[s] != RETIRED then
+      head := false;
+    end;
+  end;
+end;
+
+procedure store_record(s: seq_t; r: record_t);
+var u: seq_t; p: picture_t; gen: gen_t; half: half_t; edge: edge_t;
+    slot: slot_t; plane: plane_t; column: col_t; index: slice_num_t;
+    left: boolean;
+begin
+  u := record_set(s, r);
+  p := picture_of(s);
+  edge := record_edge(r);
+  assert set_state[u] != UNOPENED "record for a set the window has not opened";
+
+  -- late record of a closed or retired set
+  if set_state[u] != OPEN then
+    error_bit[1] := true;
+    return;
+  end;
+
+  gen := gen_of(u);
+  if r.kind = 1 | r.kind = 3 then half := UPPER; else half := LOWER; end;
+  left := r.kind >= 2;
+  if left then
+    if r.kind = 2 then index := number_of(s); else index := number_of(s) + 1; end;
+    slot := left_slot[p % 2][index];
+  else
+    plane := u % PLANES;
+    column := r.mb % COLS;
+    slot := top_slot[plane][column];
+  end;
+
+  if slot.half = EMPTY then
+    slot.half := half;
+    slot.gen := gen;
+    slot.owner := u;
+    slot.edge := edge;
+    halves_held[u] := halves_held[u] + 1;
+  elsif slot.gen != gen then
+    -- stale half of another set in the plane
+    error_bit[2] := true;
+    if halves_held[slot.owner] > 0 then
+      halves_held[slot.owner] := halves_held[slot.owner] - 1;
+    end;
+    slot.half := half;
+    slot.gen := gen;
+    slot.owner := u;
+    slot.edge := edge;
+    halves_held[u] := halves_held[u] + 1;
+  elsif slot.half = half then
+    error_bit[1] := true;
+  else
+    assert slot.owner = u & slot.edge = edge "record paired with a half of another set or edge";
+    assert tasks[p][edge] = 0 "edge paired twice";
+    tasks[p][edge] := tasks[p][edge] + 1;
+    halves_held[slot.owner] := halves_held[slot.owner] - 1;
+    clear_slot(slot);
+    closed_edges[u] := closed_edges[u] + 1;
+    if closed_edges[u] = expected_edges(u) then
+      close_set(u);
+    end;
+  end;
+
+  if left then
+    left_slot[p % 2][index] := slot;
+  else
+    top_slot[plane][column] := slot;
+  end;
+end;
+
+-- ports
+
+procedure clear_port(c: core_t);
+begin
+  port[c].busy := false;
+  undefine port[c].slice;
+  port[c].sent := 0;
+  port[c].done := false;
+  port[c].count := 0;
+  undefine port[c].queue;
+end;
+
+procedure try_finish(c: core_t);
+begin
+  if port[c].done & port[c].count = 0 then
+    finished[port[c].slice] := true;
+    clear_port(c);
+  end;
+end;
+
+procedure push_record(c: core_t; i: record_index_t);
+begin
+  port[c].queue[port[c].count] := i;
+  port[c].count := port[c].count + 1;
+end;
+
+function picture_may_start(s: seq_t): boolean;
+var p: picture_t;
+begin
+  p := picture_of(s);
+  if p = 0 then return true; end;
+  for t: seq_t do
+    if picture_of(t) = p - 1 & !finished[t] then return false; end;
+  end;
+  return true;
+end;
+
+function slot_in_use(s: seq_t): boolean;
+var p: picture_t;
+begin
+  p := picture_of(s);
+  return p >= 2 & release_next <= p - 2;
+end;
+
+function all_released(): boolean;
+begin
+  return release_next = PICTURES;
+end;
+
+startstate "reset"
+begin
+  for s: seq_t do
+    layout_picture[s] := compute_picture_of(s);
+  end;
+  for s: seq_t do
+    layout_records[s] := compute_record_count(s);
+    for i: record_index_t do
+      if i < layout_records[s] then
+        layout_record[s][i] := compute_record_at(s, i);
+        layout_record[s][i].set := record_set(s, layout_record[s][i]);
+      else
+        undefine layout_record[s][i];
+      end;
+    end;
+    layout_overlap[s] := s >= PLANES & columns_overlap(s, s - PLANES);
+  end;
+  parser_next := 0;
+  assign_next := 0;
+  open_next := 0;
+  release_next := 0;
+  for s: seq_t do
+    finished[s] := false;
+    set_state[s] := UNOPENED;
+    closed_edges[s] := 0;
+    halves_held[s] := 0;
+  end;
+  for c: core_t do clear_port(c); end;
+  for pl: plane_t do
+    for col: col_t do clear_slot(top_slot[pl][col]); end;
+  end;
+  for t: 0..1 do
+    for n: slice_num_t do clear_slot(left_slot[t][n]); end;
+  end;
+  for p: picture_t do
+    for e: edge_t do tasks[p][e] := 0; end;
+  end;
+  for b: 0..4 do error_bit[b] := false; end;
+  stray_sent := false;
+end;
+
+-- stream parser
+
+rule "descriptor"
+  parser_next < SETS & !slot_in_use(parser_next)
+==>
+begin
+  parser_next := parser_next + 1;
+end;
+
+-- dispatcher
+
+-- A set opens a few cycles after its descriptor while the window has room,
+-- long before the core's first record can reach a bank, so assignment is taken
+-- to follow the opening unless the table is full.
+rule "assign slice"
+  assign_next < parser_next & picture_may_start(assign_next)
+  & (set_state[assign_next] != UNOPENED | table_entries() = TABLE)
+  & exists c: core_t do !port[c].busy end
+==>
+var chosen: boolean;
+begin
+  chosen := false;
+  for c: core_t do
+    if !chosen & !port[c].busy then
+      port[c].busy := true;
+      port[c].slice := assign_next;
+      chosen := true;
+    end;
+  end;
+  assign_next := assign_next + 1;
+end;
+
+rule "open set"
+  open_next < parser_next & table_entries() < TABLE
+==>
+begin
+  set_state[open_next] := OPEN;
+  if expected_edges(open_next) = 0 then
+    close_set(open_next);
+  end;
+  open_next := open_next + 1;
+end;
+
+rule "release picture"
+  !all_released()
+  & (forall s: seq_t do picture_of(s) != release_next | finished[s] end)
+  & oldest_open() > last_seq(release_next)
+==>
+begin
+  for e: edge_t do
+    assert tasks[release_next][e] = (edge_exists(release_next, e) ? 1 : 0)
+      "edge without exactly one task at picture release";
+  end;
+  release_next := release_next + 1;
+end;
+
+-- cores and ports
+
+ruleset c: core_t do
+
+  rule "send record"
+    port[c].busy & port[c].sent < record_count(port[c].slice)
+    & port[c].count < QUEUE_DEPTH
+  ==>
+  begin
+    push_record(c, port[c].sent);
+    port[c].sent := port[c].sent + 1;
+  end;
+
+  rule "send duplicate record"
+    STRAY & !stray_sent & port[c].busy & port[c].sent > 0 & !port[c].done
+    & port[c].count < QUEUE_DEPTH
+  ==>
+  begin
+    push_record(c, port[c].sent - 1);
+    stray_sent := true;
+  end;
+
+  rule "slice done"
+    port[c].busy & !port[c].done & port[c].sent = record_count(port[c].slice)
+  ==>
+  begin
+    port[c].done := true;
+    try_finish(c);
+  end;
+
+  -- A grant reaches its slot in the same step. The bank pipeline and its
+  -- task credits are checked in sch_bank.m.
+  rule "grant"
+    port[c].busy & port[c].count > 0 & admitted(c)
+  ==>
+  begin
+    store_record(port[c].slice, record_at(port[c].slice, port[c].queue[0]));
+    for i: 0..QUEUE_DEPTH - 2 do
+      if i + 1 < port[c].count then
+        port[c].queue[i] := port[c].queue[i + 1];
+      else
+        undefine port[c].queue[i];
+      end;
+    end;
+    undefine port[c].queue[QUEUE_DEPTH - 1];
+    port[c].count := port[c].count - 1;
+    try_finish(c);
+  end;
+
+end;
+
+rule "idle after the last picture"
+  all_released()
+==>
+begin
+end;
+
+-- properties
+
+invariant "no error bit without a stray record"
+  STRAY | forall b: 0..4 do !error_bit[b] end;
+
+function held_by(slot: slot_t): boolean;
+begin
+  if slot.half = EMPTY then return true; end;
+  if STRAY then
+    return set_state[slot.owner] != RETIRED | !RETIRE_CLEARS;
+  end;
+  return set_state[slot.owner] = OPEN & gen_of(slot.owner) = slot.gen;
+end;
+
+invariant "a held half belongs to a live set"
+  (forall pl: plane_t do forall col: col_t do
+     held_by(top_slot[pl][col]) & (top_slot[pl][col].half = EMPTY
+       | top_slot[pl][col].owner % PLANES = pl)
+   end end)
+  & (forall t: 0..1 do forall n: slice_num_t do held_by(left_slot[t][n]) end end);
+
+invariant "table holds at most its entries"
+  table_entries() <= TABLE;
+
+liveness "every picture is released"
+  all_released();

@@ -81,8 +81,9 @@ west edge for the first synthesis.
      - 319.4, 356.1, 373.9
    * - slice table
      - two halves
-     - facing pair (14 um apart) on the north edge above the store, beside
-       the dispatcher and the ring node
+     - facing pair (14 um apart) above the store, 10.8 um below the north
+       edge so that the wires of the north pins pass above it, beside the
+       dispatcher and the ring node
      - centred on the store
 
 The map columns hold three slots of 84 um each, 1.08 um apart, centred
@@ -100,7 +101,7 @@ and the store. The east port strip takes what is left in the east (45.7 um).
 Keep-out
 --------
 
-A square of 40 x 40 um is kept clear for the decoder's top level, centred
+A square of 40 x 40 um is kept free of cells and low wires, centred
 at three quarters of the core's width and height (a quarter in from the
 north and east edges). It is a placement blockage and a routing obstruction
 on M1 to M4. The rows that cross it are cut at its edges, so no rails or
@@ -115,7 +116,7 @@ The placer would fill the channels between facing macros with unrelated
 logic and leave no room for the macros' pin escapes. Each such channel
 carries a soft placement blockage, which keeps global placement out and
 still lets the legaliser and repair put cells there. The logic that serves
-a macro is placed at the mouth of its channel, within 10 um of its pins.
+a macro then sits at the mouths of its channel.
 Rows within 2.16 um of a macro are removed, so no row piece beside a macro
 is too short for a tap.
 
@@ -157,7 +158,7 @@ band the order runs north to south: record (``valid``, ``ready``, data bits
 0 to 271), event (``valid``, ``ready``, bits 0 to 31), answer (``valid``,
 bits 0 to 31), assignment (``valid``, ``ready``, bits 0 to 127). The north
 and south groups run west to east in the order of the table, centred on the
-store, with 12 M5 tracks between pins. The floorplan stage writes the
+store, 0.576 um (12 M5 tracks) apart. The floorplan stage writes the
 result to ``build/sch/pin_order.txt`` (edge, index, layer, x, y, port) for
 the decoder's top level.
 
@@ -178,8 +179,8 @@ M9 through stacks and adds M8 straps (1.6 um, every 8.64 um) over each
 macro. M8 straps over the rows did not work: a strap of one net covers the
 stacks of the other net's rails, which then stay unconnected. The stacks
 use a cut pitch of 0.114 um, which holds V6 and V8 to the deck's spacing.
-M8 and M9 get the extraction rules' resistance (8.4 and 8.9 mohm/um), since
-the platform gives them none.
+M8 and M9 get the resistance of the extraction rules, since the platform's
+RC settings give them none.
 
 The macros draw 1.2 mW (256x128), 2.0 mW (256x256) and 0.5 mW (128x64)
 each, 36.2 mW together. The drop on each rail is judged at sign-off against
@@ -188,8 +189,9 @@ each, 36.2 mW together. The drop on each rail is judged at sign-off against
 Taps
 ----
 
-Tap cells stand every 25 um in each row and at each row end, so every cell
-lies within 12.5 um of a tap along its row, well inside the 30 um rule.
+Tap cells stand every 50 um along each row and at each row end, offset by
+25 um from one row to the next, so no cell is more than 25 um from a tap
+along either of its wells, inside the 30 um rule.
 
 Scan
 ----
@@ -212,8 +214,8 @@ they hold 2,791 or 2,792 flops.
 
 The flops clocked by ``ring_clk`` form one segment at the head of the chain
 nearest to them. A ``DLLx1`` lockup latch on ``ring_clk`` closes the
-segment, so the chain changes clock once and the first ``clk`` flop
-samples data that was launched half a ring cycle earlier ("Scan Chain
+segment, so the chain changes clock once and the data crossing to the
+first ``clk`` flop is held for half a cycle ("Scan Chain
 Insertion with DFT Compiler", section set_scan_configuration, on mixing
 clocks in a chain; "DFT Constraints for STA", section 12.5, part 2, on
 lockup latches and shift hold). No chain ends on the first stage of a
@@ -283,9 +285,10 @@ it for the utilisation band.
        other macro and stay inside the core
    * - chains
      - every ``scan_in[i]`` reaches ``scan_out[i]`` in the DEF through
-       buffers, scan flops and lockup latches, and agrees with
-       ``scan_chains.txt``; 16 chains, no flop twice, none ending on a
-       synchroniser's first stage, lengths within 5% of their mean
+       buffers, scan flops and lockup latches, as ``scan_chains.txt``
+       lists. There are 16 chains, no flop appears twice, none ends on a
+       synchroniser's first stage, and the lengths lie within 5% of their
+       mean
 
 Macro positions are snapped to sites, so a channel is allowed to come out
 0.11 um short. The cases in ``tests/cases/floorplan/`` are small layouts

@@ -1,6 +1,4 @@
 # Macro placement
-# Every macro has its pins on its west edge, so R0 faces its pins west and
-# MY faces them east. Positions follow from the core box and the keep-out.
 
 proc macros_of {master} {
   set names {}
@@ -39,6 +37,9 @@ set store_h [ord::dbu_to_microns [$tech_master getHeight]]
 set tech_master [[ord::get_db] findMaster $table_master]
 set table_w [ord::dbu_to_microns [$tech_master getWidth]]
 set table_h [ord::dbu_to_microns [$tech_master getHeight]]
+
+# Every macro has its pins on its west edge, so R0 faces them west and MY
+# faces them east.
 
 # Boundary store
 # Two rows of two facing pairs. The store ends west of the keep-out; the
@@ -100,14 +101,15 @@ foreach channel [list [list [expr {$west_middle_x + $map_w}] $west_inner_x] \
 }
 
 # Slice table
-# Facing pair on the north edge above the store, beside the dispatcher.
+# Facing pair above the store, beside the dispatcher. It stands off the
+# north edge so that the wires from the parser and ring pins pass above it.
 set store_centre [expr {$store_left + $store_width / 2}]
-set table_y [expr {$core_uy - $table_h}]
+set table_y [expr {$core_uy - $table_h - $table_north_gap}]
 set table_x [expr {$store_centre - $table_channel / 2 - $table_w}]
 put_macro [lindex $table_halves 0] $table_x $table_y MY
 put_macro [lindex $table_halves 1] [expr {$store_centre + $table_channel / 2}] $table_y R0
 create_blockage -soft \
-  -region [list [expr {$table_x + $table_w}] $table_y [expr {$store_centre + $table_channel / 2}] $core_uy]
+  -region [list [expr {$table_x + $table_w}] $table_y [expr {$store_centre + $table_channel / 2}] [expr {$table_y + $table_h}]]
 
 puts [format "macros: store %.1f to %.1f um, west columns at %.1f %.1f %.1f, east at %.1f %.1f %.1f" \
   $store_left $store_right $west_outer_x $west_middle_x $west_inner_x $east_inner_x $east_middle_x $east_outer_x]

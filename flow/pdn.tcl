@@ -1,13 +1,11 @@
 # Power grid
-# M1 rails under the rows and M9 straps across the die, joined by via stacks,
-# so that M2 to M7 stay free for signals. The M9 straps are the block's
-# supply pins.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Rails and M9 straps, nothing on M2 to M7
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]

@@ -1,8 +1,4 @@
 # Pin placement
-# Each core's 471 pins form one band on its side, cores 0 to 3 on the west
-# edge and 4 to 7 on the east, core 0 and core 4 northmost. Inside a band the
-# order runs north to south: records, events, answers, assignments, each as
-# valid, ready, then data from bit 0 up. Neighbouring pins alternate layers.
 
 proc bus {name width} {
   set bits {}
@@ -12,6 +8,7 @@ proc bus {name width} {
   return $bits
 }
 
+# One core's band, north to south
 proc core_pins {core} {
   set p core${core}_
   concat ${p}rec_valid ${p}rec_ready [bus ${p}rec_data 272] \
@@ -42,7 +39,7 @@ proc put_pins {edge names start step layers} {
   }
 }
 
-# West and east edges
+# West and east edges, one band a core, cores 0 and 4 northmost
 set band [expr {($core_height - 2 * $side_pin_margin) / 4}]
 set band_pins [llength [core_pins 0]]
 set side_step [expr {-$band / $band_pins}]

@@ -1,8 +1,4 @@
-# Scan chains by placement
-# The scan flops are cut into equal groups by alternate x and y medians, one
-# group a chain, and each group is walked in a snake over bins of rows. The
-# ring_clk flops form one segment at the head of the chain nearest to them,
-# closed by a lockup latch on ring_clk, so the domains meet once.
+# Scan chains stitched by placement
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -50,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Recursive median cuts
+# Equal groups by alternate x and y medians, one a chain
 proc cut {flops sizes axis} {
   if {[llength $sizes] == 1} {
     return [list $flops]
@@ -64,6 +60,7 @@ proc cut {flops sizes axis} {
          [cut [lrange $sorted $count end] [lrange $sizes $half end] $next]
 }
 
+# Snake over bins of rows
 proc snake {flops} {
   set bottom [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 1 }]]
   set keyed {}
@@ -81,7 +78,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend sizes [expr {($total * ($chain + 1)) / $scan_chain_count - ($total * $chain) / $scan_chain_count}]
 }
 
-# Chain that takes the ring segment: the group nearest to the ring flops
+# The ring_clk flops form one segment at the head of the chain nearest to
+# them, closed by a lockup latch, so the chain changes clock once.
 set ring_x [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 0 }]] / [llength $ring_flops]}]
 set ring_y [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 1 }]] / [llength $ring_flops]}]
 set best_distance inf
@@ -108,6 +106,31 @@ proc output_net {inst} {
     $term connect $net
   }
   return $net
+}
+
+# Tie cells and buffers left without loads
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} return
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    drop_unloaded $input
+  }
 }
 
 set lockup_master_db [[ord::get_db] findMaster $lockup_master]
@@ -159,17 +182,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set tie_net [$port getNet]
   $port disconnect
   $port connect $net
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$tie_net getITerms] {
-      if {![$iterm isOutputSignal]} { incr loads }
-    }
-    if {$loads == 0} {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tie_net
-    }
+  if {$tie_net ne "NULL"} {
+    drop_unloaded $tie_net
   }
 }
 close $stream

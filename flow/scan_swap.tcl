@@ -1,10 +1,10 @@
-# Scan flops
-# Every DFFHQN becomes the SDFH of the same drive and threshold. Both have
-# only QN, so the function keeps its polarity. The reset synchronisers'
-# flops have an asynchronous reset, which no scan flop offers; they stay.
+# Scan flop swap
 
 set block [ord::get_db_block]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
+# SDFH has only QN, like DFFHQN, so the function keeps its polarity. The
+# reset synchronisers' flops have an asynchronous reset, which no scan flop
+# offers, and stay as they are.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

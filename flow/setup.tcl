@@ -63,6 +63,7 @@ set map_channel 20.0
 set store_channel 18.0
 set store_row_channel_share 0.15
 set table_channel 14.0
+set table_north_gap 10.8
 
 # Pins
 set side_pin_layers {M4 M6}

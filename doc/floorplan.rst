@@ -14,10 +14,12 @@ Outline
 
 The core is a rectangle 1.4 times as wide as high, sized for 55%
 utilisation (standard cells and macros over the core) at the first
-synthesis. The floorplan stage computes it from the netlist it reads, then
-rounds the width up to 40 sites and the height up to an even number of rows.
-Once synthesis settles, the two numbers are frozen as ``core_width`` and
-``core_height`` in ``flow/setup.tcl``.
+synthesis. The floorplan stage computes it from the netlist, then rounds
+the width up to 40 sites and the height up to an even number of rows. The
+first synthesis fixed it at 434.16 x 308.88 um, and these numbers are now
+frozen as ``core_width`` and ``core_height`` in ``flow/setup.tcl``, so the
+pins and macros stay where the top level expects them. Cleared, the two
+settings are computed again.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 module sch
   import sch_pkg::*;
 #(
-  parameter int BOUNDARY_BANKS = 8
+  parameter int BOUNDARY_BANKS = 2
 ) (
   input  logic clk,
   input  logic ring_clk,

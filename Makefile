@@ -2,7 +2,8 @@
 
 include tools/tools.mk
 
-BOUNDARY_BANKS ?= 8
+# The RTL's default bank count, unless make is given another for a study
+BOUNDARY_BANKS ?= $(shell sed -n 's/^ *parameter int BOUNDARY_BANKS = \([0-9]*\).*/\1/p' rtl/sch.sv)
 BUILD := build/sch
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs

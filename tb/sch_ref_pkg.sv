@@ -1,0 +1,828 @@
+// Transaction-level reference model of SCH, driven by the traffic the bench sends
+package sch_ref_pkg;
+
+  // Picture geometry
+  localparam int COLUMNS = 480;
+  localparam int ROWS = 270;
+  localparam int MACROBLOCKS = 129600;
+  localparam int LAST_ROW_START = 129120;
+  localparam int CORES = 8;
+  localparam int MAX_SLICES = 64;
+
+  // Answer register load, in clk edges after the edge that captures the query
+  localparam int QUERY_LATENCY = 5;
+  localparam int QUERY_LATENCY_MAX = 24;
+
+  // Completions captured this long before a query must be seen by it
+  localparam int SETTLE_CYCLES = 16;
+
+  // Margin for a finished core to be reported idle to the dispatcher
+  localparam int IDLE_MARGIN = 64;
+
+  localparam int MAP_CLEAR_CYCLES = 256;
+
+  // Error bits
+  localparam int ERR_RECORD = 0;
+  localparam int ERR_DUPLICATE = 1;
+  localparam int ERR_STALE = 2;
+  localparam int ERR_EVENT = 3;
+  localparam int ERR_DESCRIPTOR = 4;
+
+  // Record kinds
+  localparam int KIND_LOWER = 0;
+  localparam int KIND_UPPER = 1;
+  localparam int KIND_RIGHT = 2;
+  localparam int KIND_LEFT = 3;
+
+  // Event kinds
+  localparam int EVT_COMPLETE = 0;
+  localparam int EVT_QUERY = 1;
+  localparam int EVT_DONE = 2;
+  localparam int EVT_RESERVED = 3;
+
+  // Ring registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONFIG = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_OCCUPANCY = 8'h03;
+  localparam logic [7:0] REG_ERRORS = 8'h04;
+  localparam logic [7:0] REG_OLDEST = 8'h05;
+  localparam logic [7:0] REG_PICTURES = 8'h06;
+
+  // Record outcomes as the model sees them
+  typedef enum int {
+    REC_WRITE,
+    REC_PAIR,
+    REC_BAD,
+    REC_DUPLICATE,
+    REC_CLOSED
+  } outcome_e;
+
+  int failures = 0;
+  int max_messages = 40;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= max_messages)
+      $display("MISMATCH %0t ns: %s", $realtime, message);
+    if (failures == max_messages)
+      $display("MISMATCH further messages suppressed");
+  endfunction
+
+  function automatic int mb_x(int m);
+    return m % COLUMNS;
+  endfunction
+
+  function automatic int mb_y(int m);
+    return m / COLUMNS;
+  endfunction
+
+  function automatic int min_int(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  // Link words
+
+  function automatic logic [127:0] make_descriptor(int first, int count, bit last,
+                                                   logic [7:0] picture_id, logic [63:0] params);
+    logic [127:0] word;
+    word = '0;
+    word[16:0] = first[16:0];
+    word[33:17] = count[16:0];
+    word[34] = last;
+    word[55:48] = picture_id;
+    word[127:64] = params;
+    return word;
+  endfunction
+
+  function automatic logic [31:0] make_event(int kind, int x, int y);
+    logic [31:0] word;
+    word = '0;
+    word[1:0] = kind[1:0];
+    word[10:2] = x[8:0];
+    word[19:11] = y[8:0];
+    return word;
+  endfunction
+
+  function automatic logic [271:0] make_record(int kind, int pos, logic [255:0] payload);
+    logic [271:0] word;
+    word = '0;
+    word[255:0] = payload;
+    word[257:256] = kind[1:0];
+    word[266:258] = pos[8:0];
+    return word;
+  endfunction
+
+  function automatic logic [47:0] make_frame(bit response, bit write, int hop,
+                                             logic [7:0] address, logic [31:0] data);
+    return {response, write, hop[5:0], address, data};
+  endfunction
+
+  // Record payloads
+
+  // References come from a small set and vectors from a narrow range, so
+  // that both sides of every strength rule are met often; now and then a
+  // vector takes an extreme value to catch a 13-bit wrap in the difference.
+  function automatic logic [12:0] random_vector();
+    int pick;
+    pick = $urandom_range(0, 31);
+    if (pick == 0) return 13'h0fff;
+    if (pick == 1) return 13'h1000;
+    return 13'($signed($urandom_range(0, 12)) - 6);
+  endfunction
+
+  function automatic logic [6:0] random_reference();
+    int pick;
+    pick = $urandom_range(0, 7);
+    if (pick < 3) return 7'd127;
+    if (pick < 6) return 7'd0;
+    return 7'($urandom_range(1, 3));
+  endfunction
+
+  function automatic logic [255:0] random_payload();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++)
+      word[32*i +: 32] = $urandom;
+    word[3:0] = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'h0;
+    word[4] = $urandom_range(0, 9) == 0;
+    for (int r = 0; r < 4; r++)
+      word[18 + 7*r +: 7] = random_reference();
+    for (int v = 0; v < 16; v++)
+      word[48 + 13*v +: 13] = random_vector();
+    return word;
+  endfunction
+
+  // Boundary strength and task word
+
+  function automatic logic [2:0] block_strength(logic [255:0] p, logic [255:0] q, int b);
+    int partition;
+    int vp;
+    int vq;
+    bit differ;
+    logic [6:0] ref_p;
+    logic [6:0] ref_q;
+    if (p[4] || q[4]) return 3'd4;
+    if (p[b] || q[b]) return 3'd2;
+    partition = b / 2;
+    differ = 0;
+    for (int l = 0; l < 2; l++) begin
+      ref_p = p[18 + 7*(2*partition + l) +: 7];
+      ref_q = q[18 + 7*(2*partition + l) +: 7];
+      if (ref_p != ref_q) differ = 1;
+    end
+    if (!differ) begin
+      for (int l = 0; l < 2; l++) begin
+        if (p[18 + 7*(2*partition + l) +: 7] != 7'd127) begin
+          for (int c = 0; c < 2; c++) begin
+            vp = int'($signed(p[48 + 13*(4*b + 2*l + c) +: 13]));
+            vq = int'($signed(q[48 + 13*(4*b + 2*l + c) +: 13]));
+            if (vp - vq >= 4 || vq - vp >= 4) differ = 1;
+          end
+        end
+      end
+    end
+    return differ ? 3'd1 : 3'd0;
+  endfunction
+
+  function automatic logic [95:0] task_word(int q_mb, bit left_edge, logic [255:0] p, logic [255:0] q,
+                                            int p_tidx, int q_tidx);
+    logic [95:0] word;
+    word = '0;
+    word[8:0] = 9'(mb_x(q_mb));
+    word[17:9] = 9'(mb_y(q_mb));
+    word[18] = left_edge;
+    for (int b = 0; b < 4; b++)
+      word[19 + 3*b +: 3] = block_strength(p, q, b);
+    word[36:31] = p[10:5];
+    word[42:37] = q[10:5];
+    word[49:43] = 7'(q_tidx);
+    word[56:50] = 7'(p_tidx);
+    return word;
+  endfunction
+
+  function automatic string task_text(logic [95:0] word);
+    return $sformatf("(%0d,%0d) %s bs %0d%0d%0d%0d qp %0d/%0d tidx q %0d p %0d", word[8:0], word[17:9],
+                     word[18] ? "left" : "top", word[21:19], word[24:22], word[27:25], word[30:28],
+                     word[36:31], word[42:37], word[49:43], word[56:50]);
+  endfunction
+
+  // Model state
+
+  typedef struct {
+    int first;
+    int count;
+    int last_mb;
+    bit last;
+    int k;
+    int picture;
+    int number;
+    int seq;
+    int slot;
+    int tidx;
+    logic [7:0] picture_id;
+    logic [63:0] params;
+    bit bad;
+    longint accept_cycle;
+    int set_expected;
+    int set_paired;
+    int set_held;
+    bit set_closed;
+    bit assigned;
+    int core;
+    longint assign_cycle;
+    bit done;
+    longint done_cycle;
+    int records;
+    int unresolved;
+    longint evidence_cycle;
+  } slice_t;
+
+  typedef struct {
+    int slices[$];
+    bit complete;
+    bit released;
+    longint release_cycle;
+    int slot;
+  } picture_t;
+
+  typedef struct {
+    bit upper;
+    logic [255:0] data;
+    int slice;
+  } half_t;
+
+  typedef struct {
+    logic [95:0] word;
+    int p_slice;
+    int q_slice;
+    longint cycle;
+  } task_t;
+
+  typedef struct {
+    int x;
+    int y;
+    longint cycle;
+    logic [3:0] recon;
+    logic [3:0] certain;
+    logic [3:0] in_slice;
+  } query_t;
+
+  typedef struct {
+    int kind;
+    int pos;
+    int m;
+  } record_place_t;
+
+  class sch_model;
+
+    slice_t slices[$];
+    picture_t pictures[$];
+    half_t halves[longint];
+    task_t expected[longint][$];
+    query_t queries[CORES][$];
+    longint completions[int];
+    longint query_log[$];
+    int query_bank_log[$];
+
+    int core_slice[CORES];
+    int last_slice[CORES];
+    int next_assign;
+    int map_picture;
+    logic [4:0] errors;
+    int occupancy;
+    int released;
+    int tasks_expected;
+    int tasks_seen;
+    int answers;
+    longint reset_end_cycle;
+
+    function new();
+      reset(0);
+    endfunction
+
+    // Core-domain reset: every slice, set, record, task and map bit is lost
+    function void reset(longint cycle);
+      slices.delete();
+      pictures.delete();
+      halves.delete();
+      expected.delete();
+      for (int n = 0; n < CORES; n++) begin
+        queries[n].delete();
+        core_slice[n] = -1;
+        last_slice[n] = -1;
+      end
+      completions.delete();
+      query_log.delete();
+      query_bank_log.delete();
+      next_assign = 0;
+      map_picture = -1;
+      errors = '0;
+      occupancy = 0;
+      released = 0;
+      tasks_expected = 0;
+      tasks_seen = 0;
+      answers = 0;
+      reset_end_cycle = cycle;
+    endfunction
+
+    function void clear_errors();
+      errors = '0;
+    endfunction
+
+    // Slice geometry
+
+    function int find_slice(int picture, int m);
+      foreach (pictures[picture].slices[i]) begin
+        int g = pictures[picture].slices[i];
+        if (m >= slices[g].first && m <= slices[g].last_mb) return g;
+      end
+      return -1;
+    endfunction
+
+    function bit record_legal(int g, int kind, int pos);
+      slice_t s = slices[g];
+      case (kind)
+        KIND_LOWER: return pos < s.k && s.first + pos >= COLUMNS;
+        KIND_UPPER: return pos < s.k && s.last_mb - s.k + 1 + pos < LAST_ROW_START;
+        KIND_RIGHT: return pos == 0 && s.first % COLUMNS != 0;
+        default: return pos == 0 && !s.last && (s.last_mb + 1) % COLUMNS != 0;
+      endcase
+    endfunction
+
+    function int record_mb(int g, int kind, int pos);
+      case (kind)
+        KIND_LOWER: return slices[g].first + pos;
+        KIND_UPPER: return slices[g].last_mb - slices[g].k + 1 + pos;
+        KIND_RIGHT: return slices[g].first;
+        default: return slices[g].last_mb;
+      endcase
+    endfunction
+
+    // Every legal record of a slice; grouped by kind unless interleaved
+    function void slice_records(int g, bit interleave, ref record_place_t places[$]);
+      record_place_t place;
+      record_place_t lower[$];
+      record_place_t upper[$];
+      places.delete();
+      for (int pos = 0; pos < slices[g].k; pos++) begin
+        if (record_legal(g, KIND_LOWER, pos)) begin
+          place = '{KIND_LOWER, pos, record_mb(g, KIND_LOWER, pos)};
+          lower.push_back(place);
+        end
+        if (record_legal(g, KIND_UPPER, pos)) begin
+          place = '{KIND_UPPER, pos, record_mb(g, KIND_UPPER, pos)};
+          upper.push_back(place);
+        end
+      end
+      if (record_legal(g, KIND_RIGHT, 0)) begin
+        place = '{KIND_RIGHT, 0, slices[g].first};
+        places.push_back(place);
+      end
+      if (!interleave) begin
+        foreach (lower[i]) places.push_back(lower[i]);
+        foreach (upper[i]) places.push_back(upper[i]);
+      end else begin
+        int i = 0;
+        int j = 0;
+        while (i < lower.size() || j < upper.size()) begin
+          if (j >= upper.size() || (i < lower.size() && lower[i].m <= upper[j].m)) begin
+            places.push_back(lower[i]);
+            i++;
+          end else begin
+            places.push_back(upper[j]);
+            j++;
+          end
+        end
+      end
+      if (record_legal(g, KIND_LEFT, 0)) begin
+        place = '{KIND_LEFT, 0, slices[g].last_mb};
+        places.push_back(place);
+      end
+    endfunction
+
+    function int set_size(int g);
+      int edges = 0;
+      if (slices[g].last) return 0;
+      for (int m = slices[g].last_mb - slices[g].k + 1; m <= slices[g].last_mb; m++)
+        if (m + COLUMNS < MACROBLOCKS) edges++;
+      if ((slices[g].last_mb + 1) % COLUMNS != 0) edges++;
+      return edges;
+    endfunction
+
+    // Descriptors
+
+    function void descriptor(logic [127:0] word, longint cycle);
+      slice_t s;
+      int picture;
+      int expected_first;
+      if (pictures.size() == 0 || pictures[$].complete) begin
+        picture_t p;
+        p.complete = 0;
+        p.released = 0;
+        p.release_cycle = 0;
+        p.slot = pictures.size() % 2;
+        pictures.push_back(p);
+        if (pictures.size() > 2 && !pictures[pictures.size() - 3].released)
+          fail($sformatf("descriptor of picture %0d accepted while picture %0d still holds slot %0d",
+                         pictures.size() - 1, pictures.size() - 3, p.slot));
+      end
+      picture = pictures.size() - 1;
+      if (pictures[picture].slices.size() >= MAX_SLICES) begin
+        errors[ERR_DESCRIPTOR] = 1;
+        return;
+      end
+      s = '{default: 0};
+      s.first = int'(word[16:0]);
+      s.count = int'(word[33:17]);
+      s.last = word[34];
+      s.picture_id = word[55:48];
+      s.params = word[127:64];
+      s.last_mb = s.first + s.count - 1;
+      s.k = min_int(COLUMNS, s.count);
+      s.picture = picture;
+      s.number = pictures[picture].slices.size();
+      s.seq = slices.size() % 256;
+      s.slot = pictures[picture].slot;
+      s.tidx = s.slot * 64 + s.number;
+      s.accept_cycle = cycle;
+      s.core = -1;
+      expected_first = s.number == 0 ? 0 : slices[$].last_mb + 1;
+      if (s.first != expected_first || s.count < 1 || s.count > MACROBLOCKS ||
+          s.last_mb >= MACROBLOCKS || (s.last && s.last_mb != MACROBLOCKS - 1)) begin
+        s.bad = 1;
+        errors[ERR_DESCRIPTOR] = 1;
+      end
+      slices.push_back(s);
+      pictures[picture].slices.push_back(slices.size() - 1);
+      if (s.last) pictures[picture].complete = 1;
+      slices[$].set_expected = s.bad ? -1 : set_size(slices.size() - 1);
+      if (slices[$].set_expected == 0) close_set(slices.size() - 1, cycle);
+    endfunction
+
+    // Assignments
+
+    function bit certainly_idle(int n, longint cycle);
+      int g;
+      if (core_slice[n] >= 0) return 0;
+      g = last_slice[n];
+      if (g < 0) return 1;
+      if (slices[g].unresolved != 0) return 0;
+      return cycle > slices[g].done_cycle + IDLE_MARGIN && cycle > slices[g].evidence_cycle + IDLE_MARGIN;
+    endfunction
+
+    function int assignment(int n, logic [127:0] word, longint cycle);
+      logic [127:0] want;
+      int g;
+      int previous;
+      longint finished;
+      if (next_assign >= slices.size()) begin
+        fail($sformatf("core %0d: assignment %h with no descriptor waiting", n, word));
+        return -1;
+      end
+      g = next_assign;
+      want = '0;
+      want[16:0] = slices[g].first[16:0];
+      want[33:17] = slices[g].count[16:0];
+      want[34] = slices[g].last;
+      want[41:35] = slices[g].tidx[6:0];
+      want[55:48] = slices[g].picture_id;
+      want[127:64] = slices[g].params;
+      if (word !== want)
+        fail($sformatf("core %0d: assignment %h, expected slice %0d of picture %0d as %h",
+                       n, word, slices[g].number, slices[g].picture, want));
+      if (core_slice[n] >= 0)
+        fail($sformatf("core %0d: given slice %0d while it holds slice %0d", n, g, core_slice[n]));
+      for (int lower = 0; lower < n; lower++)
+        if (certainly_idle(lower, cycle))
+          fail($sformatf("slice %0d went to core %0d while core %0d was idle", g, n, lower));
+      if (cycle < reset_end_cycle + MAP_CLEAR_CYCLES)
+        fail($sformatf("core %0d: assignment in cycle %0d, before the map clear after the reset in cycle %0d",
+                       n, cycle, reset_end_cycle));
+      if (slices[g].number == 0 && slices[g].picture > 0) begin
+        previous = slices[g].picture - 1;
+        finished = 0;
+        foreach (pictures[previous].slices[i]) begin
+          int h = pictures[previous].slices[i];
+          if (!slices[h].done)
+            fail($sformatf("picture %0d starts while slice %0d of picture %0d is not done",
+                           slices[g].picture, slices[h].number, previous));
+          else if (slices[h].done_cycle > finished)
+            finished = slices[h].done_cycle;
+        end
+        if (!pictures[previous].complete)
+          fail($sformatf("picture %0d starts before picture %0d has its last slice", slices[g].picture, previous));
+        if (cycle < finished + MAP_CLEAR_CYCLES)
+          fail($sformatf("picture %0d starts in cycle %0d, less than a map clear after cycle %0d",
+                         slices[g].picture, cycle, finished));
+      end
+      if (slices[g].picture != map_picture) begin
+        completions.delete();
+        map_picture = slices[g].picture;
+      end
+      slices[g].assigned = 1;
+      slices[g].core = n;
+      slices[g].assign_cycle = cycle;
+      core_slice[n] = g;
+      next_assign++;
+      return g;
+    endfunction
+
+    // Records
+
+    function outcome_e record(int n, logic [271:0] word, longint cycle);
+      int g;
+      int kind;
+      int pos;
+      int m;
+      int q;
+      int owner;
+      bit upper;
+      bit left_edge;
+      longint key;
+      g = core_slice[n];
+      kind = int'(word[257:256]);
+      pos = int'(word[266:258]);
+      if (g < 0 || word[271:267] != 0 || slices[g].bad || !record_legal(g, kind, pos)) begin
+        errors[ERR_RECORD] = 1;
+        return REC_BAD;
+      end
+      slices[g].records++;
+      m = record_mb(g, kind, pos);
+      case (kind)
+        KIND_LOWER: begin q = m; owner = find_slice(slices[g].picture, m - COLUMNS); upper = 0; left_edge = 0; end
+        KIND_UPPER: begin q = m + COLUMNS; owner = g; upper = 1; left_edge = 0; end
+        KIND_RIGHT: begin q = m; owner = g - 1; upper = 0; left_edge = 1; end
+        default: begin q = m + 1; owner = g; upper = 1; left_edge = 1; end
+      endcase
+      if (owner < 0 || slices[owner].set_closed) begin
+        errors[ERR_DUPLICATE] = 1;
+        return REC_CLOSED;
+      end
+      key = (longint'(slices[g].picture) << 20) | (longint'(left_edge) << 17) | longint'(q);
+      if (!halves.exists(key)) begin
+        half_t h;
+        h.upper = upper;
+        h.data = word[255:0];
+        h.slice = g;
+        halves[key] = h;
+        occupancy++;
+        slices[owner].set_held++;
+        slices[g].unresolved++;
+        return REC_WRITE;
+      end
+      if (halves[key].upper == upper) begin
+        errors[ERR_DUPLICATE] = 1;
+        return REC_DUPLICATE;
+      end
+      begin
+        task_t t;
+        longint task_key;
+        half_t other = halves[key];
+        int p_slice = upper ? g : other.slice;
+        int q_slice = upper ? other.slice : g;
+        logic [255:0] p_data = upper ? word[255:0] : other.data;
+        logic [255:0] q_data = upper ? other.data : word[255:0];
+        t.word = task_word(q, left_edge, p_data, q_data, slices[p_slice].tidx, slices[q_slice].tidx);
+        t.p_slice = p_slice;
+        t.q_slice = q_slice;
+        t.cycle = cycle;
+        task_key = (longint'(slices[g].slot) << 18) | (longint'(left_edge) << 17) | longint'(q);
+        expected[task_key].push_back(t);
+        tasks_expected++;
+        halves.delete(key);
+        occupancy--;
+        slices[owner].set_held--;
+        slices[owner].set_paired++;
+        slices[g].unresolved++;
+        if (slices[owner].set_paired == slices[owner].set_expected) close_set(owner, cycle);
+      end
+      return REC_PAIR;
+    endfunction
+
+    function void close_set(int g, longint cycle);
+      slices[g].set_closed = 1;
+      if (slices[g].set_held != 0) errors[ERR_STALE] = 1;
+      check_release(cycle);
+    endfunction
+
+    function bit picture_finished(int p);
+      if (!pictures[p].complete) return 0;
+      foreach (pictures[p].slices[i]) begin
+        int g = pictures[p].slices[i];
+        if (!slices[g].done || !slices[g].set_closed) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Pictures release in order
+    function void check_release(longint cycle);
+      foreach (pictures[p]) begin
+        if (pictures[p].released) continue;
+        if (!picture_finished(p)) return;
+        pictures[p].released = 1;
+        pictures[p].release_cycle = cycle;
+        released++;
+      end
+    endfunction
+
+    // Tasks
+
+    function void task_out(logic [95:0] word, longint cycle);
+      longint key;
+      int found;
+      key = (longint'(word[49]) << 18) | (longint'(word[18]) << 17) |
+            longint'(int'(word[17:9]) * COLUMNS + int'(word[8:0]));
+      tasks_seen++;
+      if (word[95:57] != 0)
+        fail($sformatf("task %h has bits 95:57 set", word));
+      if (word[8:0] >= COLUMNS || word[17:9] >= ROWS || !expected.exists(key) || expected[key].size() == 0) begin
+        fail($sformatf("task not expected: %s", task_text(word)));
+        return;
+      end
+      found = -1;
+      foreach (expected[key][i])
+        if (expected[key][i].word == word && found < 0) found = i;
+      if (found < 0) begin
+        fail($sformatf("task %s, expected %s", task_text(word), task_text(expected[key][0].word)));
+        found = 0;
+      end
+      resolve(expected[key][found].p_slice, cycle);
+      resolve(expected[key][found].q_slice, cycle);
+      expected[key].delete(found);
+      if (expected[key].size() == 0) expected.delete(key);
+    endfunction
+
+    function void resolve(int g, longint cycle);
+      slices[g].unresolved--;
+      if (cycle > slices[g].evidence_cycle) slices[g].evidence_cycle = cycle;
+    endfunction
+
+    function int set_tasks_pending(int owner);
+      int count = 0;
+      foreach (expected[key])
+        foreach (expected[key][i])
+          if (expected[key][i].p_slice == owner) count++;
+      return count;
+    endfunction
+
+    function int tasks_pending();
+      return tasks_expected - tasks_seen;
+    endfunction
+
+    function void report_missing_tasks();
+      int shown = 0;
+      foreach (expected[key]) begin
+        foreach (expected[key][i]) begin
+          if (shown < 8)
+            fail($sformatf("task never sent: %s", task_text(expected[key][i].word)));
+          shown++;
+        end
+      end
+      if (shown > 8) fail($sformatf("%0d tasks never sent in all", shown));
+    endfunction
+
+    // Events
+
+    function void event_in(int n, logic [31:0] word, longint cycle);
+      int kind = int'(word[1:0]);
+      int x = int'(word[10:2]);
+      int y = int'(word[19:11]);
+      int m = y * COLUMNS + x;
+      int g = core_slice[n];
+      bit outside = x >= COLUMNS || y >= ROWS;
+      if (kind == EVT_RESERVED || g < 0) begin
+        errors[ERR_EVENT] = 1;
+        return;
+      end
+      case (kind)
+        EVT_DONE: begin
+          slices[g].done = 1;
+          slices[g].done_cycle = cycle;
+          last_slice[n] = g;
+          core_slice[n] = -1;
+          check_release(cycle);
+        end
+        EVT_COMPLETE: begin
+          if (outside || m < slices[g].first || m > slices[g].last_mb)
+            errors[ERR_EVENT] = 1;
+          else if (!completions.exists(m))
+            completions[m] = cycle;
+        end
+        default: begin
+          if (outside) errors[ERR_EVENT] = 1;
+          else add_query(n, g, x, y, cycle);
+        end
+      endcase
+    endfunction
+
+    // Neighbour order: left, upper-left, upper, upper-right
+    function void add_query(int n, int g, int x, int y, longint cycle);
+      query_t q;
+      int dx[4] = '{-1, -1, 0, 1};
+      int dy[4] = '{0, -1, -1, -1};
+      q.x = x;
+      q.y = y;
+      q.cycle = cycle;
+      for (int b = 0; b < 4; b++) begin
+        int nx = x + dx[b];
+        int ny = y + dy[b];
+        int nm = ny * COLUMNS + nx;
+        q.recon[b] = 0;
+        q.certain[b] = 1;
+        q.in_slice[b] = 0;
+        if (nx < 0 || nx >= COLUMNS || ny < 0) continue;
+        q.in_slice[b] = nm >= slices[g].first;
+        if (completions.exists(nm)) begin
+          if (completions[nm] + SETTLE_CYCLES <= cycle) q.recon[b] = 1;
+          else if (completions[nm] < cycle) q.certain[b] = 0;
+        end
+      end
+      queries[n].push_back(q);
+      query_log.push_back(cycle);
+      query_bank_log.push_back(x % 16);
+      while (query_log.size() > 64) begin
+        void'(query_log.pop_front());
+        void'(query_bank_log.pop_front());
+      end
+    endfunction
+
+    function bit query_contended(query_t q);
+      int hits = 0;
+      foreach (query_log[i])
+        if (query_bank_log[i] == q.x % 16 && query_log[i] <= q.cycle && query_log[i] + 8 >= q.cycle) hits++;
+      return hits > 1;
+    endfunction
+
+    function void response(int n, logic [31:0] word, longint cycle);
+      int x = int'(word[8:0]);
+      int y = int'(word[17:9]);
+      logic [3:0] recon = word[21:18];
+      logic [3:0] avail = word[25:22];
+      int found = -1;
+      query_t q;
+      foreach (queries[n][i])
+        if (found < 0 && queries[n][i].x == x && queries[n][i].y == y) found = i;
+      if (found < 0) begin
+        fail($sformatf("core %0d: answer %h for (%0d,%0d) with no query waiting", n, word, x, y));
+        return;
+      end
+      q = queries[n][found];
+      queries[n].delete(found);
+      answers++;
+      if (word[31:26] != 0)
+        fail($sformatf("core %0d: answer %h has bits 31:26 set", n, word));
+      if (((recon ^ q.recon) & q.certain) != 0)
+        fail($sformatf("core %0d: query (%0d,%0d) from cycle %0d: reconstructed %b, expected %b (bits %b certain)",
+                       n, x, y, q.cycle, recon, q.recon, q.certain));
+      if (avail != (recon & q.in_slice))
+        fail($sformatf("core %0d: query (%0d,%0d): available %b, expected %b (reconstructed %b, in slice %b)",
+                       n, x, y, avail, recon & q.in_slice, recon, q.in_slice));
+      if (!query_contended(q) && cycle - q.cycle != QUERY_LATENCY)
+        fail($sformatf("core %0d: uncontended query (%0d,%0d) captured in cycle %0d answered after %0d cycles, expected %0d",
+                       n, x, y, q.cycle, cycle - q.cycle, QUERY_LATENCY));
+      if (cycle - q.cycle < QUERY_LATENCY)
+        fail($sformatf("core %0d: query (%0d,%0d) answered after %0d cycles", n, x, y, cycle - q.cycle));
+    endfunction
+
+    function void check_queries(longint cycle);
+      for (int n = 0; n < CORES; n++)
+        foreach (queries[n][i])
+          if (queries[n][i].cycle + QUERY_LATENCY_MAX == cycle)
+            fail($sformatf("core %0d: query (%0d,%0d) from cycle %0d not answered within %0d cycles",
+                           n, queries[n][i].x, queries[n][i].y, queries[n][i].cycle, QUERY_LATENCY_MAX));
+    endfunction
+
+    function int queries_pending();
+      int count = 0;
+      for (int n = 0; n < CORES; n++) count += queries[n].size();
+      return count;
+    endfunction
+
+    // Registers at a quiet point
+
+    function logic [31:0] status_word();
+      logic [31:0] word = '0;
+      word[1] = 1;
+      for (int n = 0; n < CORES; n++)
+        if (core_slice[n] >= 0) word[1] = 0;
+      foreach (pictures[p])
+        if (!pictures[p].released) word[2 + pictures[p].slot] = 1;
+      return word;
+    endfunction
+
+    // Oldest unfinished slice and oldest open set, or -1
+    function int oldest_unfinished();
+      foreach (slices[g])
+        if (!slices[g].done) return g;
+      return -1;
+    endfunction
+
+    function int oldest_open_set();
+      foreach (slices[g])
+        if (!slices[g].set_closed) return g;
+      return -1;
+    endfunction
+
+  endclass
+
+endpackage

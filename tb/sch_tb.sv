@@ -894,7 +894,7 @@ module sch_tb;
     first = add_picture(counts, 8'h51);
     plan = plan_default();
     plan.skip_records = 1;
-    plan.hold_done = 1;
+    plan.skip_done = 1;
     for (int i = 0; i < 8; i++) plans[first + i] = plan;
     wait_assigned(first + 7, 3000, "queries");
     for (int n = 0; n < CORES; n++)

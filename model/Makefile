@@ -25,9 +25,13 @@ bank_MODEL := sch_bank.m
 bank_SET :=
 bank_stall_MODEL := sch_bank.m
 bank_stall_SET := PF_STALL=true
+bank_short_MODEL := sch_bank.m
+bank_short_SET := TRANSPORT_STAGE=false
+bank_short_stall_MODEL := sch_bank.m
+bank_short_stall_SET := TRANSPORT_STAGE=false PF_STALL=true
 
 CHECKS := sets sets_stray sets_crowded sets_crowded_stray sets_wide \
-          sets_wide_stray bank bank_stall
+          sets_wide_stray bank bank_stall bank_short bank_short_stall
 
 # the specification as written, kept to replay its counterexamples
 written_MODEL := sch_sets.m
@@ -39,10 +43,19 @@ written_crowded_SET := $(AS_WRITTEN) $(CROWDED)
 
 WRITTEN := written written_stray written_crowded
 
+# One thread gives the same shortest trace on every run.
+$(WRITTEN:%=$(BUILD)/%.c): RUMURFLAGS += --threads 1
+
 # broken variants, each of which must fail with its own message
 probe_blind_MODEL := sch_bank.m
 probe_blind_SET := PROBE_CHECKS_SLOT_STAGE=false
 probe_blind_EXPECT := without a free queue entry|granted without a credit
+probe_blind_short_MODEL := sch_bank.m
+probe_blind_short_SET := TRANSPORT_STAGE=false PROBE_CHECKS_SLOT_STAGE=false
+probe_blind_short_EXPECT := without a free queue entry|granted without a credit
+no_plane_hold_MODEL := sch_sets.m
+no_plane_hold_SET := PLANE_HOLD=false
+no_plane_hold_EXPECT := no error bit without a stray record
 wide_one_bit_MODEL := sch_sets.m
 wide_one_bit_SET := $(WIDE) GEN_BITS=1
 wide_one_bit_EXPECT := deadlock
@@ -50,7 +63,7 @@ wide_table4_MODEL := sch_sets.m
 wide_table4_SET := $(WIDE) TABLE=4
 wide_table4_EXPECT := deadlock
 
-BROKEN := probe_blind wide_one_bit wide_table4
+BROKEN := probe_blind probe_blind_short no_plane_hold wide_one_bit wide_table4
 
 .PHONY: model as-written broken clean
 .SECONDEXPANSION:

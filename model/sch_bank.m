@@ -7,8 +7,8 @@ const
   EDGES: 4;
   TASK_QUEUE: 2;
 
-  -- model options
   PF_STALL: false;
+  TRANSPORT_STAGE: true;
   PROBE_CHECKS_SLOT_STAGE: true;
 
 type
@@ -288,8 +288,12 @@ begin
   strength2 := strength1;
   strength1 := sram_stage;
   sram_stage := slot_stage;
-  slot_stage := bank_input;
-  bank_input := new_input;
+  if TRANSPORT_STAGE then
+    slot_stage := bank_input;
+    bank_input := new_input;
+  else
+    slot_stage := new_input;
+  end;
   if grant then
     granted[chosen] := granted[chosen] + 1;
     grant_pointer := (chosen + 1) % PORTS;
@@ -315,6 +319,9 @@ begin
 end;
 
 -- properties
+
+invariant "every edge has one task at the end"
+  !all_done() | forall e: edge_t do tasks[e] = 1 & slot[e] = EMPTY end;
 
 invariant "credits, queued tasks and reservations add up to the queue"
   credits + task_count + reserved_in_pipeline() = TASK_QUEUE;

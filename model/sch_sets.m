@@ -16,6 +16,7 @@ const
 
   LAYOUT: 0;
   STRAY: false;
+  PLANE_HOLD: true;
 
   -- fixes
   UNOPENED_WAITS: true;
@@ -372,7 +373,7 @@ begin
   if set_state[u] = UNOPENED | u < oldest | u >= oldest + WINDOW then
     return false;
   end;
-  if u >= oldest + PLANES then
+  if PLANE_HOLD & u >= oldest + PLANES then
     if set_state[u - PLANES] = OPEN & layout_overlap[u] then
       return false;
     end;

@@ -16,7 +16,7 @@ The core is a rectangle 1.4 times as wide as high, sized for 55%
 utilisation (standard cells and macros over the core) at the first
 synthesis. The floorplan stage computes it from the netlist, then rounds
 the width up to 40 sites and the height up to an even number of rows. The
-first synthesis fixed it at 434.16 x 308.88 um, and these numbers are now
+first synthesis fixed it at 419.04 x 298.08 um, and these numbers are now
 frozen as ``core_width`` and ``core_height`` in ``flow/setup.tcl``, so the
 pins and macros stay where the top level expects them. Cleared, the two
 settings are computed again.
@@ -29,25 +29,25 @@ settings are computed again.
      - first synthesis
    * - standard cells
      - 15,000 um2
-     - 27,840 um2 (184,056 cells, 44,674 registers)
+     - 22,778 um2 (147,771 cells, 37,118 registers)
    * - macros
      - 45,538 um2
      - 45,538 um2
    * - core area at 55%
      - 110,069 um2
-     - 133,410 um2
+     - 124,211 um2
    * - core (rounded)
      - 393.12 x 280.80 um
-     - 434.16 x 308.88 um
+     - 419.04 x 298.08 um
    * - die (2.16 um margin)
      - 397.44 x 285.12 um
-     - 438.48 x 313.20 um
+     - 423.36 x 302.40 um
 
 The macro area is 16 x 16.72 x 84 (map), 8 x 33.25 x 84 (store) and
-2 x 16.72 x 21.6 (slice table). The first synthesis came out at 1.86 times
-the planned cell area, so the block is 10% wider and higher than planned.
-Swapping the flops for scan flops adds 3,257 um2 and takes the floorplan
-from 54.7% to 57.1%.
+2 x 16.72 x 21.6 (slice table). The first synthesis, with two boundary-store
+banks, came out at 1.52 times the planned cell area, so the block is 6.6%
+wider and 6.2% higher than planned. Swapping the flops for scan flops adds
+2,705 um2 and takes the floorplan from 54.7% to 56.9%.
 
 Macros
 ------
@@ -70,17 +70,17 @@ west edge for the first synthesis.
      - outer column R0 (banks 0 to 2, facing the port strip), middle
        column MY and inner column R0 (banks 6 and 7) facing each other
        across 20 um
-     - 33.2, 51.0, 87.8
+     - 27.6, 45.4, 82.1
    * - boundary store
-     - banks 0 to 7
+     - 8 macros
      - two rows of two facing pairs (MY then R0, 18 um apart), the
        crossbar queues, arbiters and window in the channel between the rows
-     - 135.5 to 305.6
+     - 124.2 to 294.3
    * - east map field
      - banks 8 to 15
      - inner column MY (banks 14 and 15) facing the middle column R0, outer
        column MY facing the port strip
-     - 319.4, 356.1, 373.9
+     - 308.1, 344.8, 362.6
    * - slice table
      - two halves
      - facing pair (14 um apart) above the store, 10.8 um below the north
@@ -93,12 +93,14 @@ vertically (254.16 um tall). The inner columns fill only their lower two
 slots. In the east the empty slot holds the keep-out, in the west it leaves
 room for the logic between the map and the store.
 
-The store's rows are 0.15 of the core height apart (46.3 um), and the pair
-of rows is centred vertically, which leaves 47.2 um above it for the slice
+The store's rows are 0.15 of the core height apart (44.7 um), and the pair
+of rows is centred vertically, which leaves 42.7 um above it for the slice
 table, dispatcher and ring node and as much below for the task merge. The
-store ends 2.16 um west of the keep-out. What is left in the west (62.1 um)
-is split evenly between the west port strip and the channel between the map
-and the store. The east port strip takes what is left in the east (45.7 um).
+store's macros are taken in name order, so with two banks the south row
+holds bank 0 and the north row bank 1. The store ends 2.16 um west of the
+keep-out. What is left in the west (50.8 um) is split evenly between the
+west port strip and the channel between the map and the store. The east
+port strip takes what is left in the east (41.9 um).
 
 Keep-out
 --------
@@ -137,11 +139,11 @@ The pins sit on the edge that faces the unit they talk to.
    * - west
      - cores 0 to 3, 471 pins each
      - M4, M6 alternating
-     - 0.158 um
+     - 0.152 um
    * - east
      - cores 4 to 7, 471 pins each
      - M4, M6 alternating
-     - 0.158 um
+     - 0.152 um
    * - north
      - ``ring_out_*``, ``ring_in_*``, ``ring_clk``, ``ring_rst_n``,
        ``clk``, ``rst_n``, ``prs_desc_*``
@@ -154,8 +156,8 @@ The pins sit on the edge that faces the unit they talk to.
      - 0.576 um
 
 Each side is cut into four bands, one a core, 6 um in from the corners.
-Core 0 and core 4 are northmost. A band of 74.2 um holds 471 pins, so pins
-on one layer stand 0.315 um apart, 6.6 M4 tracks or 4.9 M6 tracks. Inside a
+Core 0 and core 4 are northmost. A band of 71.5 um holds 471 pins, so pins
+on one layer stand 0.304 um apart, 6.3 M4 tracks or 4.7 M6 tracks. Inside a
 band the order runs north to south: record (``valid``, ``ready``, data bits
 0 to 271), event (``valid``, ``ready``, bits 0 to 31), answer (``valid``,
 bits 0 to 31), assignment (``valid``, ``ready``, bits 0 to 127). The north
@@ -212,7 +214,7 @@ median cuts in x and y (four columns of four), and each group is walked in
 a snake over bins of 16 rows. ``scan_in[i]`` feeds chain i, and its last
 flop drives ``scan_out[i]`` in place of the tie that synthesis left there.
 The chains therefore differ by at most one flop. With the first synthesis
-they hold 2,791 or 2,792 flops.
+they hold 2,319 or 2,320 flops.
 
 The flops clocked by ``ring_clk`` form one segment at the head of the chain
 nearest to them. A ``DLLx1`` lockup latch on ``ring_clk`` closes the

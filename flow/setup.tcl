@@ -38,13 +38,13 @@ foreach macro $macro_masters {
 }
 
 # Floorplan
-# Frozen at the first synthesis (27,840 um2 of cells). Cleared, they are
+# Frozen at the first synthesis (22,778 um2 of cells). Cleared, they are
 # computed again from the netlist for 55% utilisation.
 set target_utilisation 0.55
 set utilisation_band {0.53 0.60}
 set aspect_ratio 1.4
-set core_width 434.16
-set core_height 308.88
+set core_width 419.04
+set core_height 298.08
 set core_margin 2.16
 set site_name asap7sc7p5t
 set row_height 0.270

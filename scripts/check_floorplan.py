@@ -299,7 +299,8 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
                 fail("macros", "%s faces %s across under %.1f um" % (name, other, channel))
 
     # Scan chains
-    traced = trace_chains(design) if design["nets"] else {}
+    stitched = any(term == "SI" for pins in design["nets"].values() for _, term in pins)
+    traced = trace_chains(design) if stitched else {}
     for index, flops in sorted(traced.items()):
         if flops is None:
             fail("chains", "scan_in[%d] does not reach scan_out[%d] through one scan input at a time" % (index, index))

@@ -63,6 +63,7 @@ module sch_map_bank
 
   // SRAM input register and the read's own fields
   logic sram_enable;
+  logic clear_pending;
   logic sram_write;
   logic [7:0] sram_address;
   logic [127:0] sram_write_data;
@@ -110,7 +111,9 @@ module sch_map_bank
     .gated_clk(gated_clk)
   );
 
-  assign busy = sram_enable || writeback_pending || data_valid || result_valid;
+  // The macro's enable register feeds the macro alone, so it stays beside
+  // it; the gate and the busy flag use the pending flags instead.
+  assign busy = read_pending || writeback_pending || clear_pending || data_valid || result_valid;
 
   // Arbitration, queries first
   assign writeback_due = data_valid && !data_query;
@@ -157,10 +160,12 @@ module sch_map_bank
       sram_enable <= 1'b0;
       read_pending <= 1'b0;
       writeback_pending <= 1'b0;
+      clear_pending <= 1'b0;
     end else begin
       sram_enable <= clear_write || (writeback_due ? !old_bit_set : request_valid);
       read_pending <= !clear_write && request_valid;
       writeback_pending <= !clear_write && writeback_due;
+      clear_pending <= clear_write;
     end
   end
 

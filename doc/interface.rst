@@ -239,9 +239,15 @@ and its edge are:
      - ``pos = 0``, slice not last, ``(last + 1) mod 480 != 0``
 
 A record that is not legal, or has a reserved bit set, is accepted and
-dropped, and sets error bit 0. A core must send a slice's records in
-macroblock order, with the kind 0 record of a macroblock before its kind 1
-record.
+dropped, and sets error bit 0.
+
+A core sends each kind of record in increasing position, and the kind 0
+record of a macroblock before its kind 1 record. Kind-major order (every
+kind 0 record, then every kind 1 record) and macroblock order both keep
+these rules. A record whose position is not above the last accepted record
+of its kind from the same slice, or a second kind 2 or kind 3 record, is a
+duplicate: it is accepted and dropped, and sets error bit 1. So a repeated
+record never reaches the store.
 
 Record layout (bits 255:0), for the four 4x4 blocks along the edge (left to
 right for a top edge, top to bottom for a left edge):
@@ -285,7 +291,9 @@ that holds ``m - 480``. The last slice of a picture has an empty set, which
 closes as soon as it is opened.
 
 A set is open from its slice's descriptor until all its edges have paired.
-It then closes. A record is admitted to a bank only if one of these holds:
+It then closes. The store tracks up to 16 sets, from the oldest open one in
+sequence order. A record is admitted to a bank only if its set is among
+those 16, has been opened, and one of these holds:
 
 * its set is one of the eight oldest sets in sequence order starting with the
   oldest open set, and no older open set among them shares its plane and
@@ -294,7 +302,15 @@ It then closes. A record is admitted to a bank only if one of these holds:
 * it is a left-edge record (kind 2 or 3).
 
 A record that is not admitted waits at the head of its port's queue, and the
-records behind it wait too.
+records behind it wait too. A record whose set has already closed is a
+duplicate and is dropped with error bit 1.
+
+The parser's stream must keep one limit so that the 16 tracked sets always
+hold every set that the oldest open set waits on: any 480 consecutive
+macroblocks of a picture hold the first macroblock of at most 15 slices.
+(The slices that hold the lower neighbours of set u start within 480
+macroblocks after u's last one.) A stream that breaks the limit can stall
+the store.
 
 Record pairing
 --------------
@@ -311,7 +327,9 @@ empty, holds an upper (or left) half, or holds a lower (or right) half.
 * A record whose slot holds its own half is dropped and sets error bit 1. The
   slot is unchanged.
 * A record whose slot holds a half of another set that shares the plane (a
-  stale half) replaces it and sets error bit 2.
+  stale half, told apart by a generation bit, bit 2 of ``seq``) replaces it
+  and sets error bit 2. Duplicates are dropped at the port, so this is a
+  safety net only.
 
 When a set closes and its count of halves still held is not zero, error bit 2
 is set. The halves stay until a later record replaces them.

@@ -1,10 +1,9 @@
 // The dispatcher takes slice descriptors into the slice table and, in
 // sequence order, opens their sets in the window and hands the slices to idle
-// ports. The opener and the assigner each read a descriptor back from the
-// table, which they share round robin with the ports' set-tracking reads, and
-// convert addresses to (x, y) with their own nine-step divider. A picture
-// starts after the map is cleared, and its slot is released once its slices
-// are finished and the window has moved past it.
+// ports. Intake converts each slice's first and last address to (x, y) with a
+// nine-step divider and stores the coordinates in place of the linear address,
+// so the opener and the assigner only read the table back. The table has one
+// port, shared round robin with the ports' set-tracking reads.
 module sch_dispatch
   import sch_pkg::*;
 (
@@ -61,9 +60,12 @@ module sch_dispatch
   localparam logic [COORD_W-1:0] LAST_ROW = COORD_W'(MB_ROWS - 1);
   localparam logic [MB_W:0] PICTURE_END = (MB_W + 1)'(MB_TOTAL);
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     INTAKE_EMPTY,
     INTAKE_CHECK,
+    INTAKE_FIRST,
+    INTAKE_SUM,
+    INTAKE_LAST,
     INTAKE_STORE
   } intake_state_t;
 
@@ -71,20 +73,15 @@ module sch_dispatch
     OPEN_IDLE,
     OPEN_REQUEST,
     OPEN_WAIT,
-    OPEN_SUM,
-    OPEN_DIVIDE,
     OPEN_COLUMNS,
     OPEN_EXPECTED,
     OPEN_OFFER
   } open_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     ASSIGN_IDLE,
     ASSIGN_REQUEST,
     ASSIGN_WAIT,
-    ASSIGN_FIRST,
-    ASSIGN_SUM,
-    ASSIGN_LAST,
     ASSIGN_READY
   } assign_state_t;
 
@@ -93,6 +90,18 @@ module sch_dispatch
     PICTURE_CLEAR,
     PICTURE_RUN
   } picture_state_t;
+
+  // Slice-table word: the descriptor with both ends as (x, y)
+  typedef struct packed {
+    logic [63:0] params;
+    logic [7:0] picture_id;
+    logic [COORD_W-1:0] last_y;
+    logic [COORD_W-1:0] last_x;
+    logic last;
+    logic [MB_W-1:0] count;
+    logic [COORD_W-1:0] first_y;
+    logic [COORD_W-1:0] first_x;
+  } table_entry_t;
 
   // One step of m div 480: subtract 480 * 2^step where it fits
   function automatic logic [MB_W+COORD_W-1:0] divide_step(
@@ -108,13 +117,20 @@ module sch_dispatch
     return {difference[MB_W-1:0], quotient | (COORD_W'(1) << step)};
   endfunction
 
+  function automatic logic [MB_W-1:0] linear(input logic [COORD_W-1:0] x, input logic [COORD_W-1:0] y);
+    return (MB_W'(y) << 9) - (MB_W'(y) << 5) + MB_W'(x);
+  endfunction
+
   function automatic logic [COORD_W-1:0] edge_length(input logic [MB_W-1:0] count);
     return count >= MB_W'(MB_COLS) ? EDGE_MAX : count[COORD_W-1:0];
   endfunction
 
   // descriptor intake
   intake_state_t intake_state;
+  // reserved descriptor bits are not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] desc;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [MB_W:0] desc_end;
   logic desc_in_order;
   logic desc_drop;
@@ -124,6 +140,11 @@ module sch_dispatch
   logic [COUNT_W-1:0] intake_num;
   logic [SEQ_W-1:0] intake_seq;
   logic [MB_W:0] expected_first;
+  logic [MB_W-1:0] intake_remainder;
+  logic [COORD_W-1:0] intake_quotient;
+  logic [3:0] intake_step;
+  logic [COORD_W-1:0] intake_first_x;
+  logic [COORD_W-1:0] intake_first_y;
 
   // picture slots
   logic [1:0][COUNT_W-1:0] slot_count;
@@ -139,11 +160,13 @@ module sch_dispatch
   logic table_enable;
   logic table_write;
   logic [TIDX_W-1:0] table_address;
-  logic [127:0] table_write_data;
+  table_entry_t table_write_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] table_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  table_entry_t table_entry;
   logic [CORES-1:0] port_read;
+  logic [CORES-1:0] port_data;
   logic open_read;
   logic open_data;
   logic assign_read;
@@ -154,11 +177,10 @@ module sch_dispatch
   logic open_slot;
   logic [COUNT_W-1:0] open_num;
   logic [SEQ_W-1:0] open_seq;
-  logic [MB_W-1:0] open_remainder;
-  logic [COORD_W-1:0] open_quotient;
-  logic [3:0] open_step;
   logic [MB_W-1:0] open_count;
   logic open_last;
+  logic [COORD_W-1:0] open_last_x;
+  logic [COORD_W-1:0] open_last_y;
   logic [COORD_W-1:0] open_last_row;
   logic [COORD_W-1:0] open_edge;
 
@@ -168,17 +190,7 @@ module sch_dispatch
   logic assign_slot;
   logic [COUNT_W-1:0] assign_num;
   logic [SEQ_W-1:0] assign_seq;
-  logic [MB_W-1:0] assign_remainder;
-  logic [COORD_W-1:0] assign_quotient;
-  logic [3:0] assign_step;
-  logic [MB_W-1:0] slice_first;
-  logic [MB_W-1:0] slice_count;
-  logic slice_last;
-  logic [7:0] slice_picture;
-  logic [63:0] slice_params;
-  logic [MB_W-1:0] slice_last_mb;
-  logic [COORD_W-1:0] slice_first_x;
-  logic [COORD_W-1:0] slice_first_y;
+  table_entry_t slice;
   logic assign_go;
   logic all_idle;
 
@@ -218,7 +230,20 @@ module sch_dispatch
           end
         end
         INTAKE_CHECK: begin
-          intake_state <= INTAKE_STORE;
+          intake_state <= INTAKE_FIRST;
+        end
+        INTAKE_FIRST: begin
+          if (intake_step == '0) begin
+            intake_state <= INTAKE_SUM;
+          end
+        end
+        INTAKE_SUM: begin
+          intake_state <= INTAKE_LAST;
+        end
+        INTAKE_LAST: begin
+          if (intake_step == '0) begin
+            intake_state <= INTAKE_STORE;
+          end
         end
         default: begin
           if (desc_finish) begin
@@ -233,10 +258,28 @@ module sch_dispatch
     if (desc_valid && desc_ready) begin
       desc <= desc_data;
     end
-    if (intake_state == INTAKE_CHECK) begin
-      desc_end <= (MB_W + 1)'(desc[16:0]) + (MB_W + 1)'(desc[33:17]);
-      desc_in_order <= (MB_W + 1)'(desc[16:0]) == expected_first;
-    end
+    unique case (intake_state)
+      INTAKE_CHECK: begin
+        desc_end <= (MB_W + 1)'(desc[16:0]) + (MB_W + 1)'(desc[33:17]);
+        desc_in_order <= (MB_W + 1)'(desc[16:0]) == expected_first;
+        intake_remainder <= desc[16:0];
+        intake_quotient <= '0;
+        intake_step <= 4'd8;
+      end
+      INTAKE_FIRST, INTAKE_LAST: begin
+        {intake_remainder, intake_quotient} <= divide_step(intake_remainder, intake_quotient, intake_step);
+        intake_step <= intake_step - 1'b1;
+      end
+      INTAKE_SUM: begin
+        intake_first_x <= intake_remainder[COORD_W-1:0];
+        intake_first_y <= intake_quotient;
+        intake_remainder <= desc[16:0] + desc[33:17] - 1'b1;
+        intake_quotient <= '0;
+        intake_step <= 4'd8;
+      end
+      default: begin
+      end
+    endcase
   end
 
   // Slice numbering and picture slots
@@ -300,11 +343,13 @@ module sch_dispatch
 
   // Table arbitration
   // Round robin over the intake, the opener, the assigner and the ports; a
-  // port with a read in flight is masked until its data has gone out.
+  // port with a read in flight is masked until its data has gone out. The
+  // ports' first address is rebuilt from (x, y) and registered, so it leaves
+  // three cycles after the grant.
   assign table_want[USER_INTAKE] = intake_state == INTAKE_STORE && !desc_drop;
   assign table_want[USER_OPEN] = open_state == OPEN_REQUEST;
   assign table_want[USER_ASSIGN] = assign_state == ASSIGN_REQUEST;
-  assign table_want[USERS-1:USER_PORT] = table_request & ~port_read & ~table_valid;
+  assign table_want[USERS-1:USER_PORT] = table_request & ~port_read & ~port_data & ~table_valid;
 
   always_comb begin
     logic [USERS-1:0] above;
@@ -337,6 +382,7 @@ module sch_dispatch
       grant_low <= '0;
       table_enable <= 1'b0;
       port_read <= '0;
+      port_data <= '0;
       table_valid <= '0;
       open_read <= 1'b0;
       open_data <= 1'b0;
@@ -348,7 +394,8 @@ module sch_dispatch
       end
       table_enable <= table_grant != '0;
       port_read <= table_grant[USERS-1:USER_PORT];
-      table_valid <= port_read;
+      port_data <= port_read;
+      table_valid <= port_data;
       open_read <= table_grant[USER_OPEN];
       open_data <= open_read;
       assign_read <= table_grant[USER_ASSIGN];
@@ -357,12 +404,22 @@ module sch_dispatch
   end
 
   always_ff @(posedge clk) begin
+    if (port_data != '0) begin
+      table_first_mb <= linear(table_entry.first_x, table_entry.first_y);
+    end
     if (table_grant != '0) begin
       table_write <= table_grant[USER_INTAKE];
       table_address <= grant_index;
     end
     if (table_grant[USER_INTAKE]) begin
-      table_write_data <= desc;
+      table_write_data.params <= desc[127:64];
+      table_write_data.picture_id <= desc[55:48];
+      table_write_data.last_y <= intake_quotient;
+      table_write_data.last_x <= intake_remainder[COORD_W-1:0];
+      table_write_data.last <= desc[34];
+      table_write_data.count <= desc[33:17];
+      table_write_data.first_y <= intake_first_y;
+      table_write_data.first_x <= intake_first_x;
     end
   end
 
@@ -371,7 +428,7 @@ module sch_dispatch
     .enable(table_enable),
     .write(table_write),
     .address(table_address),
-    .write_data(table_write_data[63:0]),
+    .write_data(64'(table_write_data)),
     .read_data(table_read_data[63:0])
   );
 
@@ -380,11 +437,11 @@ module sch_dispatch
     .enable(table_enable),
     .write(table_write),
     .address(table_address),
-    .write_data(table_write_data[127:64]),
+    .write_data(64'(table_write_data >> 64)),
     .read_data(table_read_data[127:64])
   );
 
-  assign table_first_mb = table_read_data[16:0];
+  assign table_entry = table_entry_t'(table_read_data);
 
   // Set opening
   assign open_edge = edge_length(open_count);
@@ -412,14 +469,6 @@ module sch_dispatch
         end
         OPEN_WAIT: begin
           if (open_data) begin
-            open_state <= OPEN_SUM;
-          end
-        end
-        OPEN_SUM: begin
-          open_state <= OPEN_DIVIDE;
-        end
-        OPEN_DIVIDE: begin
-          if (open_step == '0) begin
             open_state <= OPEN_COLUMNS;
           end
         end
@@ -445,33 +494,23 @@ module sch_dispatch
   always_ff @(posedge clk) begin
     unique case (open_state)
       OPEN_WAIT: begin
-        open_remainder <= table_read_data[16:0];
-        open_count <= table_read_data[33:17];
-        open_last <= table_read_data[34];
-      end
-      OPEN_SUM: begin
-        open_remainder <= open_remainder + open_count - 1'b1;
-        open_quotient <= '0;
-        open_step <= 4'd8;
-      end
-      OPEN_DIVIDE: begin
-        {open_remainder, open_quotient} <= divide_step(open_remainder, open_quotient, open_step);
-        open_step <= open_step - 1'b1;
+        open_count <= table_entry.count;
+        open_last <= table_entry.last;
+        open_last_x <= table_entry.last_x;
+        open_last_y <= table_entry.last_y;
       end
       OPEN_COLUMNS: begin
         logic [COORD_W:0] low;
-        logic [COORD_W-1:0] last_x;
 
         // The columns of the last k macroblocks end at the last one's column
         // and may wrap past column 479.
-        last_x = open_remainder[COORD_W-1:0];
-        low = (COORD_W + 1)'(last_x) + 1'b1 - (COORD_W + 1)'(open_edge);
+        low = (COORD_W + 1)'(open_last_x) + 1'b1 - (COORD_W + 1)'(open_edge);
         set_open.seq <= open_seq;
         set_open.all_columns <= open_edge == EDGE_MAX;
-        set_open.column_high <= last_x;
+        set_open.column_high <= open_last_x;
         set_open.column_low <= low[COORD_W] ? COORD_W'(low + (COORD_W + 1)'(MB_COLS)) : low[COORD_W-1:0];
-        if (open_quotient >= LAST_ROW) begin
-          open_last_row <= (COORD_W + 1)'(last_x) + 1'b1 < (COORD_W + 1)'(open_edge) ? last_x + 1'b1 : open_edge;
+        if (open_last_y >= LAST_ROW) begin
+          open_last_row <= (COORD_W + 1)'(open_last_x) + 1'b1 < (COORD_W + 1)'(open_edge) ? open_last_x + 1'b1 : open_edge;
         end else begin
           open_last_row <= '0;
         end
@@ -479,7 +518,7 @@ module sch_dispatch
       OPEN_EXPECTED: begin
         logic left;
 
-        left = !open_last && open_remainder[COORD_W-1:0] != LAST_COL;
+        left = !open_last && open_last_x != LAST_COL;
         set_open.expected <= 10'(open_edge) - 10'(open_last_row) + 10'(left);
       end
       default: begin
@@ -548,19 +587,6 @@ module sch_dispatch
         end
         ASSIGN_WAIT: begin
           if (assign_data) begin
-            assign_state <= ASSIGN_FIRST;
-          end
-        end
-        ASSIGN_FIRST: begin
-          if (assign_step == '0) begin
-            assign_state <= ASSIGN_SUM;
-          end
-        end
-        ASSIGN_SUM: begin
-          assign_state <= ASSIGN_LAST;
-        end
-        ASSIGN_LAST: begin
-          if (assign_step == '0) begin
             assign_state <= ASSIGN_READY;
           end
         end
@@ -576,46 +602,24 @@ module sch_dispatch
   end
 
   always_ff @(posedge clk) begin
-    unique case (assign_state)
-      ASSIGN_WAIT: begin
-        slice_first <= table_read_data[16:0];
-        slice_count <= table_read_data[33:17];
-        slice_last <= table_read_data[34];
-        slice_picture <= table_read_data[55:48];
-        slice_params <= table_read_data[127:64];
-        assign_remainder <= table_read_data[16:0];
-        assign_quotient <= '0;
-        assign_step <= 4'd8;
-      end
-      ASSIGN_FIRST, ASSIGN_LAST: begin
-        {assign_remainder, assign_quotient} <= divide_step(assign_remainder, assign_quotient, assign_step);
-        assign_step <= assign_step - 1'b1;
-      end
-      ASSIGN_SUM: begin
-        slice_first_x <= assign_remainder[COORD_W-1:0];
-        slice_first_y <= assign_quotient;
-        slice_last_mb <= slice_first + slice_count - 1'b1;
-        assign_remainder <= slice_first + slice_count - 1'b1;
-        assign_quotient <= '0;
-        assign_step <= 4'd8;
-      end
-      default: begin
-      end
-    endcase
+    if (assign_data) begin
+      slice <= table_entry;
+    end
   end
 
   assign assign_info.tidx = {assign_slot, assign_num[5:0]};
   assign assign_info.seq = assign_seq;
-  assign assign_info.first_mb = slice_first;
-  assign assign_info.last_mb = slice_last_mb;
-  assign assign_info.first_x = slice_first_x;
-  assign assign_info.first_y = slice_first_y;
-  assign assign_info.last_x = assign_remainder[COORD_W-1:0];
-  assign assign_info.last_y = assign_quotient;
-  assign assign_info.edge_len = edge_length(slice_count);
-  assign assign_info.last_slice = slice_last;
+  assign assign_info.first_mb = linear(slice.first_x, slice.first_y);
+  assign assign_info.last_mb = linear(slice.last_x, slice.last_y);
+  assign assign_info.first_x = slice.first_x;
+  assign assign_info.first_y = slice.first_y;
+  assign assign_info.last_x = slice.last_x;
+  assign assign_info.last_y = slice.last_y;
+  assign assign_info.edge_len = edge_length(slice.count);
+  assign assign_info.last_slice = slice.last;
 
-  assign assign_word = {slice_params, 8'd0, slice_picture, 6'd0, assign_info.tidx, slice_last, slice_count, slice_first};
+  assign assign_word = {slice.params, 8'd0, slice.picture_id, 6'd0, assign_info.tidx, slice.last, slice.count,
+                        assign_info.first_mb};
 
   // Oldest unfinished slice
   // Every seq below the next one to assign is finished or held by a port,

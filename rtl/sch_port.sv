@@ -94,6 +94,7 @@ module sch_port
   // slice
   slice_t slice;
   logic done_pending;
+  logic core_holds;
 
   // record pin buffer, whose bits 17:11 the check stage replaces
   logic [1:0] rec_count;
@@ -211,6 +212,19 @@ module sch_port
     end
   end
 
+  // The core holds its slice from taking the assignment word until it sends
+  // slice done. Whatever it sends outside that span is marked at the pin and
+  // dropped, even if the port has a slice by the time it is checked.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_holds <= 1'b0;
+    end else if (asg_valid && asg_ready) begin
+      core_holds <= 1'b1;
+    end else if (evt_push && evt_data[1:0] == EVT_DONE) begin
+      core_holds <= 1'b0;
+    end
+  end
+
   // Record pin buffer
   assign rec_push = rec_valid && rec_ready;
   assign rec_pop = rec_count != '0 && (!check_valid || check_drop || check_move);
@@ -226,19 +240,17 @@ module sch_port
     end
   end
 
-  // A record taken while the port holds no slice is marked and dropped in
-  // the check stage, even if a slice arrives before it gets there.
   always_ff @(posedge clk) begin
     if (rec_pop && rec_count == 2'd2) begin
       rec_head <= rec_spare;
       rec_head_stray <= rec_spare_stray;
     end else if (rec_push && (rec_count == '0 || rec_pop)) begin
       rec_head <= rec_data;
-      rec_head_stray <= idle;
+      rec_head_stray <= !core_holds;
     end
     if (rec_push && rec_count == 2'd1 && !rec_pop) begin
       rec_spare <= rec_data;
-      rec_spare_stray <= idle;
+      rec_spare_stray <= !core_holds;
     end
   end
 
@@ -291,7 +303,7 @@ module sch_port
       default: position_ok = pos == '0 && !slice.last_slice && slice.last_x != LAST_COL;
     endcase
 
-    check_in.legal = position_ok && rec_head[271:267] == '0 && !rec_head_stray && !idle;
+    check_in.legal = position_ok && rec_head[271:267] == '0 && !rec_head_stray;
     check_in.kind = kind;
     check_in.payload = {rec_head[255:18], slice.tidx, rec_head[10:0]};
     check_in.set_seq = kind == KIND_LEFT_RIGHT ? slice.seq - 1'b1 : slice.seq;
@@ -450,11 +462,11 @@ module sch_port
       evt_head_stray <= evt_spare_stray;
     end else if (evt_push && (evt_count == '0 || evt_pop)) begin
       evt_head <= evt_data[19:0];
-      evt_head_stray <= idle;
+      evt_head_stray <= !core_holds;
     end
     if (evt_push && evt_count == 2'd1 && !evt_pop) begin
       evt_spare <= evt_data[19:0];
-      evt_spare_stray <= idle;
+      evt_spare_stray <= !core_holds;
     end
   end
 
@@ -462,18 +474,16 @@ module sch_port
   assign evt_kind = evt_head[1:0];
   assign evt_x = evt_head[10:2];
   assign evt_y = evt_head[19:11];
-  assign evt_no_slice = evt_head_stray || idle;
+  assign evt_no_slice = evt_head_stray;
   assign evt_in_picture = evt_x <= LAST_COL && evt_y <= LAST_ROW;
   assign evt_in_slice = evt_x <= LAST_COL
     && (evt_y > slice.first_y || (evt_y == slice.first_y && evt_x >= slice.first_x))
     && (evt_y < slice.last_y || (evt_y == slice.last_y && evt_x <= slice.last_x));
 
-  // Events behind a slice done wait until the port is idle, and are then
-  // dropped as events from a core with no slice.
-  assign map_valid = evt_count != '0 && !done_pending && !evt_no_slice
+  assign map_valid = evt_count != '0 && !evt_no_slice
     && ((evt_kind == EVT_COMPLETE && evt_in_slice) || (evt_kind == EVT_QUERY && evt_in_picture));
-  assign evt_done = evt_count != '0 && !done_pending && !evt_no_slice && evt_kind == EVT_DONE;
-  assign evt_bad = evt_count != '0 && !done_pending && !map_valid && !evt_done;
+  assign evt_done = evt_count != '0 && !evt_no_slice && evt_kind == EVT_DONE;
+  assign evt_bad = evt_count != '0 && !map_valid && !evt_done;
   assign evt_pop = map_valid ? map_ready : evt_done || evt_bad;
 
   assign map_event.query = evt_kind == EVT_QUERY;

@@ -51,7 +51,8 @@ module sch_port
   input  logic [31:0] map_answer,
   // error pulses
   output logic error_record,
-  output logic error_event
+  output logic error_event,
+  output logic error_duplicate
 );
 
   // Slot layout in a bank
@@ -84,6 +85,7 @@ module sch_port
   typedef struct packed {
     logic [REC_W-1:0] payload;
     logic [1:0] kind;
+    logic [COORD_W-1:0] pos;
     logic legal;
     logic [COORD_W-1:0] q_x;
     logic [COORD_W-1:0] q_y;
@@ -114,8 +116,13 @@ module sch_port
   logic check_valid;
   logic went_back;
   logic went_forward;
+  logic check_duplicate;
   logic check_drop;
   logic check_move;
+
+  // last record sent on, per kind
+  logic [3:0] kind_seen;
+  logic [1:0][COORD_W-1:0] kind_last_pos;
   logic check_tracked;
   logic step_back;
   logic step_forward;
@@ -305,6 +312,7 @@ module sch_port
 
     check_in.legal = position_ok && rec_head[271:267] == '0 && !rec_head_stray;
     check_in.kind = kind;
+    check_in.pos = pos;
     check_in.payload = {rec_head[255:18], slice.tidx, rec_head[10:0]};
     check_in.set_seq = kind == KIND_LEFT_RIGHT ? slice.seq - 1'b1 : slice.seq;
     check_in.target = slice.first_mb + MB_W'(pos) - MB_W'(MB_COLS);
@@ -339,7 +347,7 @@ module sch_port
       table_request <= 1'b0;
     end else if (table_valid) begin
       table_request <= 1'b0;
-    end else if (check_valid && check.legal && !check_tracked && !table_request) begin
+    end else if (check_valid && check.legal && !check_duplicate && !check_tracked && !table_request) begin
       table_request <= 1'b1;
     end
   end
@@ -363,7 +371,7 @@ module sch_port
       track_next <= table_first_mb;
     end
 
-    if (check_valid && check.legal && !check_tracked && !table_request) begin
+    if (check_valid && check.legal && !check_duplicate && !check_tracked && !table_request) begin
       track_back <= step_back;
       table_index <= {slice.tidx[6], step_back ? track_num - 1'b1 : track_num + 6'd2};
     end
@@ -377,9 +385,26 @@ module sch_port
     end
   end
 
+  // Duplicates
+  // A top-edge record must lie past the last one of its kind that went on,
+  // and a left-edge record may go on once, so a repeat never reaches a slot.
+  assign check_duplicate = kind_seen[check.kind]
+    && (check.kind[1] || check.pos <= kind_last_pos[check.kind[0]]);
+
+  always_ff @(posedge clk) begin
+    if (assign_valid) begin
+      kind_seen <= '0;
+    end else if (check_move) begin
+      kind_seen[check.kind] <= 1'b1;
+    end
+    if (check_move && !check.kind[1]) begin
+      kind_last_pos[check.kind[0]] <= check.pos;
+    end
+  end
+
   // Check stage outcome
-  assign check_drop = check_valid && !check.legal;
-  assign check_move = check_valid && check.legal && check_tracked && credits != '0;
+  assign check_drop = check_valid && (!check.legal || check_duplicate);
+  assign check_move = check_valid && check.legal && !check_duplicate && check_tracked && credits != '0;
 
   // Slot address
   always_comb begin
@@ -429,10 +454,12 @@ module sch_port
       queue_push <= 1'b0;
       credits <= ALL_CREDITS;
       error_record <= 1'b0;
+      error_duplicate <= 1'b0;
     end else begin
       queue_push <= check_move;
       credits <= credits - 3'(check_move) + 3'(queue_credit);
-      error_record <= check_drop;
+      error_record <= check_valid && !check.legal;
+      error_duplicate <= check_valid && check.legal && check_duplicate;
     end
   end
 

@@ -186,6 +186,7 @@ module sch
   logic dispatch_enable;
   logic [CORES-1:0] error_record;
   logic [CORES-1:0] error_event;
+  logic [CORES-1:0] port_duplicate;
   logic error_descriptor;
   logic [ERR_BITS-1:0] error_set;
   status_t status;
@@ -249,7 +250,8 @@ module sch
     .map_answer_valid(map_answer_valid[0]),
     .map_answer(map_answer[0]),
     .error_record(error_record[0]),
-    .error_event(error_event[0])
+    .error_event(error_event[0]),
+    .error_duplicate(port_duplicate[0])
   );
 
   sch_port #(
@@ -286,7 +288,8 @@ module sch
     .map_answer_valid(map_answer_valid[1]),
     .map_answer(map_answer[1]),
     .error_record(error_record[1]),
-    .error_event(error_event[1])
+    .error_event(error_event[1]),
+    .error_duplicate(port_duplicate[1])
   );
 
   sch_port #(
@@ -323,7 +326,8 @@ module sch
     .map_answer_valid(map_answer_valid[2]),
     .map_answer(map_answer[2]),
     .error_record(error_record[2]),
-    .error_event(error_event[2])
+    .error_event(error_event[2]),
+    .error_duplicate(port_duplicate[2])
   );
 
   sch_port #(
@@ -360,7 +364,8 @@ module sch
     .map_answer_valid(map_answer_valid[3]),
     .map_answer(map_answer[3]),
     .error_record(error_record[3]),
-    .error_event(error_event[3])
+    .error_event(error_event[3]),
+    .error_duplicate(port_duplicate[3])
   );
 
   sch_port #(
@@ -397,7 +402,8 @@ module sch
     .map_answer_valid(map_answer_valid[4]),
     .map_answer(map_answer[4]),
     .error_record(error_record[4]),
-    .error_event(error_event[4])
+    .error_event(error_event[4]),
+    .error_duplicate(port_duplicate[4])
   );
 
   sch_port #(
@@ -434,7 +440,8 @@ module sch
     .map_answer_valid(map_answer_valid[5]),
     .map_answer(map_answer[5]),
     .error_record(error_record[5]),
-    .error_event(error_event[5])
+    .error_event(error_event[5]),
+    .error_duplicate(port_duplicate[5])
   );
 
   sch_port #(
@@ -471,7 +478,8 @@ module sch
     .map_answer_valid(map_answer_valid[6]),
     .map_answer(map_answer[6]),
     .error_record(error_record[6]),
-    .error_event(error_event[6])
+    .error_event(error_event[6]),
+    .error_duplicate(port_duplicate[6])
   );
 
   sch_port #(
@@ -508,7 +516,8 @@ module sch
     .map_answer_valid(map_answer_valid[7]),
     .map_answer(map_answer[7]),
     .error_record(error_record[7]),
-    .error_event(error_event[7])
+    .error_event(error_event[7]),
+    .error_duplicate(port_duplicate[7])
   );
 
   // dispatcher
@@ -592,7 +601,7 @@ module sch
   assign status.dispatcher_idle = dispatcher_idle;
 
   assign error_set[ERR_RECORD] = |error_record;
-  assign error_set[ERR_DUPLICATE] = error_duplicate;
+  assign error_set[ERR_DUPLICATE] = error_duplicate | (|port_duplicate);
   assign error_set[ERR_STALE] = error_stale;
   assign error_set[ERR_EVENT] = |error_event;
   assign error_set[ERR_DESCRIPTOR] = error_descriptor;

@@ -188,9 +188,9 @@ Properties
 Results
 -------
 
-These figures were printed by one run of ``make -C model model`` on the
-development machine (15 hardware threads, rumur 2025.02.02). Wall times
-vary with the machine's load.
+These figures were printed by one run of ``make -k model broken as-written``
+in ``model/`` on the development machine (15 hardware threads, rumur
+2025.02.02). Wall times vary with the machine's load.
 
 .. list-table::
    :header-rows: 1
@@ -204,22 +204,32 @@ vary with the machine's load.
      - layout 0
      - 46,452
      - 178,593
-     - 5 s
+     - 4 s
    * - ``sets_stray``
      - layout 0, duplicate record
      - 331,879
      - 1,335,206
-     - 41 s
+     - 37 s
+   * - ``sets_late_left``
+     - layout 0, left-edge records last
+     - 46,452
+     - 178,593
+     - 4 s
    * - ``sets_crowded``
      - layout 1
      - 66,915
      - 258,878
-     - 7 s
+     - 6 s
    * - ``sets_crowded_stray``
      - layout 1, duplicate record
      - 511,246
      - 2,044,541
-     - 55 s
+     - 44 s
+   * - ``sets_crowded_late_left``
+     - layout 1, left-edge records last
+     - 68,991
+     - 266,272
+     - 6 s
    * - ``sets_wide``
      - layout 2
      - 12,648
@@ -229,12 +239,12 @@ vary with the machine's load.
      - layout 2, duplicate record
      - 88,347
      - 324,011
-     - 8 s
+     - 6 s
    * - ``bank``
      - seven stages
      - 69,461
      - 1,111,331
-     - 17 s
+     - 15 s
    * - ``bank_stall``
      - seven stages, post-filter stalled
      - 45,034
@@ -244,14 +254,14 @@ vary with the machine's load.
      - slot stage after the grant
      - 28,757
      - 460,067
-     - 6 s
+     - 7 s
    * - ``bank_short_stall``
      - slot stage after the grant, post-filter stalled
      - 17,604
      - 140,832
-     - under 1 s
+     - 1 s
 
-All ten pass with the fixes below. ``make as-written`` runs layouts 0 and 1
+All twelve pass with the fixes below. ``make as-written`` runs layouts 0 and 1
 with the rules as the specification states them, on one thread so that the
 trace is the same shortest one on every run. ``written`` passes, and
 ``written_stray`` and ``written_crowded`` fail with the two counterexamples.
@@ -396,7 +406,9 @@ The specification leaves these points open, and the models take them as
 follows.
 
 * Within a macroblock a core sends kind 2 first, then kind 0, kind 1 and
-  kind 3. The interface fixes only kind 0 before kind 1.
+  kind 3. The interface fixes only kind 0 before kind 1, so the checks with
+  ``late_left`` in their names send kind 0, kind 3, kind 1 and kind 2
+  instead (``LEFT_FIRST`` false).
 * A set opens before its slice is assigned unless the table is full. Set
   opening follows the descriptor within a few cycles, long before the
   slice's first record can reach a bank, so only the full table matters.
@@ -432,7 +444,7 @@ above, are argued at full size rather than checked.
 Running
 -------
 
-``make -C model model`` runs the ten checks, ``make -C model as-written``
+``make -C model model`` runs the twelve checks, ``make -C model as-written``
 the specification as written, and ``make -C model broken`` the broken
 variants. Verifiers and logs go to ``build/murphi/``. A failed check leaves
 its trace in ``build/murphi/<check>.failed``. Each check's constants are set

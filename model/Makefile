@@ -13,8 +13,12 @@ sets_MODEL := sch_sets.m
 sets_SET :=
 sets_stray_MODEL := sch_sets.m
 sets_stray_SET := STRAY=true
+sets_late_left_MODEL := sch_sets.m
+sets_late_left_SET := LEFT_FIRST=false
 sets_crowded_MODEL := sch_sets.m
 sets_crowded_SET := $(CROWDED)
+sets_crowded_late_left_MODEL := sch_sets.m
+sets_crowded_late_left_SET := $(CROWDED) LEFT_FIRST=false
 sets_crowded_stray_MODEL := sch_sets.m
 sets_crowded_stray_SET := $(CROWDED) STRAY=true
 sets_wide_MODEL := sch_sets.m
@@ -30,8 +34,9 @@ bank_short_SET := TRANSPORT_STAGE=false
 bank_short_stall_MODEL := sch_bank.m
 bank_short_stall_SET := TRANSPORT_STAGE=false PF_STALL=true
 
-CHECKS := sets sets_stray sets_crowded sets_crowded_stray sets_wide \
-          sets_wide_stray bank bank_stall bank_short bank_short_stall
+CHECKS := sets sets_stray sets_late_left sets_crowded sets_crowded_stray \
+          sets_crowded_late_left sets_wide sets_wide_stray bank bank_stall \
+          bank_short bank_short_stall
 
 # the specification as written, kept to replay its counterexamples
 written_MODEL := sch_sets.m
@@ -83,41 +88,44 @@ $(BUILD):
 	mkdir -p $@
 
 # Constants are overridden line by line, and an override that matches no
-# line stops the build.
+# line stops the build. Every output is written under a name of its own
+# process and then moved, because the top-level build may run these checks
+# at the same time as a developer.
 $(BUILD)/%.m: $$($$*_MODEL) Makefile | $(BUILD)
-	cp $< $@.tmp
+	out=$@.$$$$.tmp; cp $< $$out; \
 	for o in $($*_SET); do \
 	  name=$${o%%=*}; value=$${o#*=}; \
-	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $@.tmp; \
-	  grep -q "^  $$name: $$value;" $@.tmp || { echo "no constant $$name"; exit 1; }; \
-	done
-	mv $@.tmp $@
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $$out; \
+	  grep -q "^  $$name: $$value;" $$out || { echo "no constant $$name"; rm -f $$out; exit 1; }; \
+	done; \
+	mv $$out $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
-	$(RUMUR) $(RUMURFLAGS) --output $@ $<
+	out=$@.$$$$.tmp; $(RUMUR) $(RUMURFLAGS) --output $$out $< && mv $$out $@
 
 $(BUILD)/%.bin: $(BUILD)/%.c
-	$(CC) $(CFLAGS) -o $@ $< -lpthread
+	out=$@.$$$$.tmp; $(CC) $(CFLAGS) -o $$out $< -lpthread && mv $$out $@
 
 $(BUILD)/%.log: $(BUILD)/%.bin
 	@echo "checking $*"
-	@start=$$(date +%s); \
-	if $< > $@.tmp 2>&1; then \
-	  echo "wall time $$(( $$(date +%s) - start )) s" >> $@.tmp; mv $@.tmp $@; \
+	@start=$$(date +%s); out=$@.$$$$.tmp; \
+	if $< > $$out 2>&1; then \
+	  echo "wall time $$(( $$(date +%s) - start )) s" >> $$out; mv $$out $@; \
 	else \
-	  mv $@.tmp $(BUILD)/$*.failed; \
+	  mv $$out $(BUILD)/$*.failed; \
 	  grep -m1 -A2 'error trace for\|violated' $(BUILD)/$*.failed; \
 	  echo "$*: error found, trace in $(BUILD)/$*.failed"; exit 1; \
 	fi
 
 $(BUILD)/%.broken: $(BUILD)/%.bin
 	@echo "checking that $* fails"
-	@if $< > $@.tmp 2>&1; then \
-	  echo "$*: no error found"; exit 1; \
-	elif grep -Eq '$($*_EXPECT)' $@.tmp; then \
-	  mv $@.tmp $@; \
+	@out=$@.$$$$.tmp; \
+	if $< > $$out 2>&1; then \
+	  echo "$*: no error found"; rm -f $$out; exit 1; \
+	elif grep -Eq '$($*_EXPECT)' $$out; then \
+	  mv $$out $@; \
 	else \
-	  echo "$*: failed without '$($*_EXPECT)'"; exit 1; \
+	  echo "$*: failed without '$($*_EXPECT)'"; rm -f $$out; exit 1; \
 	fi
 
 clean:

@@ -16,6 +16,7 @@ const
 
   LAYOUT: 0;
   STRAY: false;
+  LEFT_FIRST: true;
   PLANE_HOLD: true;
 
   -- fixes
@@ -82,14 +83,14 @@ var
   left_slot: array [0..1] of array [slice_num_t] of slot_t;
 
   tasks: array [picture_t] of array [edge_t] of 0..2;
+  error_bit: array [0..4] of boolean;
+  stray_sent: boolean;
 
   -- layout tables, filled once at reset to keep the rules cheap
   layout_picture: array [seq_t] of picture_t;
   layout_records: array [seq_t] of record_count_t;
   layout_record: array [seq_t] of array [record_index_t] of record_t;
   layout_overlap: array [seq_t] of boolean;
-  error_bit: array [0..4] of boolean;
-  stray_sent: boolean;
 
 -- picture layouts
 --
@@ -223,20 +224,48 @@ begin
   return !is_last(s) & (last_mb(s) + 1) % COLS != 0;
 end;
 
--- records in sending order: kind 2, 0, 1, 3 within a macroblock
+-- records in sending order
+
+function kind_in_order(step: 0..3): kind_t;
+begin
+  if LEFT_FIRST then
+    switch step
+    case 0: return 2;
+    case 1: return 0;
+    case 2: return 1;
+    else return 3;
+    endswitch;
+  else
+    switch step
+    case 0: return 0;
+    case 1: return 3;
+    case 2: return 1;
+    else return 2;
+    endswitch;
+  end;
+end;
+
+function sends(s: seq_t; m: mb_t; kind: kind_t): boolean;
+begin
+  switch kind
+  case 0: return has_kind0(s, m);
+  case 1: return has_kind1(s, m);
+  case 2: return m = first_mb(s) & has_kind2(s);
+  else return m = last_mb(s) & has_kind3(s);
+  endswitch;
+end;
 
 function compute_record_count(s: seq_t): record_count_t;
 var n: record_count_t;
 begin
   n := 0;
-  if has_kind2(s) then n := n + 1; end;
   for m: mb_t do
     if m >= first_mb(s) & m <= last_mb(s) then
-      if has_kind0(s, m) then n := n + 1; end;
-      if has_kind1(s, m) then n := n + 1; end;
+      for step: 0..3 do
+        if sends(s, m, kind_in_order(step)) then n := n + 1; end;
+      end;
     end;
   end;
-  if has_kind3(s) then n := n + 1; end;
   return n;
 end;
 
@@ -244,25 +273,21 @@ function compute_record_at(s: seq_t; i: record_index_t): record_t;
 var n: record_count_t; r: record_t;
 begin
   n := 0;
-  if has_kind2(s) then
-    if n = i then r.kind := 2; r.mb := first_mb(s); return r; end;
-    n := n + 1;
-  end;
   for m: mb_t do
     if m >= first_mb(s) & m <= last_mb(s) then
-      if has_kind0(s, m) then
-        if n = i then r.kind := 0; r.mb := m; return r; end;
-        n := n + 1;
-      end;
-      if has_kind1(s, m) then
-        if n = i then r.kind := 1; r.mb := m; return r; end;
-        n := n + 1;
+      for step: 0..3 do
+        if sends(s, m, kind_in_order(step)) then
+          if n = i then
+            r.kind := kind_in_order(step);
+            r.mb := m;
+            return r;
+          end;
+          n := n + 1;
+        end;
       end;
     end;
   end;
-  r.kind := 3;
-  r.mb := last_mb(s);
-  return r;
+  error "record index past the slice";
 end;
 
 function record_count(s: seq_t): record_count_t;

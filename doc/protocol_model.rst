@@ -9,10 +9,11 @@ a model into a C verifier that visits every reachable state.
 ``make -C model model`` builds and runs every check and fails when one of
 them finds an error.
 
-The models found two faults in the specification as written: a record can
-reach a bank for a set that the window has not opened, and a stray half can
-pair with a set eight sequence numbers later. Both are described under
-Counterexamples, with the fixes that ``make model`` checks.
+The models found two faults in the first issue of the interface: a record
+could reach a bank for a set that the window had not opened, and a stray
+half could pair with a set eight sequence numbers later. The interface has
+since been changed for both, and ``make model`` checks the rules as they now
+stand. The counterexamples are kept under Counterexamples.
 
 Edge sets model
 ---------------
@@ -25,12 +26,15 @@ tries every order of them:
 * The dispatcher opens sets in sequence order while the window table has
   room, and gives the next slice to the lowest-numbered idle core once every
   slice of the previous picture is finished.
-* A core sends its slice's records in macroblock order into its port queue,
-  then slice done. The port is idle again when slice done has come and its
-  queue is empty.
-* The arbiter may grant the head of any queue that the window admits under
-  the three rules of "Edges and sets". A head that is not admitted blocks
-  its queue. A grant reaches its slot in the same step.
+* A core sends its slice's records into its port queue in any order that
+  "Boundary record" allows: each kind in increasing position, and the kind 0
+  record of a macroblock before its kind 1 record. The kind 2 and kind 3
+  records can come at any point. Then it sends slice done, and the port is
+  idle again when slice done has come and its queue is empty.
+* The arbiter may grant the head of any queue that the window admits: its
+  set is open or closed in the table, and one of the three rules of "Edges
+  and sets" holds. A head that is not admitted blocks its queue. A grant
+  reaches its slot in the same step.
 * The slot stage applies the outcomes of "Record pairing" with the
   generation bit, counts the closed edges of each set, closes a set at its
   expected count and retires closed sets from the head of the table.
@@ -51,8 +55,8 @@ then a last slice, so the lower neighbours of one set lie in four slices.
 Layout 2 is one picture 5 x 3 cut 5, 1, 1, 1, 2, 5, so the fourth slice after
 the first holds two of its lower neighbours.
 
-With ``STRAY`` set, one core may once send its last record again, at any
-point of any slice.
+With ``STRAY`` set, one core may once send the last record of some kind
+again, at any point of any slice, and its port drops the repeat.
 
 Bank model
 ----------
@@ -114,7 +118,7 @@ Sizes
      - 2 (``seq mod 2``)
    * - generation
      - bit 2 of ``seq``
-     - bit 1 of ``seq`` (bits 2:1 with the fix)
+     - bit 1 of ``seq``
    * - admission window
      - 8 sets, d held back behind d - 4
      - 4 sets, d held back behind d - 2
@@ -162,9 +166,8 @@ Properties
      - assertion at the slot
    * - slot ownership
      - sets
-     - a held half belongs to an open set of its plane and generation (with
-       ``STRAY``, to a set not yet retired)
-   * - no error bit without a stray record
+     - a held half belongs to an open set of its plane and generation
+   * - no error bit but a dropped duplicate
      - sets
      - invariant
    * - no task into a full queue
@@ -188,8 +191,8 @@ Properties
 Results
 -------
 
-These figures were printed by one run of ``make -k model broken as-written``
-in ``model/`` on the development machine (15 hardware threads, rumur
+These figures were printed by one run of ``make -k model broken`` in
+``model/`` on the development machine (15 hardware threads, rumur
 2025.02.02). Wall times vary with the machine's load.
 
 .. list-table::
@@ -202,82 +205,65 @@ in ``model/`` on the development machine (15 hardware threads, rumur
      - time
    * - ``sets``
      - layout 0
-     - 46,452
-     - 178,593
-     - 4 s
+     - 419,194
+     - 1,814,598
+     - 52 s
    * - ``sets_stray``
-     - layout 0, duplicate record
-     - 331,879
-     - 1,335,206
-     - 37 s
-   * - ``sets_late_left``
-     - layout 0, left-edge records last
-     - 46,452
-     - 178,593
-     - 4 s
+     - layout 0, repeated record
+     - 838,303
+     - 5,016,481
+     - 109 s
    * - ``sets_crowded``
      - layout 1
-     - 66,915
-     - 258,878
-     - 6 s
-   * - ``sets_crowded_stray``
-     - layout 1, duplicate record
-     - 511,246
-     - 2,044,541
-     - 44 s
-   * - ``sets_crowded_late_left``
-     - layout 1, left-edge records last
-     - 68,991
-     - 266,272
-     - 6 s
+     - 512,325
+     - 2,227,468
+     - 62 s
    * - ``sets_wide``
      - layout 2
-     - 12,648
-     - 45,355
-     - 1 s
-   * - ``sets_wide_stray``
-     - layout 2, duplicate record
-     - 88,347
-     - 324,011
-     - 6 s
+     - 142,515
+     - 579,604
+     - 15 s
    * - ``bank``
      - seven stages
      - 69,461
      - 1,111,331
-     - 15 s
+     - 21 s
    * - ``bank_stall``
      - seven stages, post-filter stalled
      - 45,034
      - 360,272
-     - 1 s
+     - 2 s
    * - ``bank_short``
      - slot stage after the grant
      - 28,757
      - 460,067
-     - 7 s
+     - 6 s
    * - ``bank_short_stall``
      - slot stage after the grant, post-filter stalled
      - 17,604
      - 140,832
      - 1 s
 
-All twelve pass with the fixes below. ``make as-written`` runs layouts 0 and 1
-with the rules as the specification states them, on one thread so that the
-trace is the same shortest one on every run. ``written`` passes, and
-``written_stray`` and ``written_crowded`` fail with the two counterexamples.
+All eight pass. The free record order costs most of the states: with
+macroblock order (``MACROBLOCK_ORDER``) layout 0 has 46,452.
 
 Counterexamples
 ---------------
 
+Both were found against the first issue of the interface, and ``make
+first-issue`` replays them with its rules on one thread, so that the trace
+is the same shortest one on every run. The cores keep macroblock order in
+these runs.
+
 Record for an unopened set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The admission rules for the oldest unfinished slice and for left-edge
-records do not ask whether the record's set is in the window table, and the
-dispatcher may assign a slice whose set the table has no room for. The
-bank's outcomes cover an open set, a closed one and one older than the
-oldest open set, but not a set that has not been opened. The trace of
-``written_crowded`` (layout 1, table of four):
+The first issue admitted the oldest unfinished slice's records and
+left-edge records without asking whether the record's set was in the window
+table, and the dispatcher may assign a slice whose set the table has no room
+for. The bank's outcomes covered an open set, a closed one and one older
+than the oldest open set, but not a set that had not been opened. The trace
+of ``first_crowded`` (layout 1, table of four):
 
 #. Sets 0 and 1 open, and slices 0 (row 0) and 1 (macroblock 4) go to
    cores 0 and 1. Sets 2 and 3 open, and the table is full while set 0 waits
@@ -295,43 +281,37 @@ oldest open set, but not a set that has not been opened. The trace of
    as the oldest unfinished slice's record and granted. The dispatcher has
    not yet read descriptor 4 back, so set 4 is not open.
 
-In SCH the same happens without any race. Take a picture whose row r is one
-slice u and whose row r+1 is cut into 20 slices of 24 macroblocks. Set u
-waits for the kind 0 records of all 20. Sets u+4 to u+7 are held back behind
-u and sets from u+8 on are outside the window, so from u+4 on the slices
-finish one at a time as the oldest unfinished slice, while the cores take
-slices up to seven ahead. The table holds sets u to u+15. Slice u+17's kind
-2 record belongs to set u+16 and is admitted as a left-edge record, and
-slice u+16's kind 1 records are admitted as the oldest unfinished slice's,
-while set u+16 cannot open until u closes. A bank that drops such a record
-as outside the window loses the edge, set u+16 never closes and the picture
-is never released.
+At full size the same happens without any race. Take a picture whose row r
+is one slice u and whose row r+1 is cut into 20 slices of 24 macroblocks.
+Set u waits for the kind 0 records of all 20. Sets u+4 to u+7 are held back
+behind u and sets from u+8 on are outside the window, so from u+4 on the
+slices finish one at a time as the oldest unfinished slice, while the cores
+take slices up to seven ahead. The table holds sets u to u+15. Slice u+17's
+kind 2 record belongs to set u+16 and was admitted as a left-edge record,
+and slice u+16's kind 1 records as the oldest unfinished slice's, while set
+u+16 cannot open until u closes. A bank that drops such a record as outside
+the window loses the edge, set u+16 never closes and the picture is never
+released.
 
-The fix has two parts:
-
-* A record whose set has not been opened waits at the head of its queue,
-  whatever its kind and sender. The three admission rules apply only to
-  sets in the table.
-* The interface limits the stream: any 480 consecutive macroblocks of a
-  picture may hold the first macroblocks of at most 15 slices. The slices
-  that hold the lower neighbours of set u start within 480 macroblocks
-  after u's last one, so with the limit they are at most u+15 and their
-  sets fit in the table while u is the oldest.
-
-Without the limit, waiting alone deadlocks: in ``wide_table4`` (layout 2,
-table of four) slice 4's kind 1 record waits for set 4 while set 0 waits
-for slice 4's next kind 0 record behind it. A table entry for every
-slice-table index (128 entries) would remove the limit, at the cost of 112
-more entries.
+The interface now admits a record only when its set has been opened, and
+limits the stream to 15 slice starts in any 480 consecutive macroblocks, so
+that the slices holding the lower neighbours of the oldest open set have
+their sets in the table. Without the limit, waiting alone deadlocks:
+``wide_table4`` (layout 2 with a table of four) breaks the scaled limit of
+three starts in a row, and slice 4's kind 1 record waits for set 4 while set
+0 waits for slice 4's next kind 0 record behind it. Layout 1 breaks the
+scaled limit too, but stays live because each slice of its crowded row has
+one macroblock.
 
 Stray half pairs with a later set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A duplicated record that comes after its edge has paired finds the slot
-empty and is written. Its set then closes with a half held, which sets error
-bit 2, and the half stays in the slot. The next set with the same plane and
-generation bit is eight sequence numbers later, and it pairs with the stray
-half instead of replacing it. The trace of ``written_stray`` (layout 0):
+In the first issue a repeated record that came after its edge had paired
+found the slot empty and was written. Its set then closed with a half held,
+which set error bit 2, and the half stayed in the slot. The next set with the
+same plane and generation bit is eight sequence numbers later, and it paired
+with the stray half instead of replacing it. The trace of ``first_stray``
+(layout 0):
 
 #. Slice 2 (macroblocks 4 to 6) runs on core 0, which sends its kind 0
    record of macroblock 6 twice. The first copy pairs set 1's edge from
@@ -349,26 +329,12 @@ half instead of replacing it. The trace of ``written_stray`` (layout 0):
 #. Picture 1's true lower half (slice 6's kind 0 record of macroblock 10)
    would then find the slot empty and become the next stray half.
 
-In SCH the sets are u and u+8, and each later set of that plane and
-generation can meet the stray again. A stray upper half met by the later
-set's upper half drops that record as a duplicate instead.
-
-The fix has two parts:
-
-* The slot keeps two generation bits, bits 3:2 of the set's ``seq``, so sets
-  that share a plane and generation are 16 apart.
-* When a set retires, every slot of its plane that holds a half of its
-  generation, and its left-edge slot, is emptied, and the occupancy drops by
-  the set's count of halves held. Only stray halves can still be held then.
-
-Design review finding S2 removed a plane-wide clear at set close because it
-erased halves that slice 4 had written as the oldest unfinished slice. The
-clear here is narrower. Sets four apart differ in bit 2, and sets eight
-apart, which the oldest unfinished slice can also reach, differ in bit 3.
-With the first fix no set 16 ahead is in the table, so none has a half. With
-one generation bit the clear fails as S2 did: ``wide_one_bit`` (layout 2)
-deadlocks because set 0's retirement empties the upper half that slice 4,
-the oldest unfinished slice, had written for set 4.
+At full size the sets are u and u+8, and each later set of that plane and
+generation can meet the stray again. The interface now has each kind sent
+in increasing position and drops at the port a record whose position is not
+above the last one of its kind, so a repeat never reaches the store. In
+``sets_stray`` the repeat is dropped with error bit 1 and no other error bit
+is ever set, so the generation bit is left as a safety net.
 
 Broken variants
 ---------------
@@ -392,12 +358,35 @@ faults they are meant to catch.
    * - ``no_plane_hold``
      - no d - 2 hold in the window
      - a stale half replaced (error bit 2)
-   * - ``wide_one_bit``
-     - the clear at retirement with one generation bit
-     - deadlock
    * - ``wide_table4``
      - layout 2 with a table of four, breaking the slice limit
      - deadlock
+
+Review findings
+---------------
+
+The design review (doc/design_review.rst) names the protocol models for
+these findings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - covered by
+   * - R1, admission of the oldest unfinished slice
+     - every sets check reaches the release of every picture
+   * - R4, late descriptors
+     - every sets check, since descriptors come at any point
+   * - R6, repeated records
+     - ``sets_stray``, and ``first_stray`` for the first issue's rules
+   * - S1, sets sharing a plane
+     - ``sets`` (slice 2 lies under slice 0) and ``no_plane_hold``
+   * - S2, nothing cleared at set close
+     - every sets check, through the slot ownership invariant
+   * - S3, a slice finishes only when its queue is empty
+     - every sets check
+   * - S4, task credits and the probe
+     - the four bank checks, ``probe_blind`` and ``probe_blind_short``
 
 Decisions
 ---------
@@ -405,10 +394,6 @@ Decisions
 The specification leaves these points open, and the models take them as
 follows.
 
-* Within a macroblock a core sends kind 2 first, then kind 0, kind 1 and
-  kind 3. The interface fixes only kind 0 before kind 1, so the checks with
-  ``late_left`` in their names send kind 0, kind 3, kind 1 and kind 2
-  instead (``LEFT_FIRST`` false).
 * A set opens before its slice is assigned unless the table is full. Set
   opening follows the descriptor within a few cycles, long before the
   slice's first record can reach a bank, so only the full table matters.
@@ -421,6 +406,8 @@ follows.
 * The push of a task needs a free entry before that cycle's pop.
 * The generation bit and the outcome table are applied to left-edge slots as
   to top-edge slots.
+* A repeated record is the last one of its kind sent so far. An earlier one
+  is dropped by the same rule.
 
 The release rule says that nothing of a picture waits in a queue when its
 table slot is released. That holds for records, but a task of the picture
@@ -444,9 +431,10 @@ above, are argued at full size rather than checked.
 Running
 -------
 
-``make -C model model`` runs the twelve checks, ``make -C model as-written``
-the specification as written, and ``make -C model broken`` the broken
-variants. Verifiers and logs go to ``build/murphi/``. A failed check leaves
-its trace in ``build/murphi/<check>.failed``. Each check's constants are set
-in ``model/Makefile``, and the three fixes are the constants
-``UNOPENED_WAITS``, ``GEN_BITS`` and ``RETIRE_CLEARS`` of ``sch_sets.m``.
+``make -C model model`` runs the eight checks, ``make -C model first-issue``
+replays the two counterexamples, and ``make -C model broken`` runs the
+broken variants. Verifiers and logs go to ``build/murphi/``. A failed check
+leaves its trace in ``build/murphi/<check>.failed``. Each check's constants
+are set in ``model/Makefile``. ``UNOPENED_WAITS`` and
+``PORT_DROPS_DUPLICATES`` in ``sch_sets.m`` turn on the two rules that the
+first issue lacked.

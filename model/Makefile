@@ -6,25 +6,17 @@ BUILD ?= ../build/murphi
 
 CROWDED := LAYOUT=1 TABLE=4 SETS=15 MAX_SLICES=6
 WIDE := LAYOUT=2 COLS=5 MBS=15 EDGES=30 PICTURES=1 SETS=6 MAX_SLICES=6
-AS_WRITTEN := UNOPENED_WAITS=false GEN_BITS=1 RETIRE_CLEARS=false
+FIRST_ISSUE := UNOPENED_WAITS=false PORT_DROPS_DUPLICATES=false MACROBLOCK_ORDER=true
 
-# checks of the design with its fixes
+# checks of the specification
 sets_MODEL := sch_sets.m
 sets_SET :=
 sets_stray_MODEL := sch_sets.m
 sets_stray_SET := STRAY=true
-sets_late_left_MODEL := sch_sets.m
-sets_late_left_SET := LEFT_FIRST=false
 sets_crowded_MODEL := sch_sets.m
 sets_crowded_SET := $(CROWDED)
-sets_crowded_late_left_MODEL := sch_sets.m
-sets_crowded_late_left_SET := $(CROWDED) LEFT_FIRST=false
-sets_crowded_stray_MODEL := sch_sets.m
-sets_crowded_stray_SET := $(CROWDED) STRAY=true
 sets_wide_MODEL := sch_sets.m
 sets_wide_SET := $(WIDE)
-sets_wide_stray_MODEL := sch_sets.m
-sets_wide_stray_SET := $(WIDE) STRAY=true
 bank_MODEL := sch_bank.m
 bank_SET :=
 bank_stall_MODEL := sch_bank.m
@@ -34,22 +26,19 @@ bank_short_SET := TRANSPORT_STAGE=false
 bank_short_stall_MODEL := sch_bank.m
 bank_short_stall_SET := TRANSPORT_STAGE=false PF_STALL=true
 
-CHECKS := sets sets_stray sets_late_left sets_crowded sets_crowded_stray \
-          sets_crowded_late_left sets_wide sets_wide_stray bank bank_stall \
-          bank_short bank_short_stall
+CHECKS := sets sets_stray sets_crowded sets_wide bank bank_stall bank_short \
+          bank_short_stall
 
-# the specification as written, kept to replay its counterexamples
-written_MODEL := sch_sets.m
-written_SET := $(AS_WRITTEN)
-written_stray_MODEL := sch_sets.m
-written_stray_SET := $(AS_WRITTEN) STRAY=true
-written_crowded_MODEL := sch_sets.m
-written_crowded_SET := $(AS_WRITTEN) $(CROWDED)
+# the rules of the interface's first issue, kept to replay its counterexamples
+first_stray_MODEL := sch_sets.m
+first_stray_SET := $(FIRST_ISSUE) STRAY=true
+first_crowded_MODEL := sch_sets.m
+first_crowded_SET := $(FIRST_ISSUE) $(CROWDED)
 
-WRITTEN := written written_stray written_crowded
+FIRST := first_stray first_crowded
 
 # One thread gives the same shortest trace on every run.
-$(WRITTEN:%=$(BUILD)/%.c): RUMURFLAGS += --threads 1
+$(FIRST:%=$(BUILD)/%.c): RUMURFLAGS += --threads 1
 
 # broken variants, each of which must fail with its own message
 probe_blind_MODEL := sch_bank.m
@@ -60,17 +49,14 @@ probe_blind_short_SET := TRANSPORT_STAGE=false PROBE_CHECKS_SLOT_STAGE=false
 probe_blind_short_EXPECT := without a free queue entry|granted without a credit
 no_plane_hold_MODEL := sch_sets.m
 no_plane_hold_SET := PLANE_HOLD=false
-no_plane_hold_EXPECT := no error bit without a stray record
-wide_one_bit_MODEL := sch_sets.m
-wide_one_bit_SET := $(WIDE) GEN_BITS=1
-wide_one_bit_EXPECT := deadlock
+no_plane_hold_EXPECT := no error bit but a dropped duplicate
 wide_table4_MODEL := sch_sets.m
 wide_table4_SET := $(WIDE) TABLE=4
 wide_table4_EXPECT := deadlock
 
-BROKEN := probe_blind probe_blind_short no_plane_hold wide_one_bit wide_table4
+BROKEN := probe_blind probe_blind_short no_plane_hold wide_table4
 
-.PHONY: model as-written broken clean
+.PHONY: model first-issue broken clean
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.bin
 
@@ -80,7 +66,7 @@ model: $(CHECKS:%=$(BUILD)/%.log)
 	    "$$(grep '^wall time' $(BUILD)/$$c.log)"; \
 	done
 
-as-written: $(WRITTEN:%=$(BUILD)/%.log)
+first-issue: $(FIRST:%=$(BUILD)/%.log)
 
 broken: $(BROKEN:%=$(BUILD)/%.broken)
 

@@ -16,13 +16,10 @@ const
 
   LAYOUT: 0;
   STRAY: false;
-  LEFT_FIRST: true;
   PLANE_HOLD: true;
-
-  -- fixes
+  MACROBLOCK_ORDER: false;
   UNOPENED_WAITS: true;
-  GEN_BITS: 2;
-  RETIRE_CLEARS: true;
+  PORT_DROPS_DUPLICATES: true;
 
 type
   mb_t: 0..MBS - 1;
@@ -36,7 +33,7 @@ type
   record_count_t: 0..MAX_RECORDS;
   queue_count_t: 0..QUEUE_DEPTH;
   plane_t: 0..PLANES - 1;
-  gen_t: 0..3;
+  gen_t: 0..1;
   kind_t: 0..3;
   edge_t: 0..EDGES - 1;
   count_t: 0..MBS;
@@ -45,6 +42,11 @@ type
     kind: kind_t;
     mb: mb_t;
     set: seq_t;
+  end;
+
+  entry_t: record
+    kind: kind_t;
+    index: record_index_t;
   end;
 
   half_t: enum { EMPTY, UPPER, LOWER };
@@ -61,10 +63,10 @@ type
   port_t: record
     busy: boolean;
     slice: seq_t;
-    sent: record_count_t;
+    sent: array [kind_t] of record_count_t;
     done: boolean;
     count: queue_count_t;
-    queue: array [0..QUEUE_DEPTH - 1] of record_index_t;
+    queue: array [0..QUEUE_DEPTH - 1] of entry_t;
   end;
 
 var
@@ -88,8 +90,10 @@ var
 
   -- layout tables, filled once at reset to keep the rules cheap
   layout_picture: array [seq_t] of picture_t;
-  layout_records: array [seq_t] of record_count_t;
-  layout_record: array [seq_t] of array [record_index_t] of record_t;
+  layout_count: array [seq_t] of array [kind_t] of record_count_t;
+  layout_mb: array [seq_t] of array [0..1] of array [record_index_t] of mb_t;
+  layout_set0: array [seq_t] of array [record_index_t] of seq_t;
+  layout_need0: array [seq_t] of array [record_index_t] of record_count_t;
   layout_overlap: array [seq_t] of boolean;
 
 -- picture layouts
@@ -224,80 +228,75 @@ begin
   return !is_last(s) & (last_mb(s) + 1) % COLS != 0;
 end;
 
--- records in sending order
+-- records of a slice by kind
 
-function kind_in_order(step: 0..3): kind_t;
+function entry_record(s: seq_t; e: entry_t): record_t;
+var r: record_t;
 begin
-  if LEFT_FIRST then
-    switch step
-    case 0: return 2;
-    case 1: return 0;
-    case 2: return 1;
-    else return 3;
-    endswitch;
+  r.kind := e.kind;
+  switch e.kind
+  case 0:
+    r.mb := layout_mb[s][0][e.index];
+    r.set := layout_set0[s][e.index];
+  case 1:
+    r.mb := layout_mb[s][1][e.index];
+    r.set := s;
+  case 2:
+    r.mb := first_mb(s);
+    r.set := s - 1;
   else
-    switch step
-    case 0: return 0;
-    case 1: return 3;
-    case 2: return 1;
-    else return 2;
-    endswitch;
-  end;
+    r.mb := last_mb(s);
+    r.set := s;
+  endswitch;
+  return r;
 end;
 
-function sends(s: seq_t; m: mb_t; kind: kind_t): boolean;
+-- A core sends each kind in increasing position, and the kind 0 record of a
+-- macroblock before its kind 1 record.
+function next_place(c: core_t; kind: kind_t): 0..4 * MBS + 3;
+var s: seq_t; sent: record_count_t; m: mb_t;
 begin
+  s := port[c].slice;
+  sent := port[c].sent[kind];
   switch kind
-  case 0: return has_kind0(s, m);
-  case 1: return has_kind1(s, m);
-  case 2: return m = first_mb(s) & has_kind2(s);
-  else return m = last_mb(s) & has_kind3(s);
+  case 0: m := layout_mb[s][0][sent];
+  case 1: m := layout_mb[s][1][sent];
+  case 2: m := first_mb(s);
+  else m := last_mb(s);
+  endswitch;
+  switch kind
+  case 2: return 4 * m;
+  case 0: return 4 * m + 1;
+  case 1: return 4 * m + 2;
+  else return 4 * m + 3;
   endswitch;
 end;
 
-function compute_record_count(s: seq_t): record_count_t;
-var n: record_count_t;
+-- With MACROBLOCK_ORDER the core keeps one order of the many allowed:
+-- macroblock order, and within a macroblock kinds 2, 0, 1 and 3.
+function may_send(c: core_t; kind: kind_t): boolean;
+var s: seq_t; sent: record_count_t;
 begin
-  n := 0;
-  for m: mb_t do
-    if m >= first_mb(s) & m <= last_mb(s) then
-      for step: 0..3 do
-        if sends(s, m, kind_in_order(step)) then n := n + 1; end;
-      end;
+  s := port[c].slice;
+  sent := port[c].sent[kind];
+  if sent >= layout_count[s][kind] then return false; end;
+  if MACROBLOCK_ORDER then
+    return forall other: kind_t do
+      port[c].sent[other] >= layout_count[s][other]
+      | next_place(c, kind) <= next_place(c, other)
     end;
   end;
-  return n;
-end;
-
-function compute_record_at(s: seq_t; i: record_index_t): record_t;
-var n: record_count_t; r: record_t;
-begin
-  n := 0;
-  for m: mb_t do
-    if m >= first_mb(s) & m <= last_mb(s) then
-      for step: 0..3 do
-        if sends(s, m, kind_in_order(step)) then
-          if n = i then
-            r.kind := kind_in_order(step);
-            r.mb := m;
-            return r;
-          end;
-          n := n + 1;
-        end;
-      end;
-    end;
+  if kind = 1 then
+    return port[c].sent[0] >= layout_need0[s][sent];
   end;
-  error "record index past the slice";
+  return true;
 end;
 
-function record_count(s: seq_t): record_count_t;
+function all_sent(c: core_t): boolean;
 begin
-  return layout_records[s];
-end;
-
-function record_at(s: seq_t; i: record_index_t): record_t;
-begin
-  return layout_record[s][i];
+  return forall kind: kind_t do
+    port[c].sent[kind] = layout_count[port[c].slice][kind]
+  end;
 end;
 
 -- set tracking
@@ -410,7 +409,7 @@ function admitted(c: core_t): boolean;
 var s: seq_t; r: record_t; u: seq_t;
 begin
   s := port[c].slice;
-  r := record_at(s, port[c].queue[0]);
+  r := entry_record(s, port[c].queue[0]);
   u := record_set(s, r);
   if UNOPENED_WAITS & set_state[u] = UNOPENED then
     return false;
@@ -422,7 +421,7 @@ end;
 
 function gen_of(u: seq_t): gen_t;
 begin
-  if GEN_BITS = 1 then return (u / PLANES) % 2; else return (u / PLANES) % 4; end;
+  return (u / PLANES) % 2;
 end;
 
 procedure clear_slot(var slot: slot_t);
@@ -431,25 +430,6 @@ begin
   undefine slot.gen;
   undefine slot.owner;
   undefine slot.edge;
-end;
-
--- Only a stray half can still be held when its set retires.
-procedure clear_strays(u: seq_t);
-var index: slice_num_t;
-begin
-  for col: col_t do
-    if top_slot[u % PLANES][col].half != EMPTY
-       & top_slot[u % PLANES][col].gen = gen_of(u) then
-      clear_slot(top_slot[u % PLANES][col]);
-    end;
-  end;
-  if !is_last(u) then
-    index := number_of(u) + 1;
-    if left_slot[picture_of(u) % 2][index].half != EMPTY
-       & left_slot[picture_of(u) % 2][index].gen = gen_of(u) then
-      clear_slot(left_slot[picture_of(u) % 2][index]);
-    end;
-  end;
 end;
 
 -- Closed entries at the head of the table retire one a cycle, which is
@@ -467,7 +447,6 @@ begin
     if head & set_state[s] = CLOSED then
       set_state[s] := RETIRED;
       halves_held[s] := 0;
-      if RETIRE_CLEARS then clear_strays(s); end;
     elsif set_state[s] != RETIRED then
       head := false;
     end;
@@ -546,7 +525,7 @@ procedure clear_port(c: core_t);
 begin
   port[c].busy := false;
   undefine port[c].slice;
-  port[c].sent := 0;
+  for kind: kind_t do port[c].sent[kind] := 0; end;
   port[c].done := false;
   port[c].count := 0;
   undefine port[c].queue;
@@ -560,9 +539,9 @@ begin
   end;
 end;
 
-procedure push_record(c: core_t; i: record_index_t);
+procedure push_record(c: core_t; e: entry_t);
 begin
-  port[c].queue[port[c].count] := i;
+  port[c].queue[port[c].count] := e;
   port[c].count := port[c].count + 1;
 end;
 
@@ -595,15 +574,30 @@ begin
     layout_picture[s] := compute_picture_of(s);
   end;
   for s: seq_t do
-    layout_records[s] := compute_record_count(s);
-    for i: record_index_t do
-      if i < layout_records[s] then
-        layout_record[s][i] := compute_record_at(s, i);
-        layout_record[s][i].set := record_set(s, layout_record[s][i]);
-      else
-        undefine layout_record[s][i];
+    for kind: kind_t do layout_count[s][kind] := 0; end;
+    undefine layout_mb[s];
+    undefine layout_set0[s];
+    undefine layout_need0[s];
+    for m: mb_t do
+      if m >= first_mb(s) & m <= last_mb(s) then
+        if has_kind0(s, m) then
+          layout_mb[s][0][layout_count[s][0]] := m;
+          layout_set0[s][layout_count[s][0]] := slice_at(layout_picture[s], m - COLS);
+          layout_count[s][0] := layout_count[s][0] + 1;
+        end;
+        if has_kind1(s, m) then
+          layout_mb[s][1][layout_count[s][1]] := m;
+          if has_kind0(s, m) then
+            layout_need0[s][layout_count[s][1]] := layout_count[s][0];
+          else
+            layout_need0[s][layout_count[s][1]] := 0;
+          end;
+          layout_count[s][1] := layout_count[s][1] + 1;
+        end;
       end;
     end;
+    if has_kind2(s) then layout_count[s][2] := 1; end;
+    if has_kind3(s) then layout_count[s][3] := 1; end;
     layout_overlap[s] := s >= PLANES & columns_overlap(s, s - PLANES);
   end;
   parser_next := 0;
@@ -690,26 +684,42 @@ end;
 
 ruleset c: core_t do
 
-  rule "send record"
-    port[c].busy & port[c].sent < record_count(port[c].slice)
-    & port[c].count < QUEUE_DEPTH
-  ==>
-  begin
-    push_record(c, port[c].sent);
-    port[c].sent := port[c].sent + 1;
-  end;
+  ruleset kind: kind_t do
 
-  rule "send duplicate record"
-    STRAY & !stray_sent & port[c].busy & port[c].sent > 0 & !port[c].done
-    & port[c].count < QUEUE_DEPTH
-  ==>
-  begin
-    push_record(c, port[c].sent - 1);
-    stray_sent := true;
+    rule "send record"
+      port[c].busy & port[c].count < QUEUE_DEPTH & may_send(c, kind)
+    ==>
+    var e: entry_t;
+    begin
+      e.kind := kind;
+      e.index := port[c].sent[kind];
+      push_record(c, e);
+      port[c].sent[kind] := port[c].sent[kind] + 1;
+    end;
+
+    -- The port drops a record whose position is not above the last one of
+    -- its kind, so the repeat never reaches a queue.
+    rule "send duplicate record"
+      STRAY & !stray_sent & port[c].busy & !port[c].done
+      & port[c].sent[kind] > 0
+      & (PORT_DROPS_DUPLICATES | port[c].count < QUEUE_DEPTH)
+    ==>
+    var e: entry_t;
+    begin
+      if PORT_DROPS_DUPLICATES then
+        error_bit[1] := true;
+      else
+        e.kind := kind;
+        e.index := port[c].sent[kind] - 1;
+        push_record(c, e);
+      end;
+      stray_sent := true;
+    end;
+
   end;
 
   rule "slice done"
-    port[c].busy & !port[c].done & port[c].sent = record_count(port[c].slice)
+    port[c].busy & !port[c].done & all_sent(c)
   ==>
   begin
     port[c].done := true;
@@ -722,7 +732,7 @@ ruleset c: core_t do
     port[c].busy & port[c].count > 0 & admitted(c)
   ==>
   begin
-    store_record(port[c].slice, record_at(port[c].slice, port[c].queue[0]));
+    store_record(port[c].slice, entry_record(port[c].slice, port[c].queue[0]));
     for i: 0..QUEUE_DEPTH - 2 do
       if i + 1 < port[c].count then
         port[c].queue[i] := port[c].queue[i + 1];
@@ -745,15 +755,15 @@ end;
 
 -- properties
 
-invariant "no error bit without a stray record"
-  STRAY | forall b: 0..4 do !error_bit[b] end;
+invariant "no error bit but a dropped duplicate"
+  !error_bit[0] & !error_bit[3] & !error_bit[4]
+  & (!error_bit[1] | STRAY)
+  & (!error_bit[2] | (STRAY & !PORT_DROPS_DUPLICATES));
 
 function held_by(slot: slot_t): boolean;
 begin
   if slot.half = EMPTY then return true; end;
-  if STRAY then
-    return set_state[slot.owner] != RETIRED | !RETIRE_CLEARS;
-  end;
+  if STRAY & !PORT_DROPS_DUPLICATES then return true; end;
   return set_state[slot.owner] = OPEN & gen_of(slot.owner) = slot.gen;
 end;
 

@@ -16,7 +16,7 @@ mkdir -p "$work/in"
 
 # cell libraries, unpacked
 libs=()
-for vt in $SYNTH_VT; do
+for vt in $CELL_VT; do
   for file in INVBUF_${vt}_SS_nldm_220122 SIMPLE_${vt}_SS_nldm_211120 AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120; do
     gunzip -c "$lib_dir/asap7sc7p5t_$file.lib.gz" > "$work/in/$file.lib"
     libs+=("in/$file.lib")
@@ -41,8 +41,17 @@ gatesyn ref --top sch -G BOUNDARY_BANKS="$BOUNDARY_BANKS" "${lib_args[@]}" "${re
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # candidate
+# The stitched chains drive scan_out, which the RTL ties low: keep the nets but drop the port.
 if [ "${EQUIV_SCAN:-0}" = 1 ]; then
-  sed -E '/^\s*(output|wire)\s.*\bscan_out\b/d; s/,\s*scan_out\b//; s/\bscan_out\s*,//' "$netlist" > "$work/in/net.v"
+  python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+end = text.index(");")
+ports = re.sub(r",\s*scan_out\b", "", text[:end])
+body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", text[end:], count=1, flags=re.M)
+open(sys.argv[2], "w").write(ports + body)
+PY
 else
   cp "$netlist" "$work/in/net.v"
 fi

@@ -11,7 +11,7 @@ synthesize = SYNTH_DIR=$(1) SYNTH_VT="$(SYNTH_VT)" BOUNDARY_BANKS=$(BOUNDARY_BAN
 layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null || { tail -40 $(2); exit 1; }
 
 # equivalence: $(call equivalence,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES)
-equivalence = SYNTH_VT="$(SYNTH_VT)" BOUNDARY_BANKS=$(BOUNDARY_BANKS) THREADS=$(THREADS) \
+equivalence = CELL_VT="LVT RVT SLVT" BOUNDARY_BANKS=$(BOUNDARY_BANKS) THREADS=$(THREADS) \
 	tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # simulation of the bench: $(call simulate,FILE_LIST,PLUSARGS)

@@ -20,7 +20,7 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth synth-timing floorplan place picture bench early equiv check model ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place picture bench early equiv equiv-place check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -91,6 +91,16 @@ $(STAMPS)/equiv: $(BUILD)/synth/sch.v FORCE
 
 $(BUILD)/equiv/passed: $(STAMPS)/equiv
 	$(call equivalence,$(BUILD)/synth/sch.v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL))
+	touch $@
+
+# placed netlist, scan chains stitched, against the RTL
+equiv-place: $(BUILD)/equiv_place/passed
+
+$(BUILD)/3_place.v: $(BUILD)/3_place.odb scripts/write_netlist.tcl
+	DB=$(BUILD)/3_place.odb NETLIST=$@ $(call layout,scripts/write_netlist.tcl,$(LOGS)/3_place_netlist.log)
+
+$(BUILD)/equiv_place/passed: $(BUILD)/3_place.v
+	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv_place,$(RTL))
 	touch $@
 
 # floorplan rules: the failing cases first, then the placed layout

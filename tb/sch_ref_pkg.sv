@@ -1,6 +1,9 @@
 // Transaction-level reference model of SCH, driven by the traffic the bench sends
 package sch_ref_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // Picture geometry
   localparam int COLUMNS = 480;
   localparam int ROWS = 270;
@@ -9,12 +12,25 @@ package sch_ref_pkg;
   localparam int CORES = 8;
   localparam int MAX_SLICES = 64;
 
-  // Answer register load, in clk edges after the edge that captures the query
-  localparam int QUERY_LATENCY = 5;
-  localparam int QUERY_LATENCY_MAX = 24;
+  // Query answer, from the transfer cycle (cycle 0) to the cycle with rsp_valid high
+  localparam int QUERY_LATENCY = 6;
 
-  // Completions captured this long before a query must be seen by it
-  localparam int SETTLE_CYCLES = 16;
+  // The interface gives no bound under contention, so a query unanswered this
+  // long is taken as lost
+  localparam int QUERY_LOST_CYCLES = 256;
+
+  // Map bank timing. Another query captured this close before a query can
+  // meet it at the bank. A completion's updates are taken as written after
+  // UPDATE_SETTLE_CYCLES, plus QUERY_HOLD_CYCLES for every query at their
+  // banks or at those of the same port's completions just before, because
+  // queries go first and hold updates back for as long as they keep coming.
+  localparam int QUERY_MEET_CYCLES = 8;
+  localparam int UPDATE_SETTLE_CYCLES = 16;
+  localparam int QUERY_HOLD_CYCLES = 2;
+  localparam int MAP_BANKS = 16;
+
+  // Sets the store tracks from the oldest open one
+  localparam int TRACKED_SETS = 16;
 
   // Margin for a finished core to be reported idle to the dispatcher
   localparam int IDLE_MARGIN = 64;
@@ -64,7 +80,7 @@ package sch_ref_pkg;
   function automatic void fail(string message);
     failures++;
     if (failures <= max_messages)
-      $display("MISMATCH %0t ns: %s", $realtime, message);
+      $display("MISMATCH %0.3f ns: %s", $realtime, message);
     if (failures == max_messages)
       $display("MISMATCH further messages suppressed");
   endfunction
@@ -235,6 +251,11 @@ package sch_ref_pkg;
     int records;
     int unresolved;
     longint evidence_cycle;
+    int last_lower;
+    int last_upper;
+    bit right_seen;
+    bit left_seen;
+    int duplicates;
   } slice_t;
 
   typedef struct {
@@ -281,8 +302,13 @@ package sch_ref_pkg;
     task_t expected[longint][$];
     query_t queries[CORES][$];
     longint completions[int];
+    int completion_core[int];
     longint query_log[$];
     int query_bank_log[$];
+    int query_core_log[$];
+    longint update_log[$];
+    int update_core_log[$];
+    logic [MAP_BANKS-1:0] update_bank_log[$];
 
     int core_slice[CORES];
     int last_slice[CORES];
@@ -294,6 +320,8 @@ package sch_ref_pkg;
     int tasks_expected;
     int tasks_seen;
     int answers;
+    int answers_uncontended;
+    int latency_worst;
     longint reset_end_cycle;
 
     function new();
@@ -312,8 +340,13 @@ package sch_ref_pkg;
         last_slice[n] = -1;
       end
       completions.delete();
+      completion_core.delete();
       query_log.delete();
       query_bank_log.delete();
+      query_core_log.delete();
+      update_log.delete();
+      update_core_log.delete();
+      update_bank_log.delete();
       next_assign = 0;
       map_picture = -1;
       errors = '0;
@@ -322,6 +355,8 @@ package sch_ref_pkg;
       tasks_expected = 0;
       tasks_seen = 0;
       answers = 0;
+      answers_uncontended = 0;
+      latency_worst = 0;
       reset_end_cycle = cycle;
     endfunction
 
@@ -446,6 +481,8 @@ package sch_ref_pkg;
       s.tidx = s.slot * 64 + s.number;
       s.accept_cycle = cycle;
       s.core = -1;
+      s.last_lower = -1;
+      s.last_upper = -1;
       expected_first = s.number == 0 ? 0 : slices[$].last_mb + 1;
       if (s.first != expected_first || s.count < 1 || s.count > MACROBLOCKS ||
           s.last_mb >= MACROBLOCKS || (s.last && s.last_mb != MACROBLOCKS - 1)) begin
@@ -517,6 +554,7 @@ package sch_ref_pkg;
       end
       if (slices[g].picture != map_picture) begin
         completions.delete();
+        completion_core.delete();
         map_picture = slices[g].picture;
       end
       slices[g].assigned = 1;
@@ -545,6 +583,11 @@ package sch_ref_pkg;
       if (g < 0 || word[271:267] != 0 || slices[g].bad || !record_legal(g, kind, pos)) begin
         errors[ERR_RECORD] = 1;
         return REC_BAD;
+      end
+      if (port_duplicate(g, kind, pos)) begin
+        slices[g].duplicates++;
+        errors[ERR_DUPLICATE] = 1;
+        return REC_DUPLICATE;
       end
       slices[g].records++;
       m = record_mb(g, kind, pos);
@@ -599,6 +642,30 @@ package sch_ref_pkg;
       return REC_PAIR;
     endfunction
 
+    // Per-kind order at the port: a position not above the last of its kind,
+    // or a second left-edge record of either side
+    function bit port_duplicate(int g, int kind, int pos);
+      case (kind)
+        KIND_LOWER: begin
+          if (pos <= slices[g].last_lower) return 1;
+          slices[g].last_lower = pos;
+        end
+        KIND_UPPER: begin
+          if (pos <= slices[g].last_upper) return 1;
+          slices[g].last_upper = pos;
+        end
+        KIND_RIGHT: begin
+          if (slices[g].right_seen) return 1;
+          slices[g].right_seen = 1;
+        end
+        default: begin
+          if (slices[g].left_seen) return 1;
+          slices[g].left_seen = 1;
+        end
+      endcase
+      return 0;
+    endfunction
+
     function void close_set(int g, longint cycle);
       slices[g].set_closed = 1;
       if (slices[g].set_held != 0) errors[ERR_STALE] = 1;
@@ -630,6 +697,7 @@ package sch_ref_pkg;
     function void task_out(logic [95:0] word, longint cycle);
       longint key;
       int found;
+      int oldest;
       key = (longint'(word[49]) << 18) | (longint'(word[18]) << 17) |
             longint'(int'(word[17:9]) * COLUMNS + int'(word[8:0]));
       tasks_seen++;
@@ -646,6 +714,10 @@ package sch_ref_pkg;
         fail($sformatf("task %s, expected %s", task_text(word), task_text(expected[key][0].word)));
         found = 0;
       end
+      oldest = oldest_open_set();
+      if (oldest >= 0 && expected[key][found].p_slice >= oldest + TRACKED_SETS)
+        fail($sformatf("task %s of set %0d left while set %0d was still open, %0d sets back",
+                       task_text(word), expected[key][found].p_slice, oldest, TRACKED_SETS));
       resolve(expected[key][found].p_slice, cycle);
       resolve(expected[key][found].q_slice, cycle);
       expected[key].delete(found);
@@ -705,8 +777,13 @@ package sch_ref_pkg;
         EVT_COMPLETE: begin
           if (outside || m < slices[g].first || m > slices[g].last_mb)
             errors[ERR_EVENT] = 1;
-          else if (!completions.exists(m))
-            completions[m] = cycle;
+          else begin
+            if (!completions.exists(m)) begin
+              completions[m] = cycle;
+              completion_core[m] = n;
+            end
+            log_update(n, x, cycle);
+          end
         end
         default: begin
           if (outside) errors[ERR_EVENT] = 1;
@@ -732,25 +809,70 @@ package sch_ref_pkg;
         q.in_slice[b] = 0;
         if (nx < 0 || nx >= COLUMNS || ny < 0) continue;
         q.in_slice[b] = nm >= slices[g].first;
-        if (completions.exists(nm)) begin
-          if (completions[nm] + SETTLE_CYCLES <= cycle) q.recon[b] = 1;
-          else if (completions[nm] < cycle) q.certain[b] = 0;
+        if (completions.exists(nm) && completions[nm] < cycle) begin
+          if (update_settled(completion_core[nm], update_banks(mb_x(nm)), completions[nm], cycle)) q.recon[b] = 1;
+          else q.certain[b] = 0;
         end
       end
       queries[n].push_back(q);
       query_log.push_back(cycle);
-      query_bank_log.push_back(x % 16);
-      while (query_log.size() > 64) begin
+      query_bank_log.push_back(x % MAP_BANKS);
+      query_core_log.push_back(n);
+      while (query_log.size() > 256) begin
         void'(query_log.pop_front());
         void'(query_bank_log.pop_front());
+        void'(query_core_log.pop_front());
       end
     endfunction
 
-    function bit query_contended(query_t q);
-      int hits = 0;
+    // A completion of (x, y) updates map banks x-1, x and x+1
+    function logic [MAP_BANKS-1:0] update_banks(int x);
+      logic [MAP_BANKS-1:0] banks = '0;
+      banks[x % MAP_BANKS] = 1;
+      if (x > 0) banks[(x - 1) % MAP_BANKS] = 1;
+      if (x < COLUMNS - 1) banks[(x + 1) % MAP_BANKS] = 1;
+      return banks;
+    endfunction
+
+    function void log_update(int n, int x, longint cycle);
+      update_log.push_back(cycle);
+      update_core_log.push_back(n);
+      update_bank_log.push_back(update_banks(x));
+      while (update_log.size() > 256) begin
+        void'(update_log.pop_front());
+        void'(update_core_log.pop_front());
+        void'(update_bank_log.pop_front());
+      end
+    endfunction
+
+    // Whether a completion of core n captured in cycle captured has surely
+    // written its updates by cycle now
+    function bit update_settled(int n, logic [MAP_BANKS-1:0] banks, longint captured, longint now);
+      longint needed = UPDATE_SETTLE_CYCLES;
+      if (now - captured < needed) return 0;
+      foreach (update_log[i])
+        if (update_core_log[i] == n && update_log[i] < captured && update_log[i] + UPDATE_SETTLE_CYCLES >= captured)
+          banks |= update_bank_log[i];
       foreach (query_log[i])
-        if (query_bank_log[i] == q.x % 16 && query_log[i] <= q.cycle && query_log[i] + 8 >= q.cycle) hits++;
-      return hits > 1;
+        if (banks[query_bank_log[i]] && query_log[i] + UPDATE_SETTLE_CYCLES >= captured && query_log[i] < now)
+          needed += QUERY_HOLD_CYCLES;
+      return now - captured >= needed;
+    endfunction
+
+    // Another query at the bank shortly before or with this one, or a
+    // completion update to the bank that may still be waiting there
+    function bit query_contended(int n, query_t q);
+      int bank = q.x % MAP_BANKS;
+      foreach (query_log[i]) begin
+        if (query_core_log[i] == n && query_log[i] == q.cycle) continue;
+        if (query_bank_log[i] == bank && query_log[i] <= q.cycle && query_log[i] + QUERY_MEET_CYCLES >= q.cycle)
+          return 1;
+      end
+      foreach (update_log[i])
+        if (update_bank_log[i][bank] && update_log[i] <= q.cycle &&
+            !update_settled(update_core_log[i], update_bank_log[i], update_log[i], q.cycle))
+          return 1;
+      return 0;
     endfunction
 
     function void response(int n, logic [31:0] word, longint cycle);
@@ -759,6 +881,7 @@ package sch_ref_pkg;
       logic [3:0] recon = word[21:18];
       logic [3:0] avail = word[25:22];
       int found = -1;
+      int latency;
       query_t q;
       foreach (queries[n][i])
         if (found < 0 && queries[n][i].x == x && queries[n][i].y == y) found = i;
@@ -768,6 +891,10 @@ package sch_ref_pkg;
       end
       q = queries[n][found];
       queries[n].delete(found);
+
+      // The bench sees a transfer at the falling edge after it, so the
+      // transfer cycle is one before the logged one
+      latency = int'(cycle - q.cycle) + 1;
       answers++;
       if (word[31:26] != 0)
         fail($sformatf("core %0d: answer %h has bits 31:26 set", n, word));
@@ -777,19 +904,23 @@ package sch_ref_pkg;
       if (avail != (recon & q.in_slice))
         fail($sformatf("core %0d: query (%0d,%0d): available %b, expected %b (reconstructed %b, in slice %b)",
                        n, x, y, avail, recon & q.in_slice, recon, q.in_slice));
-      if (!query_contended(q) && cycle - q.cycle != QUERY_LATENCY)
-        fail($sformatf("core %0d: uncontended query (%0d,%0d) captured in cycle %0d answered after %0d cycles, expected %0d",
-                       n, x, y, q.cycle, cycle - q.cycle, QUERY_LATENCY));
-      if (cycle - q.cycle < QUERY_LATENCY)
-        fail($sformatf("core %0d: query (%0d,%0d) answered after %0d cycles", n, x, y, cycle - q.cycle));
+      if (latency > latency_worst) latency_worst = latency;
+      if (!query_contended(n, q)) begin
+        answers_uncontended++;
+        if (latency != QUERY_LATENCY)
+          fail($sformatf("core %0d: uncontended query (%0d,%0d) transferred in cycle %0d answered in cycle %0d, after %0d cycles, expected %0d",
+                         n, x, y, q.cycle - 1, cycle, latency, QUERY_LATENCY));
+      end
+      if (latency < QUERY_LATENCY)
+        fail($sformatf("core %0d: query (%0d,%0d) answered after %0d cycles", n, x, y, latency));
     endfunction
 
     function void check_queries(longint cycle);
       for (int n = 0; n < CORES; n++)
         foreach (queries[n][i])
-          if (queries[n][i].cycle + QUERY_LATENCY_MAX == cycle)
+          if (queries[n][i].cycle + QUERY_LOST_CYCLES == cycle)
             fail($sformatf("core %0d: query (%0d,%0d) from cycle %0d not answered within %0d cycles",
-                           n, queries[n][i].x, queries[n][i].y, queries[n][i].cycle, QUERY_LATENCY_MAX));
+                           n, queries[n][i].x, queries[n][i].y, queries[n][i].cycle, QUERY_LOST_CYCLES));
     endfunction
 
     function int queries_pending();

@@ -136,6 +136,11 @@ module sch_tb;
     bit skip_done;
     int pause_index;
     int gap;
+    int repeat_index;
+    int regress_index;
+    bit repeat_left;
+    int tail_lower;
+    int tail_upper;
   } plan_t;
 
   sch_model model = new();
@@ -167,6 +172,12 @@ module sch_tb;
   // Post-filter: 0 always ready, 1 stalled, 2 random
   int pf_mode = 0;
 
+  // Record pacing: with a period above one, link n offers only in cycles
+  // whose distance from pace_start modulo the period is pace_phase[n]
+  int pace_period = 1;
+  longint pace_start = 0;
+  int pace_phase [CORES];
+
   // Observation for the tests
   bit [CORES-1:0] watch_upper = '0;
   int upper_transfers = 0;
@@ -193,39 +204,59 @@ module sch_tb;
   // Reset tracking, in edges seen with the reset low
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
-  longint core_release_edge = 0;
 
   always @(posedge clk) core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
   always @(posedge ring_clk) ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + 1;
 
-  function automatic plan_t plan_for(int g);
-    plan_t plan = '{default: 0, pause_index: -1};
-    if (plans.exists(g)) plan = plans[g];
+  function automatic plan_t plan_default();
+    plan_t plan = '{default: 0, pause_index: -1, repeat_index: -1, regress_index: -1,
+                    tail_lower: -1, tail_upper: -1};
     return plan;
+  endfunction
+
+  function automatic plan_t plan_for(int g);
+    if (plans.exists(g)) return plans[g];
+    return plan_default();
   endfunction
 
   function automatic bit core_in_reset();
     return !rst_n || core_reset_edges != 0;
   endfunction
 
-  // Slice start: queue the slice's records and its done event
+  function automatic void queue_record(int n, int kind, int pos, int gap, bit pause);
+    rec_item_t item;
+    item.data = make_record(kind, pos, random_payload());
+    item.gap = gap;
+    item.pause = pause;
+    rec_items[n].push_back(item);
+  endfunction
+
+  // Slice start: queue the slice's records, the repeats its plan asks for, and its done event
   function automatic void start_slice(int n, int g);
     plan_t plan = plan_for(g);
     record_place_t places[$];
-    rec_item_t item;
     evt_item_t done;
     bit upper_seen = 0;
+    bit pause;
     if (!plan.skip_records) begin
       model.slice_records(g, plan.interleave, places);
       foreach (places[i]) begin
-        item.data = make_record(places[i].kind, places[i].pos, random_payload());
-        item.gap = i == 0 ? 0 : plan.gap;
-        item.pause = (i == 0 && plan.hold_start) || i == plan.pause_index ||
-                     (places[i].kind == KIND_UPPER && !upper_seen && plan.hold_upper) ||
-                     (places[i].kind == KIND_LEFT && plan.hold_left);
+        pause = (i == 0 && plan.hold_start) || i == plan.pause_index ||
+                (places[i].kind == KIND_UPPER && !upper_seen && plan.hold_upper) ||
+                (places[i].kind == KIND_LEFT && plan.hold_left);
+        queue_record(n, places[i].kind, places[i].pos, i == 0 ? 0 : plan.gap, pause);
         if (places[i].kind == KIND_UPPER) upper_seen = 1;
-        rec_items[n].push_back(item);
+
+        // repeats that the port must drop
+        if (i == plan.repeat_index) queue_record(n, places[i].kind, places[i].pos, 0, 0);
+        if (i == plan.regress_index) queue_record(n, places[i].kind, places[i].pos - 3, 0, 0);
+        if (plan.repeat_left && places[i].kind inside {KIND_RIGHT, KIND_LEFT})
+          queue_record(n, places[i].kind, places[i].pos, 0, 0);
       end
+
+      // late repeats, held until the test lets them go
+      if (plan.tail_lower >= 0) queue_record(n, KIND_LOWER, plan.tail_lower, 0, 1);
+      if (plan.tail_upper >= 0) queue_record(n, KIND_UPPER, plan.tail_upper, 0, plan.tail_lower < 0);
     end
     if (!plan.skip_done) begin
       done.data = make_event(EVT_DONE, 0, 0);
@@ -307,6 +338,7 @@ module sch_tb;
       rec_items[n][0].gap--;
       return;
     end
+    if (pace_period > 1 && (cycle + 1 - pace_start) % pace_period != pace_phase[n]) return;
     rec_data[n] = rec_items[n][0].data;
     rec_valid[n] = 1;
     void'(rec_items[n].pop_front());
@@ -400,7 +432,7 @@ module sch_tb;
       if (rec_valid[n] && !rec_ready[n]) begin
         rec_stalls[n]++;
         if (watch_upper[n] && rec_data[n][257:256] == 2'(KIND_UPPER) && !core_in_reset())
-          fail($sformatf("core %0d: rec_ready low in cycle %0d with an upper-side record waiting during the edge",
+          fail($sformatf("core %0d: rec_ready low in cycle %0d with an upper-side record offered during the edge",
                          n, cycle));
       end
       if (evt_valid[n] && !evt_ready[n]) evt_stalls[n]++;
@@ -489,983 +521,1169 @@ module sch_tb;
     end
   end
 
-  task automatic ring_frame(input logic [47:0] frame, output logic [47:0] answer, output int latency,
-                            input int take_limit = 40);
-    int ticket = ring_issued++;
-    ring_requests.push_back(frame);
-    ring_take_limits.push_back(take_limit);
-    while (ring_completed <= ticket) @(ring_tick);
-    answer = ring_answers[ticket];
-    latency = ring_latencies[ticket];
-  endtask
+  // Run steps. They live in a class so that each task is compiled once, as
+  // its own function, rather than inlined into the run's process.
+  class bench_runs;
 
-  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                             output logic [31:0] value, input int take_limit = 40);
-    logic [47:0] answer;
-    int latency;
-    ring_frame(make_frame(0, write, 0, address, data), answer, latency, take_limit);
-    if (answer[47] !== 1'b1 || answer[46] !== write || answer[45:40] !== 6'd0 || answer[39:32] !== address)
-      fail($sformatf("ring: %s of %h answered with frame %h", write ? "write" : "read", address, answer));
-    if (write && answer[31:0] !== data)
-      fail($sformatf("ring: write of %h to %h came back with data %h", data, address, answer[31:0]));
-    value = answer[31:0];
-  endtask
+    // Ring accesses
 
-  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
-    ring_access(0, address, '0, value);
-  endtask
+    task ring_frame(input logic [47:0] frame, output logic [47:0] answer, output int latency,
+                    input int take_limit = 40);
+      int ticket = ring_issued++;
+      ring_requests.push_back(frame);
+      ring_take_limits.push_back(take_limit);
+      while (ring_completed <= ticket) @(ring_tick);
+      answer = ring_answers[ticket];
+      latency = ring_latencies[ticket];
+    endtask
 
-  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] value;
-    ring_access(1, address, data, value);
-  endtask
+    task ring_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                     output logic [31:0] value, input int take_limit = 40);
+      logic [47:0] answer;
+      int latency;
+      ring_frame(make_frame(0, write, 0, address, data), answer, latency, take_limit);
+      if (answer[47] !== 1'b1 || answer[46] !== write || answer[45:40] !== 6'd0 || answer[39:32] !== address)
+        fail($sformatf("ring: %s of %h answered with frame %h", write ? "write" : "read", address, answer));
+      if (write && answer[31:0] !== data)
+        fail($sformatf("ring: write of %h to %h came back with data %h", data, address, answer[31:0]));
+      value = answer[31:0];
+    endtask
 
-  task automatic ring_expect(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] want,
-                             input string where);
-    logic [31:0] value;
-    ring_read(address, value);
-    if ((value & mask) !== (want & mask))
-      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", where, address, value, want, mask));
-  endtask
+    task ring_read(input logic [7:0] address, output logic [31:0] value);
+      ring_access(0, address, '0, value);
+    endtask
 
-  // Frames for other nodes pass through
-  task automatic check_pass_through();
-    logic [47:0] frame;
-    logic [47:0] answer;
-    int latency;
-    frame = make_frame(0, 1, 3, REG_CONFIG, 32'h0000_0000);
-    ring_frame(frame, answer, latency);
-    if (answer !== make_frame(0, 1, 2, REG_CONFIG, 32'h0000_0000))
-      fail($sformatf("ring: request with hop count 3 came out as %h", answer));
-    frame = make_frame(1, 0, 0, REG_ID, 32'h1234_5678);
-    ring_frame(frame, answer, latency);
-    if (answer !== frame)
-      fail($sformatf("ring: response frame %h came out as %h", frame, answer));
-  endtask
+    task ring_write(input logic [7:0] address, input logic [31:0] data);
+      logic [31:0] value;
+      ring_access(1, address, data, value);
+    endtask
 
-  // Waits and checks
+    task ring_expect(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] want,
+                     input string where);
+      logic [31:0] value;
+      ring_read(address, value);
+      if ((value & mask) !== (want & mask))
+        fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", where, address, value, want, mask));
+    endtask
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(tick);
-  endtask
+    // Frames for other nodes pass through
+    task check_pass_through();
+      logic [47:0] frame;
+      logic [47:0] answer;
+      int latency;
+      frame = make_frame(0, 1, 3, REG_CONFIG, 32'h0000_0000);
+      ring_frame(frame, answer, latency);
+      if (answer !== make_frame(0, 1, 2, REG_CONFIG, 32'h0000_0000))
+        fail($sformatf("ring: request with hop count 3 came out as %h", answer));
+      frame = make_frame(1, 0, 0, REG_ID, 32'h1234_5678);
+      ring_frame(frame, answer, latency);
+      if (answer !== frame)
+        fail($sformatf("ring: response frame %h came out as %h", frame, answer));
+    endtask
 
-  task automatic wait_ring_cycles(int count);
-    repeat (count) @(ring_tick);
-  endtask
+    // Waits and checks
 
-  task automatic finish_run();
-    if (model.tasks_pending() != 0) model.report_missing_tasks();
-    if (model.queries_pending() != 0) fail($sformatf("%0d queries never answered", model.queries_pending()));
-    $display("FIGURE cycles %0d", cycle);
-    if (failures == 0) $display("BENCH PASS");
-    else begin
-      $display("%0d mismatches", failures);
-      $display("BENCH FAIL");
-    end
-    $finish;
-  endtask
+    task wait_cycles(int count);
+      repeat (count) @(tick);
+    endtask
 
-  // Link and model state for a run that stops early
-  function automatic void show_state();
-    $display("STATE cycle %0d tasks expected %0d seen %0d occupancy %0d released %0d errors %b",
-             cycle, model.tasks_expected, model.tasks_seen, model.occupancy, model.released, model.errors);
-    for (int n = 0; n < CORES; n++)
-      $display("STATE core %0d slice %0d rec %0d items hold %b valid %b ready %b kind %0d pos %0d, evt %0d items hold %b valid %b ready %b",
-               n, model.core_slice[n], rec_items[n].size(), rec_hold[n], rec_valid[n], rec_ready[n],
-               rec_data[n][257:256], rec_data[n][266:258], evt_items[n].size(), evt_hold[n], evt_valid[n], evt_ready[n]);
-    foreach (model.slices[g])
-      if (!model.slices[g].done || !model.slices[g].set_closed)
-        $display("STATE slice %0d seq %0d core %0d done %b set %0d of %0d held %0d", g, model.slices[g].seq,
-                 model.slices[g].core, model.slices[g].done, model.slices[g].set_paired,
-                 model.slices[g].set_expected, model.slices[g].set_held);
-    $display("STATE parser %0d items valid %b ready %b, post-filter valid %b ready %b",
-             desc_items.size(), prs_desc_valid, prs_desc_ready, pf_task_valid, pf_task_ready);
-  endfunction
+    task wait_ring_cycles(int count);
+      repeat (count) @(ring_tick);
+    endtask
 
-  task automatic abort(string message);
-    fail(message);
-    show_state();
-    finish_run();
-  endtask
+    task finish_run();
+      if (model.tasks_pending() != 0) model.report_missing_tasks();
+      if (model.queries_pending() != 0) fail($sformatf("%0d queries never answered", model.queries_pending()));
+      $display("FIGURE cycles %0d", cycle);
+      if (failures == 0) $display("BENCH PASS");
+      else begin
+        $display("%0d mismatches", failures);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
 
-  function automatic bit links_idle();
-    for (int n = 0; n < CORES; n++) begin
-      if (rec_valid[n] || evt_valid[n]) return 0;
-      if (rec_items[n].size() != 0 && !rec_hold[n]) return 0;
-      if (evt_items[n].size() != 0 && !evt_hold[n] && !(evt_items[n][0].after_records && rec_hold[n])) return 0;
-    end
-    return !prs_desc_valid && (desc_items.size() == 0 || desc_hold);
-  endfunction
+    // Link and model state for a run that stops early
+    function void show_state();
+      $display("STATE cycle %0d tasks expected %0d seen %0d occupancy %0d released %0d errors %b",
+               cycle, model.tasks_expected, model.tasks_seen, model.occupancy, model.released, model.errors);
+      for (int n = 0; n < CORES; n++)
+        $display("STATE core %0d slice %0d rec %0d items hold %b valid %b ready %b kind %0d pos %0d, evt %0d items hold %b valid %b ready %b",
+                 n, model.core_slice[n], rec_items[n].size(), rec_hold[n], rec_valid[n], rec_ready[n],
+                 rec_data[n][257:256], rec_data[n][266:258], evt_items[n].size(), evt_hold[n], evt_valid[n], evt_ready[n]);
+      foreach (model.slices[g])
+        if (!model.slices[g].done || !model.slices[g].set_closed)
+          $display("STATE slice %0d seq %0d core %0d done %b set %0d of %0d held %0d", g, model.slices[g].seq,
+                   model.slices[g].core, model.slices[g].done, model.slices[g].set_paired,
+                   model.slices[g].set_expected, model.slices[g].set_held);
+      $display("STATE parser %0d items valid %b ready %b, post-filter valid %b ready %b",
+               desc_items.size(), prs_desc_valid, prs_desc_ready, pf_task_valid, pf_task_ready);
+    endfunction
 
-  // Waits until no link has moved for the given cycles
-  task automatic wait_quiet(int idle, int limit, string where);
-    longint start = cycle;
-    while (!(links_idle() && cycle - activity_cycle >= idle && model.queries_pending() == 0)) begin
+    task abort(string message);
+      fail(message);
+      show_state();
+      finish_run();
+    endtask
+
+    function bit links_idle();
+      for (int n = 0; n < CORES; n++) begin
+        if (rec_valid[n] || evt_valid[n]) return 0;
+        if (rec_items[n].size() != 0 && !rec_hold[n]) return 0;
+        if (evt_items[n].size() != 0 && !evt_hold[n] && !(evt_items[n][0].after_records && rec_hold[n])) return 0;
+      end
+      return !prs_desc_valid && (desc_items.size() == 0 || desc_hold);
+    endfunction
+
+    // Waits until no link has moved for the given cycles
+    task wait_quiet(int idle, int limit, string where);
+      longint start = cycle;
+      while (!(links_idle() && cycle - activity_cycle >= idle && model.queries_pending() == 0)) begin
+        @(tick);
+        if (cycle - start > limit) abort($sformatf("%s: traffic did not settle within %0d cycles", where, limit));
+      end
+    endtask
+
+    // Waits until nothing has moved for the given cycles, records held back included
+    task wait_still(int idle, int limit, string where);
+      longint start = cycle;
+      while (cycle - activity_cycle < idle) begin
+        @(tick);
+        if (cycle - start > limit) abort($sformatf("%s: traffic still moving after %0d cycles", where, limit));
+      end
+    endtask
+
+    // Registers that follow from the traffic, read at a quiet point
+    task check_registers(string where);
+      wait_ring_cycles(8);
+      ring_expect(REG_OCCUPANCY, 32'h0000_0fff, model.occupancy, {where, ", OCCUPANCY"});
+      ring_expect(REG_ERRORS, 32'h0000_001f, model.errors, {where, ", ERRORS"});
+      ring_expect(REG_PICTURES, 32'h0000_ffff, model.released, {where, ", PICTURES"});
+      ring_expect(REG_STATUS, 32'h0000_000f, model.status_word(), {where, ", STATUS"});
+    endtask
+
+    task check_oldest(string where);
+      logic [31:0] want = '0;
+      logic [31:0] mask = 32'h0000_000f;
+      int g = model.oldest_unfinished();
+      int s = model.oldest_open_set();
+      if (g >= 0 && model.slices[g].assigned && !model.slices[g].done) begin
+        want[3] = 1;
+        want[2:0] = 3'(model.slices[g].core);
+      end
+      if (s >= 0) begin
+        want[15:8] = 8'(model.slices[s].seq);
+        mask[15:8] = 8'hff;
+      end
+      ring_expect(REG_OLDEST, mask, want, {where, ", OLDEST"});
+    endtask
+
+    task clear_errors();
+      ring_write(REG_CONFIG, 32'h0000_0101);
+      model.clear_errors();
+      wait_ring_cycles(12);
+    endtask
+
+    function void clear_links();
+      for (int n = 0; n < CORES; n++) begin
+        rec_items[n].delete();
+        evt_items[n].delete();
+        rec_valid[n] = 0;
+        evt_valid[n] = 0;
+        rec_first_after_reset[n] = -1;
+        evt_first_after_reset[n] = -1;
+        assign_slice[n] = -1;
+      end
+      desc_items.delete();
+      prs_desc_valid = 0;
+      desc_first_after_reset = -1;
+      rec_hold = '0;
+      evt_hold = '0;
+      desc_hold = 0;
+      watch_upper = '0;
+      pace_period = 1;
+      plans.delete();
+      descriptors_sent = 0;
+    endfunction
+
+    function bit [CORES-1:0] core_mask(int n);
+      bit [CORES-1:0] mask = '0;
+      mask[n] = 1;
+      return mask;
+    endfunction
+
+    // Lets the given cores go on, including the holds still queued behind their links
+    function void release_holds(bit [CORES-1:0] cores);
+      for (int n = 0; n < CORES; n++) begin
+        if (!cores[n]) continue;
+        foreach (rec_items[n][i]) rec_items[n][i].pause = 0;
+        foreach (evt_items[n][i]) evt_items[n][i].pause = 0;
+        rec_hold[n] = 0;
+        evt_hold[n] = 0;
+      end
+    endfunction
+
+    // Both domains reset, then the ring reads ID and enables dispatch
+    task reset_all();
+      logic [31:0] id;
+      rst_n = 0;
+      ring_rst_n = 0;
+      clear_links();
+      pf_mode = 0;
+      wait_ring_cycles(4);
+      ring_rst_n = 1;
       @(tick);
-      if (cycle - start > limit) abort($sformatf("%s: traffic did not settle within %0d cycles", where, limit));
-    end
-  endtask
+      rst_n = 1;
+      model.reset(cycle + 1);
+      wait_ring_cycles(4);
+      ring_read(REG_ID, id);
+      if (id[31:16] !== 16'h5c48 || id[15:8] !== 8'h01 || !(id[7:0] inside {8'd2, 8'd4, 8'd8}))
+        fail($sformatf("ID reads %h", id));
+      boundary_banks = int'(id[7:0]);
+      ring_write(REG_CONFIG, 32'h1);
+      ring_expect(REG_CONFIG, 32'hffff_ffff, 32'h1, "CONFIG after the write");
+    endtask
 
-  // Waits until nothing has moved for the given cycles, records held back included
-  task automatic wait_still(int idle, int limit, string where);
-    longint start = cycle;
-    while (cycle - activity_cycle < idle) begin
-      @(tick);
-      if (cycle - start > limit) abort($sformatf("%s: traffic still moving after %0d cycles", where, limit));
-    end
-  endtask
+    // Slices side by side from the counts; returns the first slice's index
+    function int add_picture(int counts[$], logic [7:0] picture_id = 8'h00);
+      int first = 0;
+      int index = descriptors_sent;
+      desc_item_t item;
+      foreach (counts[i]) begin
+        logic [63:0] params = {$urandom, $urandom};
+        item.data = make_descriptor(first, counts[i], i == counts.size() - 1, picture_id, params);
+        item.pause = 0;
+        desc_items.push_back(item);
+        first += counts[i];
+        descriptors_sent++;
+      end
+      return index;
+    endfunction
 
-  // Registers that follow from the traffic, read at a quiet point
-  task automatic check_registers(string where);
-    wait_ring_cycles(8);
-    ring_expect(REG_OCCUPANCY, 32'h0000_0fff, model.occupancy, {where, ", OCCUPANCY"});
-    ring_expect(REG_ERRORS, 32'h0000_001f, model.errors, {where, ", ERRORS"});
-    ring_expect(REG_PICTURES, 32'h0000_ffff, model.released, {where, ", PICTURES"});
-    ring_expect(REG_STATUS, 32'h0000_000f, model.status_word(), {where, ", STATUS"});
-  endtask
-
-  task automatic check_oldest(string where);
-    logic [31:0] want = '0;
-    logic [31:0] mask = 32'h0000_000f;
-    int g = model.oldest_unfinished();
-    int s = model.oldest_open_set();
-    if (g >= 0 && model.slices[g].assigned && !model.slices[g].done) begin
-      want[3] = 1;
-      want[2:0] = 3'(model.slices[g].core);
-    end
-    if (s >= 0) begin
-      want[15:8] = 8'(model.slices[s].seq);
-      mask[15:8] = 8'hff;
-    end
-    ring_expect(REG_OLDEST, mask, want, {where, ", OLDEST"});
-  endtask
-
-  task automatic clear_errors();
-    ring_write(REG_CONFIG, 32'h0000_0101);
-    model.clear_errors();
-    wait_ring_cycles(12);
-  endtask
-
-  function automatic void clear_links();
-    for (int n = 0; n < CORES; n++) begin
-      rec_items[n].delete();
-      evt_items[n].delete();
-      rec_valid[n] = 0;
-      evt_valid[n] = 0;
-      rec_first_after_reset[n] = -1;
-      evt_first_after_reset[n] = -1;
-      assign_slice[n] = -1;
-    end
-    desc_items.delete();
-    prs_desc_valid = 0;
-    desc_first_after_reset = -1;
-    rec_hold = '0;
-    evt_hold = '0;
-    desc_hold = 0;
-    watch_upper = '0;
-    plans.delete();
-    descriptors_sent = 0;
-  endfunction
-
-  // Both domains reset, then the ring reads ID and enables dispatch
-  task automatic reset_all();
-    logic [31:0] id;
-    rst_n = 0;
-    ring_rst_n = 0;
-    clear_links();
-    pf_mode = 0;
-    wait_ring_cycles(4);
-    ring_rst_n = 1;
-    @(tick);
-    rst_n = 1;
-    model.reset(cycle + 1);
-    wait_ring_cycles(4);
-    ring_read(REG_ID, id);
-    if (id[31:16] !== 16'h5c48 || id[15:8] !== 8'h01 || !(id[7:0] inside {8'd2, 8'd4, 8'd8}))
-      fail($sformatf("ID reads %h", id));
-    boundary_banks = int'(id[7:0]);
-    ring_write(REG_CONFIG, 32'h1);
-    ring_expect(REG_CONFIG, 32'hffff_ffff, 32'h1, "CONFIG after the write");
-  endtask
-
-  // Slices side by side from the counts; returns the first slice's index
-  function automatic int add_picture(int counts[$], logic [7:0] picture_id = 8'h00);
-    int first = 0;
-    int index = descriptors_sent;
-    desc_item_t item;
-    foreach (counts[i]) begin
-      logic [63:0] params = {$urandom, $urandom};
-      item.data = make_descriptor(first, counts[i], i == counts.size() - 1, picture_id, params);
+    function void add_descriptor(logic [127:0] data);
+      desc_item_t item;
+      item.data = data;
       item.pause = 0;
       desc_items.push_back(item);
-      first += counts[i];
       descriptors_sent++;
-    end
-    return index;
-  endfunction
+    endfunction
 
-  function automatic void add_descriptor(logic [127:0] data);
-    desc_item_t item;
-    item.data = data;
-    item.pause = 0;
-    desc_items.push_back(item);
-    descriptors_sent++;
-  endfunction
+    function void push_event(int n, int kind, int x, int y, int gap = 0, bit pause = 0);
+      evt_item_t item;
+      int at = evt_items[n].size();
+      item.data = make_event(kind, x, y);
+      item.gap = gap;
+      item.pause = pause;
+      item.after_records = 0;
+      if (at > 0 && evt_items[n][at - 1].after_records) at--;
+      evt_items[n].insert(at, item);
+    endfunction
 
-  function automatic void push_event(int n, int kind, int x, int y, int gap = 0, bit pause = 0);
-    evt_item_t item;
-    int at = evt_items[n].size();
-    item.data = make_event(kind, x, y);
-    item.gap = gap;
-    item.pause = pause;
-    item.after_records = 0;
-    if (at > 0 && evt_items[n][at - 1].after_records) at--;
-    evt_items[n].insert(at, item);
-  endfunction
+    // A record put ahead of whatever the core is holding back
+    function void inject_record(int n, logic [271:0] data);
+      rec_item_t item;
+      item.data = data;
+      item.gap = 0;
+      item.pause = 0;
+      if (rec_hold[n] && rec_items[n].size() != 0) rec_items[n][0].pause = 1;
+      rec_hold[n] = 0;
+      rec_items[n].push_front(item);
+    endfunction
 
-  // A record put ahead of whatever the core is holding back
-  function automatic void inject_record(int n, logic [271:0] data);
-    rec_item_t item;
-    item.data = data;
-    item.gap = 0;
-    item.pause = 0;
-    if (rec_hold[n] && rec_items[n].size() != 0) rec_items[n][0].pause = 1;
-    rec_hold[n] = 0;
-    rec_items[n].push_front(item);
-  endfunction
+    function int core_of(int g);
+      if (g >= model.slices.size() || !model.slices[g].assigned) return -1;
+      return model.slices[g].core;
+    endfunction
 
-  function automatic int core_of(int g);
-    if (g >= model.slices.size() || !model.slices[g].assigned) return -1;
-    return model.slices[g].core;
-  endfunction
-
-  task automatic wait_assigned(int g, int limit, string where);
-    longint start = cycle;
-    while (core_of(g) < 0) begin
-      @(tick);
-      if (cycle - start > limit) abort($sformatf("%s: slice %0d not assigned within %0d cycles", where, g, limit));
-    end
-  endtask
-
-  task automatic wait_released(int count, int limit, string where);
-    longint start = cycle;
-    while (model.released < count || model.tasks_pending() != 0) begin
-      @(tick);
-      if (cycle - start > limit)
-        abort($sformatf("%s: %0d pictures released and %0d tasks pending after %0d cycles, expected %0d pictures",
-                        where, model.released, model.tasks_pending(), limit, count));
-    end
-  endtask
-
-  task automatic wait_rec_held(int n, int limit, string where);
-    longint start = cycle;
-    while (!(rec_hold[n] && !rec_valid[n])) begin
-      @(tick);
-      if (cycle - start > limit) abort($sformatf("%s: core %0d did not reach its hold point", where, n));
-    end
-  endtask
-
-  task automatic wait_evt_held(int n, int limit, string where);
-    longint start = cycle;
-    while (!evt_hold[n]) begin
-      @(tick);
-      if (cycle - start > limit) abort($sformatf("%s: core %0d did not reach its done", where, n));
-    end
-  endtask
-
-  function automatic plan_t plan_default();
-    plan_t plan = '{default: 0, pause_index: -1};
-    return plan;
-  endfunction
-
-  // Sustained workload and the edge drain figure
-  task automatic test_workload();
-    int counts[$];
-    int first;
-    plan_t plan;
-    int drain;
-    reset_all();
-    check_pass_through();
-    counts.push_back(128640);
-    for (int i = 0; i < 8; i++) counts.push_back(60);
-    counts.push_back(480);
-    first = add_picture(counts, 8'h11);
-    for (int i = 1; i <= 8; i++) begin
-      plan = plan_default();
-      plan.hold_upper = 1;
-      plan.hold_done = 1;
-      plans[first + i] = plan;
-    end
-
-    // lower halves of row 268 close slice 0's set
-    begin
+    task wait_assigned(int g, int limit, string where);
       longint start = cycle;
+      while (core_of(g) < 0) begin
+        @(tick);
+        if (cycle - start > limit) abort($sformatf("%s: slice %0d not assigned within %0d cycles", where, g, limit));
+      end
+    endtask
+
+    task wait_released(int count, int limit, string where);
+      longint start = cycle;
+      while (model.released < count || model.tasks_pending() != 0) begin
+        @(tick);
+        if (cycle - start > limit)
+          abort($sformatf("%s: %0d pictures released and %0d tasks pending after %0d cycles, expected %0d pictures",
+                          where, model.released, model.tasks_pending(), limit, count));
+      end
+    endtask
+
+    task wait_rec_held(int n, int limit, string where);
+      longint start = cycle;
+      while (!(rec_hold[n] && !rec_valid[n])) begin
+        @(tick);
+        if (cycle - start > limit) abort($sformatf("%s: core %0d did not reach its hold point", where, n));
+      end
+    endtask
+
+    task wait_evt_held(int n, int limit, string where);
+      longint start = cycle;
+      while (!evt_hold[n]) begin
+        @(tick);
+        if (cycle - start > limit) abort($sformatf("%s: core %0d did not reach its done", where, n));
+      end
+    endtask
+
+    task wait_slice_done(int g, int limit, string where);
+      longint start = cycle;
+      while (!model.slices[g].done) begin
+        @(tick);
+        if (cycle - start > limit) abort($sformatf("%s: slice %0d not done within %0d cycles", where, g, limit));
+      end
+    endtask
+
+    // Sustained workload and the edge drain figure
+    task test_workload();
+      int counts[$];
+      int first;
+      plan_t plan;
+      int drain;
+      longint start;
+      reset_all();
+      check_pass_through();
+      counts.push_back(128640);
+      for (int i = 0; i < 8; i++) counts.push_back(60);
+      counts.push_back(480);
+      first = add_picture(counts, 8'h11);
+      for (int i = 1; i <= 8; i++) begin
+        plan = plan_default();
+        plan.hold_upper = 1;
+        plan.hold_left = 1;
+        plan.hold_done = 1;
+        plans[first + i] = plan;
+      end
+
+      // lower halves of row 268 close slice 0's set
+      start = cycle;
       while (!(rec_hold == 8'hff && model.tasks_seen >= 480 && model.tasks_pending() == 0)) begin
         @(tick);
         if (cycle - start > 20000) abort("workload: row 268 slices did not reach their upper records");
       end
-    end
-    wait_quiet(64, 5000, "workload before the edge");
-    check_registers("workload before the edge");
+      wait_quiet(64, 5000, "workload before the edge");
+      check_registers("workload before the edge");
 
-    // all eight links start their upper halves in one cycle
-    watch_upper = '1;
-    rec_hold = '0;
-    begin
-      longint start = cycle;
+      // The edge is offered at exactly the banks' capacity. The slice at
+      // columns 60 c to 60 c + 59 sends its record t to bank (t + 61 c) mod B,
+      // so links whose c share c div B reach B different banks when they offer
+      // together, and each group offers once in 8 / B cycles. Each record then
+      // reaches its bank a fixed number of cycles after its link transfer, and
+      // the drain N is counted over the 480 transfers, first to last inclusive.
+      pace_period = 8 / boundary_banks;
+      for (int n = 0; n < CORES; n++)
+        pace_phase[n] = (mb_x(model.slices[model.core_slice[n]].first) / 60) / boundary_banks;
+      @(tick);
+      pace_start = cycle + 2;
+      watch_upper = '1;
+      rec_hold = '0;
+      start = cycle;
       while (upper_transfers < 480) begin
         @(tick);
         if (cycle - start > 5000) abort($sformatf("workload: %0d of 480 upper records sent", upper_transfers));
       end
-    end
-    watch_upper = '0;
-    drain = int'(upper_last - upper_first + 1);
-    $display("FIGURE edge_drain_cycles %0d", drain);
-    $display("FIGURE boundary_banks %0d", boundary_banks);
-    if (drain * boundary_banks > 480)
-      fail($sformatf("edge drain %0d cycles at %0d banks exceeds 480", drain, boundary_banks));
-    wait_quiet(64, 5000, "workload after the edge");
-    check_registers("workload after the edge");
+      watch_upper = '0;
+      pace_period = 1;
+      drain = int'(upper_last - upper_first + 1);
+      $display("FIGURE edge_drain_cycles %0d", drain);
+      $display("FIGURE boundary_banks %0d", boundary_banks);
+      if (upper_first != pace_start)
+        fail($sformatf("workload: first upper record taken in cycle %0d, offered from cycle %0d", upper_first, pace_start));
+      if (drain != 480 / boundary_banks)
+        fail($sformatf("workload: edge drained in %0d cycles at %0d banks, expected %0d", drain, boundary_banks,
+                       480 / boundary_banks));
+      wait_quiet(64, 5000, "workload after the edge");
+      check_registers("workload after the edge");
 
-    // the last slice closes the 480 halves
-    pairing_tasks = 0;
-    pairing_first = -1;
-    evt_hold = '0;
-    wait_released(1, 20000, "workload");
-    if (pairing_tasks != 480) fail($sformatf("workload: %0d tasks in row 269, expected 480", pairing_tasks));
-    else $display("FIGURE pairing_rate_pct %0d", 100 * 480 / int'(pairing_last - pairing_first + 1));
-    wait_quiet(64, 5000, "workload end");
-    check_registers("workload end");
-  endtask
+      // the last slice closes the 480 halves
+      pairing_tasks = 0;
+      pairing_first = -1;
+      release_holds('1);
+      wait_released(1, 20000, "workload");
+      if (pairing_tasks != 480) fail($sformatf("workload: %0d tasks in row 269, expected 480", pairing_tasks));
+      else $display("FIGURE pairing_rate_pct %0d", 100 * 480 / int'(pairing_last - pairing_first + 1));
+      wait_quiet(64, 5000, "workload end");
+      check_registers("workload end");
+    endtask
 
-  // A full picture of 64 slices of 2,025 macroblocks
-  task automatic test_slices64();
-    int counts[$];
-    int peak = 0;
-    bit polling = 1;
-    logic [31:0] value;
-    reset_all();
-    for (int i = 0; i < 64; i++) counts.push_back(2025);
-    void'(add_picture(counts, 8'h40));
-    for (int n = 0; n < CORES; n++) begin
-      rec_stalls[n] = 0;
-      evt_stalls[n] = 0;
-    end
-    window_enable = 1;
-    window_start = cycle;
-    fork
-      while (polling) begin
-        ring_read(REG_OCCUPANCY, value);
-        if (value[11:0] > peak) peak = value[11:0];
-        if (value[11:0] > 2048) fail($sformatf("OCCUPANCY reads %0d", value[11:0]));
+    // A full picture of 64 slices of 2,025 macroblocks
+    task test_slices64();
+      int counts[$];
+      int peak = 0;
+      bit polling = 1;
+      logic [31:0] value;
+      reset_all();
+      for (int i = 0; i < 64; i++) counts.push_back(2025);
+      void'(add_picture(counts, 8'h40));
+      for (int n = 0; n < CORES; n++) begin
+        rec_stalls[n] = 0;
+        evt_stalls[n] = 0;
       end
-    join_none
-    wait_released(1, 150000, "slices64");
-    polling = 0;
-    window_enable = 0;
-    wait_quiet(64, 5000, "slices64 end");
-    check_registers("slices64 end");
-    for (int n = 0; n < CORES; n++)
-      $display("FIGURE stall_cycles_core%0d %0d", n, rec_stalls[n] + evt_stalls[n]);
-    $display("FIGURE peak_occupancy %0d", peak);
-    $display("FIGURE cores_progressing_peak %0d", window_peak);
-    if (window_count > 0)
-      $display("FIGURE cores_progressing_mean %0.2f", real'(window_sum) / window_count);
-    if (window_peak < 5)
-      fail($sformatf("slices64: at most %0d cores sent records in any 64 cycles, expected five", window_peak));
-  endtask
+      window_enable = 1;
+      window_start = cycle;
+      fork
+        while (polling) begin
+          ring_read(REG_OCCUPANCY, value);
+          if (value[11:0] > peak) peak = value[11:0];
+          if (value[11:0] > 2048) fail($sformatf("OCCUPANCY reads %0d", value[11:0]));
+        end
+      join_none
+      wait_released(1, 150000, "slices64");
+      polling = 0;
+      window_enable = 0;
+      wait_quiet(64, 5000, "slices64 end");
+      check_registers("slices64 end");
+      for (int n = 0; n < CORES; n++)
+        $display("FIGURE stall_cycles_core%0d %0d", n, rec_stalls[n] + evt_stalls[n]);
+      $display("FIGURE peak_occupancy %0d", peak);
+      $display("FIGURE cores_progressing_peak %0d", window_peak);
+      if (window_count > 0)
+        $display("FIGURE cores_progressing_mean %0.2f", real'(window_sum) / window_count);
+      if (window_peak < 5)
+        fail($sformatf("slices64: at most %0d cores sent records in any 64 cycles, expected five", window_peak));
+    endtask
 
-  // Map queries: latency, contention, slice edges, picture edges
-  task automatic queries_sync(bit [CORES-1:0] cores);
-    longint start = cycle;
-    while ((evt_hold & cores) != cores) begin
-      @(tick);
-      if (cycle - start > 2000) abort("queries: events did not reach their sync point");
-    end
-    evt_hold = evt_hold & ~cores;
-  endtask
-
-  task automatic test_queries();
-    int counts[$];
-    int first;
-    plan_t plan;
-    reset_all();
-    counts = '{960, 240, 240, 480, 480, 480, 480, 126240};
-    first = add_picture(counts, 8'h51);
-    plan = plan_default();
-    plan.skip_records = 1;
-    plan.skip_done = 1;
-    for (int i = 0; i < 8; i++) plans[first + i] = plan;
-    wait_assigned(first + 7, 3000, "queries");
-    for (int n = 0; n < CORES; n++)
-      if (core_of(first + n) != n) fail($sformatf("queries: slice %0d went to core %0d", n, core_of(first + n)));
-
-    // one core alone, answers in exactly the pipeline's cycles
-    push_event(0, EVT_QUERY, 0, 0, 2);
-    push_event(0, EVT_COMPLETE, 0, 0, 12);
-    push_event(0, EVT_QUERY, 1, 0, 20);
-    push_event(0, EVT_COMPLETE, 1, 0, 12);
-    push_event(0, EVT_COMPLETE, 2, 0, 1);
-    push_event(0, EVT_QUERY, 1, 1, 20);
-    push_event(0, EVT_QUERY, 0, 1, 12);
-    push_event(0, EVT_COMPLETE, 478, 0, 3);
-    push_event(0, EVT_COMPLETE, 479, 0, 1);
-    push_event(0, EVT_COMPLETE, 478, 1, 1);
-    push_event(0, EVT_QUERY, 479, 1, 20);
-    push_event(0, EVT_QUERY, 479, 0, 12);
-    push_event(0, EVT_QUERY, 2, 1, 12);
-    wait_quiet(32, 3000, "queries alone");
-
-    // neighbours in the slice before are reconstructed but not available
-    push_event(0, EVT_COMPLETE, 0, 1, 1);
-    push_event(0, EVT_COMPLETE, 1, 1, 1);
-    push_event(0, EVT_COMPLETE, 239, 1, 1);
-    push_event(0, EVT_COMPLETE, 240, 1, 1);
-    push_event(0, EVT_COMPLETE, 241, 1, 1);
-    push_event(1, EVT_COMPLETE, 0, 2, 1);
-    push_event(1, EVT_COMPLETE, 239, 2, 1);
-    push_event(1, EVT_QUERY, 1, 2, 30);
-    push_event(1, EVT_QUERY, 0, 2, 12);
-    push_event(2, EVT_QUERY, 240, 2, 40);
-    push_event(2, EVT_QUERY, 241, 2, 12);
-    push_event(3, EVT_QUERY, 0, 3, 50);
-    push_event(3, EVT_QUERY, 1, 3, 12);
-    wait_quiet(32, 3000, "queries at slice edges");
-
-    // eight queries to one map bank in one cycle, then eight to one macroblock
-    for (int i = 0; i < 8; i++) begin
-      push_event(0, EVT_COMPLETE, 16 * i + 4, 0, 1);
-      if (i % 2 == 0) push_event(0, EVT_COMPLETE, 16 * i + 5, 0, 1);
-      if (i % 3 == 0) push_event(0, EVT_COMPLETE, 16 * i + 4, 1, 1);
-    end
-    wait_quiet(32, 3000, "queries before contention");
-    for (int n = 0; n < CORES; n++) push_event(n, EVT_QUERY, 16 * n + 5, 1, 0, 1);
-    queries_sync('1);
-    wait_quiet(32, 3000, "queries under contention");
-    for (int n = 0; n < CORES; n++) push_event(n, EVT_QUERY, 5, 1, 0, 1);
-    queries_sync('1);
-    wait_quiet(32, 3000, "queries to one macroblock");
-
-    // a query and a completion on one map word in one cycle: the query goes first
-    push_event(1, EVT_COMPLETE, 10, 2, 0, 1);
-    push_event(2, EVT_QUERY, 11, 2, 0, 1);
-    queries_sync(8'b0000_0110);
-    push_event(2, EVT_QUERY, 11, 2, 30);
-    wait_quiet(32, 3000, "query meets completion");
-
-    // two completions on one map word in one cycle, one entry and two entries
-    push_event(1, EVT_COMPLETE, 20, 2, 0, 1);
-    push_event(0, EVT_COMPLETE, 21, 1, 0, 1);
-    queries_sync(8'b0000_0011);
-    push_event(1, EVT_COMPLETE, 15, 2, 0, 1);
-    push_event(0, EVT_COMPLETE, 31, 1, 0, 1);
-    queries_sync(8'b0000_0011);
-    push_event(1, EVT_QUERY, 21, 2, 30);
-    push_event(1, EVT_QUERY, 16, 2, 12);
-    push_event(1, EVT_QUERY, 32, 2, 12);
-    push_event(0, EVT_QUERY, 22, 2, 30);
-    wait_quiet(32, 3000, "two completions");
-
-    // the last macroblock of the picture, completed twice
-    push_event(7, EVT_COMPLETE, 478, 269, 1);
-    push_event(7, EVT_COMPLETE, 479, 269, 1);
-    push_event(7, EVT_COMPLETE, 479, 269, 12);
-    push_event(7, EVT_QUERY, 479, 269, 30);
-    push_event(7, EVT_QUERY, 463, 269, 12);
-    push_event(7, EVT_QUERY, 0, 269, 12);
-    push_event(7, EVT_COMPLETE, 479, 268, 12);
-    push_event(7, EVT_QUERY, 479, 269, 30);
-    wait_quiet(32, 3000, "last macroblock");
-    check_registers("queries directed");
-
-    // every core completes and asks around its own rows
-    for (int n = 0; n < CORES; n++) begin
-      int g = first + n;
-      int base = model.slices[g].first;
-      for (int i = 0; i < 60; i++) begin
-        int m = base + $urandom_range(0, 700);
-        if (m > model.slices[g].last_mb) m = model.slices[g].last_mb;
-        if ($urandom_range(0, 1) == 0)
-          push_event(n, EVT_COMPLETE, mb_x(m), mb_y(m), $urandom_range(0, 6));
-        else
-          push_event(n, EVT_QUERY, mb_x(m), mb_y(m), $urandom_range(0, 6));
-      end
-    end
-    wait_quiet(32, 10000, "queries mixed");
-    check_registers("queries end");
-    $display("FIGURE query_answers %0d", model.answers);
-  endtask
-
-  // Core reset in mid-traffic, short core reset, ring reset in mid-traffic
-  task automatic test_resets();
-    int counts[$];
-    int first;
-    plan_t plan;
-    logic [31:0] value;
-    logic [47:0] answer;
-    int latency;
-    longint release_edge;
-    int held;
-    bit ring_done;
-
-    // core reset with records, tasks and queries in flight
-    reset_all();
-    counts = '{};
-    for (int i = 0; i < 10; i++) counts.push_back(960);
-    counts.push_back(129600 - 9600);
-    void'(add_picture(counts, 8'h71));
-    pf_mode = 2;
-    for (int n = 0; n < CORES; n++)
-      for (int i = 0; i < 30; i++)
-        push_event(n, i % 3 == 0 ? EVT_QUERY : EVT_COMPLETE, $urandom_range(0, 479), $urandom_range(0, 20), 5);
-    wait_cycles(2500);
-    if (model.tasks_seen == 0) fail("resets: no task before the core reset");
-
-    @(tick);
-    rst_n = 0;
-    clear_links();
-    model.reset(cycle);
-    ring_done = 0;
-    fork
-      begin
-        wait_ring_cycles(1);
-        ring_frame(make_frame(0, 0, 0, REG_STATUS, 0), answer, latency);
-        if (latency > 6) fail($sformatf("resets: STATUS read at the core reset answered after %0d ring cycles", latency));
-        wait_ring_cycles(3);
-        ring_frame(make_frame(0, 0, 0, REG_STATUS, 0), answer, latency);
-        if (latency > 6) fail($sformatf("resets: STATUS read in the core reset answered after %0d ring cycles", latency));
-        if (answer[31:0] !== 32'h1) fail($sformatf("resets: STATUS in the core reset reads %h", answer[31:0]));
-        ring_expect(REG_OCCUPANCY, '1, 0, "resets in the core reset");
-        ring_expect(REG_ERRORS, '1, 0, "resets in the core reset");
-        ring_expect(REG_OLDEST, '1, 0, "resets in the core reset");
-        ring_expect(REG_PICTURES, '1, 0, "resets in the core reset");
-        ring_expect(REG_CONFIG, '1, 1, "resets in the core reset");
-        ring_expect(REG_ID, 32'hffff_ff00, 32'h5c48_0100, "resets in the core reset");
-        ring_done = 1;
-      end
-    join_none
-
-    // accesses on every input port, presented through the reset
-    for (int n = 0; n < CORES; n++) begin
-      rec_item_t item;
-      item.data = make_record(KIND_UPPER, 0, random_payload());
-      item.gap = 0;
-      item.pause = 0;
-      rec_items[n].push_back(item);
-      push_event(n, n < 2 ? EVT_QUERY : n < 4 ? EVT_COMPLETE : n < 6 ? EVT_DONE : EVT_RESERVED, 5, 5);
-    end
-    first = add_picture('{129600}, 8'h72);
-    while (!ring_done) @(tick);
-    wait_cycles(3);
-    for (int n = 0; n < CORES; n++) begin
-      rec_first_after_reset[n] = -1;
-      evt_first_after_reset[n] = -1;
-    end
-    desc_first_after_reset = -1;
-    @(tick);
-    rst_n = 1;
-    release_edge = cycle + 1;
-    model.reset(release_edge);
-    fork
-      begin
-        ring_frame(make_frame(0, 0, 0, REG_STATUS, 0), answer, latency, 3);
-        if (!(answer[31:0] inside {32'h1, 32'h2, 32'h6}))
-          fail($sformatf("resets: STATUS read as the core reset ends reads %h", answer[31:0]));
-      end
-    join_none
-    wait_cycles(8);
-    for (int n = 0; n < CORES; n++) begin
-      if (rec_first_after_reset[n] < 0 || rec_first_after_reset[n] > release_edge + 3)
-        fail($sformatf("resets: core %0d record taken in cycle %0d, reset ended in cycle %0d",
-                       n, rec_first_after_reset[n], release_edge));
-      if (evt_first_after_reset[n] < 0 || evt_first_after_reset[n] > release_edge + 3)
-        fail($sformatf("resets: core %0d event taken in cycle %0d, reset ended in cycle %0d",
-                       n, evt_first_after_reset[n], release_edge));
-    end
-    if (desc_first_after_reset < 0 || desc_first_after_reset > release_edge + 3)
-      fail($sformatf("resets: descriptor taken in cycle %0d, reset ended in cycle %0d", desc_first_after_reset, release_edge));
-    pf_mode = 0;
-    wait_released(1, 4000, "resets after the core reset");
-    wait_quiet(64, 3000, "resets after the core reset");
-    check_registers("resets after the core reset");
-
-    // five-cycle core reset between two ring clock edges
-    @(posedge ring_clk);
-    #2.0;
-    rst_n = 0;
-    clear_links();
-    model.reset(cycle);
-    #(5 * clk_period);
-    rst_n = 1;
-    @(tick);
-    model.reset(cycle);
-    for (int i = 0; i < 6; i++) begin
-      ring_read(REG_PICTURES, value);
-      if (value !== 32'h0) fail($sformatf("resets: PICTURES reads %h after the short core reset", value));
-    end
-    ring_read(REG_STATUS, value);
-    if (!(value inside {32'h1, 32'h2})) fail($sformatf("resets: STATUS reads %h after the short core reset", value));
-    first = add_picture('{129600}, 8'h73);
-    wait_assigned(first, 4000, "resets after the short core reset");
-    wait_released(1, 4000, "resets after the short core reset");
-    wait_quiet(64, 3000, "resets after the short core reset");
-    check_registers("resets after the short core reset");
-
-    // ring reset while slices are assigned
-    reset_all();
-    counts = '{};
-    for (int i = 0; i < 11; i++) counts.push_back(960);
-    counts.push_back(129600 - 10560);
-    first = add_picture(counts, 8'h74);
-    plan = plan_default();
-    plan.hold_done = 1;
-    for (int i = 0; i < 8; i++) plans[first + i] = plan;
-    for (int n = 0; n < CORES; n++) wait_evt_held(n, 20000, "resets before the ring reset");
-    wait_quiet(64, 3000, "resets before the ring reset");
-    @(ring_tick);
-    ring_rst_n = 0;
-    wait_ring_cycles(2);
-    held = assign_count;
-    evt_hold[3] = 0;
-    wait_ring_cycles(40);
-    if (assign_count == held) fail("resets: no assignment while the ring domain was in reset");
-    ring_rst_n = 1;
-    ring_access(0, REG_CONFIG, 0, value, 3);
-    if (value !== 32'h0) fail($sformatf("resets: CONFIG reads %h after the ring reset", value));
-    wait_ring_cycles(12);
-    held = assign_count;
-    evt_hold[4] = 0;
-    wait_cycles(1500);
-    if (assign_count != held) fail("resets: assignment with dispatch_enable cleared by the ring reset");
-    ring_write(REG_CONFIG, 32'h1);
-    begin
+    // Map queries: latency, contention, slice edges, picture edges
+    task queries_sync(bit [CORES-1:0] cores);
       longint start = cycle;
-      while (assign_count == held) begin
+      while ((evt_hold & cores) != cores) begin
         @(tick);
-        if (cycle - start > 2000) abort("resets: no assignment after dispatch_enable was set again");
+        if (cycle - start > 2000) abort("queries: events did not reach their sync point");
       end
-    end
-    evt_hold = '0;
-    check_pass_through();
-    wait_released(1, 30000, "resets after the ring reset");
-    wait_quiet(64, 3000, "resets end");
-    check_registers("resets end");
-  endtask
+      evt_hold = evt_hold & ~cores;
+    endtask
 
-  // First review: held last record, stalled post-filter, stalled parser,
-  // bad records and events, picture change with tasks in flight
-  task automatic review_held_record();
-    int counts[$];
-    int first;
-    plan_t plan;
-    longint start;
-    reset_all();
-    counts = '{960, 2, 58, 60, 60, 60, 60, 60, 60, 60, 128160};
-    first = add_picture(counts, 8'h21);
-    desc_items[8].pause = 1;
-    plan = plan_default();
-    plan.pause_index = 120;
-    plans[first] = plan;
-    plan = plan_default();
-    plan.hold_start = 1;
-    for (int i = 1; i <= 7; i++) if (i != 3) plans[first + i] = plan;
-    wait_assigned(first + 7, 3000, "review R2");
-    wait_rec_held(0, 3000, "review R2");
-    wait_quiet(100, 5000, "review R2 before the stall");
-    if (evt_items[3].size() != 0 || evt_valid[3]) abort("review R2: core 3 did not finish its slice");
+    task test_queries();
+      int counts[$];
+      int first;
+      int alone;
+      plan_t plan;
+      reset_all();
+      counts = '{960, 240, 240, 480, 480, 480, 480, 126240};
+      first = add_picture(counts, 8'h51);
+      plan = plan_default();
+      plan.skip_records = 1;
+      plan.skip_done = 1;
+      for (int i = 0; i < 8; i++) plans[first + i] = plan;
+      wait_assigned(first + 7, 3000, "queries");
+      for (int n = 0; n < CORES; n++)
+        if (core_of(first + n) != n) fail($sformatf("queries: slice %0d went to core %0d", n, core_of(first + n)));
 
-    // core 2 fills every task queue, then core 1 sends its few records and its done
-    assign_slice[1] = -1;
-    pf_mode = 1;
-    rec_hold[2] = 0;
-    wait_cycles(300);
-    rec_hold[1] = 0;
-    wait_cycles(60);
-    if (rec_items[1].size() != 0 || rec_valid[1] || evt_items[1].size() != 0 || evt_valid[1])
-      fail("review R2: core 1's records and done were not all accepted with its queue blocked");
-    desc_hold = 0;
-    wait_assigned(first + 8, 600, "review R2");
-    if (core_of(first + 8) != 3)
-      fail($sformatf("review R2: slice 8 went to core %0d, expected idle core 3 while core 1's records wait",
-                     core_of(first + 8)));
+      // Strictly uncontended: one core at a time, every other core quiet and
+      // no completion before. Each must be answered in exactly 6 cycles.
+      wait_quiet(64, 3000, "queries before the strict case");
+      alone = model.answers_uncontended;
+      for (int i = 0; i < 8; i++) push_event(i, EVT_QUERY, 61 * i + 3, i % 2, 24);
+      for (int i = 0; i < 8; i++) push_event(0, EVT_QUERY, 37 * i + 11, i % 2, 24);
+      for (int n = 1; n < CORES; n++) evt_hold[n] = 1;
+      for (int n = 0; n < CORES; n++) begin
+        evt_hold[n] = 0;
+        wait_quiet(24, 3000, "queries strict case");
+      end
+      if (model.answers_uncontended - alone != 16)
+        fail($sformatf("queries: %0d of 16 queries sent alone counted as uncontended",
+                       model.answers_uncontended - alone));
 
-    // writes from cores 4 to 7 pass the full task queues
-    rec_hold[4] = 0;
-    rec_hold[5] = 0;
-    rec_hold[6] = 0;
-    rec_hold[7] = 0;
-    start = cycle;
-    while (rec_items[5].size() != 0 || rec_items[6].size() != 0 || rec_items[7].size() != 0 ||
-           rec_valid[5] || rec_valid[6] || rec_valid[7]) begin
+      // one core alone, completions between the queries
+      push_event(0, EVT_QUERY, 0, 0, 2);
+      push_event(0, EVT_COMPLETE, 0, 0, 12);
+      push_event(0, EVT_QUERY, 1, 0, 20);
+      push_event(0, EVT_COMPLETE, 1, 0, 12);
+      push_event(0, EVT_COMPLETE, 2, 0, 1);
+      push_event(0, EVT_QUERY, 1, 1, 20);
+      push_event(0, EVT_QUERY, 0, 1, 12);
+      push_event(0, EVT_COMPLETE, 478, 0, 3);
+      push_event(0, EVT_COMPLETE, 479, 0, 1);
+      push_event(0, EVT_COMPLETE, 478, 1, 1);
+      push_event(0, EVT_QUERY, 479, 1, 20);
+      push_event(0, EVT_QUERY, 479, 0, 12);
+      push_event(0, EVT_QUERY, 2, 1, 12);
+      wait_quiet(32, 3000, "queries alone");
+
+      // neighbours in the slice before are reconstructed but not available
+      push_event(0, EVT_COMPLETE, 0, 1, 1);
+      push_event(0, EVT_COMPLETE, 1, 1, 1);
+      push_event(0, EVT_COMPLETE, 239, 1, 1);
+      push_event(0, EVT_COMPLETE, 240, 1, 1);
+      push_event(0, EVT_COMPLETE, 241, 1, 1);
+      push_event(1, EVT_COMPLETE, 0, 2, 1);
+      push_event(1, EVT_COMPLETE, 239, 2, 1);
+      push_event(1, EVT_QUERY, 1, 2, 30);
+      push_event(1, EVT_QUERY, 0, 2, 12);
+      push_event(2, EVT_QUERY, 240, 2, 40);
+      push_event(2, EVT_QUERY, 241, 2, 12);
+      push_event(3, EVT_QUERY, 0, 3, 50);
+      push_event(3, EVT_QUERY, 1, 3, 12);
+      wait_quiet(32, 3000, "queries at slice edges");
+
+      // eight queries to one map bank in one cycle, then eight to one macroblock
+      for (int i = 0; i < 8; i++) begin
+        push_event(0, EVT_COMPLETE, 16 * i + 4, 0, 1);
+        if (i % 2 == 0) push_event(0, EVT_COMPLETE, 16 * i + 5, 0, 1);
+        if (i % 3 == 0) push_event(0, EVT_COMPLETE, 16 * i + 4, 1, 1);
+      end
+      wait_quiet(32, 3000, "queries before contention");
+      for (int n = 0; n < CORES; n++) push_event(n, EVT_QUERY, 16 * n + 5, 1, 0, 1);
+      queries_sync('1);
+      wait_quiet(32, 3000, "queries under contention");
+      for (int n = 0; n < CORES; n++) push_event(n, EVT_QUERY, 5, 1, 0, 1);
+      queries_sync('1);
+      wait_quiet(32, 3000, "queries to one macroblock");
+
+      // a query and a completion on one map word in one cycle: the query goes first
+      push_event(1, EVT_COMPLETE, 10, 2, 0, 1);
+      push_event(2, EVT_QUERY, 11, 2, 0, 1);
+      queries_sync(8'b0000_0110);
+      push_event(2, EVT_QUERY, 11, 2, 30);
+      wait_quiet(32, 3000, "query meets completion");
+
+      // two completions on one map word in one cycle, one entry and two entries
+      push_event(1, EVT_COMPLETE, 20, 2, 0, 1);
+      push_event(0, EVT_COMPLETE, 21, 1, 0, 1);
+      queries_sync(8'b0000_0011);
+      push_event(1, EVT_COMPLETE, 15, 2, 0, 1);
+      push_event(0, EVT_COMPLETE, 31, 1, 0, 1);
+      queries_sync(8'b0000_0011);
+      push_event(1, EVT_QUERY, 21, 2, 30);
+      push_event(1, EVT_QUERY, 16, 2, 12);
+      push_event(1, EVT_QUERY, 32, 2, 12);
+      push_event(0, EVT_QUERY, 22, 2, 30);
+      wait_quiet(32, 3000, "two completions");
+
+      // A query right behind two of its own port's completions, whose
+      // updates wait behind other cores' queries at banks 2 to 4. Nothing
+      // else reaches the query's bank 8, so it is answered in 6 cycles.
+      for (int n = 1; n < CORES; n++)
+        for (int i = 0; i < 12; i++) push_event(n, EVT_QUERY, 16 * ((n + i) % 30) + 3, n, 0, i == 0);
+      push_event(0, EVT_COMPLETE, 3, 1, 0, 1);
+      push_event(0, EVT_COMPLETE, 19, 1);
+      push_event(0, EVT_QUERY, 200, 0);
+      alone = model.answers_uncontended;
+      queries_sync('1);
+      wait_quiet(32, 3000, "query behind its own completions");
+      if (model.answers_uncontended == alone)
+        fail("queries: the query behind its own completions was not counted as uncontended");
+
+      // the last macroblock of the picture, completed twice
+      push_event(7, EVT_COMPLETE, 478, 269, 1);
+      push_event(7, EVT_COMPLETE, 479, 269, 1);
+      push_event(7, EVT_COMPLETE, 479, 269, 12);
+      push_event(7, EVT_QUERY, 479, 269, 30);
+      push_event(7, EVT_QUERY, 463, 269, 12);
+      push_event(7, EVT_QUERY, 0, 269, 12);
+      push_event(7, EVT_COMPLETE, 479, 268, 12);
+      push_event(7, EVT_QUERY, 479, 269, 30);
+      wait_quiet(32, 3000, "last macroblock");
+      check_registers("queries directed");
+
+      // every core completes and asks around its own rows
+      for (int n = 0; n < CORES; n++) begin
+        int g = first + n;
+        int base = model.slices[g].first;
+        int span = min_int(700, model.slices[g].count - 1);
+        for (int i = 0; i < 60; i++) begin
+          int m = base + $urandom_range(0, span);
+          if ($urandom_range(0, 1) == 0)
+            push_event(n, EVT_COMPLETE, mb_x(m), mb_y(m), $urandom_range(0, 6));
+          else
+            push_event(n, EVT_QUERY, mb_x(m), mb_y(m), $urandom_range(0, 6));
+        end
+      end
+      wait_quiet(32, 10000, "queries mixed");
+      check_registers("queries end");
+      $display("FIGURE query_answers %0d", model.answers);
+      $display("FIGURE query_answers_uncontended %0d", model.answers_uncontended);
+      $display("FIGURE query_latency_worst %0d", model.latency_worst);
+    endtask
+
+    task test_resets();
+      int counts[$];
+      int first;
+      plan_t plan;
+      logic [31:0] value;
+      logic [47:0] answer;
+      int latency;
+      longint release_edge;
+      int held;
+      bit ring_done;
+
+      // core reset with records, tasks and queries in flight
+      reset_all();
+      counts = '{};
+      for (int i = 0; i < 10; i++) counts.push_back(960);
+      counts.push_back(129600 - 9600);
+      first = add_picture(counts, 8'h71);
+      pf_mode = 2;
+
+      // Events go only to cores that hold their slice. One sent in the cycle
+      // that the assignment is taken may or may not count as from a core
+      // with no slice, and the interface leaves that open.
+      wait_assigned(first + CORES - 1, 3000, "resets before the core reset");
+      for (int n = 0; n < CORES; n++)
+        for (int i = 0; i < 30; i++)
+          push_event(n, i % 3 == 0 ? EVT_QUERY : EVT_COMPLETE, $urandom_range(0, 479), $urandom_range(0, 20), 5);
+      wait_cycles(2500);
+      if (model.tasks_seen == 0) fail("resets: no task before the core reset");
+
       @(tick);
-      if (cycle - start > 3000) begin
-        fail("review R3: writes of cores 5 to 7 did not pass the stalled post-filter");
-        break;
+      rst_n = 0;
+      clear_links();
+      model.reset(cycle);
+      ring_done = 0;
+      fork
+        begin
+          wait_ring_cycles(1);
+          ring_frame(make_frame(0, 0, 0, REG_STATUS, 0), answer, latency);
+          if (latency > 6) fail($sformatf("resets: STATUS read at the core reset answered after %0d ring cycles", latency));
+          wait_ring_cycles(3);
+          ring_frame(make_frame(0, 0, 0, REG_STATUS, 0), answer, latency);
+          if (latency > 6) fail($sformatf("resets: STATUS read in the core reset answered after %0d ring cycles", latency));
+          if (answer[31:0] !== 32'h1) fail($sformatf("resets: STATUS in the core reset reads %h", answer[31:0]));
+          ring_expect(REG_OCCUPANCY, '1, 0, "resets in the core reset");
+          ring_expect(REG_ERRORS, '1, 0, "resets in the core reset");
+          ring_expect(REG_OLDEST, '1, 0, "resets in the core reset");
+          ring_expect(REG_PICTURES, '1, 0, "resets in the core reset");
+          ring_expect(REG_CONFIG, '1, 1, "resets in the core reset");
+          ring_expect(REG_ID, 32'hffff_ff00, 32'h5c48_0100, "resets in the core reset");
+          ring_done = 1;
+        end
+      join_none
+
+      // accesses on every input port, presented through the reset
+      for (int n = 0; n < CORES; n++) begin
+        rec_item_t item;
+        item.data = make_record(KIND_UPPER, 0, random_payload());
+        item.gap = 0;
+        item.pause = 0;
+        rec_items[n].push_back(item);
+        push_event(n, n < 2 ? EVT_QUERY : n < 4 ? EVT_COMPLETE : n < 6 ? EVT_DONE : EVT_RESERVED, 5, 5);
       end
-    end
-    wait_cycles(3000);
-    if (assign_slice[1] >= 0) fail("review R2: core 1 was given a slice while its records waited");
+      first = add_picture('{129600}, 8'h72);
+      while (!ring_done) @(tick);
+      wait_cycles(3);
+      for (int n = 0; n < CORES; n++) begin
+        rec_first_after_reset[n] = -1;
+        evt_first_after_reset[n] = -1;
+      end
+      desc_first_after_reset = -1;
+      @(tick);
+      rst_n = 1;
+      release_edge = cycle + 1;
+      model.reset(release_edge);
+      fork
+        begin
+          ring_frame(make_frame(0, 0, 0, REG_STATUS, 0), answer, latency, 3);
+          if (!(answer[31:0] inside {32'h1, 32'h2, 32'h6}))
+            fail($sformatf("resets: STATUS read as the core reset ends reads %h", answer[31:0]));
+        end
+      join_none
+      wait_cycles(8);
+      for (int n = 0; n < CORES; n++) begin
+        if (rec_first_after_reset[n] < 0 || rec_first_after_reset[n] > release_edge + 3)
+          fail($sformatf("resets: core %0d record taken in cycle %0d, reset ended in cycle %0d",
+                         n, rec_first_after_reset[n], release_edge));
+        if (evt_first_after_reset[n] < 0 || evt_first_after_reset[n] > release_edge + 3)
+          fail($sformatf("resets: core %0d event taken in cycle %0d, reset ended in cycle %0d",
+                         n, evt_first_after_reset[n], release_edge));
+      end
+      if (desc_first_after_reset < 0 || desc_first_after_reset > release_edge + 3)
+        fail($sformatf("resets: descriptor taken in cycle %0d, reset ended in cycle %0d", desc_first_after_reset, release_edge));
+      pf_mode = 0;
+      wait_released(1, 4000, "resets after the core reset");
+      wait_quiet(64, 3000, "resets after the core reset");
+      check_registers("resets after the core reset");
 
-    pf_mode = 0;
-    rec_hold[0] = 0;
-    wait_released(1, 30000, "review R2");
-    wait_quiet(64, 3000, "review R2 end");
-    check_registers("review R2 end");
-  endtask
+      // five-cycle core reset between two ring clock edges
+      @(posedge ring_clk);
+      #2.0;
+      rst_n = 0;
+      clear_links();
+      model.reset(cycle);
+      #(5 * clk_period);
+      rst_n = 1;
+      @(tick);
+      model.reset(cycle);
+      for (int i = 0; i < 6; i++) begin
+        ring_read(REG_PICTURES, value);
+        if (value !== 32'h0) fail($sformatf("resets: PICTURES reads %h after the short core reset", value));
+      end
+      ring_read(REG_STATUS, value);
+      if (!(value inside {32'h1, 32'h2})) fail($sformatf("resets: STATUS reads %h after the short core reset", value));
+      first = add_picture('{129600}, 8'h73);
+      wait_assigned(first, 4000, "resets after the short core reset");
+      wait_released(1, 4000, "resets after the short core reset");
+      wait_quiet(64, 3000, "resets after the short core reset");
+      check_registers("resets after the short core reset");
 
-  task automatic review_parser_stall();
-    int counts[$];
-    int first;
-    reset_all();
-    counts = '{960, 960, 960, 960, 129600 - 3840};
-    first = add_picture(counts, 8'h22);
-    desc_items[4].pause = 1;
-    void'(add_picture('{129600}, 8'h23));
-    void'(add_picture('{129600}, 8'h24));
-    wait_quiet(64, 20000, "review R4 with the parser stalled");
-    wait_cycles(2000);
-    check_registers("review R4 with the parser stalled");
-    check_oldest("review R4 with the parser stalled");
-    desc_hold = 0;
-    wait_released(3, 30000, "review R4");
-    wait_quiet(64, 3000, "review R4 end");
-    check_registers("review R4 end");
-  endtask
-
-  task automatic expect_error(int bit_index, string what);
-    wait_quiet(40, 3000, what);
-    wait_ring_cycles(8);
-    ring_expect(REG_ERRORS, 32'h1f, 32'h1 << bit_index, what);
-    ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy, what);
-    clear_errors();
-    ring_expect(REG_ERRORS, 32'h1f, 0, {what, " after the clear"});
-  endtask
-
-  task automatic review_bad_traffic();
-    int counts[$];
-    int first;
-    plan_t plan;
-    logic [271:0] record;
-    reset_all();
-    counts = '{960, 960, 127680};
-    first = add_picture(counts, 8'h25);
-    plan = plan_default();
-    plan.hold_start = 1;
-    plan.hold_done = 1;
-    for (int i = 0; i < 3; i++) plans[first + i] = plan;
-    plans[first].pause_index = 10;
-    plans[first].hold_start = 0;
-    wait_assigned(first + 2, 3000, "review R6");
-    wait_rec_held(0, 3000, "review R6");
-
-    // records outside their slice
-    inject_record(1, make_record(KIND_LOWER, 500, random_payload()));
-    expect_error(ERR_RECORD, "review R6 position past the slice");
-    inject_record(1, make_record(KIND_RIGHT, 0, random_payload()));
-    expect_error(ERR_RECORD, "review R6 left edge at column 0");
-    record = make_record(KIND_UPPER, 0, random_payload());
-    record[267] = 1;
-    inject_record(1, record);
-    expect_error(ERR_RECORD, "review R6 reserved header bit");
-    inject_record(2, make_record(KIND_LEFT, 0, random_payload()));
-    expect_error(ERR_RECORD, "review R6 left edge after the last slice");
-    inject_record(0, make_record(KIND_LOWER, 3, random_payload()));
-    expect_error(ERR_RECORD, "review R6 lower side in row 0");
-    inject_record(1, make_record(KIND_LEFT, 1, random_payload()));
-    expect_error(ERR_RECORD, "review R6 left edge at position 1");
-    inject_record(5, make_record(KIND_UPPER, 0, random_payload()));
-    expect_error(ERR_RECORD, "review R6 record from a core with no slice");
-
-    // own half already held
-    inject_record(0, make_record(KIND_UPPER, 5, random_payload()));
-    expect_error(ERR_DUPLICATE, "review R6 duplicate upper half");
-
-    // bad events
-    push_event(1, EVT_RESERVED, 0, 0);
-    expect_error(ERR_EVENT, "review R6 reserved event");
-    push_event(1, EVT_COMPLETE, 0, 0);
-    expect_error(ERR_EVENT, "review R6 completion outside the slice");
-    push_event(1, EVT_QUERY, 480, 0);
-    expect_error(ERR_EVENT, "review R6 query past column 479");
-    push_event(1, EVT_QUERY, 0, 270);
-    expect_error(ERR_EVENT, "review R6 query past row 269");
-    push_event(6, EVT_DONE, 0, 0);
-    expect_error(ERR_EVENT, "review R6 done from a core with no slice");
-    push_event(6, EVT_QUERY, 1, 1);
-    expect_error(ERR_EVENT, "review R6 query from a core with no slice");
-
-    rec_hold = '0;
-    evt_hold = '0;
-    wait_released(1, 30000, "review R6");
-    wait_quiet(64, 3000, "review R6 end");
-    check_registers("review R6 end");
-
-    // a first slice that does not start at macroblock 0 is stored as it came
-    plan = plan_default();
-    plan.skip_records = 1;
-    plan.hold_done = 1;
-    plans[descriptors_sent] = plan;
-    add_descriptor(make_descriptor(5, 100, 0, 8'h26, 64'h0123_4567_89ab_cdef));
-    wait_assigned(first + 3, 3000, "review R6 bad descriptor");
-    wait_quiet(64, 3000, "review R6 bad descriptor");
-    wait_ring_cycles(8);
-    ring_expect(REG_ERRORS, 32'h1f, 32'h1 << ERR_DESCRIPTOR, "review R6 bad descriptor");
-  endtask
-
-  task automatic review_picture_change();
-    int first[3];
-    plan_t plan;
-    longint start;
-    logic [31:0] value;
-    reset_all();
-    pf_mode = 1;
-    for (int p = 0; p < 3; p++) begin
-      first[p] = add_picture('{129594, 6}, 8'(8'h30 + p));
+      // ring reset while slices are assigned
+      reset_all();
+      counts = '{};
+      for (int i = 0; i < 11; i++) counts.push_back(960);
+      counts.push_back(129600 - 10560);
+      first = add_picture(counts, 8'h74);
       plan = plan_default();
       plan.hold_done = 1;
-      plans[first[p]] = plan;
-    end
-    wait_assigned(first[0] + 1, 3000, "review R7");
-    push_event(0, EVT_COMPLETE, 100, 100);
-    evt_hold[0] = 0;
-    wait_rec_held(0, 10, "review R7");
-    begin
-      start = cycle;
-      while (!evt_hold[0]) begin
-        @(tick);
-        if (cycle - start > 3000) break;
+      for (int i = 0; i < 8; i++) plans[first + i] = plan;
+      for (int n = 0; n < CORES; n++) wait_evt_held(n, 20000, "resets before the ring reset");
+      wait_quiet(64, 3000, "resets before the ring reset");
+      @(ring_tick);
+      ring_rst_n = 0;
+      wait_ring_cycles(2);
+      held = assign_count;
+      evt_hold[3] = 0;
+      wait_ring_cycles(40);
+      if (assign_count == held) fail("resets: no assignment while the ring domain was in reset");
+      ring_rst_n = 1;
+      ring_access(0, REG_CONFIG, 0, value, 3);
+      if (value !== 32'h0) fail($sformatf("resets: CONFIG reads %h after the ring reset", value));
+      wait_ring_cycles(12);
+      held = assign_count;
+      evt_hold[4] = 0;
+      wait_cycles(1500);
+      if (assign_count != held) fail("resets: assignment with dispatch_enable cleared by the ring reset");
+      ring_write(REG_CONFIG, 32'h1);
+      begin
+        longint start = cycle;
+        while (assign_count == held) begin
+          @(tick);
+          if (cycle - start > 2000) abort("resets: no assignment after dispatch_enable was set again");
+        end
       end
+      evt_hold = '0;
+      check_pass_through();
+      wait_released(1, 30000, "resets after the ring reset");
+      wait_quiet(64, 3000, "resets end");
+      check_registers("resets end");
+    endtask
+
+    task review_held_record();
+      int counts[$];
+      int first;
+      plan_t plan;
+      longint start;
+      reset_all();
+      counts = '{960, 2, 58, 60, 60, 60, 60, 60, 60, 60, 128160};
+      first = add_picture(counts, 8'h21);
+      desc_items[8].pause = 1;
+      plan = plan_default();
+      plan.pause_index = 120;
+      plans[first] = plan;
+      plan = plan_default();
+      plan.hold_start = 1;
+      for (int i = 1; i <= 7; i++) if (i != 3) plans[first + i] = plan;
+      wait_assigned(first + 7, 3000, "review R2");
+      wait_rec_held(0, 3000, "review R2");
+      wait_quiet(100, 5000, "review R2 before the stall");
+      if (evt_items[3].size() != 0 || evt_valid[3]) abort("review R2: core 3 did not finish its slice");
+
+      // core 2 fills every task queue, then core 1 sends its few records and its done
+      assign_slice[1] = -1;
+      pf_mode = 1;
+      rec_hold[2] = 0;
+      wait_cycles(300);
+      rec_hold[1] = 0;
+      wait_cycles(60);
+      if (rec_items[1].size() != 0 || rec_valid[1] || evt_items[1].size() != 0 || evt_valid[1])
+        fail("review R2: core 1's records and done were not all accepted with its queue blocked");
+      desc_hold = 0;
+      wait_assigned(first + 8, 600, "review R2");
+      if (core_of(first + 8) != 3)
+        fail($sformatf("review R2: slice 8 went to core %0d, expected idle core 3 while core 1's records wait",
+                       core_of(first + 8)));
+
+      // writes from cores 4 to 7 pass the full task queues
+      rec_hold[4] = 0;
+      rec_hold[5] = 0;
+      rec_hold[6] = 0;
+      rec_hold[7] = 0;
+      start = cycle;
+      while (rec_items[5].size() != 0 || rec_items[6].size() != 0 || rec_items[7].size() != 0 ||
+             rec_valid[5] || rec_valid[6] || rec_valid[7]) begin
+        @(tick);
+        if (cycle - start > 3000) begin
+          fail("review R3: writes of cores 5 to 7 did not pass the stalled post-filter");
+          break;
+        end
+      end
+      wait_cycles(3000);
+      if (assign_slice[1] >= 0) fail("review R2: core 1 was given a slice while its records waited");
+
+      pf_mode = 0;
+      rec_hold[0] = 0;
+      wait_released(1, 30000, "review R2");
+      wait_quiet(64, 3000, "review R2 end");
+      check_registers("review R2 end");
+    endtask
+
+    task review_parser_stall();
+      int counts[$];
+      int first;
+      reset_all();
+      counts = '{960, 960, 960, 960, 129600 - 3840};
+      first = add_picture(counts, 8'h22);
+      desc_items[4].pause = 1;
+      void'(add_picture('{129600}, 8'h23));
+      void'(add_picture('{129600}, 8'h24));
+      wait_quiet(64, 20000, "review R4 with the parser stalled");
+      wait_cycles(2000);
+      check_registers("review R4 with the parser stalled");
+      check_oldest("review R4 with the parser stalled");
+      desc_hold = 0;
+      wait_released(3, 30000, "review R4");
+      wait_quiet(64, 3000, "review R4 end");
+      check_registers("review R4 end");
+    endtask
+
+    task expect_error(int bit_index, string what);
+      wait_quiet(40, 3000, what);
+      wait_ring_cycles(8);
+      ring_expect(REG_ERRORS, 32'h1f, 32'h1 << bit_index, what);
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy, what);
+      clear_errors();
+      ring_expect(REG_ERRORS, 32'h1f, 0, {what, " after the clear"});
+    endtask
+
+    task review_bad_traffic();
+      int counts[$];
+      int first;
+      plan_t plan;
+      logic [271:0] record;
+      reset_all();
+      counts = '{960, 960, 127680};
+      first = add_picture(counts, 8'h25);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plan.hold_done = 1;
+      for (int i = 0; i < 3; i++) plans[first + i] = plan;
+      plans[first].pause_index = 10;
+      plans[first].hold_start = 0;
+      wait_assigned(first + 2, 3000, "review R6");
+      wait_rec_held(0, 3000, "review R6");
+
+      // records outside their slice
+      inject_record(1, make_record(KIND_LOWER, 500, random_payload()));
+      expect_error(ERR_RECORD, "review R6 position past the slice");
+      inject_record(1, make_record(KIND_RIGHT, 0, random_payload()));
+      expect_error(ERR_RECORD, "review R6 left edge at column 0");
+      record = make_record(KIND_UPPER, 0, random_payload());
+      record[267] = 1;
+      inject_record(1, record);
+      expect_error(ERR_RECORD, "review R6 reserved header bit");
+      inject_record(2, make_record(KIND_LEFT, 0, random_payload()));
+      expect_error(ERR_RECORD, "review R6 left edge after the last slice");
+      inject_record(0, make_record(KIND_LOWER, 3, random_payload()));
+      expect_error(ERR_RECORD, "review R6 lower side in row 0");
+      inject_record(1, make_record(KIND_LEFT, 1, random_payload()));
+      expect_error(ERR_RECORD, "review R6 left edge at position 1");
+      inject_record(5, make_record(KIND_UPPER, 0, random_payload()));
+      expect_error(ERR_RECORD, "review R6 record from a core with no slice");
+
+      // own half already held
+      inject_record(0, make_record(KIND_UPPER, 5, random_payload()));
+      expect_error(ERR_DUPLICATE, "review R6 duplicate upper half");
+
+      // bad events
+      push_event(1, EVT_RESERVED, 0, 0);
+      expect_error(ERR_EVENT, "review R6 reserved event");
+      push_event(1, EVT_COMPLETE, 0, 0);
+      expect_error(ERR_EVENT, "review R6 completion outside the slice");
+      push_event(1, EVT_QUERY, 480, 0);
+      expect_error(ERR_EVENT, "review R6 query past column 479");
+      push_event(1, EVT_QUERY, 0, 270);
+      expect_error(ERR_EVENT, "review R6 query past row 269");
+      push_event(6, EVT_DONE, 0, 0);
+      expect_error(ERR_EVENT, "review R6 done from a core with no slice");
+      push_event(6, EVT_QUERY, 1, 1);
+      expect_error(ERR_EVENT, "review R6 query from a core with no slice");
+
+      release_holds('1);
+      wait_released(1, 30000, "review R6");
+      wait_quiet(64, 3000, "review R6 end");
+      check_registers("review R6 end");
+
+      // a first slice that does not start at macroblock 0 is stored as it came
+      plan = plan_default();
+      plan.skip_records = 1;
+      plan.hold_done = 1;
+      plans[descriptors_sent] = plan;
+      add_descriptor(make_descriptor(5, 100, 0, 8'h26, 64'h0123_4567_89ab_cdef));
+      wait_assigned(first + 3, 3000, "review R6 bad descriptor");
+      wait_quiet(64, 3000, "review R6 bad descriptor");
+      wait_ring_cycles(8);
+      ring_expect(REG_ERRORS, 32'h1f, 32'h1 << ERR_DESCRIPTOR, "review R6 bad descriptor");
+    endtask
+
+    task review_picture_change();
+      int first[3];
+      plan_t plan;
+      longint start;
+      logic [31:0] value;
+      reset_all();
+      pf_mode = 1;
+      for (int p = 0; p < 3; p++) begin
+        first[p] = add_picture('{129594, 6}, 8'(8'h30 + p));
+        plan = plan_default();
+        plan.hold_done = 1;
+        plans[first[p]] = plan;
+      end
+      wait_assigned(first[0] + 1, 3000, "review R7");
+      push_event(0, EVT_COMPLETE, 100, 100);
       evt_hold[0] = 0;
-    end
-
-    // picture 1 starts while picture 0's tasks wait for the post-filter
-    wait_assigned(first[1], 3000, "review R7 picture change with the post-filter stalled");
-    if (model.tasks_seen != 0) fail("review R7: a task left with pf_task_ready low");
-    ring_expect(REG_PICTURES, 32'hffff, 1, "review R7 with the post-filter stalled");
-    push_event(core_of(first[1]), EVT_QUERY, 101, 100, 2);
-    push_event(core_of(first[1]), EVT_COMPLETE, 100, 100, 12);
-    push_event(core_of(first[1]), EVT_QUERY, 101, 100, 30);
-    wait_cycles(400);
-    evt_hold = '0;
-    start = cycle;
-    while (desc_items.size() != 0 || prs_desc_valid) begin
-      @(tick);
-      if (cycle - start > 3000) begin
-        fail("review R7: picture 2's descriptors not taken after picture 0 was released");
-        break;
+      begin
+        start = cycle;
+        while (!evt_hold[0]) begin
+          @(tick);
+          if (cycle - start > 3000) break;
+        end
+        evt_hold[0] = 0;
       end
-    end
-    wait_cycles(500);
-    pf_mode = 0;
-    begin
+
+      // picture 1 starts while picture 0's tasks wait for the post-filter
+      wait_assigned(first[1], 3000, "review R7 picture change with the post-filter stalled");
+      if (model.tasks_seen != 0) fail("review R7: a task left with pf_task_ready low");
+      ring_expect(REG_PICTURES, 32'hffff, 1, "review R7 with the post-filter stalled");
+      push_event(core_of(first[1]), EVT_QUERY, 101, 100, 2);
+      push_event(core_of(first[1]), EVT_COMPLETE, 100, 100, 12);
+      push_event(core_of(first[1]), EVT_QUERY, 101, 100, 30);
+      wait_cycles(400);
+      evt_hold = '0;
       start = cycle;
-      while (model.released < 3) begin
+      while (desc_items.size() != 0 || prs_desc_valid) begin
         @(tick);
-        evt_hold = '0;
-        if (cycle - start > 20000) abort("review R7: pictures not released");
+        if (cycle - start > 3000) begin
+          fail("review R7: picture 2's descriptors not taken after picture 0 was released");
+          break;
+        end
       end
-    end
-    wait_released(3, 3000, "review R7");
-    wait_quiet(64, 3000, "review R7 end");
-    check_registers("review R7 end");
-  endtask
+      wait_cycles(500);
+      pf_mode = 0;
+      begin
+        start = cycle;
+        while (model.released < 3) begin
+          @(tick);
+          evt_hold = '0;
+          if (cycle - start > 20000) abort("review R7: pictures not released");
+        end
+      end
+      wait_released(3, 3000, "review R7");
+      wait_quiet(64, 3000, "review R7 end");
+      check_registers("review R7 end");
+    endtask
 
-  // Second review
+    // Second review
 
-  task automatic review2_slow_slice();
-    int counts[$];
-    int first;
-    plan_t plan;
-    reset_all();
-    counts = '{960, 960, 960, 960, 960, 960, 960, 960, 129600 - 7680};
-    first = add_picture(counts, 8'h41);
-    plan = plan_default();
-    plan.hold_start = 1;
-    plans[first] = plan;
-    wait_rec_held(0, 3000, "review2 S1");
-    wait_still(200, 30000, "review2 S1 with slice 0 held");
-    if (!model.slices[first + 1].set_closed || model.set_tasks_pending(first + 1) != 0)
-      fail("review2 S1: slice 1's set did not close ahead of slice 0's");
-    check_oldest("review2 S1 with slice 0 held");
-    rec_hold[0] = 0;
-    wait_released(1, 30000, "review2 S1");
-    wait_quiet(64, 3000, "review2 S1 end");
-    check_registers("review2 S1 end");
-  endtask
+    task review2_slow_slice();
+      int counts[$];
+      int first;
+      plan_t plan;
+      reset_all();
+      counts = '{960, 960, 960, 960, 960, 960, 960, 960, 129600 - 7680};
+      first = add_picture(counts, 8'h41);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first] = plan;
+      wait_rec_held(0, 3000, "review2 S1");
+      wait_still(200, 30000, "review2 S1 with slice 0 held");
+      if (!model.slices[first + 1].set_closed || model.set_tasks_pending(first + 1) != 0)
+        fail("review2 S1: slice 1's set did not close ahead of slice 0's");
+      check_oldest("review2 S1 with slice 0 held");
+      rec_hold[0] = 0;
+      wait_released(1, 30000, "review2 S1");
+      wait_quiet(64, 3000, "review2 S1 end");
+      check_registers("review2 S1 end");
+    endtask
 
-  task automatic review2_short_row();
-    int first;
-    plan_t plan;
-    reset_all();
-    first = add_picture('{96, 96, 96, 96, 96, 129120}, 8'h42);
-    plan = plan_default();
-    plan.hold_start = 1;
-    plans[first + 5] = plan;
-    wait_assigned(first + 5, 3000, "review2 S2");
-    wait_quiet(100, 10000, "review2 S2 before slice 5");
-    check_registers("review2 S2 before slice 5");
-    rec_hold = '0;
-    wait_released(1, 10000, "review2 S2");
-    wait_quiet(64, 3000, "review2 S2 end");
-    check_registers("review2 S2 end");
-  endtask
+    task review2_short_row();
+      int first;
+      plan_t plan;
+      reset_all();
+      first = add_picture('{96, 96, 96, 96, 96, 129120}, 8'h42);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first + 5] = plan;
+      wait_assigned(first + 5, 3000, "review2 S2");
+      wait_quiet(100, 10000, "review2 S2 before slice 5");
+      check_registers("review2 S2 before slice 5");
+      rec_hold = '0;
+      wait_released(1, 10000, "review2 S2");
+      wait_quiet(64, 3000, "review2 S2 end");
+      check_registers("review2 S2 end");
+    endtask
 
-  task automatic review2_tiny_slices();
-    int counts[$];
-    int first;
-    plan_t plan;
-    reset_all();
-    counts = '{1, 1, 1, 1, 1, 1, 1, 1, 952, 128640};
-    first = add_picture(counts, 8'h43);
-    plan = plan_default();
-    plan.hold_start = 1;
-    for (int i = 0; i < 8; i++) if (i != 4) plans[first + i] = plan;
-    wait_assigned(first + 8, 5000, "review2 S3");
-    wait_cycles(2000);
-    rec_hold = '0;
-    wait_released(1, 20000, "review2 S3");
-    wait_quiet(64, 3000, "review2 S3 end");
-    check_registers("review2 S3 end");
-  endtask
+    task review2_tiny_slices();
+      int counts[$];
+      int first;
+      plan_t plan;
+      reset_all();
+      counts = '{1, 1, 1, 1, 1, 1, 1, 1, 952, 128640};
+      first = add_picture(counts, 8'h43);
+      plan = plan_default();
+      plan.hold_start = 1;
+      for (int i = 0; i < 8; i++) if (i != 4) plans[first + i] = plan;
+      wait_assigned(first + 8, 5000, "review2 S3");
+      wait_cycles(2000);
+      rec_hold = '0;
+      wait_released(1, 20000, "review2 S3");
+      wait_quiet(64, 3000, "review2 S3 end");
+      check_registers("review2 S3 end");
+    endtask
 
-  // The upper half of slot (0, plane 0) is granted with no task credit in
-  // bank 0, and its lower half follows from another port a few cycles later.
-  task automatic review2_credit_race(int offset);
-    int first;
-    plan_t plan;
-    reset_all();
-    first = add_picture('{240, 240, 240, 240, 128640}, 8'h44);
-    plan = plan_default();
-    plan.hold_start = 1;
-    plans[first] = plan;
-    plans[first + 2] = plan;
-    plans[first + 3] = plan;
-    wait_assigned(first + 4, 3000, "review2 S4");
-    wait_quiet(64, 5000, "review2 S4 before the stall");
-    pf_mode = 1;
-    rec_hold[3] = 0;
-    wait_cycles(600);
-    @(tick);
-    rec_hold[0] = 0;
-    if (offset > 0) wait_cycles(offset);
-    rec_hold[2] = 0;
-    wait_cycles(1500);
-    pf_mode = 0;
-    wait_released(1, 20000, "review2 S4");
-    wait_quiet(64, 3000, "review2 S4 end");
-    check_registers("review2 S4 end");
-  endtask
+    // The upper half of slot (0, plane 0) is granted with no task credit in
+    // bank 0, and its lower half follows from another port a few cycles later.
+    task review2_credit_race(int offset);
+      int first;
+      plan_t plan;
+      reset_all();
+      first = add_picture('{240, 240, 240, 240, 128640}, 8'h44);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first] = plan;
+      plans[first + 2] = plan;
+      plans[first + 3] = plan;
+      wait_assigned(first + 4, 3000, "review2 S4");
+      wait_quiet(64, 5000, "review2 S4 before the stall");
+      pf_mode = 1;
+      rec_hold[3] = 0;
+      wait_cycles(600);
+      @(tick);
+      rec_hold[0] = 0;
+      if (offset > 0) wait_cycles(offset);
+      rec_hold[2] = 0;
+      wait_cycles(1500);
+      pf_mode = 0;
+      wait_released(1, 20000, "review2 S4");
+      wait_quiet(64, 3000, "review2 S4 end");
+      check_registers("review2 S4 end");
+    endtask
+
+    // Repeated records: the same kind and position again, a lower position
+    // than the last of its kind, a second left-edge record, and late copies
+    // after the set has closed. All are dropped at the port, so sets 9 and 17,
+    // which share set 1's plane and slots, still pair their own halves.
+    task review2_repeated_records();
+      int counts[$];
+      int first;
+      int upper_core;
+      int lower_core;
+      plan_t plan;
+      longint start;
+      reset_all();
+      counts.push_back(240);
+      for (int i = 0; i < 19; i++) counts.push_back(480);
+      counts.push_back(129600 - 240 - 19 * 480);
+      first = add_picture(counts, 8'h45);
+
+      // slice 1: kind 2, kind 0 at 1 to 240, kind 1 at 241 to 720, kind 3
+      plan = plan_default();
+      plan.repeat_left = 1;
+      plan.repeat_index = 245;
+      plan.regress_index = 260;
+      plan.tail_upper = 5;
+      plans[first + 1] = plan;
+
+      // slice 2: kind 2, then the kind 0 records of set 1
+      plan = plan_default();
+      plan.repeat_index = 10;
+      plan.regress_index = 50;
+      plan.tail_lower = 30;
+      plans[first + 2] = plan;
+
+      wait_assigned(first + 2, 3000, "review2 D1");
+      upper_core = core_of(first + 1);
+      lower_core = core_of(first + 2);
+      wait_rec_held(upper_core, 20000, "review2 D1");
+      wait_rec_held(lower_core, 20000, "review2 D1");
+      start = cycle;
+      while (!model.slices[first + 1].set_closed || model.set_tasks_pending(first + 1) != 0) begin
+        @(tick);
+        if (cycle - start > 20000) abort("review2 D1: set 1 did not close");
+      end
+      release_holds(core_mask(upper_core) | core_mask(lower_core));
+      wait_released(1, 60000, "review2 D1");
+      wait_quiet(64, 3000, "review2 D1 end");
+      if (model.slices[first + 1].duplicates != 5 || model.slices[first + 2].duplicates != 3)
+        fail($sformatf("review2 D1: %0d and %0d repeats reached the ports, expected 5 and 3",
+                       model.slices[first + 1].duplicates, model.slices[first + 2].duplicates));
+      if (!model.errors[ERR_DUPLICATE] || model.errors[ERR_STALE])
+        fail($sformatf("review2 D1: model error bits %b", model.errors));
+      check_registers("review2 D1 end");
+    endtask
+
+    // Fifteen slices start in row 1 under the full-row slice 0, the most that
+    // the interface allows in 480 macroblocks, so set 0 waits on all of them
+    // and the table holds sets 0 to 15. Slice 15 is held back, so set 16 cannot
+    // open, and slice 17's records for it wait at their queue head. Once slice
+    // 15 goes on as the oldest unfinished slice, its records for set 15 are
+    // admitted although set 15 lies outside the eight-set window, while slice
+    // 17's still wait behind slice 16.
+    task review2_crowded_row();
+      int counts[$];
+      int first;
+      int held_core;
+      int crowd_core;
+      int young_core;
+      plan_t plan;
+      logic [31:0] value;
+      reset_all();
+      counts.push_back(480);
+      for (int i = 0; i < 15; i++) counts.push_back(32);
+      counts.push_back(480);
+      counts.push_back(129600 - 3 * 480);
+      first = add_picture(counts, 8'h46);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first + 15] = plan;
+      plan = plan_default();
+      plan.pause_index = 96;
+      plans[first + 16] = plan;
+
+      wait_assigned(first + 17, 20000, "review2 C1");
+      held_core = core_of(first + 15);
+      crowd_core = core_of(first + 16);
+      young_core = core_of(first + 17);
+      wait_rec_held(held_core, 20000, "review2 C1");
+      wait_rec_held(crowd_core, 20000, "review2 C1");
+      wait_still(300, 30000, "review2 C1 with slice 15 held");
+      for (int g = first; g < first + 15; g++)
+        if (!model.slices[g].done) fail($sformatf("review2 C1: slice %0d not finished ahead of slice 15", g - first));
+      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done)
+        fail("review2 C1: slice 17's records for the unopened set 16 did not wait");
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy - model.slices[first + 17].records,
+                  "review2 C1 with slice 15 held");
+      check_oldest("review2 C1 with slice 15 held");
+
+      release_holds(core_mask(held_core));
+      wait_slice_done(first + 15, 5000, "review2 C1 oldest slice's records outside the eight-set window");
+      wait_still(300, 30000, "review2 C1 with slice 16 held");
+      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done)
+        fail("review2 C1: slice 17's records went ahead of the oldest unfinished slice 16");
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy - model.slices[first + 17].records,
+                  "review2 C1 with slice 16 held");
+      check_oldest("review2 C1 with slice 16 held");
+
+      release_holds(core_mask(crowd_core));
+      wait_released(1, 60000, "review2 C1");
+      wait_quiet(64, 3000, "review2 C1 end");
+      check_registers("review2 C1 end");
+    endtask
+
+  endclass
 
   // Watchdog and run selection
 
   initial begin
+    bench_runs watch = new;
     longint limit = 400000;
     void'($value$plusargs("test=%s", test_name));
     while (cycle < limit) @(tick);
-    abort($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
+    watch.abort($sformatf("watchdog: run %s still going after %0d cycles", test_name, limit));
   end
 
   initial begin
+    bench_runs runs = new;
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1475,29 +1693,32 @@ module sch_tb;
       assign_slice[n] = -1;
       assign_cycle[n] = 0;
       asg_data_seen[n] = '0;
+      pace_phase[n] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "workload": test_workload();
-      "slices64": test_slices64();
-      "queries": test_queries();
-      "resets": test_resets();
+      "workload": runs.test_workload();
+      "slices64": runs.test_slices64();
+      "queries": runs.test_queries();
+      "resets": runs.test_resets();
       "review": begin
-        review_held_record();
-        review_parser_stall();
-        review_bad_traffic();
-        review_picture_change();
+        runs.review_held_record();
+        runs.review_parser_stall();
+        runs.review_bad_traffic();
+        runs.review_picture_change();
       end
       "review2": begin
-        review2_slow_slice();
-        review2_short_row();
-        review2_tiny_slices();
-        review2_credit_race(1);
-        review2_credit_race(2);
+        runs.review2_slow_slice();
+        runs.review2_short_row();
+        runs.review2_tiny_slices();
+        runs.review2_credit_race(1);
+        runs.review2_credit_race(2);
+        runs.review2_repeated_records();
+        runs.review2_crowded_row();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+    runs.finish_run();
   end
 
 endmodule

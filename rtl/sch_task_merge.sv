@@ -1,0 +1,75 @@
+// Round robin over the banks' task queues into the post-filter output register
+module sch_task_merge
+  import sch_pkg::*;
+#(
+  parameter int BOUNDARY_BANKS = 8,
+  localparam int TASK_BITS = 57
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [BOUNDARY_BANKS-1:0] bank_task_valid,
+  input  logic [BOUNDARY_BANKS-1:0][TASK_BITS-1:0] bank_task,
+  output logic [BOUNDARY_BANKS-1:0] bank_task_pop,
+  output logic task_valid,
+  input  logic task_ready,
+  output logic [TASK_W-1:0] task_data
+);
+
+  logic [BOUNDARY_BANKS-1:0] priority_mask;
+  logic [BOUNDARY_BANKS-1:0] pick;
+  logic [TASK_BITS-1:0] picked_task;
+  logic [TASK_BITS-1:0] output_task;
+  logic output_free;
+
+  assign output_free = !task_valid || task_ready;
+
+  // Lowest requesting bank at or above the mask, else lowest requesting bank
+  always_comb begin
+    logic [BOUNDARY_BANKS-1:0] masked;
+    logic [BOUNDARY_BANKS-1:0] pick_masked;
+    logic [BOUNDARY_BANKS-1:0] pick_any;
+    logic seen_masked;
+    logic seen_any;
+    masked = bank_task_valid & priority_mask;
+    seen_masked = 1'b0;
+    seen_any = 1'b0;
+    for (int b = 0; b < BOUNDARY_BANKS; b++) begin
+      pick_masked[b] = masked[b] && !seen_masked;
+      pick_any[b] = bank_task_valid[b] && !seen_any;
+      seen_masked = seen_masked || masked[b];
+      seen_any = seen_any || bank_task_valid[b];
+    end
+    pick = seen_masked ? pick_masked : pick_any;
+  end
+
+  always_comb begin
+    picked_task = '0;
+    for (int b = 0; b < BOUNDARY_BANKS; b++) begin
+      if (pick[b])
+        picked_task = picked_task | bank_task[b];
+    end
+  end
+
+  assign bank_task_pop = pick & {BOUNDARY_BANKS{output_free}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_mask <= '0;
+      task_valid <= 1'b0;
+    end else if (output_free) begin
+      task_valid <= |bank_task_valid;
+      if (|bank_task_valid) begin
+        for (int b = 0; b < BOUNDARY_BANKS; b++)
+          priority_mask[b] <= |(pick & BOUNDARY_BANKS'((1 << b) - 1));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_free)
+      output_task <= picked_task;
+  end
+
+  assign task_data = {(TASK_W - TASK_BITS)'(0), output_task};
+
+endmodule

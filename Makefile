@@ -112,7 +112,8 @@ model:
 	$(MAKE) -C model model
 
 # Every step runs even after a failure, so one run shows all that is broken.
-CI_STEPS := model bench synth floorplan place picture early equiv check
+# The protocol models run outside CI (make model).
+CI_STEPS := bench synth floorplan place picture early equiv check
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

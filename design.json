@@ -42,7 +42,7 @@
     "plusargs": ["+test=workload", "+test=slices64", "+test=queries", "+test=resets", "+test=review", "+test=review2"]
   },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "tb/sch_ref_pkg.sv",
   "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram7_256x256"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["flow/constraints/sch_func.sdc"]},

@@ -257,6 +257,12 @@ Queries go strictly first at a bank, so updates wait as long as queries keep
 arriving there. A port's own completion followed at once by its own query
 has no order between them: the query may not see the completion. The
 interface allows this (a completion is seen once it has reached the bank).
+Each port reaches the map on two channels, one for queries and one for
+completions. A completion moves from the port's event buffer into a one-entry
+register, where it waits for the map, so a query behind it goes to its bank
+at once, while a second completion waits in the buffer and holds up the
+events behind it. Slice done takes effect only once the map has taken every
+earlier completion of the port.
 
 The clear starts one cycle after the request and writes 256 words, so it ends
 257 cycles after the request. The map reports idle when no event is queued,

@@ -31,7 +31,7 @@ module sch_map_bank
 
   // Ports above the last one granted (after_last) come first, then the rest,
   // each group in port order. Every grant is a flat check for a request ahead
-  // of it, because query grants lead straight to event_ready.
+  // of it, because query grants lead straight to query_ready.
   function automatic logic [CORES-1:0] round_robin(input logic [CORES-1:0] request, input logic [CORES-1:0] after_last);
     logic [CORES-1:0] grant;
     for (int port = 0; port < CORES; port++) begin

@@ -1,17 +1,24 @@
 // The macroblock map keeps the reconstruction state of every macroblock in 16
-// banks by column (x mod 16). A query goes to its bank's arbiter in the cycle
-// it is presented and is answered four cycles after its accept. A completion
-// is turned into up to four one-bit updates at accept and waits in its port's
-// queue, which offers one update a cycle to the bank it targets.
+// banks by column (x mod 16). Each port has a query channel and a completion
+// channel. A query goes to its bank's arbiter in the cycle it is presented and
+// is answered four cycles after its accept. A completion is turned into up to
+// four one-bit updates at accept and waits in its port's queue, which offers
+// one update a cycle to the bank it targets.
 module sch_mbmap
   import sch_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic [CORES-1:0] event_valid,
-  output logic [CORES-1:0] event_ready,
-  input  map_event_t [CORES-1:0] event_data,
+  input  logic [CORES-1:0] query_valid,
+  output logic [CORES-1:0] query_ready,
+  // the kind bit is implied by the channel, and a completion has no slice start
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  map_event_t [CORES-1:0] query_data,
+  input  logic [CORES-1:0] complete_valid,
+  output logic [CORES-1:0] complete_ready,
+  input  map_event_t [CORES-1:0] complete_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [CORES-1:0] answer_valid,
   output logic [CORES-1:0][31:0] answer_data,
   input  logic clear,
@@ -39,8 +46,7 @@ module sch_mbmap
     logic [COORD_W-1:0] x;
   } query_info_t;
 
-  // event decode
-  logic [CORES-1:0] is_query;
+  // query and completion decode
   logic [CORES-1:0][7:0] query_word;
   logic [CORES-1:0][4:0] query_entry;
   query_info_t [CORES-1:0] query_info;
@@ -94,34 +100,22 @@ module sch_mbmap
     return {low[5] ? row_word + 8'd1 : row_word, low[4:0]};
   endfunction
 
-  // Event decode
+  // Query decode
   always_comb begin
     for (int port = 0; port < CORES; port++) begin
       logic [COORD_W-1:0] x;
       logic [COORD_W-1:0] y;
       logic [COORD_W-1:0] first_x;
       logic [COORD_W:0] first_y;
-      logic [4:0] column;
-      logic [4:0] column_left;
-      logic [4:0] column_right;
-      logic [COORD_W-1:0] row_below;
       logic [12:0] own_address;
-      logic at_left;
-      logic at_right;
-      logic at_bottom;
 
-      x = event_data[port].x;
-      y = event_data[port].y;
-      first_x = event_data[port].first_x;
-      first_y = {1'b0, event_data[port].first_y};
-      is_query[port] = event_data[port].query;
+      x = query_data[port].x;
+      y = query_data[port].y;
+      first_x = query_data[port].first_x;
+      first_y = {1'b0, query_data[port].first_y};
 
       // entry of (x, y) is 30 y + x div 16
-      column = x[8:4];
-      column_left = column - 5'(x[3:0] == 4'd0);
-      column_right = column + 5'(x[3:0] == 4'd15);
-      row_below = y + COORD_W'(1);
-      own_address = map_address(y, column);
+      own_address = map_address(y, x[8:4]);
       query_word[port] = own_address[12:5];
       query_entry[port] = own_address[4:0];
 
@@ -132,6 +126,28 @@ module sch_mbmap
       query_info[port].in_slice[1] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && x > first_x);
       query_info[port].in_slice[2] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && x >= first_x);
       query_info[port].in_slice[3] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && 10'(x) + 10'd1 >= 10'(first_x));
+    end
+  end
+
+  // Completion decode
+  always_comb begin
+    for (int port = 0; port < CORES; port++) begin
+      logic [COORD_W-1:0] x;
+      logic [COORD_W-1:0] y;
+      logic [4:0] column;
+      logic [4:0] column_left;
+      logic [4:0] column_right;
+      logic [COORD_W-1:0] row_below;
+      logic at_left;
+      logic at_right;
+      logic at_bottom;
+
+      x = complete_data[port].x;
+      y = complete_data[port].y;
+      column = x[8:4];
+      column_left = column - 5'(x[3:0] == 4'd0);
+      column_right = column + 5'(x[3:0] == 4'd15);
+      row_below = y + COORD_W'(1);
 
       // later neighbours that a completion makes reconstructed
       at_left = x == '0;
@@ -164,7 +180,7 @@ module sch_mbmap
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < CORES; port++) begin
-        query_request[bank][port] = event_valid[port] && is_query[port] && event_data[port].x[3:0] == 4'(bank);
+        query_request[bank][port] = query_valid[port] && query_data[port].x[3:0] == 4'(bank);
         update_request[bank][port] = queue_valid[port][0] && queue_slot[port][0].bank == 4'(bank);
       end
     end
@@ -179,12 +195,16 @@ module sch_mbmap
     end
   end
 
-  // Event accept
+  // Accept
+  // A completion is taken only into an empty queue, so its ready comes
+  // straight from the queue's flags.
+  assign query_ready = query_taken;
+
   always_comb begin
     for (int port = 0; port < CORES; port++) begin
       queue_busy[port] = |queue_valid[port];
-      event_ready[port] = is_query[port] ? query_taken[port] : !queue_busy[port];
-      completion_accept[port] = event_valid[port] && !is_query[port] && !queue_busy[port];
+      complete_ready[port] = !queue_busy[port];
+      completion_accept[port] = complete_valid[port] && !queue_busy[port];
       queue_advance[port] = queue_busy[port] && (!queue_valid[port][0] || update_taken[port]);
       head_word[port] = queue_slot[port][0].word;
       head_entry[port] = queue_slot[port][0].entry;
@@ -320,14 +340,14 @@ module sch_mbmap
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= !((|event_valid) || (|queue_valid) || (|bank_busy) || (|answer_valid) || clear || clearing);
+      idle <= !((|query_valid) || (|complete_valid) || (|queue_valid) || (|bank_busy) || (|answer_valid) || clear || clearing);
     end
   end
 
   // A clear starts only on an idle map, and no event arrives until it is done
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!((clear || clearing) && (|event_valid)));
+      assert (!((clear || clearing) && ((|query_valid) || (|complete_valid))));
       assert (!clear || idle);
     end
   end

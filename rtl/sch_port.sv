@@ -3,7 +3,10 @@
 // the two-entry pin buffer to the check stage, which finds its edge, set and
 // slot, and then to the transport register that writes the central queue on a
 // credit. A kind 0 record waits in the check stage while the set tracker steps
-// through the slice table to the slice that holds m - 480.
+// through the slice table to the slice that holds m - 480. Events are sorted
+// at the pin. A query at the head of the event buffer goes straight to the
+// map, and a completion moves into its own register to wait for the map, so
+// one waiting completion does not hold up the queries behind it.
 module sch_port
   import sch_pkg::*;
 #(
@@ -44,9 +47,12 @@ module sch_port
   output queue_entry_t queue_entry,
   input  logic queue_credit,
   // macroblock map
-  output logic map_valid,
-  input  logic map_ready,
-  output map_event_t map_event,
+  output logic query_valid,
+  input  logic query_ready,
+  output map_event_t query_data,
+  output logic complete_valid,
+  input  logic complete_ready,
+  output map_event_t complete_data,
   input  logic map_answer_valid,
   input  logic [31:0] map_answer,
   // error pulses
@@ -70,7 +76,7 @@ module sch_port
   typedef struct packed {
     logic [TIDX_W-1:0] tidx;
     logic [SEQ_W-1:0] seq;
-    logic [MB_W-1:0] first_mb;
+    logic [MB_W:0] above_first;
     logic [COORD_W-1:0] first_x;
     logic [COORD_W-1:0] first_y;
     logic [COORD_W-1:0] last_x;
@@ -90,8 +96,16 @@ module sch_port
     logic [COORD_W-1:0] q_x;
     logic [COORD_W-1:0] q_y;
     logic [SEQ_W-1:0] set_seq;
-    logic [MB_W-1:0] target;
   } checked_t;
+
+  // Event in the pin buffer, sorted as it arrives
+  typedef struct packed {
+    logic query;
+    logic complete;
+    logic done;
+    logic [COORD_W-1:0] y;
+    logic [COORD_W-1:0] x;
+  } event_t;
 
   // slice
   slice_t slice;
@@ -114,8 +128,6 @@ module sch_port
   checked_t check_in;
   checked_t check;
   logic check_valid;
-  logic went_back;
-  logic went_forward;
   logic check_duplicate;
   logic check_drop;
   logic check_move;
@@ -124,15 +136,21 @@ module sch_port
   logic [3:0] kind_seen;
   logic [1:0][COORD_W-1:0] kind_last_pos;
   logic check_tracked;
-  logic step_back;
-  logic step_forward;
 
   // set tracker
   logic [5:0] track_num;
   logic [SEQ_W-1:0] track_seq;
-  logic [MB_W-1:0] track_first;
-  logic [MB_W-1:0] track_next;
+  logic [MB_W:0] back_bound;
+  logic [MB_W:0] forward_bound;
+  logic [MB_W:0] table_bound;
+  logic [MB_W-1:0] above_mb;
+  logic table_ahead;
   logic track_back;
+  logic track_wanted;
+  logic step_back;
+  logic step_forward;
+  logic step_back_in;
+  logic step_forward_in;
 
   // slot address
   logic [2:0] group;
@@ -145,22 +163,22 @@ module sch_port
   logic [2:0] credits;
 
   // event pin buffer
-  logic [1:0] evt_count;
-  logic [1:0] evt_count_next;
-  logic [19:0] evt_head;
-  logic [19:0] evt_spare;
-  logic evt_head_stray;
-  logic evt_spare_stray;
+  event_t evt_in;
+  event_t evt_head;
+  event_t evt_spare;
+  logic evt_head_valid;
+  logic evt_spare_valid;
   logic evt_push;
   logic evt_pop;
-  logic [1:0] evt_kind;
-  logic [COORD_W-1:0] evt_x;
-  logic [COORD_W-1:0] evt_y;
-  logic evt_no_slice;
-  logic evt_in_picture;
   logic evt_in_slice;
+  logic evt_complete;
   logic evt_done;
   logic evt_bad;
+
+  // waiting completion
+  logic complete_load;
+  logic [COORD_W-1:0] complete_x;
+  logic [COORD_W-1:0] complete_y;
 
   logic path_empty;
 
@@ -169,7 +187,7 @@ module sch_port
     if (assign_valid) begin
       slice.tidx <= assign_info.tidx;
       slice.seq <= assign_info.seq;
-      slice.first_mb <= assign_info.first_mb;
+      slice.above_first <= (MB_W + 1)'(assign_info.first_mb) - (MB_W + 1)'(MB_COLS);
       slice.first_x <= assign_info.first_x;
       slice.first_y <= assign_info.first_y;
       slice.last_x <= assign_info.last_x;
@@ -211,7 +229,7 @@ module sch_port
 
       if (evt_done) begin
         done_pending <= 1'b1;
-      end else if (done_pending && path_empty) begin
+      end else if (done_pending && path_empty && !complete_valid) begin
         done_pending <= 1'b0;
         done <= 1'b1;
         idle <= 1'b1;
@@ -315,7 +333,6 @@ module sch_port
     check_in.pos = pos;
     check_in.payload = {rec_head[255:18], slice.tidx, rec_head[10:0]};
     check_in.set_seq = kind == KIND_LEFT_RIGHT ? slice.seq - 1'b1 : slice.seq;
-    check_in.target = slice.first_mb + MB_W'(pos) - MB_W'(MB_COLS);
   end
 
   // Check stage
@@ -336,52 +353,72 @@ module sch_port
   end
 
   // Set tracking
+  // We keep the first addresses of the tracked and the next slice as bounds
+  // on the record position (bound = first + 480 - own first), so the step a
+  // record needs is a short compare at the pin buffer's head. It is
+  // registered with the record and worked out again when a table read
+  // returns, which keeps the compare off the path to the credits.
+  function automatic logic before_bound(input logic [COORD_W-1:0] pos, input logic [MB_W:0] bound);
+    return !bound[MB_W] && MB_W'(pos) < bound[MB_W-1:0];
+  endfunction
+
   // The tracker only moves one way for a record, and never past slice 0 or
   // onto the own slice, so a picture stored with gaps cannot keep it going.
-  assign step_back = check.target < track_first && track_num != '0 && !went_forward;
-  assign step_forward = check.target >= track_next && 7'(track_num) + 7'd1 < 7'(slice.tidx[5:0]) && !went_back;
+  assign step_back_in = before_bound(rec_head[266:258], back_bound) && track_num != '0;
+  assign step_forward_in = !before_bound(rec_head[266:258], forward_bound)
+    && 7'(track_num) + 7'd1 < 7'(slice.tidx[5:0]);
+  assign table_ahead = above_mb < table_first_mb;
+
+  always_ff @(posedge clk) begin
+    if (rec_pop) begin
+      step_back <= step_back_in;
+      step_forward <= step_forward_in;
+    end else if (table_valid) begin
+      step_back <= track_back && table_ahead && track_num != 6'd1;
+      step_forward <= !track_back && !table_ahead && 7'(track_num) + 7'd2 < 7'(slice.tidx[5:0]);
+    end
+  end
+
   assign check_tracked = check.kind != KIND_TOP_LOWER || (!table_request && !step_back && !step_forward);
+  assign track_wanted = check_valid && check.legal && !check_duplicate && check.kind == KIND_TOP_LOWER
+    && !table_request && (step_back || step_forward);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_request <= 1'b0;
     end else if (table_valid) begin
       table_request <= 1'b0;
-    end else if (check_valid && check.legal && !check_duplicate && !check_tracked && !table_request) begin
+    end else if (track_wanted) begin
       table_request <= 1'b1;
     end
   end
 
-  // The upper bound is not loaded at assignment: m - 480 always lies before
-  // the own slice's first macroblock, so it is read only below the own slice.
+  // The forward bound is not loaded at assignment: m - 480 always lies
+  // before the own slice's first macroblock, so it is read only below the
+  // own slice.
+  assign table_bound = (MB_W + 1)'(table_first_mb) - slice.above_first;
+
   always_ff @(posedge clk) begin
     if (assign_valid) begin
       track_num <= assign_info.tidx[5:0];
       track_seq <= assign_info.seq;
-      track_first <= assign_info.first_mb;
+      back_bound <= (MB_W + 1)'(MB_COLS);
     end else if (table_valid && track_back) begin
       track_num <= track_num - 1'b1;
       track_seq <= track_seq - 1'b1;
-      track_first <= table_first_mb;
-      track_next <= track_first;
+      back_bound <= table_bound;
+      forward_bound <= back_bound;
     end else if (table_valid) begin
       track_num <= track_num + 1'b1;
       track_seq <= track_seq + 1'b1;
-      track_first <= track_next;
-      track_next <= table_first_mb;
+      back_bound <= forward_bound;
+      forward_bound <= table_bound;
     end
 
-    if (check_valid && check.legal && !check_duplicate && !check_tracked && !table_request) begin
+    if (track_wanted) begin
       track_back <= step_back;
       table_index <= {slice.tidx[6], step_back ? track_num - 1'b1 : track_num + 6'd2};
-    end
-
-    if (rec_pop) begin
-      went_back <= 1'b0;
-      went_forward <= 1'b0;
-    end else if (table_valid) begin
-      went_back <= track_back;
-      went_forward <= !track_back;
+      above_mb <= MB_W'(slice.above_first) + MB_W'(check.pos);
     end
   end
 
@@ -469,55 +506,66 @@ module sch_port
     end
   end
 
+  // Event sorting at the pin
+  // A query is checked here, so that its valid toward the map is a register.
+  // The slice check of a completion is left to the head, off the input path.
+  always_comb begin
+    logic [1:0] kind;
+
+    kind = evt_data[1:0];
+    evt_in.x = evt_data[10:2];
+    evt_in.y = evt_data[19:11];
+    evt_in.query = core_holds && kind == EVT_QUERY && evt_in.x <= LAST_COL && evt_in.y <= LAST_ROW;
+    evt_in.complete = core_holds && kind == EVT_COMPLETE;
+    evt_in.done = core_holds && kind == EVT_DONE;
+  end
+
   // Event pin buffer
+  // The pop enters evt_ready last, since it waits for the map's ready.
   assign evt_push = evt_valid && evt_ready;
-  assign evt_count_next = evt_count + 2'(evt_push) - 2'(evt_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_count <= '0;
+      evt_head_valid <= 1'b0;
+      evt_spare_valid <= 1'b0;
       evt_ready <= 1'b0;
     end else begin
-      evt_count <= evt_count_next;
-      evt_ready <= evt_count_next != 2'd2;
+      evt_head_valid <= evt_spare_valid || evt_push || (evt_head_valid && !evt_pop);
+      evt_spare_valid <= (evt_spare_valid || (evt_push && evt_head_valid)) && !evt_pop;
+      evt_ready <= evt_pop || !(evt_spare_valid || (evt_push && evt_head_valid));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evt_pop && evt_count == 2'd2) begin
+    if (evt_pop && evt_spare_valid) begin
       evt_head <= evt_spare;
-      evt_head_stray <= evt_spare_stray;
-    end else if (evt_push && (evt_count == '0 || evt_pop)) begin
-      evt_head <= evt_data[19:0];
-      evt_head_stray <= !core_holds;
+    end else if (evt_push && (!evt_head_valid || evt_pop)) begin
+      evt_head <= evt_in;
     end
-    if (evt_push && evt_count == 2'd1 && !evt_pop) begin
-      evt_spare <= evt_data[19:0];
-      evt_spare_stray <= !core_holds;
+    if (evt_push && evt_head_valid && !evt_pop) begin
+      evt_spare <= evt_in;
     end
   end
 
-  // Event checks
-  assign evt_kind = evt_head[1:0];
-  assign evt_x = evt_head[10:2];
-  assign evt_y = evt_head[19:11];
-  assign evt_no_slice = evt_head_stray;
-  assign evt_in_picture = evt_x <= LAST_COL && evt_y <= LAST_ROW;
-  assign evt_in_slice = evt_x <= LAST_COL
-    && (evt_y > slice.first_y || (evt_y == slice.first_y && evt_x >= slice.first_x))
-    && (evt_y < slice.last_y || (evt_y == slice.last_y && evt_x <= slice.last_x));
+  // Head of the buffer
+  // A query goes to the map at once. A completion moves into the completion
+  // register when that is free or being taken in this cycle.
+  assign evt_in_slice = evt_head.x <= LAST_COL
+    && (evt_head.y > slice.first_y || (evt_head.y == slice.first_y && evt_head.x >= slice.first_x))
+    && (evt_head.y < slice.last_y || (evt_head.y == slice.last_y && evt_head.x <= slice.last_x));
 
-  assign map_valid = evt_count != '0 && !evt_no_slice
-    && ((evt_kind == EVT_COMPLETE && evt_in_slice) || (evt_kind == EVT_QUERY && evt_in_picture));
-  assign evt_done = evt_count != '0 && !evt_no_slice && evt_kind == EVT_DONE;
-  assign evt_bad = evt_count != '0 && !map_valid && !evt_done;
-  assign evt_pop = map_valid ? map_ready : evt_done || evt_bad;
+  assign query_valid = evt_head_valid && evt_head.query;
+  assign evt_complete = evt_head_valid && evt_head.complete && evt_in_slice;
+  assign evt_done = evt_head_valid && evt_head.done;
+  assign evt_bad = evt_head_valid && !evt_head.query && !evt_complete && !evt_head.done;
+  assign complete_load = evt_complete && (!complete_valid || complete_ready);
+  assign evt_pop = (query_valid && query_ready) || complete_load || evt_done || evt_bad;
 
-  assign map_event.query = evt_kind == EVT_QUERY;
-  assign map_event.x = evt_x;
-  assign map_event.y = evt_y;
-  assign map_event.first_x = slice.first_x;
-  assign map_event.first_y = slice.first_y;
+  assign query_data.query = 1'b1;
+  assign query_data.x = evt_head.x;
+  assign query_data.y = evt_head.y;
+  assign query_data.first_x = slice.first_x;
+  assign query_data.first_y = slice.first_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -526,6 +574,30 @@ module sch_port
       error_event <= evt_bad;
     end
   end
+
+  // Completion register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_valid <= 1'b0;
+    end else if (complete_load) begin
+      complete_valid <= 1'b1;
+    end else if (complete_ready) begin
+      complete_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_load) begin
+      complete_x <= evt_head.x;
+      complete_y <= evt_head.y;
+    end
+  end
+
+  assign complete_data.query = 1'b0;
+  assign complete_data.x = complete_x;
+  assign complete_data.y = complete_y;
+  assign complete_data.first_x = slice.first_x;
+  assign complete_data.first_y = slice.first_y;
 
   // Answers
   always_ff @(posedge clk) begin

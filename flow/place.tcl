@@ -69,6 +69,14 @@ proc slack_report {mode} {
 slack_report func
 slack_report capture
 
+# Worst and total negative slack over both modes, for the run table
+with_output_to_variable worst_text { report_wns }
+with_output_to_variable total_text { report_tns }
+set stream [open $build_dir/reports/3_place_summary.rpt w]
+puts $stream [string trim $worst_text]
+puts $stream [string trim $total_text]
+close $stream
+
 set block [ord::get_db_block]
 set counts [dict create total 0 SL 0 L 0 R 0]
 set areas [dict create total 0.0 SL 0.0 L 0.0 R 0.0]

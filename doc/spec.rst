@@ -71,10 +71,17 @@ one 128-bit word. Each descriptor gets the next sequence number (``seq``,
 8 bits), and the dispatcher keeps each picture slot's first ``seq``, so the
 ``seq`` of any table entry follows from its slice number.
 
-The dispatcher converts linear macroblock addresses to (x, y) with a
-sequential divider (nine steps of subtracting 480 times a power of two).
-Assignment and set opening are rare next to decoding, so the divider's
-latency costs nothing.
+The dispatcher converts the first and last linear addresses of a slice to
+(x, y) when it takes the descriptor in, with a sequential divider (nine
+steps of subtracting 480 times a power of two), and stores them in the
+table in place of the linear address. This costs about 24 cycles a
+descriptor, and ``prs_desc_ready`` drops for a cycle after each one. An
+assignment then needs only a table read, so back-to-back assignments are
+about five cycles apart and even one-macroblock slices reach the lowest idle
+cores. Only stored descriptors get a ``seq``. Error bit 4 is set when a
+picture's first ``first_mb`` is not 0, a later one is not the previous
+slice's end, ``mb_count`` is 0, the slice runs past 129,600, or a slice
+flagged last does not end at 129,599.
 
 Assignment: when ``dispatch_enable`` is set, a descriptor is waiting in
 sequence order, its picture may start, and a port is idle, the dispatcher
@@ -84,11 +91,15 @@ len)``, last flag) and hands both to the lowest-numbered idle port in one
 cycle. The port registers the 128-bit assignment word toward its core.
 
 A port is idle from reset until it takes a slice, and again once its core's
-slice-done event has been accepted and every record of the slice has left the
+slice-done event has been accepted, every record of the slice has left the
 port for a bank (pin register, check stage, transport register and all four
-credits back). Only then is the slice finished. The dispatcher tracks the
-oldest unfinished slice (lowest ``seq`` not finished) and the core that holds
-it, in registers.
+credits back), and every earlier completion has been taken by the map. Only
+then is the slice finished. A core holds its slice from the assignment
+handshake until its slice-done event is captured; records and events
+captured outside that span are dropped with error bit 0 or 3. The
+dispatcher tracks the oldest unfinished slice (lowest ``seq`` not finished)
+and the core that holds it, in registers: a pointer steps one ``seq`` a
+cycle over finished slices, so the outputs can trail by a few cycles.
 
 Picture start and release: the slices of picture p+1 are assigned only when
 every slice of p is finished and the map has been cleared for p+1 (all 16
@@ -105,9 +116,11 @@ its left edge when it has one. Its columns are those of its last ``k``
 macroblocks, a range that may wrap past column 479; ``k = 480`` means all
 columns.
 
-Table reads: the dispatcher's own reads (assignment, set opening) and the
-ports' set-tracking reads share the table's one port, round robin, one read
-a cycle. A read's data comes two cycles after its grant.
+Table reads: descriptor writes, the dispatcher's own reads (assignment,
+set opening) and the ports' set-tracking reads share the table's one port,
+round robin over eleven users, one access a cycle. A port's read returns the
+slice's first linear address, rebuilt from (x, y) and registered, three
+cycles after its grant.
 
 Records
 -------

@@ -20,7 +20,7 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth synth-timing floorplan place picture bench early equiv equiv-place check model ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place picture bench mutants early equiv equiv-place check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -79,6 +79,10 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 bench:
 	signoff run signoff/sch.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/sch.bench
 
+# mutants drawn from the RTL against the bench
+mutants:
+	signoff run signoff/sch.toml -j $(THREADS) --only mutants --out $(SIGNOFF_OUT)/sch.mutants
+
 # constraints and taps on the placed layout
 early: $(BUILD)/3_place.def
 	signoff run signoff/sch.toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/sch.early
@@ -113,7 +117,7 @@ model:
 
 # Every step runs even after a failure, so one run shows all that is broken.
 # The protocol models run outside CI (make model).
-CI_STEPS := bench synth floorplan place picture early equiv check
+CI_STEPS := bench mutants synth floorplan place picture early equiv check
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

@@ -117,7 +117,7 @@ model:
 
 # Every step runs even after a failure, so one run shows all that is broken.
 # The protocol models run outside CI (make model).
-CI_STEPS := bench mutants synth floorplan place picture early equiv check
+CI_STEPS := bench mutants synth floorplan place picture early equiv-place check
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

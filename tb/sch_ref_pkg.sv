@@ -311,6 +311,7 @@ package sch_ref_pkg;
     logic [MAP_BANKS-1:0] update_bank_log[$];
 
     int core_slice[CORES];
+    int offered_slice[CORES];
     int last_slice[CORES];
     int next_assign;
     int map_picture;
@@ -337,6 +338,7 @@ package sch_ref_pkg;
       for (int n = 0; n < CORES; n++) begin
         queries[n].delete();
         core_slice[n] = -1;
+        offered_slice[n] = -1;
         last_slice[n] = -1;
       end
       completions.delete();
@@ -500,7 +502,7 @@ package sch_ref_pkg;
 
     function bit certainly_idle(int n, longint cycle);
       int g;
-      if (core_slice[n] >= 0) return 0;
+      if (core_slice[n] >= 0 || offered_slice[n] >= 0) return 0;
       g = last_slice[n];
       if (g < 0) return 1;
       if (slices[g].unresolved != 0) return 0;
@@ -527,8 +529,9 @@ package sch_ref_pkg;
       if (word !== want)
         fail($sformatf("core %0d: assignment %h, expected slice %0d of picture %0d as %h",
                        n, word, slices[g].number, slices[g].picture, want));
-      if (core_slice[n] >= 0)
-        fail($sformatf("core %0d: given slice %0d while it holds slice %0d", n, g, core_slice[n]));
+      if (core_slice[n] >= 0 || offered_slice[n] >= 0)
+        fail($sformatf("core %0d: given slice %0d while it holds slice %0d", n, g,
+                       core_slice[n] >= 0 ? core_slice[n] : offered_slice[n]));
       for (int lower = 0; lower < n; lower++)
         if (certainly_idle(lower, cycle))
           fail($sformatf("slice %0d went to core %0d while core %0d was idle", g, n, lower));
@@ -560,8 +563,17 @@ package sch_ref_pkg;
       slices[g].assigned = 1;
       slices[g].core = n;
       slices[g].assign_cycle = cycle;
-      core_slice[n] = g;
+      offered_slice[n] = g;
       next_assign++;
+      return g;
+    endfunction
+
+    // The core holds its slice from the assignment handshake, which may
+    // come later than the offer when the core stalls asg_ready
+    function int assignment_taken(int n);
+      int g = offered_slice[n];
+      offered_slice[n] = -1;
+      core_slice[n] = g;
       return g;
     endfunction
 
@@ -935,7 +947,7 @@ package sch_ref_pkg;
       logic [31:0] word = '0;
       word[1] = 1;
       for (int n = 0; n < CORES; n++)
-        if (core_slice[n] >= 0) word[1] = 0;
+        if (core_slice[n] >= 0 || offered_slice[n] >= 0) word[1] = 0;
       foreach (pictures[p])
         if (!pictures[p].released) word[2 + pictures[p].slot] = 1;
       return word;

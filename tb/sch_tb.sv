@@ -55,6 +55,8 @@ module sch_tb;
   logic [47:0] ring_out_data;
 
   logic [15:0] scan_out;
+  logic scan_en = 0;
+  logic test_mode = 0;
 
   initial
     for (int n = 0; n < CORES; n++) begin
@@ -103,7 +105,7 @@ module sch_tb;
     .pf_task_valid(pf_task_valid), .pf_task_ready(pf_task_ready), .pf_task_data(pf_task_data),
     .ring_in_valid(ring_in_valid), .ring_in_ready(ring_in_ready), .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid), .ring_out_ready(ring_out_ready), .ring_out_data(ring_out_data),
-    .scan_in(16'h0), .scan_out(scan_out), .scan_en(1'b0), .test_mode(1'b0)
+    .scan_in(16'h0), .scan_out(scan_out), .scan_en(scan_en), .test_mode(test_mode)
   );
 
   // Traffic items and per-slice plans
@@ -129,6 +131,7 @@ module sch_tb;
   typedef struct {
     bit skip_records;
     bit interleave;
+    bit upper_first;
     bit hold_start;
     bit hold_upper;
     bit hold_left;
@@ -171,6 +174,13 @@ module sch_tb;
 
   // Post-filter: 0 always ready, 1 stalled, 2 random
   int pf_mode = 0;
+
+  // Assignment links: cores in asg_stall hold asg_ready low, and with
+  // asg_random set the others take an offer in three cycles of four
+  bit [CORES-1:0] asg_stall = '0;
+  bit asg_random = 0;
+  bit [CORES-1:0] asg_pending = '0;
+  logic [127:0] asg_pending_data [CORES];
 
   // Record pacing: with a period above one, link n offers only in cycles
   // whose distance from pace_start modulo the period is pace_phase[n]
@@ -240,6 +250,19 @@ module sch_tb;
     bit pause;
     if (!plan.skip_records) begin
       model.slice_records(g, plan.interleave, places);
+
+      // Every kind 1 record ahead of the kind 0 records keeps the per-kind
+      // order only in a slice of 960 or more macroblocks, where no
+      // macroblock sends both kinds.
+      if (plan.upper_first) begin
+        int order[4] = '{KIND_RIGHT, KIND_UPPER, KIND_LOWER, KIND_LEFT};
+        record_place_t ordered[$];
+        foreach (order[o])
+          foreach (places[i])
+            if (places[i].kind == order[o]) ordered.push_back(places[i]);
+        places = ordered;
+      end
+
       foreach (places[i]) begin
         pause = (i == 0 && plan.hold_start) || i == plan.pause_index ||
                 (places[i].kind == KIND_UPPER && !upper_seen && plan.hold_upper) ||
@@ -294,11 +317,28 @@ module sch_tb;
     model.event_in(n, evt_data[n], cycle);
   endfunction
 
+  // An offer is checked against the model when it first appears, and must
+  // then hold its word until the core takes it
+  function automatic void assignment_seen(int n);
+    activity_cycle = cycle;
+    if (core_in_reset()) return;
+    if (!asg_pending[n]) begin
+      void'(model.assignment(n, asg_data_seen[n], cycle));
+      asg_pending[n] = 1;
+      asg_pending_data[n] = asg_data_seen[n];
+    end else if (asg_data_seen[n] !== asg_pending_data[n]) begin
+      fail($sformatf("core %0d: assignment word changed from %h to %h before it was taken",
+                     n, asg_pending_data[n], asg_data_seen[n]));
+      asg_pending_data[n] = asg_data_seen[n];
+    end
+  endfunction
+
   function automatic void assignment_taken(int n);
     int g;
     activity_cycle = cycle;
     if (core_in_reset()) return;
-    g = model.assignment(n, asg_data_seen[n], cycle);
+    asg_pending[n] = 0;
+    g = model.assignment_taken(n);
     assign_cycle[n] = cycle;
     assign_slice[n] = g;
     assign_count++;
@@ -410,6 +450,9 @@ module sch_tb;
         event_taken(n);
         evt_valid[n] = 0;
       end
+      if (asg_valid_seen[n]) assignment_seen(n);
+      else if (asg_pending[n] && !core_in_reset())
+        fail($sformatf("core %0d: asg_valid fell with the assignment %h not taken", n, asg_pending_data[n]));
       if (asg_valid_seen[n] && asg_ready[n]) assignment_taken(n);
       if (rsp_valid[n] && !core_in_reset()) begin
         activity_cycle = cycle;
@@ -436,6 +479,7 @@ module sch_tb;
                          n, cycle));
       end
       if (evt_valid[n] && !evt_ready[n]) evt_stalls[n]++;
+      asg_ready[n] = asg_stall[n] ? 1'b0 : asg_random ? $urandom_range(0, 3) != 0 : 1'b1;
     end
     drive_descriptors();
     case (pf_mode)
@@ -456,17 +500,34 @@ module sch_tb;
 
   // Register ring master: the previous node drives ring_in, the next takes ring_out
 
+  // The next node: 0 always ready, 1 random, 2 stalled
+  int ring_out_mode = 0;
   logic [47:0] ring_out_frames [$];
-  bit ring_out_stall = 0;
+  longint ring_out_cycles [$];
   longint ring_cycle = 0;
+  bit ring_out_waiting = 0;
+  logic [47:0] ring_out_held;
   event ring_tick;
 
+  // A frame is logged at the falling edge before the rising edge that takes it
   always @(negedge ring_clk) begin
     ring_cycle++;
-    ring_out_ready = ring_out_stall ? $urandom_range(0, 2) != 0 : 1'b1;
+    if (ring_rst_n && ring_out_waiting && (!ring_out_valid || ring_out_data !== ring_out_held))
+      fail($sformatf("ring: output frame %h changed to %h (valid %b) before it was taken",
+                     ring_out_held, ring_out_data, ring_out_valid));
+    case (ring_out_mode)
+      0: ring_out_ready = 1;
+      1: ring_out_ready = $urandom_range(0, 2) != 0;
+      default: ring_out_ready = 0;
+    endcase
     if (ring_reset_edges >= 2 && (ring_in_ready || ring_out_valid))
       fail($sformatf("ring outputs not low in ring reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
-    if (ring_rst_n && ring_out_valid && ring_out_ready) ring_out_frames.push_back(ring_out_data);
+    if (ring_rst_n && ring_out_valid && ring_out_ready) begin
+      ring_out_frames.push_back(ring_out_data);
+      ring_out_cycles.push_back(ring_cycle);
+    end
+    ring_out_waiting = ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_out_held = ring_out_data;
     -> ring_tick;
   end
 
@@ -492,6 +553,7 @@ module sch_tb;
       if (ring_out_frames.size() != 0)
         fail($sformatf("ring: frame %h came out with no request", ring_out_frames[0]));
       ring_out_frames.delete();
+      ring_out_cycles.delete();
       ring_in_data = frame;
       ring_in_valid = 1;
       waited = 0;
@@ -515,6 +577,7 @@ module sch_tb;
         ring_answers[ring_completed] = '0;
       end else begin
         ring_answers[ring_completed] = ring_out_frames.pop_front();
+        void'(ring_out_cycles.pop_front());
       end
       ring_latencies[ring_completed] = latency;
       ring_completed++;
@@ -694,6 +757,9 @@ module sch_tb;
         evt_first_after_reset[n] = -1;
         assign_slice[n] = -1;
       end
+      asg_pending = '0;
+      asg_stall = '0;
+      asg_random = 0;
       desc_items.delete();
       prs_desc_valid = 0;
       desc_first_after_reset = -1;
@@ -728,6 +794,7 @@ module sch_tb;
       logic [31:0] id;
       rst_n = 0;
       ring_rst_n = 0;
+      test_mode = 0;
       clear_links();
       pf_mode = 0;
       wait_ring_cycles(4);
@@ -1670,6 +1737,454 @@ module sch_tb;
       check_registers("review2 C1 end");
     endtask
 
+    // As in the crowded row, set 0 waits on the held slice 15, but slice 17
+    // spans two rows and sends its kind 1 records first. They belong to set
+    // 17, one past the sixteen tracked sets, while set 1, sixteen places
+    // before it, has already closed. They must wait at their queue head like
+    // any record of an untracked set, and pair once slice 15 goes on.
+    task review2_young_set();
+      int counts[$];
+      int first;
+      int young_core;
+      plan_t plan;
+      reset_all();
+      counts.push_back(480);
+      for (int i = 0; i < 15; i++) counts.push_back(32);
+      counts.push_back(480);
+      counts.push_back(960);
+      counts.push_back(129600 - 3 * 480 - 960);
+      first = add_picture(counts, 8'h47);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first + 15] = plan;
+      plans[first + 18] = plan;
+      plan = plan_default();
+      plan.pause_index = 96;
+      plans[first + 16] = plan;
+      plan = plan_default();
+      plan.upper_first = 1;
+      plans[first + 17] = plan;
+
+      wait_assigned(first + 18, 20000, "review2 C2");
+      young_core = core_of(first + 17);
+      wait_rec_held(core_of(first + 15), 20000, "review2 C2");
+      wait_rec_held(core_of(first + 16), 20000, "review2 C2");
+      wait_still(300, 30000, "review2 C2 with slice 15 held");
+      if (!model.slices[first + 1].set_closed || model.slices[first].set_closed)
+        fail("review2 C2: set 1 not closed, or set 0 closed, with slice 15 held");
+      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done)
+        fail("review2 C2: slice 17's records for the untracked set 17 did not wait");
+      wait_ring_cycles(8);
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy - model.slices[first + 17].records,
+                  "review2 C2 with slice 15 held");
+      ring_expect(REG_ERRORS, 32'h1f, model.errors, "review2 C2 with slice 15 held");
+      check_oldest("review2 C2 with slice 15 held");
+
+      release_holds('1);
+      wait_released(1, 60000, "review2 C2");
+      wait_quiet(64, 3000, "review2 C2 end");
+      check_registers("review2 C2 end");
+    endtask
+
+    // Interface details
+
+    // Frames offered back to back on ring_in while the master is idle. The
+    // time of each transfer edge is returned.
+    task ring_offer(input logic [47:0] frames[$], output realtime taken[$], input int limit = 400);
+      longint start;
+      bit ready;
+      int i = 0;
+      do @(ring_tick);
+      while (ring_requests.size() != 0 || ring_issued != ring_completed);
+      start = ring_cycle;
+      taken.delete();
+      while (i < frames.size()) begin
+        ring_in_data = frames[i];
+        ring_in_valid = 1;
+        ready = ring_in_ready;
+        @(ring_tick);
+        if (ready) begin
+          taken.push_back($realtime - RING_PERIOD / 2.0);
+          i++;
+        end
+        if (ring_cycle - start > limit) begin
+          fail($sformatf("ring: %0d of %0d frames taken in %0d ring cycles", i, frames.size(), limit));
+          break;
+        end
+      end
+      ring_in_valid = 0;
+    endtask
+
+    // Answers that leave ring_out, in order
+    task ring_collect(input int count, output logic [47:0] frames[$], output longint cycles[$], input int limit = 400);
+      longint start = ring_cycle;
+      while (ring_out_frames.size() < count && ring_cycle - start <= limit) @(ring_tick);
+      wait_ring_cycles(4);
+      if (ring_out_frames.size() != count)
+        fail($sformatf("ring: %0d frames came out, expected %0d", ring_out_frames.size(), count));
+      frames = ring_out_frames;
+      cycles = ring_out_cycles;
+      ring_out_frames.delete();
+      ring_out_cycles.delete();
+    endtask
+
+    // Registers with a fixed value while the stream runs
+    function logic [47:0] ring_reply(logic [47:0] frame);
+      logic [47:0] reply = frame;
+      if (frame[47]) return frame;
+      if (frame[45:40] != 0) begin
+        reply[45:40] = frame[45:40] - 1'b1;
+        return reply;
+      end
+      reply[47] = 1;
+      if (!frame[46])
+        case (frame[39:32])
+          REG_ID: reply[31:0] = {16'h5c48, 8'h01, 8'(boundary_banks)};
+          REG_CONFIG: reply[31:0] = 32'h1;
+          default: reply[31:0] = '0;
+        endcase
+      return reply;
+    endfunction
+
+    function logic [47:0] random_frame();
+      logic [7:0] unused = 8'($urandom_range(7, 255));
+      case ($urandom_range(0, 6))
+        0: return make_frame(1, $urandom_range(0, 1), $urandom_range(0, 63), 8'($urandom), $urandom);
+        1: return make_frame(0, $urandom_range(0, 1), $urandom_range(1, 63), 8'($urandom), $urandom);
+        2: return make_frame(0, 0, 0, REG_ID, $urandom);
+        3: return make_frame(0, 0, 0, REG_CONFIG, $urandom);
+        4: return make_frame(0, 1, 0, REG_CONFIG, 32'h1);
+        5: return make_frame(0, 1, 0, $urandom_range(0, 1) ? unused : REG_ID, $urandom);
+        default: return make_frame(0, 0, 0, unused, $urandom);
+      endcase
+    endfunction
+
+    function void check_replies(logic [47:0] sent[$], logic [47:0] seen[$], string where);
+      for (int i = 0; i < sent.size() && i < seen.size(); i++)
+        if (seen[i] !== ring_reply(sent[i]))
+          fail($sformatf("%s: frame %0d %h came out as %h, expected %h", where, i, sent[i], seen[i],
+                         ring_reply(sent[i])));
+    endfunction
+
+    // The output register has a second entry behind it: with the output
+    // stalled the node takes exactly one more frame, then holds ring_in_ready
+    // low until the output moves. It forwards one frame a cycle otherwise.
+    task interface_ring();
+      logic [47:0] sent[$];
+      logic [47:0] seen[$];
+      realtime taken[$];
+      longint out_cycles[$];
+      longint start;
+      bit ready;
+      reset_all();
+
+      // output register full and not taken
+      ring_out_mode = 2;
+      sent = '{make_frame(0, 0, 0, REG_ID, 32'h0), make_frame(0, 0, 5, REG_STATUS, 32'h0)};
+      ring_offer(sent[0:0], taken);
+      wait_ring_cycles(8);
+      if (!ring_out_valid) fail("ring: no frame in the output register with ring_out_ready low");
+      if (!ring_in_ready) fail("ring: ring_in_ready low with only the output register full");
+
+      // one frame into the second entry, then no more
+      ring_offer(sent[1:1], taken, 1);
+      ring_in_data = make_frame(0, 0, 0, REG_CONFIG, 32'h0);
+      ring_in_valid = 1;
+      for (int i = 0; i < 12; i++) begin
+        if (ring_in_ready) begin
+          fail($sformatf("ring: ring_in_ready high %0d ring cycles after both entries filled", i));
+          break;
+        end
+        @(ring_tick);
+      end
+      ring_in_valid = 0;
+      sent.push_back(ring_in_data);
+
+      // the output moves, and the waiting frame is taken at once
+      ring_out_mode = 0;
+      start = ring_cycle;
+      ring_in_valid = 1;
+      forever begin
+        ready = ring_in_ready;
+        @(ring_tick);
+        if (ready) break;
+        if (ring_cycle - start > 4) begin
+          fail("ring: third frame not taken within 4 ring cycles of the output moving");
+          break;
+        end
+      end
+      ring_in_valid = 0;
+      ring_collect(3, seen, out_cycles);
+      check_replies(sent, seen, "ring after the stall");
+      if (seen.size() == 3 && out_cycles[1] != out_cycles[0] + 1)
+        fail($sformatf("ring: second entry left %0d ring cycles after the first", out_cycles[1] - out_cycles[0]));
+
+      // sixteen frames back to back: one in and one out each cycle
+      sent.delete();
+      for (int i = 0; i < 16; i++) sent.push_back(random_frame());
+      ring_offer(sent, taken);
+      ring_collect(16, seen, out_cycles);
+      check_replies(sent, seen, "ring back to back");
+      if (taken.size() == 16 && taken[15] - taken[0] > 15.5 * RING_PERIOD)
+        fail($sformatf("ring: 16 frames offered back to back took %0.1f ring cycles", (taken[15] - taken[0]) / RING_PERIOD + 1));
+      if (seen.size() == 16 && out_cycles[15] - out_cycles[0] != 15)
+        fail($sformatf("ring: 16 frames left over %0d ring cycles", out_cycles[15] - out_cycles[0] + 1));
+
+      // the next node stalls at random
+      ring_out_mode = 1;
+      sent.delete();
+      for (int i = 0; i < 80; i++) sent.push_back(random_frame());
+      ring_offer(sent, taken);
+      ring_collect(80, seen, out_cycles);
+      check_replies(sent, seen, "ring with ring_out_ready stalling");
+      ring_out_mode = 0;
+      check_pass_through();
+      ring_expect(REG_CONFIG, 32'hffff_ffff, 32'h1, "ring after the stalls");
+    endtask
+
+    // A read whose frame is taken six ring cycles after a change in the core
+    // domain sees it. The error bit is allowed four core cycles from the
+    // record's transfer to reach its register.
+    task interface_status_age();
+      logic [47:0] sent[$];
+      logic [47:0] seen[$];
+      realtime taken[$];
+      longint out_cycles[$];
+      realtime changed = 0;
+      realtime first_seen = -1;
+      reset_all();
+      void'(add_picture('{960, 128640}, 8'h62));
+      wait_released(1, 5000, "status age");
+      wait_quiet(64, 3000, "status age");
+      for (int i = 0; i < 48; i++) sent.push_back(make_frame(0, 0, 0, REG_ERRORS, 32'h0));
+      fork
+        ring_offer(sent, taken);
+        begin
+          wait_ring_cycles(16);
+          inject_record(5, make_record(KIND_UPPER, 0, random_payload()));
+          while (rec_valid[5] || rec_items[5].size() != 0) @(tick);
+          changed = $realtime - clk_period / 2.0 + 4 * clk_period;
+        end
+      join
+      ring_collect(48, seen, out_cycles);
+      for (int i = 0; i < seen.size() && i < taken.size(); i++) begin
+        if (seen[i][31:0] & ~32'h1) fail($sformatf("status age: ERRORS reads %h", seen[i][31:0]));
+        if (seen[i][0] && first_seen < 0) first_seen = taken[i];
+        if (!seen[i][0] && taken[i] >= changed + 6 * RING_PERIOD)
+          fail($sformatf("status age: ERRORS read taken %0.1f ns after the error misses it", taken[i] - changed));
+      end
+      if (first_seen < 0) fail("status age: the error never showed");
+      else $display("status age: error first seen by a read taken %0.1f ns after it was set", first_seen - changed);
+      wait_quiet(64, 3000, "status age end");
+      check_registers("status age end");
+    endtask
+
+    // OLDEST names the core of the oldest unfinished slice, whichever of
+    // the eight it is, and the seq of the oldest open set
+    task interface_oldest();
+      int counts[$];
+      int first;
+      plan_t plan;
+      reset_all();
+      for (int i = 0; i < 16; i++) counts.push_back(480);
+      counts.push_back(129600 - 16 * 480);
+      first = add_picture(counts, 8'h61);
+      plan = plan_default();
+      plan.hold_done = 1;
+      for (int i = 0; i < 16; i++) plans[first + i] = plan;
+      for (int n = 0; n < CORES; n++) wait_evt_held(n, 20000, "OLDEST");
+      wait_quiet(64, 5000, "OLDEST with eight slices held");
+      check_oldest("OLDEST with eight slices held");
+      for (int i = 0; i < 16; i++) begin
+        int n = core_of(first + i);
+        if (n != i % CORES) fail($sformatf("OLDEST: slice %0d went to core %0d", i, n));
+        evt_hold[n] = 0;
+        wait_slice_done(first + i, 5000, "OLDEST");
+        if (i + CORES < 16) wait_evt_held(n, 20000, "OLDEST");
+        wait_quiet(64, 20000, "OLDEST");
+        check_oldest($sformatf("OLDEST after slice %0d", i));
+      end
+      wait_released(1, 20000, "OLDEST");
+      wait_quiet(64, 3000, "OLDEST end");
+      check_registers("OLDEST end");
+      check_oldest("OLDEST end");
+    endtask
+
+    // Cores that stall asg_ready keep their offer, and a core holds its
+    // slice only from the handshake, so a record that it sends before is
+    // dropped with error bit 0
+    task interface_assignment_stalls();
+      int counts[$];
+      int first;
+      longint start;
+      reset_all();
+      asg_stall = 8'b0010_0101;
+      for (int i = 0; i < 23; i++) counts.push_back(2400);
+      counts.push_back(129600 - 23 * 2400);
+      first = add_picture(counts, 8'h65);
+      wait_assigned(first + 7, 3000, "assignment stalls");
+      wait_cycles(300);
+      for (int n = 0; n < CORES; n++) begin
+        if (core_of(first + n) != n) fail($sformatf("assignment stalls: slice %0d went to core %0d", n, core_of(first + n)));
+        if (asg_stall[n] && !asg_valid[n]) fail($sformatf("assignment stalls: core %0d's offer withdrawn", n));
+      end
+      inject_record(0, make_record(KIND_UPPER, 0, random_payload()));
+      start = cycle;
+      while (rec_valid[0] || rec_items[0].size() != 0) begin
+        @(tick);
+        if (cycle - start > 200) abort("assignment stalls: record from core 0 not taken");
+      end
+      wait_cycles(100);
+      wait_ring_cycles(8);
+      if (!model.errors[ERR_RECORD]) fail("assignment stalls: model took the record before the handshake");
+      ring_expect(REG_ERRORS, 32'h1f, model.errors, "assignment stalls, record before the handshake");
+      asg_stall = '0;
+      asg_random = 1;
+      wait_released(1, 100000, "assignment stalls");
+      asg_random = 0;
+      wait_quiet(64, 3000, "assignment stalls end");
+      check_registers("assignment stalls end");
+    endtask
+
+    // A picture's 65th descriptor is taken and dropped with error bit 4. It
+    // gets no seq and no core, and the picture then has no last slice.
+    task interface_descriptor_limit();
+      longint start;
+      reset_all();
+      for (int i = 0; i < MAX_SLICES; i++)
+        add_descriptor(make_descriptor(60 * i, 60, 0, 8'h66, {$urandom, $urandom}));
+      add_descriptor(make_descriptor(60 * MAX_SLICES, 129600 - 60 * MAX_SLICES, 1, 8'h66, {$urandom, $urandom}));
+      start = cycle;
+      while (desc_items.size() != 0 || prs_desc_valid) begin
+        @(tick);
+        if (cycle - start > 20000) abort("descriptor limit: 65th descriptor not taken");
+      end
+      wait_quiet(100, 20000, "descriptor limit");
+      if (model.next_assign != MAX_SLICES || !model.errors[ERR_DESCRIPTOR])
+        fail($sformatf("descriptor limit: model assigned %0d slices, errors %b", model.next_assign, model.errors));
+      check_registers("descriptor limit");
+      check_oldest("descriptor limit");
+    endtask
+
+    function int transfer_delay(longint taken, longint release_edge);
+      return taken < 0 ? -1 : int'(taken - release_edge);
+    endfunction
+
+    // Accesses presented on every input port across both resets' release.
+    // Returns the cycles from release to transfer, core ports first, then
+    // the parser, then the ring in ring cycles.
+    task release_with_accesses(output int delays[$]);
+      longint release_edge;
+      longint ring_start;
+      bit ready;
+      int ring_delay = -1;
+      rst_n = 0;
+      ring_rst_n = 0;
+      clear_links();
+      wait_ring_cycles(4);
+      for (int n = 0; n < CORES; n++) begin
+        rec_item_t item;
+        item.data = make_record(KIND_UPPER, 0, random_payload());
+        item.gap = 0;
+        item.pause = 0;
+        rec_items[n].push_back(item);
+        push_event(n, EVT_RESERVED, 5, 5);
+      end
+      void'(add_picture('{129600}, 8'h67));
+      wait_cycles(3);
+      for (int n = 0; n < CORES; n++) begin
+        rec_first_after_reset[n] = -1;
+        evt_first_after_reset[n] = -1;
+      end
+      desc_first_after_reset = -1;
+
+      // ring first, with a frame waiting
+      ring_out_frames.delete();
+      ring_out_cycles.delete();
+      ring_in_data = make_frame(0, 0, 0, REG_ID, 32'h0);
+      ring_in_valid = 1;
+      @(ring_tick);
+      ring_rst_n = 1;
+      ring_start = ring_cycle;
+      for (int i = 0; i < 8 && ring_delay < 0; i++) begin
+        ready = ring_in_ready;
+        @(ring_tick);
+        if (ready) ring_delay = int'(ring_cycle - 1 - ring_start);
+      end
+      ring_in_valid = 0;
+      wait_ring_cycles(8);
+      if (ring_out_frames.size() != 1 || ring_out_frames[0][47:8] !== ring_reply(make_frame(0, 0, 0, REG_ID, 32'h0))[47:8])
+        fail($sformatf("release: %0d frames back after the ring reset, first %h", ring_out_frames.size(),
+                       ring_out_frames.size() != 0 ? ring_out_frames[0] : 48'h0));
+      ring_out_frames.delete();
+      ring_out_cycles.delete();
+
+      @(tick);
+      rst_n = 1;
+      release_edge = cycle + 1;
+      model.reset(release_edge);
+      wait_cycles(10);
+      delays.delete();
+      for (int n = 0; n < CORES; n++) delays.push_back(transfer_delay(rec_first_after_reset[n], release_edge));
+      for (int n = 0; n < CORES; n++) delays.push_back(transfer_delay(evt_first_after_reset[n], release_edge));
+      delays.push_back(transfer_delay(desc_first_after_reset, release_edge));
+      delays.push_back(ring_delay);
+    endtask
+
+    // With test_mode high the resets act straight from their pins, so every
+    // port is ready sooner after its reset pin rises, and the block works as
+    // usual
+    task interface_test_mode();
+      int normal[$];
+      int bypass[$];
+      int first;
+      logic [31:0] value;
+      release_with_accesses(normal);
+      test_mode = 1;
+      release_with_accesses(bypass);
+      $display("release to transfer, functional %p, test mode %p", normal, bypass);
+
+      // The simulator evaluates the synchroniser's output multiplexer only at
+      // the domain's clock edges, so the bypass gains one cycle here, not the
+      // two of the synchroniser. Anything later means the bypass did not act.
+      foreach (normal[i]) begin
+        string port = i == normal.size() - 1 ? "ring input" : i == normal.size() - 2 ? "parser" :
+                      $sformatf("core %0d %s", i % CORES, i < CORES ? "record" : "event");
+        if (normal[i] < 0)
+          fail($sformatf("release: %s access not taken after the reset", port));
+        else if (bypass[i] < 0)
+          fail($sformatf("test mode: %s access not taken after the reset pin rose", port));
+        else if (bypass[i] >= normal[i] || bypass[i] > 2)
+          fail($sformatf("test mode: %s access taken %0d cycles after its reset pin rose, %0d in functional mode",
+                         port, bypass[i], normal[i]));
+      end
+
+      // a picture of three slices, with records, tasks, queries and ring reads
+      ring_write(REG_CONFIG, 32'h1);
+      wait_released(1, 4000, "test mode, one-slice picture");
+      first = add_picture('{960, 960, 127680}, 8'h68);
+      wait_assigned(first + 2, 3000, "test mode");
+      push_event(core_of(first), EVT_COMPLETE, 0, 0, 4);
+      push_event(core_of(first + 1), EVT_QUERY, 1, 2, 30);
+      wait_released(2, 20000, "test mode");
+      wait_quiet(64, 3000, "test mode");
+      check_registers("test mode");
+
+      // the ring domain sees the core reset at once
+      @(tick);
+      rst_n = 0;
+      clear_links();
+      model.reset(cycle);
+      wait_ring_cycles(2);
+      ring_read(REG_STATUS, value);
+      if (value !== 32'h1) fail($sformatf("test mode: STATUS reads %h in the core reset", value));
+      @(tick);
+      rst_n = 1;
+      model.reset(cycle + 1);
+      wait_ring_cycles(10);
+      check_registers("test mode after a core reset");
+    endtask
+
   endclass
 
   // Watchdog and run selection
@@ -1715,6 +2230,15 @@ module sch_tb;
         runs.review2_credit_race(2);
         runs.review2_repeated_records();
         runs.review2_crowded_row();
+        runs.review2_young_set();
+      end
+      "interface": begin
+        runs.interface_test_mode();
+        runs.interface_ring();
+        runs.interface_status_age();
+        runs.interface_oldest();
+        runs.interface_assignment_stalls();
+        runs.interface_descriptor_limit();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -87,8 +87,12 @@ Assignment: when ``dispatch_enable`` is set, a descriptor is waiting in
 sequence order, its picture may start, and a port is idle, the dispatcher
 reads the descriptor, works out the port's slice information (slice-table
 index, ``seq``, first and last address and their (x, y), ``k = min(480,
-len)``, last flag) and hands both to the lowest-numbered idle port in one
-cycle. The port registers the 128-bit assignment word toward its core.
+len)``, last flag) and registers them with the 128-bit assignment word.
+In the next cycle it registers its pick of the lowest-numbered idle port,
+so the wires to all eight ports run from registers to the ports' plain
+capture registers. The port registers the word toward its core and works out
+the fields that its checks derive from the slice one cycle after the
+capture, long before a record of the slice can arrive.
 
 A port is idle from reset until it takes a slice, and again once its core's
 slice-done event has been accepted, every record of the slice has left the
@@ -135,7 +139,8 @@ A record passes these stages, one clock each:
      - work
    * - pin
      - port, at the block edge
-     - two-entry input register, so ``core<n>_rec_ready`` is a register
+     - plain register at the pins, then a two-entry buffer that fills only
+       while the check stage is held, so ``core<n>_rec_ready`` is a register
    * - check
      - port
      - position check, edge, set, slot address; a kind 0 record may wait
@@ -181,7 +186,8 @@ while ``m - 480`` lies before the tracked slice's first address, and steps
 forward while it lies at or past the next slice's first address. Records
 arrive in macroblock order, so after the first record of a slice the tracker
 moves forward only, and rarely. The set's ``seq`` is the own ``seq`` less
-the distance in slice numbers.
+the distance in slice numbers. The port registers the table's answer once
+more before it compares it, so each step takes four cycles.
 
 Slot address: top edges use ``g = x div 60`` and ``i = x mod 60`` of the
 lower macroblock's column. The bank is ``(x + g) mod B``. The word inside the
@@ -233,14 +239,19 @@ Macroblock map
 
 Each macroblock has 4 bits: whether its left, upper-left, upper and
 upper-right neighbours are reconstructed. Bank = x mod 16, so a bank has 30
-columns (x div 16). Entry ``e = 30 y + x div 16`` lies in word ``e div 32``,
-bits ``4 (e mod 32)`` upward (bit order left, upper-left, upper,
-upper-right). 8,100 entries fill 254 words of a bank.
+columns (c = x div 16). The rows are taken in groups of 16, and a group
+fills 15 words: column group c of row y lies in word ``15 (y div 16) + c div
+2``, entry ``16 (c mod 2) + y mod 16``, bits ``4 entry`` upward (bit order
+left, upper-left, upper, upper-right). The word is formed as ``16 (y div 16)
++ (c div 2 - y div 16)``, a five-bit difference, and the entry needs no
+logic. The 8,100 entries fill words 0 to 254 of a bank. For example, (120,
+50) lies in bank 8, word 48, entry 18.
 
 A completion of (x, y) sets the left bit of (x+1, y), the upper-right bit of
 (x-1, y+1), the upper bit of (x, y+1) and the upper-left bit of (x+1, y+1),
 where these lie in the picture. That is up to four updates in banks x-1, x
-and x+1. Completion of (479, 269) sets bit 0 of entry 8,100 of bank 15. Each
+and x+1. Completion of (479, 269) sets bit 0 of the spare entry 13 of word
+255 in bank 15, where column group 30 of row 269 would lie. Each
 update is a read-modify-write. The bank extracts the bit's old value and
 skips the write when it is already set.
 
@@ -251,8 +262,15 @@ address is at least the slice's first).
 Query timing without contention: pin register (edge 1), bank input register
 beside the macro, also the SRAM's input register (edge 2), SRAM read
 (edge 3), extraction register (edge 4), transport register (edge 5),
-answer register at the port (edge 6). The bank arbiter takes at most one new
-request a cycle, queries first in round robin, then completion updates.
+answer register at the port (edge 6). The port forms the query's word ahead
+of its pin register, so the cycle to edge 2 holds only the die crossing, the
+grant and the address multiplexer. Which neighbours lie in the querying
+slice is worked out beside the banks in the cycle after the grant. The bank
+arbiter takes at most one new request a cycle, queries first in round robin,
+then completion updates. A query that loses the arbitration moves into its
+port's one-entry hold register beside the banks and is offered from there in
+the next cycles. The port's ``query_ready`` is the hold's empty flag, a
+register, so the arbiters never lie on the path back to the port.
 An update is read in one cycle and written two cycles later; a query or update
 of the same word in between takes the pending value, so nothing is lost and a
 query sees an update already in the bank.
@@ -271,10 +289,11 @@ arriving there. A port's own completion followed at once by its own query
 has no order between them: the query may not see the completion. The
 interface allows this (a completion is seen once it has reached the bank).
 Each port reaches the map on two channels, one for queries and one for
-completions. A completion moves from the port's event buffer into a one-entry
-register, where it waits for the map, so a query behind it goes to its bank
-at once, while a second completion waits in the buffer and holds up the
-events behind it. Slice done takes effect only once the map has taken every
+completions. Events enter a plain pin register with a two-entry buffer
+behind it, as records do, and the oldest of them goes on. A completion moves
+into a one-entry register, where it waits for the map, so a query behind it
+goes to its bank at once, while a second completion waits in the buffer and
+holds up the events behind it. Slice done takes effect only once the map has taken every
 earlier completion of the port.
 
 The clear starts one cycle after the request and writes 256 words, so it ends

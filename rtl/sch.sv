@@ -171,6 +171,7 @@ module sch
   logic [CORES-1:0] map_query_valid;
   logic [CORES-1:0] map_query_ready;
   map_event_t [CORES-1:0] map_query;
+  logic [CORES-1:0][7:0] map_query_word;
   logic [CORES-1:0] map_complete_valid;
   logic [CORES-1:0] map_complete_ready;
   map_event_t [CORES-1:0] map_complete;
@@ -250,6 +251,7 @@ module sch
     .query_valid(map_query_valid[0]),
     .query_ready(map_query_ready[0]),
     .query_data(map_query[0]),
+    .query_word(map_query_word[0]),
     .complete_valid(map_complete_valid[0]),
     .complete_ready(map_complete_ready[0]),
     .complete_data(map_complete[0]),
@@ -291,6 +293,7 @@ module sch
     .query_valid(map_query_valid[1]),
     .query_ready(map_query_ready[1]),
     .query_data(map_query[1]),
+    .query_word(map_query_word[1]),
     .complete_valid(map_complete_valid[1]),
     .complete_ready(map_complete_ready[1]),
     .complete_data(map_complete[1]),
@@ -332,6 +335,7 @@ module sch
     .query_valid(map_query_valid[2]),
     .query_ready(map_query_ready[2]),
     .query_data(map_query[2]),
+    .query_word(map_query_word[2]),
     .complete_valid(map_complete_valid[2]),
     .complete_ready(map_complete_ready[2]),
     .complete_data(map_complete[2]),
@@ -373,6 +377,7 @@ module sch
     .query_valid(map_query_valid[3]),
     .query_ready(map_query_ready[3]),
     .query_data(map_query[3]),
+    .query_word(map_query_word[3]),
     .complete_valid(map_complete_valid[3]),
     .complete_ready(map_complete_ready[3]),
     .complete_data(map_complete[3]),
@@ -414,6 +419,7 @@ module sch
     .query_valid(map_query_valid[4]),
     .query_ready(map_query_ready[4]),
     .query_data(map_query[4]),
+    .query_word(map_query_word[4]),
     .complete_valid(map_complete_valid[4]),
     .complete_ready(map_complete_ready[4]),
     .complete_data(map_complete[4]),
@@ -455,6 +461,7 @@ module sch
     .query_valid(map_query_valid[5]),
     .query_ready(map_query_ready[5]),
     .query_data(map_query[5]),
+    .query_word(map_query_word[5]),
     .complete_valid(map_complete_valid[5]),
     .complete_ready(map_complete_ready[5]),
     .complete_data(map_complete[5]),
@@ -496,6 +503,7 @@ module sch
     .query_valid(map_query_valid[6]),
     .query_ready(map_query_ready[6]),
     .query_data(map_query[6]),
+    .query_word(map_query_word[6]),
     .complete_valid(map_complete_valid[6]),
     .complete_ready(map_complete_ready[6]),
     .complete_data(map_complete[6]),
@@ -537,6 +545,7 @@ module sch
     .query_valid(map_query_valid[7]),
     .query_ready(map_query_ready[7]),
     .query_data(map_query[7]),
+    .query_word(map_query_word[7]),
     .complete_valid(map_complete_valid[7]),
     .complete_ready(map_complete_ready[7]),
     .complete_data(map_complete[7]),
@@ -588,6 +597,7 @@ module sch
     .query_valid(map_query_valid),
     .query_ready(map_query_ready),
     .query_data(map_query),
+    .query_word(map_query_word),
     .complete_valid(map_complete_valid),
     .complete_ready(map_complete_ready),
     .complete_data(map_complete),

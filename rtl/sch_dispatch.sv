@@ -190,8 +190,11 @@ module sch_dispatch
   logic assign_slot;
   logic [COUNT_W-1:0] assign_num;
   logic [SEQ_W-1:0] assign_seq;
-  table_entry_t slice;
+  logic [63:0] assign_params;
+  logic [7:0] assign_picture;
+  logic [MB_W-1:0] assign_count;
   logic assign_go;
+  logic [CORES-1:0] assign_pick;
   logic all_idle;
 
   // oldest unfinished slice
@@ -529,8 +532,9 @@ module sch_dispatch
   // Picture start
   // Slices of the next picture wait until every slice of this one is
   // finished and the map has been cleared; after reset the first picture
-  // waits for a clear as well.
-  assign all_idle = &port_idle;
+  // waits for a clear as well. A port picked in the last cycle still shows
+  // idle, so it is counted as busy here.
+  assign all_idle = &port_idle && assign_valid == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -560,8 +564,11 @@ module sch_dispatch
   end
 
   // Slice assignment
+  // The slice information and the word are registered when the table read
+  // returns, and the pick of the lowest idle port is registered too, so the
+  // wires to the eight ports start at registers.
   assign assign_go = assign_state == ASSIGN_READY && picture_state == PICTURE_RUN && dispatch_enable;
-  assign assign_valid = assign_go ? port_idle & (~port_idle + 1'b1) : '0;
+  assign assign_pick = assign_go ? port_idle & ~assign_valid & (~(port_idle & ~assign_valid) + 1'b1) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -569,7 +576,9 @@ module sch_dispatch
       assign_slot <= 1'b0;
       assign_num <= '0;
       assign_seq <= '0;
+      assign_valid <= '0;
     end else begin
+      assign_valid <= assign_pick;
       unique case (assign_state)
         ASSIGN_IDLE: begin
           if (assign_seq != intake_seq && assign_num < slot_count[assign_slot]) begin
@@ -591,7 +600,7 @@ module sch_dispatch
           end
         end
         default: begin
-          if (assign_valid != '0) begin
+          if (assign_pick != '0) begin
             assign_state <= ASSIGN_IDLE;
             assign_num <= assign_num + 1'b1;
             assign_seq <= assign_seq + 1'b1;
@@ -603,23 +612,24 @@ module sch_dispatch
 
   always_ff @(posedge clk) begin
     if (assign_data) begin
-      slice <= table_entry;
+      assign_info.tidx <= {assign_slot, assign_num[5:0]};
+      assign_info.seq <= assign_seq;
+      assign_info.first_mb <= linear(table_entry.first_x, table_entry.first_y);
+      assign_info.last_mb <= linear(table_entry.last_x, table_entry.last_y);
+      assign_info.first_x <= table_entry.first_x;
+      assign_info.first_y <= table_entry.first_y;
+      assign_info.last_x <= table_entry.last_x;
+      assign_info.last_y <= table_entry.last_y;
+      assign_info.edge_len <= edge_length(table_entry.count);
+      assign_info.last_slice <= table_entry.last;
+      assign_params <= table_entry.params;
+      assign_picture <= table_entry.picture_id;
+      assign_count <= table_entry.count;
     end
   end
 
-  assign assign_info.tidx = {assign_slot, assign_num[5:0]};
-  assign assign_info.seq = assign_seq;
-  assign assign_info.first_mb = linear(slice.first_x, slice.first_y);
-  assign assign_info.last_mb = linear(slice.last_x, slice.last_y);
-  assign assign_info.first_x = slice.first_x;
-  assign assign_info.first_y = slice.first_y;
-  assign assign_info.last_x = slice.last_x;
-  assign assign_info.last_y = slice.last_y;
-  assign assign_info.edge_len = edge_length(slice.count);
-  assign assign_info.last_slice = slice.last;
-
-  assign assign_word = {slice.params, 8'd0, slice.picture_id, 6'd0, assign_info.tidx, slice.last, slice.count,
-                        assign_info.first_mb};
+  assign assign_word = {assign_params, 8'd0, assign_picture, 6'd0, assign_info.tidx, assign_info.last_slice,
+                        assign_count, assign_info.first_mb};
 
   // Oldest unfinished slice
   // Every seq below the next one to assign is finished or held by a port,
@@ -627,13 +637,13 @@ module sch_dispatch
   // that a port holds or the next to assign.
   always_comb begin
     for (int port = 0; port < CORES; port++) begin
-      oldest_match[port] = !port_idle[port] && port_seq[port] == oldest;
+      oldest_match[port] = (!port_idle[port] || assign_valid[port]) && port_seq[port] == oldest;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < CORES; port++) begin
-      if (assign_valid[port]) begin
+      if (assign_pick[port]) begin
         port_seq[port] <= assign_seq;
       end
     end

@@ -223,10 +223,21 @@ module sch_map_bank
   // the register's data instead. This holds when the write was skipped too,
   // since the data is then the unchanged word. The match is registered a cycle
   // early and the entry is picked before the choice, to keep the macro's
-  // output off the word-wide select.
+  // output off the word-wide select. The pick is an AND-OR over one decoded
+  // line per entry, which keeps the select shallow.
   assign current_word = forward ? sram_write_data : sram_read_data;
-  assign read_entry_bits = sram_read_data[4 * data_entry +: 4];
-  assign forward_entry_bits = sram_write_data[4 * data_entry +: 4];
+
+  always_comb begin
+    read_entry_bits = '0;
+    forward_entry_bits = '0;
+    for (int entry = 0; entry < 32; entry++) begin
+      if (data_entry == 5'(entry)) begin
+        read_entry_bits |= sram_read_data[4 * entry +: 4];
+        forward_entry_bits |= sram_write_data[4 * entry +: 4];
+      end
+    end
+  end
+
   assign current_entry = forward ? forward_entry_bits : read_entry_bits;
   assign old_bit_set = writeback_due && current_entry[data_bit];
   assign updated_word = current_word | (128'd1 << {data_entry, data_bit});

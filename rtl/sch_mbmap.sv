@@ -1,9 +1,11 @@
 // The macroblock map keeps the reconstruction state of every macroblock in 16
 // banks by column (x mod 16). Each port has a query channel and a completion
-// channel. A query goes to its bank's arbiter in the cycle it is presented and
-// is answered four cycles after its accept. A completion is turned into up to
-// four one-bit updates at accept and waits in its port's queue, which offers
-// one update a cycle to the bank it targets.
+// channel. A query arrives with its word worked out by the port, goes to its bank's arbiter in the cycle it is presented and is answered
+// four cycles after its grant. One that loses the arbitration waits in its
+// port's hold register beside the banks, and the port sends the next one once
+// the hold is empty. A completion is turned into up to four one-bit
+// updates at accept and waits in its port's queue, which offers one update a
+// cycle to the bank it targets.
 module sch_mbmap
   import sch_pkg::*;
 (
@@ -15,6 +17,7 @@ module sch_mbmap
   // the kind bit is implied by the channel, and a completion has no slice start
   /* verilator lint_off UNUSEDSIGNAL */
   input  map_event_t [CORES-1:0] query_data,
+  input  logic [CORES-1:0][7:0] query_word,
   input  logic [CORES-1:0] complete_valid,
   output logic [CORES-1:0] complete_ready,
   input  map_event_t [CORES-1:0] complete_data,
@@ -39,17 +42,31 @@ module sch_mbmap
     logic [1:0] entry_bit;
   } map_update_t;
 
-  // A query's own fields, kept until its answer leaves
+  // A query's own fields, kept until its answer leaves. Which neighbours
+  // lie in the slice is worked out in the first cycle after the grant.
   typedef struct packed {
-    logic [3:0] in_slice;
+    logic [COORD_W-1:0] first_y;
+    logic [COORD_W-1:0] first_x;
     logic [COORD_W-1:0] y;
     logic [COORD_W-1:0] x;
   } query_info_t;
 
+  typedef struct packed {
+    logic [3:0] in_slice;
+    logic [COORD_W-1:0] y;
+    logic [COORD_W-1:0] x;
+  } query_answer_t;
+
+  // query offered to the banks, from the port or from the hold
+  logic [CORES-1:0] hold_valid;
+  logic [CORES-1:0][7:0] hold_word;
+  query_info_t [CORES-1:0] hold_info;
+  logic [CORES-1:0] offer_valid;
+  logic [CORES-1:0][7:0] offer_word;
+  query_info_t [CORES-1:0] offer_info;
+
   // query and completion decode
-  logic [CORES-1:0][7:0] query_word;
   logic [CORES-1:0][4:0] query_entry;
-  query_info_t [CORES-1:0] query_info;
   logic [CORES-1:0][SLOTS-1:0] update_valid;
   map_update_t [CORES-1:0][SLOTS-1:0] update_list;
 
@@ -76,7 +93,9 @@ module sch_mbmap
   logic [BANKS-1:0] bank_busy;
 
   // answers
-  query_info_t [CORES-1:0] query_delay [QUERY_DELAY];
+  query_info_t [CORES-1:0] query_granted;
+  query_answer_t [CORES-1:0] query_delay [QUERY_DELAY-1];
+  query_answer_t [CORES-1:0] query_checked;
   logic [CORES-1:0] answer_hit;
   logic [CORES-1:0][3:0] answer_bits;
   logic [CORES-1:0][25:0] answer_fields;
@@ -85,47 +104,56 @@ module sch_mbmap
   logic clearing;
   logic [7:0] clear_word;
 
-  // Word and entry of a row and column group in a bank. We split 30 row into
-  // 32 (row - ceil(row / 16)) plus (-2 row) mod 32, so the word is a function
-  // of the row alone, incremented by the carry out of the five entry bits.
-  // This keeps the query's address short enough for the cycle in which it
-  // is also arbitrated.
+  // Word and entry of a row and column group in a bank. A group of 16 rows
+  // takes 15 words, and column group c of row r in it lies in word c div 2,
+  // entry 16 (c mod 2) + r. The word 15 (row div 16) + c div 2 is formed as
+  // 16 (row div 16) + (c div 2 - row div 16), a five-bit difference. The
+  // port forms a query's word in the same way.
   function automatic logic [12:0] map_address(input logic [COORD_W-1:0] row, input logic [4:0] column);
-    logic [7:0] row_word;
-    logic [4:0] row_entry;
-    logic [5:0] low;
-    row_word = 8'(row - COORD_W'(row[8:4]) - COORD_W'(row[3:0] != 4'd0));
-    row_entry = 5'd0 - {row[3:0], 1'b0};
-    low = {1'b0, row_entry} + {1'b0, column};
-    return {low[5] ? row_word + 8'd1 : row_word, low[4:0]};
+    logic [4:0] group;
+    logic [4:0] offset;
+    group = row[8:4];
+    offset = {1'b0, column[4:1]} - group;
+    return {offset[4] ? 4'(group - 1'b1) : group[3:0], offset[3:0], column[0], row[3:0]};
   endfunction
 
-  // Query decode
+  // Query hold
+  // The port sees its query taken from a register, since query_ready is only
+  // the hold's empty flag. This keeps the banks' arbiters out of the port's
+  // accept logic, which lies at the other end of a die crossing.
+  assign query_ready = ~hold_valid;
+
   always_comb begin
     for (int port = 0; port < CORES; port++) begin
-      logic [COORD_W-1:0] x;
-      logic [COORD_W-1:0] y;
-      logic [COORD_W-1:0] first_x;
-      logic [COORD_W:0] first_y;
-      logic [12:0] own_address;
+      offer_valid[port] = hold_valid[port] || query_valid[port];
+      if (hold_valid[port]) begin
+        offer_word[port] = hold_word[port];
+        offer_info[port] = hold_info[port];
+      end else begin
+        offer_word[port] = query_word[port];
+        offer_info[port].x = query_data[port].x;
+        offer_info[port].y = query_data[port].y;
+        offer_info[port].first_x = query_data[port].first_x;
+        offer_info[port].first_y = query_data[port].first_y;
+      end
+      query_entry[port] = {offer_info[port].x[4], offer_info[port].y[3:0]};
+    end
+  end
 
-      x = query_data[port].x;
-      y = query_data[port].y;
-      first_x = query_data[port].first_x;
-      first_y = {1'b0, query_data[port].first_y};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+    end else begin
+      hold_valid <= offer_valid & ~query_taken;
+    end
+  end
 
-      // entry of (x, y) is 30 y + x div 16
-      own_address = map_address(y, x[8:4]);
-      query_word[port] = own_address[12:5];
-      query_entry[port] = own_address[4:0];
-
-      // neighbour's linear address at or past the slice's first
-      query_info[port].x = x;
-      query_info[port].y = y;
-      query_info[port].in_slice[0] = 10'(y) > first_y || (10'(y) == first_y && x > first_x);
-      query_info[port].in_slice[1] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && x > first_x);
-      query_info[port].in_slice[2] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && x >= first_x);
-      query_info[port].in_slice[3] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && 10'(x) + 10'd1 >= 10'(first_x));
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < CORES; port++) begin
+      if (!hold_valid[port]) begin
+        hold_word[port] <= query_word[port];
+        hold_info[port] <= offer_info[port];
+      end
     end
   end
 
@@ -159,8 +187,8 @@ module sch_mbmap
       update_valid[port][3] = !at_right && !at_bottom;
 
       // The last macroblock of the picture has no later neighbour and sets
-      // the marker instead. Column group 30 of row 269 already gives entry
-      // 8,100, so only the bank changes, to 15 in place of 480 mod 16.
+      // the marker instead. Column group 30 of row 269 already gives the
+      // spare word 255, so only the bank changes, to 15 in place of 480 mod 16.
       update_list[port][0].bank = at_right ? 4'd15 : x[3:0] + 4'd1;
       update_list[port][0].entry_bit = 2'd0;
       {update_list[port][0].word, update_list[port][0].entry} = map_address(y, column_right);
@@ -180,7 +208,7 @@ module sch_mbmap
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < CORES; port++) begin
-        query_request[bank][port] = query_valid[port] && query_data[port].x[3:0] == 4'(bank);
+        query_request[bank][port] = offer_valid[port] && offer_info[port].x[3:0] == 4'(bank);
         update_request[bank][port] = queue_valid[port][0] && queue_slot[port][0].bank == 4'(bank);
       end
     end
@@ -198,8 +226,6 @@ module sch_mbmap
   // Accept
   // A completion is taken only into an empty queue, so its ready comes
   // straight from the queue's flags.
-  assign query_ready = query_taken;
-
   always_comb begin
     for (int port = 0; port < CORES; port++) begin
       queue_busy[port] = |queue_valid[port];
@@ -246,7 +272,7 @@ module sch_mbmap
       .rst_n(rst_n),
       .scan_en(scan_en),
       .query_request(query_request[bank]),
-      .query_word(query_word),
+      .query_word(offer_word),
       .query_entry(query_entry),
       .query_grant(query_grant[bank]),
       .update_request(update_request[bank]),
@@ -266,9 +292,32 @@ module sch_mbmap
   // Query coordinates beside the banks
   // Every query spends the same three edges in its bank, so its own fields
   // follow it here instead of through each bank's pipeline.
+  always_comb begin
+    for (int port = 0; port < CORES; port++) begin
+      logic [COORD_W-1:0] x;
+      logic [COORD_W-1:0] y;
+      logic [COORD_W-1:0] first_x;
+      logic [COORD_W:0] first_y;
+
+      x = query_granted[port].x;
+      y = query_granted[port].y;
+      first_x = query_granted[port].first_x;
+      first_y = {1'b0, query_granted[port].first_y};
+
+      // neighbour's linear address at or past the slice's first
+      query_checked[port].x = x;
+      query_checked[port].y = y;
+      query_checked[port].in_slice[0] = 10'(y) > first_y || (10'(y) == first_y && x > first_x);
+      query_checked[port].in_slice[1] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && x > first_x);
+      query_checked[port].in_slice[2] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && x >= first_x);
+      query_checked[port].in_slice[3] = 10'(y) > first_y + 10'd1 || (10'(y) == first_y + 10'd1 && 10'(x) + 10'd1 >= 10'(first_x));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    query_delay[0] <= query_info;
-    for (int stage = 1; stage < QUERY_DELAY; stage++) begin
+    query_granted <= offer_info;
+    query_delay[0] <= query_checked;
+    for (int stage = 1; stage < QUERY_DELAY - 1; stage++) begin
       query_delay[stage] <= query_delay[stage-1];
     end
   end
@@ -298,10 +347,10 @@ module sch_mbmap
   always_ff @(posedge clk) begin
     for (int port = 0; port < CORES; port++) begin
       if (answer_hit[port]) begin
-        answer_fields[port] <= {answer_bits[port] & query_delay[QUERY_DELAY-1][port].in_slice,
+        answer_fields[port] <= {answer_bits[port] & query_delay[QUERY_DELAY-2][port].in_slice,
                                 answer_bits[port],
-                                query_delay[QUERY_DELAY-1][port].y,
-                                query_delay[QUERY_DELAY-1][port].x};
+                                query_delay[QUERY_DELAY-2][port].y,
+                                query_delay[QUERY_DELAY-2][port].x};
       end
     end
   end
@@ -340,14 +389,14 @@ module sch_mbmap
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= !((|query_valid) || (|complete_valid) || (|queue_valid) || (|bank_busy) || (|answer_valid) || clear || clearing);
+      idle <= !((|offer_valid) || (|complete_valid) || (|queue_valid) || (|bank_busy) || (|answer_valid) || clear || clearing);
     end
   end
 
   // A clear starts only on an idle map, and no event arrives until it is done
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!((clear || clearing) && ((|query_valid) || (|complete_valid))));
+      assert (!((clear || clearing) && ((|offer_valid) || (|complete_valid))));
       assert (!clear || idle);
     end
   end

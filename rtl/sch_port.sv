@@ -1,12 +1,13 @@
 // The port of one core holds the pin registers of the core's four links and
-// checks what the core sends against the slice it holds. A record passes from
-// the two-entry pin buffer to the check stage, which finds its edge, set and
-// slot, and then to the transport register that writes the central queue on a
-// credit. A kind 0 record waits in the check stage while the set tracker steps
-// through the slice table to the slice that holds m - 480. Events are sorted
-// at the pin. A query at the head of the event buffer goes straight to the
-// map, and a completion moves into its own register to wait for the map, so
-// one waiting completion does not hold up the queries behind it.
+// checks what the core sends against the slice it holds. Records and events
+// are taken into plain pin registers, with a two-entry buffer behind each that
+// fills only while the stage after it is held. A record passes to the check
+// stage, which finds its edge, set and slot, and then to the transport
+// register that writes the central queue on a credit. A kind 0 record waits in
+// the check stage while the set tracker steps through the slice table to the
+// slice that holds m - 480. A query goes to the map straight from the pin
+// register or the buffer, with its map word worked out ahead of the pin
+// register, and a completion moves into its own register to wait for the map.
 module sch_port
   import sch_pkg::*;
 #(
@@ -50,6 +51,7 @@ module sch_port
   output logic query_valid,
   input  logic query_ready,
   output map_event_t query_data,
+  output logic [7:0] query_word,
   output logic complete_valid,
   input  logic complete_ready,
   output map_event_t complete_data,
@@ -85,6 +87,8 @@ module sch_port
     logic [COORD_W-1:0] tail_y;
     logic [COORD_W-1:0] edge_len;
     logic last_slice;
+    logic [COORD_W-1:0] wrap_first;
+    logic [COORD_W-1:0] wrap_tail;
   } slice_t;
 
   // Record in the check stage
@@ -93,36 +97,51 @@ module sch_port
     logic [1:0] kind;
     logic [COORD_W-1:0] pos;
     logic legal;
+    logic duplicate;
     logic [COORD_W-1:0] q_x;
     logic [COORD_W-1:0] q_y;
     logic [SEQ_W-1:0] set_seq;
   } checked_t;
 
-  // Event in the pin buffer, sorted as it arrives
+  // Event as it arrives, sorted and with the map address of a query
   typedef struct packed {
     logic query;
     logic complete;
     logic done;
     logic [COORD_W-1:0] y;
     logic [COORD_W-1:0] x;
+    logic [7:0] word;
   } event_t;
 
   // slice
   slice_t slice;
+  logic assign_settle;
   logic done_pending;
   logic core_holds;
+  logic holding;
 
-  // record pin buffer, whose bits 17:11 the check stage replaces
+  // record pin register and buffer
+  logic rec_push;
+  logic rec_pin_valid;
+  logic [271:0] rec_pin;
+  logic rec_pin_stray;
   logic [1:0] rec_count;
   logic [1:0] rec_count_next;
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic rec_buffered;
   logic [271:0] rec_head;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [271:0] rec_spare;
   logic rec_head_stray;
   logic rec_spare_stray;
-  logic rec_push;
+  logic rec_hold;
   logic rec_pop;
+  logic rec_take;
+
+  // oldest record, whose bits 17:11 the check stage replaces
+  logic rec_next_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [271:0] rec_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic rec_next_stray;
 
   // check stage
   checked_t check_in;
@@ -151,6 +170,8 @@ module sch_port
   logic step_forward;
   logic step_back_in;
   logic step_forward_in;
+  logic table_ready;
+  logic [MB_W-1:0] table_mb;
 
   // slot address
   logic [2:0] group;
@@ -162,14 +183,21 @@ module sch_port
   // credits
   logic [2:0] credits;
 
-  // event pin buffer
+  // event pin register and buffer
   event_t evt_in;
+  event_t evt_pin;
   event_t evt_head;
   event_t evt_spare;
-  logic evt_head_valid;
-  logic evt_spare_valid;
+  event_t evt_next;
   logic evt_push;
+  logic evt_pin_valid;
+  logic [1:0] evt_count;
+  logic [1:0] evt_count_next;
+  logic evt_buffered;
+  logic evt_next_valid;
+  logic evt_hold;
   logic evt_pop;
+  logic evt_take;
   logic evt_in_slice;
   logic evt_complete;
   logic evt_done;
@@ -183,11 +211,14 @@ module sch_port
   logic path_empty;
 
   // Slice assignment
+  // The assignment wires from the dispatcher end in plain registers. What
+  // the checks derive from them is formed in the next cycle, well before a
+  // record of the slice can arrive, and above_first holds first_mb until then.
   always_ff @(posedge clk) begin
     if (assign_valid) begin
       slice.tidx <= assign_info.tidx;
       slice.seq <= assign_info.seq;
-      slice.above_first <= (MB_W + 1)'(assign_info.first_mb) - (MB_W + 1)'(MB_COLS);
+      slice.above_first <= (MB_W + 1)'(assign_info.first_mb);
       slice.first_x <= assign_info.first_x;
       slice.first_y <= assign_info.first_y;
       slice.last_x <= assign_info.last_x;
@@ -195,22 +226,29 @@ module sch_port
       slice.edge_len <= assign_info.edge_len;
       slice.last_slice <= assign_info.last_slice;
       asg_data <= assign_word;
+    end else if (assign_settle) begin
+      slice.above_first <= slice.above_first - (MB_W + 1)'(MB_COLS);
+      slice.wrap_first <= COORD_W'(MB_COLS) - slice.first_x;
 
-      // first of the last k macroblocks
-      if (assign_info.edge_len != COORD_W'(MB_COLS)) begin
-        slice.tail_x <= assign_info.first_x;
-        slice.tail_y <= assign_info.first_y;
-      end else if (assign_info.last_x == LAST_COL) begin
+      // first of the last k macroblocks, and the position at which a top
+      // edge from there wraps into the next row
+      if (slice.edge_len != COORD_W'(MB_COLS)) begin
+        slice.tail_x <= slice.first_x;
+        slice.tail_y <= slice.first_y;
+        slice.wrap_tail <= COORD_W'(MB_COLS) - slice.first_x;
+      end else if (slice.last_x == LAST_COL) begin
         slice.tail_x <= '0;
-        slice.tail_y <= assign_info.last_y;
+        slice.tail_y <= slice.last_y;
+        slice.wrap_tail <= COORD_W'(MB_COLS);
       end else begin
-        slice.tail_x <= assign_info.last_x + 1'b1;
-        slice.tail_y <= assign_info.last_y - 1'b1;
+        slice.tail_x <= slice.last_x + 1'b1;
+        slice.tail_y <= slice.last_y - 1'b1;
+        slice.wrap_tail <= LAST_COL - slice.last_x;
       end
     end
   end
 
-  assign path_empty = rec_count == '0 && !check_valid && !queue_push && credits == ALL_CREDITS;
+  assign path_empty = rec_count == '0 && !rec_pin_valid && !check_valid && !queue_push && credits == ALL_CREDITS;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,8 +256,10 @@ module sch_port
       done <= 1'b0;
       done_pending <= 1'b0;
       asg_valid <= 1'b0;
+      assign_settle <= 1'b0;
     end else begin
       done <= 1'b0;
+      assign_settle <= assign_valid;
       if (assign_valid) begin
         idle <= 1'b0;
         asg_valid <= 1'b1;
@@ -239,29 +279,61 @@ module sch_port
 
   // The core holds its slice from taking the assignment word until it sends
   // slice done. Whatever it sends outside that span is marked at the pin and
-  // dropped, even if the port has a slice by the time it is checked.
+  // dropped, even if the port has a slice by the time it is checked. A slice
+  // done in the event pin register already counts.
+  assign holding = core_holds && !(evt_pin_valid && evt_pin.done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_holds <= 1'b0;
     end else if (asg_valid && asg_ready) begin
       core_holds <= 1'b1;
-    end else if (evt_push && evt_data[1:0] == EVT_DONE) begin
+    end else if (evt_pin_valid && evt_pin.done) begin
       core_holds <= 1'b0;
     end
   end
 
-  // Record pin buffer
+  // Record pin register
+  // It loads every cycle, so that it stays beside the pins. The buffer behind
+  // it fills only while the check stage is held, and rec_ready leaves room
+  // for the record in the pin register and one more in flight.
   assign rec_push = rec_valid && rec_ready;
-  assign rec_pop = rec_count != '0 && (!check_valid || check_drop || check_move);
-  assign rec_count_next = rec_count + 2'(rec_push) - 2'(rec_pop);
+
+  always_ff @(posedge clk) begin
+    rec_pin <= rec_data;
+    rec_pin_stray <= !holding;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rec_pin_valid <= 1'b0;
+    end else begin
+      rec_pin_valid <= rec_push;
+    end
+  end
+
+  // Record buffer
+  // The payload takes its select from rec_buffered, a copy of the buffer's
+  // state, so the select that the record's kind and position see drives
+  // only a few loads.
+  assign rec_next_valid = rec_count != '0 || rec_pin_valid;
+  assign rec_next[271:256] = rec_count != '0 ? rec_head[271:256] : rec_pin[271:256];
+  assign rec_next[255:0] = rec_buffered ? rec_head[255:0] : rec_pin[255:0];
+  assign rec_next_stray = rec_count != '0 ? rec_head_stray : rec_pin_stray;
+  assign rec_take = rec_next_valid && (!check_valid || check_drop || check_move);
+  assign rec_pop = rec_take && rec_count != '0;
+  assign rec_hold = rec_pin_valid && (rec_count != '0 || !rec_take);
+  assign rec_count_next = rec_count + 2'(rec_hold) - 2'(rec_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_count <= '0;
+      rec_buffered <= 1'b0;
       rec_ready <= 1'b0;
     end else begin
       rec_count <= rec_count_next;
-      rec_ready <= rec_count_next != 2'd2;
+      rec_buffered <= rec_count_next != '0;
+      rec_ready <= rec_count_next == '0 || (rec_count_next == 2'd1 && !rec_push);
     end
   end
 
@@ -269,55 +341,66 @@ module sch_port
     if (rec_pop && rec_count == 2'd2) begin
       rec_head <= rec_spare;
       rec_head_stray <= rec_spare_stray;
-    end else if (rec_push && (rec_count == '0 || rec_pop)) begin
-      rec_head <= rec_data;
-      rec_head_stray <= !core_holds;
+    end else if (rec_hold && (rec_count == '0 || rec_pop)) begin
+      rec_head <= rec_pin;
+      rec_head_stray <= rec_pin_stray;
     end
-    if (rec_push && rec_count == 2'd1 && !rec_pop) begin
-      rec_spare <= rec_data;
-      rec_spare_stray <= !core_holds;
+    if (rec_hold && rec_count_next == 2'd2) begin
+      rec_spare <= rec_pin;
+      rec_spare_stray <= rec_pin_stray;
     end
   end
 
-  // Edge, position check and set of the head record
+  // Edge, position check and set of the oldest record
+  // A top edge wraps into the next row at the position held in wrap_first or
+  // wrap_tail (480 less the column it starts from). The sums and the wrap
+  // tests of both top kinds are formed from the position side by side, and
+  // the kind only picks among them. A left edge has position 0 when legal
+  // and never wraps then.
   always_comb begin
     logic [1:0] kind;
     logic [COORD_W-1:0] pos;
-    logic [COORD_W-1:0] base_x;
     logic [COORD_W-1:0] base_y;
-    logic [COORD_W-1:0] column;
-    logic [COORD_W+1:0] column_wrapped;
+    logic [COORD_W:0] first_wrapped;
+    logic [COORD_W:0] tail_wrapped;
+    logic [COORD_W-1:0] first_column;
+    logic [COORD_W-1:0] tail_column;
     logic [COORD_W-1:0] row;
     logic wrap;
     logic position_ok;
 
-    kind = rec_head[257:256];
-    pos = rec_head[266:258];
+    kind = rec_next[257:256];
+    pos = rec_next[266:258];
+
+    first_wrapped = {1'b0, pos} - {1'b0, slice.wrap_first};
+    tail_wrapped = {1'b0, pos} - {1'b0, slice.wrap_tail};
+    first_column = slice.first_x + pos;
+    tail_column = slice.tail_x + pos;
 
     unique case (kind)
       KIND_TOP_UPPER: begin
-        base_x = slice.tail_x;
         base_y = slice.tail_y;
+        wrap = !tail_wrapped[COORD_W];
+        check_in.q_x = wrap ? tail_wrapped[COORD_W-1:0] : tail_column;
       end
       KIND_LEFT_LEFT: begin
-        base_x = slice.last_x;
         base_y = slice.last_y;
+        wrap = 1'b0;
+        check_in.q_x = slice.last_x + 1'b1;
+      end
+      KIND_LEFT_RIGHT: begin
+        base_y = slice.first_y;
+        wrap = 1'b0;
+        check_in.q_x = slice.first_x;
       end
       default: begin
-        base_x = slice.first_x;
         base_y = slice.first_y;
+        wrap = !first_wrapped[COORD_W];
+        check_in.q_x = wrap ? first_wrapped[COORD_W-1:0] : first_column;
       end
     endcase
 
-    // Column of m, or of m + 1 for the left side of a left edge. The sum
-    // and the sum less 480 are formed side by side so that the wrap only
-    // selects between them.
-    column = base_x + pos + COORD_W'(kind == KIND_LEFT_LEFT);
-    column_wrapped = (COORD_W + 2)'(base_x) + (COORD_W + 2)'(pos) + (COORD_W + 2)'(kind == KIND_LEFT_LEFT)
-      - (COORD_W + 2)'(MB_COLS);
-    wrap = !column_wrapped[COORD_W+1];
     row = base_y + COORD_W'(kind == KIND_TOP_UPPER);
-    check_in.q_x = wrap ? column_wrapped[COORD_W-1:0] : column;
     check_in.q_y = wrap ? row + 1'b1 : row;
 
     unique case (kind)
@@ -328,18 +411,25 @@ module sch_port
       default: position_ok = pos == '0 && !slice.last_slice && slice.last_x != LAST_COL;
     endcase
 
-    check_in.legal = position_ok && rec_head[271:267] == '0 && !rec_head_stray;
+    check_in.legal = position_ok && rec_next[271:267] == '0 && !rec_next_stray;
     check_in.kind = kind;
     check_in.pos = pos;
-    check_in.payload = {rec_head[255:18], slice.tidx, rec_head[10:0]};
+    check_in.payload = {rec_next[255:18], slice.tidx, rec_next[10:0]};
     check_in.set_seq = kind == KIND_LEFT_RIGHT ? slice.seq - 1'b1 : slice.seq;
+
+    // against the record now in the check stage when it goes on in this cycle
+    if (check_move && check.kind == kind) begin
+      check_in.duplicate = kind[1] || pos <= check.pos;
+    end else begin
+      check_in.duplicate = kind_seen[kind] && (kind[1] || pos <= kind_last_pos[kind[0]]);
+    end
   end
 
   // Check stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
-    end else if (rec_pop) begin
+    end else if (rec_take) begin
       check_valid <= 1'b1;
     end else if (check_drop || check_move) begin
       check_valid <= 1'b0;
@@ -347,7 +437,7 @@ module sch_port
   end
 
   always_ff @(posedge clk) begin
-    if (rec_pop) begin
+    if (rec_take) begin
       check <= check_in;
     end
   end
@@ -355,7 +445,7 @@ module sch_port
   // Set tracking
   // We keep the first addresses of the tracked and the next slice as bounds
   // on the record position (bound = first + 480 - own first), so the step a
-  // record needs is a short compare at the pin buffer's head. It is
+  // record needs is a short compare ahead of the check stage. It is
   // registered with the record and worked out again when a table read
   // returns, which keeps the compare off the path to the credits.
   function automatic logic before_bound(input logic [COORD_W-1:0] pos, input logic [MB_W:0] bound);
@@ -364,24 +454,38 @@ module sch_port
 
   // The tracker only moves one way for a record, and never past slice 0 or
   // onto the own slice, so a picture stored with gaps cannot keep it going.
-  assign step_back_in = before_bound(rec_head[266:258], back_bound) && track_num != '0;
-  assign step_forward_in = !before_bound(rec_head[266:258], forward_bound)
+  assign step_back_in = before_bound(rec_next[266:258], back_bound) && track_num != '0;
+  assign step_forward_in = !before_bound(rec_next[266:258], forward_bound)
     && 7'(track_num) + 7'd1 < 7'(slice.tidx[5:0]);
-  assign table_ahead = above_mb < table_first_mb;
+  assign table_ahead = above_mb < table_mb;
+
+  // The slice table's answer crosses from the dispatcher into a plain
+  // register before the tracker compares it.
+  always_ff @(posedge clk) begin
+    table_mb <= table_first_mb;
+  end
 
   always_ff @(posedge clk) begin
-    if (rec_pop) begin
+    if (!rst_n) begin
+      table_ready <= 1'b0;
+    end else begin
+      table_ready <= table_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_take) begin
       step_back <= step_back_in;
       step_forward <= step_forward_in;
-    end else if (table_valid) begin
+    end else if (table_ready) begin
       step_back <= track_back && table_ahead && track_num != 6'd1;
       step_forward <= !track_back && !table_ahead && 7'(track_num) + 7'd2 < 7'(slice.tidx[5:0]);
     end
   end
 
-  assign check_tracked = check.kind != KIND_TOP_LOWER || (!table_request && !step_back && !step_forward);
+  assign check_tracked = check.kind != KIND_TOP_LOWER || (!table_request && !table_ready && !step_back && !step_forward);
   assign track_wanted = check_valid && check.legal && !check_duplicate && check.kind == KIND_TOP_LOWER
-    && !table_request && (step_back || step_forward);
+    && !table_request && !table_ready && (step_back || step_forward);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,19 +500,19 @@ module sch_port
   // The forward bound is not loaded at assignment: m - 480 always lies
   // before the own slice's first macroblock, so it is read only below the
   // own slice.
-  assign table_bound = (MB_W + 1)'(table_first_mb) - slice.above_first;
+  assign table_bound = (MB_W + 1)'(table_mb) - slice.above_first;
 
   always_ff @(posedge clk) begin
     if (assign_valid) begin
       track_num <= assign_info.tidx[5:0];
       track_seq <= assign_info.seq;
       back_bound <= (MB_W + 1)'(MB_COLS);
-    end else if (table_valid && track_back) begin
+    end else if (table_ready && track_back) begin
       track_num <= track_num - 1'b1;
       track_seq <= track_seq - 1'b1;
       back_bound <= table_bound;
       forward_bound <= back_bound;
-    end else if (table_valid) begin
+    end else if (table_ready) begin
       track_num <= track_num + 1'b1;
       track_seq <= track_seq + 1'b1;
       back_bound <= forward_bound;
@@ -425,8 +529,10 @@ module sch_port
   // Duplicates
   // A top-edge record must lie past the last one of its kind that went on,
   // and a left-edge record may go on once, so a repeat never reaches a slot.
-  assign check_duplicate = kind_seen[check.kind]
-    && (check.kind[1] || check.pos <= kind_last_pos[check.kind[0]]);
+  // The test is made as the record enters the check stage, against what
+  // will have gone on by then, which keeps the compare off the path to the
+  // credits.
+  assign check_duplicate = check.duplicate;
 
   always_ff @(posedge clk) begin
     if (assign_valid) begin
@@ -507,65 +613,97 @@ module sch_port
   end
 
   // Event sorting at the pin
-  // A query is checked here, so that its valid toward the map is a register.
-  // The slice check of a completion is left to the head, off the input path.
+  // The kind and the map word of a query are formed ahead of the pin
+  // register, in the input budget, so a query leaves for its bank straight
+  // from a register. A group of 16 rows
+  // takes 15 words, column group c of row r in it lying in word c div 2 and
+  // entry 16 (c mod 2) + r, so the word 15 (y div 16) + x div 32 is formed as
+  // 16 (y div 16) + (x div 32 - y div 16).
   always_comb begin
     logic [1:0] kind;
+    logic [4:0] row_group;
+    logic [4:0] word_offset;
 
     kind = evt_data[1:0];
     evt_in.x = evt_data[10:2];
     evt_in.y = evt_data[19:11];
-    evt_in.query = core_holds && kind == EVT_QUERY && evt_in.x <= LAST_COL && evt_in.y <= LAST_ROW;
-    evt_in.complete = core_holds && kind == EVT_COMPLETE;
-    evt_in.done = core_holds && kind == EVT_DONE;
+    evt_in.query = holding && kind == EVT_QUERY && evt_in.x <= LAST_COL && evt_in.y <= LAST_ROW;
+    evt_in.complete = holding && kind == EVT_COMPLETE;
+    evt_in.done = holding && kind == EVT_DONE;
+
+    row_group = evt_in.y[8:4];
+    word_offset = {1'b0, evt_in.x[8:5]} - row_group;
+    evt_in.word = {word_offset[4] ? 4'(row_group - 1'b1) : row_group[3:0], word_offset[3:0]};
   end
 
-  // Event pin buffer
-  // The pop enters evt_ready last, since it waits for the map's ready.
+  // Event pin register
   assign evt_push = evt_valid && evt_ready;
 
   always_ff @(posedge clk) begin
+    evt_pin <= evt_in;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_head_valid <= 1'b0;
-      evt_spare_valid <= 1'b0;
+      evt_pin_valid <= 1'b0;
+    end else begin
+      evt_pin_valid <= evt_push;
+    end
+  end
+
+  // Event buffer
+  // The take enters evt_ready last, since it waits for the map's ready. The
+  // oldest event is picked with evt_buffered, a copy of the buffer's state
+  // that feeds nothing else, as the pick lies on the way to the map banks.
+  assign evt_next_valid = evt_count != '0 || evt_pin_valid;
+  assign evt_next = evt_buffered ? evt_head : evt_pin;
+  assign evt_pop = evt_take && evt_count != '0;
+  assign evt_hold = evt_pin_valid && (evt_count != '0 || !evt_take);
+  assign evt_count_next = evt_count + 2'(evt_hold) - 2'(evt_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_count <= '0;
+      evt_buffered <= 1'b0;
       evt_ready <= 1'b0;
     end else begin
-      evt_head_valid <= evt_spare_valid || evt_push || (evt_head_valid && !evt_pop);
-      evt_spare_valid <= (evt_spare_valid || (evt_push && evt_head_valid)) && !evt_pop;
-      evt_ready <= evt_pop || !(evt_spare_valid || (evt_push && evt_head_valid));
+      evt_count <= evt_count_next;
+      evt_buffered <= evt_count_next != '0;
+      evt_ready <= evt_count_next == '0 || (evt_count_next == 2'd1 && !evt_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (evt_pop && evt_spare_valid) begin
+    if (evt_pop && evt_count == 2'd2) begin
       evt_head <= evt_spare;
-    end else if (evt_push && (!evt_head_valid || evt_pop)) begin
-      evt_head <= evt_in;
+    end else if (evt_hold && (evt_count == '0 || evt_pop)) begin
+      evt_head <= evt_pin;
     end
-    if (evt_push && evt_head_valid && !evt_pop) begin
-      evt_spare <= evt_in;
+    if (evt_hold && evt_count_next == 2'd2) begin
+      evt_spare <= evt_pin;
     end
   end
 
-  // Head of the buffer
+  // Oldest event
   // A query goes to the map at once. A completion moves into the completion
   // register when that is free or being taken in this cycle.
-  assign evt_in_slice = evt_head.x <= LAST_COL
-    && (evt_head.y > slice.first_y || (evt_head.y == slice.first_y && evt_head.x >= slice.first_x))
-    && (evt_head.y < slice.last_y || (evt_head.y == slice.last_y && evt_head.x <= slice.last_x));
+  assign evt_in_slice = evt_next.x <= LAST_COL
+    && (evt_next.y > slice.first_y || (evt_next.y == slice.first_y && evt_next.x >= slice.first_x))
+    && (evt_next.y < slice.last_y || (evt_next.y == slice.last_y && evt_next.x <= slice.last_x));
 
-  assign query_valid = evt_head_valid && evt_head.query;
-  assign evt_complete = evt_head_valid && evt_head.complete && evt_in_slice;
-  assign evt_done = evt_head_valid && evt_head.done;
-  assign evt_bad = evt_head_valid && !evt_head.query && !evt_complete && !evt_head.done;
+  assign query_valid = evt_next_valid && evt_next.query;
+  assign evt_complete = evt_next_valid && evt_next.complete && evt_in_slice;
+  assign evt_done = evt_next_valid && evt_next.done;
+  assign evt_bad = evt_next_valid && !evt_next.query && !evt_complete && !evt_next.done;
   assign complete_load = evt_complete && (!complete_valid || complete_ready);
-  assign evt_pop = (query_valid && query_ready) || complete_load || evt_done || evt_bad;
+  assign evt_take = (query_valid && query_ready) || complete_load || evt_done || evt_bad;
 
   assign query_data.query = 1'b1;
-  assign query_data.x = evt_head.x;
-  assign query_data.y = evt_head.y;
+  assign query_data.x = evt_next.x;
+  assign query_data.y = evt_next.y;
   assign query_data.first_x = slice.first_x;
   assign query_data.first_y = slice.first_y;
+  assign query_word = evt_next.word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -588,8 +726,8 @@ module sch_port
 
   always_ff @(posedge clk) begin
     if (complete_load) begin
-      complete_x <= evt_head.x;
-      complete_y <= evt_head.y;
+      complete_x <= evt_next.x;
+      complete_y <= evt_next.y;
     end
   end
 

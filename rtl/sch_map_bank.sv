@@ -79,7 +79,9 @@ module sch_map_bank
   logic data_valid;
   logic data_query;
   logic [7:0] data_word;
-  logic [4:0] data_entry;
+  logic [3:0] data_group;
+  logic [7:0] data_line;
+  logic [127:0] data_mask;
   logic [1:0] data_bit;
   logic [PORT_W-1:0] data_port;
   logic writeback_due;
@@ -212,7 +214,8 @@ module sch_map_bank
     if (read_pending) begin
       data_query <= read_query;
       data_word <= sram_address;
-      data_entry <= read_entry;
+      data_group <= 4'd1 << read_entry[4:3];
+      data_line <= 8'd1 << read_entry[2:0];
       data_bit <= read_bit;
       data_port <= read_port;
     end
@@ -223,24 +226,27 @@ module sch_map_bank
   // the register's data instead. This holds when the write was skipped too,
   // since the data is then the unchanged word. The match is registered a cycle
   // early and the entry is picked before the choice, to keep the macro's
-  // output off the word-wide select. The pick is an AND-OR over one decoded
-  // line per entry, which keeps the select shallow.
+  // output off the word-wide select. The entry is registered as two one-hot
+  // halves, and the pick is an AND-OR over their products, which keeps the
+  // select shallow.
   assign current_word = forward ? sram_write_data : sram_read_data;
 
   always_comb begin
     read_entry_bits = '0;
     forward_entry_bits = '0;
+    data_mask = '0;
     for (int entry = 0; entry < 32; entry++) begin
-      if (data_entry == 5'(entry)) begin
+      if (data_group[entry / 8] && data_line[entry % 8]) begin
         read_entry_bits |= sram_read_data[4 * entry +: 4];
         forward_entry_bits |= sram_write_data[4 * entry +: 4];
+        data_mask[4 * entry +: 4] = 4'd1 << data_bit;
       end
     end
   end
 
   assign current_entry = forward ? forward_entry_bits : read_entry_bits;
   assign old_bit_set = writeback_due && current_entry[data_bit];
-  assign updated_word = current_word | (128'd1 << {data_entry, data_bit});
+  assign updated_word = current_word | data_mask;
 
   // Extraction register
   always_ff @(posedge gated_clk) begin

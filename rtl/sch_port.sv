@@ -135,15 +135,11 @@ module sch_port
   logic rec_hold;
   logic rec_pop;
   logic rec_take;
-
-  // oldest record, whose bits 17:11 the check stage replaces
   logic rec_next_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [271:0] rec_next;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic rec_next_stray;
 
   // check stage
+  checked_t pin_checked;
+  checked_t head_checked;
   checked_t check_in;
   checked_t check;
   logic check_valid;
@@ -313,13 +309,9 @@ module sch_port
   end
 
   // Record buffer
-  // The payload takes its select from rec_buffered, a copy of the buffer's
-  // state, so the select that the record's kind and position see drives
-  // only a few loads.
+  // The payload is picked with rec_buffered, a copy of the buffer's state,
+  // so that the pick of the checked fields drives only a few loads.
   assign rec_next_valid = rec_count != '0 || rec_pin_valid;
-  assign rec_next[271:256] = rec_count != '0 ? rec_head[271:256] : rec_pin[271:256];
-  assign rec_next[255:0] = rec_buffered ? rec_head[255:0] : rec_pin[255:0];
-  assign rec_next_stray = rec_count != '0 ? rec_head_stray : rec_pin_stray;
   assign rec_take = rec_next_valid && (!check_valid || check_drop || check_move);
   assign rec_pop = rec_take && rec_count != '0;
   assign rec_hold = rec_pin_valid && (rec_count != '0 || !rec_take);
@@ -351,13 +343,17 @@ module sch_port
     end
   end
 
-  // Edge, position check and set of the oldest record
+  // Edge, position check and set of a record
   // A top edge wraps into the next row at the position held in wrap_first or
   // wrap_tail (480 less the column it starts from). The sums and the wrap
   // tests of both top kinds are formed from the position side by side, and
   // the kind only picks among them. A left edge has position 0 when legal
   // and never wraps then.
-  always_comb begin
+  // The check stage puts the slice index in place of bits 17:11.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic checked_t check_record(input logic [271:0] record, input logic stray);
+  /* verilator lint_on UNUSEDSIGNAL */
+    checked_t checked;
     logic [1:0] kind;
     logic [COORD_W-1:0] pos;
     logic [COORD_W-1:0] base_y;
@@ -369,8 +365,8 @@ module sch_port
     logic wrap;
     logic position_ok;
 
-    kind = rec_next[257:256];
-    pos = rec_next[266:258];
+    kind = record[257:256];
+    pos = record[266:258];
 
     first_wrapped = {1'b0, pos} - {1'b0, slice.wrap_first};
     tail_wrapped = {1'b0, pos} - {1'b0, slice.wrap_tail};
@@ -381,27 +377,27 @@ module sch_port
       KIND_TOP_UPPER: begin
         base_y = slice.tail_y;
         wrap = !tail_wrapped[COORD_W];
-        check_in.q_x = wrap ? tail_wrapped[COORD_W-1:0] : tail_column;
+        checked.q_x = wrap ? tail_wrapped[COORD_W-1:0] : tail_column;
       end
       KIND_LEFT_LEFT: begin
         base_y = slice.last_y;
         wrap = 1'b0;
-        check_in.q_x = slice.last_x + 1'b1;
+        checked.q_x = slice.last_x + 1'b1;
       end
       KIND_LEFT_RIGHT: begin
         base_y = slice.first_y;
         wrap = 1'b0;
-        check_in.q_x = slice.first_x;
+        checked.q_x = slice.first_x;
       end
       default: begin
         base_y = slice.first_y;
         wrap = !first_wrapped[COORD_W];
-        check_in.q_x = wrap ? first_wrapped[COORD_W-1:0] : first_column;
+        checked.q_x = wrap ? first_wrapped[COORD_W-1:0] : first_column;
       end
     endcase
 
     row = base_y + COORD_W'(kind == KIND_TOP_UPPER);
-    check_in.q_y = wrap ? row + 1'b1 : row;
+    checked.q_y = wrap ? row + 1'b1 : row;
 
     unique case (kind)
       KIND_TOP_LOWER: position_ok = pos < slice.edge_len && (base_y != '0 || wrap);
@@ -411,17 +407,30 @@ module sch_port
       default: position_ok = pos == '0 && !slice.last_slice && slice.last_x != LAST_COL;
     endcase
 
-    check_in.legal = position_ok && rec_next[271:267] == '0 && !rec_next_stray;
-    check_in.kind = kind;
-    check_in.pos = pos;
-    check_in.payload = {rec_next[255:18], slice.tidx, rec_next[10:0]};
-    check_in.set_seq = kind == KIND_LEFT_RIGHT ? slice.seq - 1'b1 : slice.seq;
+    checked.legal = position_ok && record[271:267] == '0 && !stray;
+    checked.duplicate = 1'b0;
+    checked.kind = kind;
+    checked.pos = pos;
+    checked.payload = {record[255:18], slice.tidx, record[10:0]};
+    checked.set_seq = kind == KIND_LEFT_RIGHT ? slice.seq - 1'b1 : slice.seq;
+    return checked;
+  endfunction
+
+  // The records in the pin register and at the buffer's head are checked side
+  // by side, and the buffer's state picks one at the end, off the sums.
+  assign pin_checked = check_record(rec_pin, rec_pin_stray);
+  assign head_checked = check_record(rec_head, rec_head_stray);
+
+  always_comb begin
+    check_in = rec_count != '0 ? head_checked : pin_checked;
+    check_in.payload = rec_buffered ? head_checked.payload : pin_checked.payload;
 
     // against the record now in the check stage when it goes on in this cycle
-    if (check_move && check.kind == kind) begin
-      check_in.duplicate = kind[1] || pos <= check.pos;
+    if (check_move && check.kind == check_in.kind) begin
+      check_in.duplicate = check_in.kind[1] || check_in.pos <= check.pos;
     end else begin
-      check_in.duplicate = kind_seen[kind] && (kind[1] || pos <= kind_last_pos[kind[0]]);
+      check_in.duplicate = kind_seen[check_in.kind]
+        && (check_in.kind[1] || check_in.pos <= kind_last_pos[check_in.kind[0]]);
     end
   end
 
@@ -454,9 +463,10 @@ module sch_port
 
   // The tracker only moves one way for a record, and never past slice 0 or
   // onto the own slice, so a picture stored with gaps cannot keep it going.
-  assign step_back_in = before_bound(rec_next[266:258], back_bound) && track_num != '0;
-  assign step_forward_in = !before_bound(rec_next[266:258], forward_bound)
-    && 7'(track_num) + 7'd1 < 7'(slice.tidx[5:0]);
+  assign step_back_in = (rec_count != '0 ? before_bound(rec_head[266:258], back_bound)
+    : before_bound(rec_pin[266:258], back_bound)) && track_num != '0;
+  assign step_forward_in = !(rec_count != '0 ? before_bound(rec_head[266:258], forward_bound)
+    : before_bound(rec_pin[266:258], forward_bound)) && 7'(track_num) + 7'd1 < 7'(slice.tidx[5:0]);
   assign table_ahead = above_mb < table_mb;
 
   // The slice table's answer crosses from the dispatcher into a plain

@@ -153,24 +153,42 @@ A record passes these stages, one clock each:
      - grant one admitted queue head, pop it, return its credit
    * - bank input
      - register beside the macro
-     - record, slot, side, set
+     - slot, side, set; first level of the slot lookup
+   * - lookup
+     - bank
+     - lane states, and the payload read from the popped queue entry
    * - slot
      - bank
-     - read and update the slot state; drive the SRAM's input register
+     - second level of the slot lookup, decision, slot update; drive the
+       SRAM's input register
    * - SRAM
      - macro
      - write the half, or read the partner
-   * - strength 1, 2
+   * - strength 1
      - bank
-     - boundary strengths, task word
+     - select the macro's read data, compare references, sort the fields
+       into p and q
+   * - strength 2
+     - bank
+     - compare motion vectors, per-block flags into the task queue
    * - task queue
      - bank
-     - four entries, then ``sch_task_merge`` and its output register
+     - four entries, strengths formed at the head, then ``sch_task_merge``
+       with its output register and a spare entry
 
-The bank input register and the SRAM input register are two stages, not one
-as first planned, because the slot state decides between read and write and
-that decision must be registered before the SRAM pins. The extra stage costs
-latency only.
+Three register stages lie between the grant and the SRAM pins. The slot
+state decides between read and write, so that decision must be registered
+before the SRAM pins, and at two banks a bank has 1,024 slots, whose lookup
+takes a cycle of its own. The payload is not needed before the slot stage, so
+it is read from the popped queue entry a cycle after the grant, off the
+arbiter's path. No push can reach that entry before then, because its credit
+has not yet reached the port. The extra stages cost latency only.
+
+The merge takes a task from a bank whenever its spare entry is free, and the
+output register is loaded from the spare entry or the bank. Only the output
+register waits for ``pf_task_ready``, so task pops and the credits they return
+come from registers, and a task still leaves every cycle while the
+post-filter is ready.
 
 Credits: each port holds four credits for its four-entry central queue. A
 credit is spent when the record enters the transport register and returned
@@ -209,26 +227,48 @@ at the bank with error bit 1. Entries open in order; an empty set closes at
 once. The oldest entry retires when closed, one a cycle.
 
 Pairing decisions at the arbiter: a record that will pair needs a free task
-queue entry, and the arbiter must know that before the grant, while up to two
-earlier grants to the bank have not yet reached the slot stage. The arbiter
+queue entry, and the arbiter must know that before the grant, while up to three
+earlier grants to the bank have not yet passed the slot stage. The arbiter
 keeps a credit count for its bank's task queue. A grant of a record that
 might pair reserves a credit; the slot stage returns the reservation when the
-record did not pair. With no free credit, the arbiter grants only a record
-that a probe has shown to be a write: each cycle the bank looks up the slot
-state for one queue head that targets it (round robin over the ports) and
-compares it with the grants still in flight, and the result holds for one
-cycle unless a grant to the same slot intervenes. So a full task queue slows
+record did not pair. A credit coming back from the slot stage or from a task
+pop can be spent in the same cycle, which keeps a pair's credit loop at six
+cycles. With no free credit, the arbiter grants only a record
+that a probe has shown to be a write. Each cycle the arbiter picks one queue
+head that targets its bank (round robin over the ports), and the bank looks
+its slot up in the same two levels as the slot stage, one a cycle. The first
+level takes the update that waits in the pending register, the second takes
+the next one and compares the head with the record then in the slot stage,
+assuming that this record leaves its own half (wrong only after a pair, and
+then safe). A grant of the picked head in the cycle it is picked, or of any
+head for the same slot in either lookup cycle, voids the answer. The answer
+is used in the cycle after the second level only. So a full task queue slows
 writes to the bank but never stops them.
 
 Slot state: each slot has two state bits (empty, upper or left half, lower
 or right half) and a generation bit (bit 2 of the set's ``seq``), in flops.
-The slot stage reads and updates them in one cycle, so a later record sees an
-earlier one. The table of outcomes is in the interface document.
+The slots form lanes of 32 (address bits 4:0 within a lane). From the bank
+input register, the first lookup level reads the state of the record's slot
+position in every lane, and the second level, in the slot stage, picks the
+record's lane. The slot stage then decides and writes the new state into a
+pending register, which reaches the table one cycle later. Both levels take
+the pending state in place of the table's when its address matches, and
+since the pending register holds the decision of the record just ahead, a
+later record sees every earlier one. The table of outcomes is in the interface
+document.
 
 Boundary strength: the slot stage keeps the arriving record for the cycle in
-which the partner's data leaves the SRAM. Strength stage 1 compares
-references and motion vectors and registers per-block flags; stage 2 forms
-the four strengths and the task word. Which record is p (upper or left) and
+which the partner's data leaves the SRAM. Strength stage 1 selects the
+macro's read data, compares the references and registers both records'
+motion vectors. Stage 2 compares the vectors and writes per-block flags
+(intra, coded, motion) into the task queue, and the four strengths are formed
+from the flags of the task at the queue's head. The vector test needs no
+subtraction: with each component written as ``4 h + l`` (``l`` from 0 to 3),
+two components are less than four apart exactly when their ``h`` parts are
+equal, or differ by one with the ``l`` parts in the opposite order. For
+example, 7 (``h`` 1, ``l`` 3) and 4 (``h`` 1, ``l`` 0) share ``h`` and are
+close, while 8 (``h`` 2, ``l`` 0) and 4 differ by one in ``h`` with ``l``
+equal, so they are far apart. Which record is p (upper or left) and
 which is q follows from the sides.
 
 Occupancy: the window counts slots holding a half (write plus one, pair

@@ -1,8 +1,10 @@
 // One boundary store bank: slot state, pairing, boundary strength and task queue.
-// The slot stage looks up the slot of the record in the bank input register, decides between
-// write, pair, drop and replace, and drives the SRAM input registers. A pair reads the stored
-// half, which arrives one cycle after the SRAM access together with the record that was kept
-// for it, and two strength stages turn the pair into a task for the four-entry task queue.
+// The slot state is read in two levels. From the bank input register, the low five address bits
+// pick one state in every lane of 32 slots, and the slot stage picks the record's lane, forwards the
+// update of the record just ahead, decides between write, pair, drop and replace, and drives the
+// SRAM input registers. A pair reads the stored half one cycle after the SRAM access, and two strength
+// stages turn it and the kept record into block flags for the four-entry task queue. The strengths
+// are formed from the flags as a task leaves the queue.
 module sch_bstore_bank
   import sch_pkg::*;
 #(
@@ -14,7 +16,7 @@ module sch_bstore_bank
   input  logic rst_n,
   input  logic scan_en,
   input  logic active,
-  // record granted by the arbiter
+  // record granted by the arbiter, its payload one cycle later
   input  logic grant_valid,
   input  logic grant_drop,
   input  logic grant_reserved,
@@ -45,12 +47,20 @@ module sch_bstore_bank
   localparam int MACROS = 8 / BOUNDARY_BANKS;
   localparam int SLOTS = 256 * MACROS;
   localparam int MACRO_W = MACROS > 1 ? $clog2(MACROS) : 1;
+  localparam int LANE_W = 5;
+  localparam int LANES = SLOTS >> LANE_W;
+  localparam int LANE_INDEX_W = ADDR_W - LANE_W;
+  localparam int MOTION_LOW = 48;
+  localparam int MOTION_W = REC_W - MOTION_LOW;
 
   // Slot state: one bit per half (bit 0 lower or right, bit 1 upper or left) and a generation bit
   typedef struct packed {
     logic [1:0] half;
     logic gen;
   } slot_t;
+
+  // One slot state of every lane of 32 slots
+  typedef slot_t [LANES-1:0] lanes_t;
 
   // Task word bits 56:0, the rest of the word is zero
   typedef struct packed {
@@ -64,6 +74,20 @@ module sch_bstore_bank
     logic [COORD_W-1:0] q_x;
   } task_t;
 
+  // A task queue entry holds the flags, and the strengths are formed as it leaves
+  typedef struct packed {
+    logic [TIDX_W-1:0] tidx_p;
+    logic [TIDX_W-1:0] tidx_q;
+    logic [5:0] qp_q;
+    logic [5:0] qp_p;
+    logic intra;
+    logic [3:0] coded;
+    logic [3:0] motion;
+    logic left_edge;
+    logic [COORD_W-1:0] q_y;
+    logic [COORD_W-1:0] q_x;
+  } queued_task_t;
+
   logic bank_clk;
   logic pipeline_busy;
   logic [2:0] task_count;
@@ -72,13 +96,24 @@ module sch_bstore_bank
   logic input_valid;
   logic input_drop;
   logic input_reserved;
-  logic [REC_W-1:0] input_payload;
   logic input_side;
   logic input_left_edge;
   logic [SEQ_W-1:0] input_set_seq;
   logic [ADDR_W-1:0] input_addr;
   logic [COORD_W-1:0] input_q_x;
   logic [COORD_W-1:0] input_q_y;
+
+  // Lookup stage
+  logic lookup_valid;
+  logic lookup_drop;
+  logic lookup_reserved;
+  logic [REC_W-1:0] lookup_payload;
+  logic lookup_side;
+  logic lookup_left_edge;
+  logic [SEQ_W-1:0] lookup_set_seq;
+  logic [ADDR_W-1:0] lookup_addr;
+  logic [COORD_W-1:0] lookup_q_x;
+  logic [COORD_W-1:0] lookup_q_y;
 
   // SRAM stage
   logic [MACROS-1:0] sram_enable;
@@ -103,32 +138,42 @@ module sch_bstore_bank
   logic [REC_W-1:0] kept_record;
 
   // Strength stage 2 inputs
-  logic flags_valid;
-  logic flags_intra;
-  logic [3:0] flags_coded;
-  logic [3:0] flags_motion;
-  logic flags_left_edge;
-  logic [COORD_W-1:0] flags_q_x;
-  logic [COORD_W-1:0] flags_q_y;
-  logic [5:0] flags_qp_p;
-  logic [5:0] flags_qp_q;
-  logic [TIDX_W-1:0] flags_tidx_p;
-  logic [TIDX_W-1:0] flags_tidx_q;
+  logic compare_valid;
+  logic compare_intra;
+  logic [3:0] compare_coded;
+  logic [3:0] compare_reference;
+  logic [3:0] compare_used;
+  logic [MOTION_W-1:0] compare_kept;
+  logic [MOTION_W-1:0] compare_stored;
+  logic compare_left_edge;
+  logic [COORD_W-1:0] compare_q_x;
+  logic [COORD_W-1:0] compare_q_y;
+  logic [5:0] compare_qp_p;
+  logic [5:0] compare_qp_q;
+  logic [TIDX_W-1:0] compare_tidx_p;
+  logic [TIDX_W-1:0] compare_tidx_q;
 
   // Slot table update
   logic pending_valid;
   logic [ADDR_W-1:0] pending_addr;
 
-  assign pipeline_busy = input_valid || slot_event.valid || (|sram_enable) || read_pair || flags_valid || task_count != '0;
+  // Probe
+  logic probe_lookup_valid;
+  logic [ADDR_W-1:0] probe_lookup_addr;
+  logic probe_lookup_side;
+  logic probe_lookup_gen;
+
+  assign pipeline_busy = input_valid || lookup_valid || slot_event.valid || (|sram_enable) || read_pair || compare_valid || task_count != '0;
 
   // Keep the gate open through reset, so the synchronous reset reaches every register
   sch_clock_gate u_gate (
     .clk(clk),
-    .enable(!rst_n || active || probe_valid || pipeline_busy || pending_valid),
+    .enable(!rst_n || active || probe_valid || probe_lookup_valid || pipeline_busy || pending_valid),
     .test_enable(scan_en),
     .gated_clk(bank_clk)
   );
 
+  // Bank input register
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -142,7 +187,6 @@ module sch_bstore_bank
   end
 
   always_ff @(posedge bank_clk) begin
-    input_payload <= grant_payload;
     input_side <= grant_side;
     input_left_edge <= grant_left_edge;
     input_set_seq <= grant_set_seq;
@@ -165,32 +209,71 @@ module sch_bstore_bank
     end
   end
 
-  function automatic slot_t slot_lookup(input logic [ADDR_W-1:0] addr);
+  // First lookup level: one slot of every lane, by the low address bits, with the pending update
+  function automatic lanes_t lane_lookup(input logic [LANE_W-1:0] low);
+    for (int g = 0; g < LANES; g++) begin
+      logic [ADDR_W-1:0] slot_addr;
+      slot_addr = {LANE_INDEX_W'(g), low};
+      if (pending_valid && pending_addr == slot_addr)
+        lane_lookup[g] = pending_slot;
+      else
+        lane_lookup[g] = slot_table[slot_addr];
+    end
+  endfunction
+
+  // Second lookup level, with the update of the record that left the slot stage last cycle
+  function automatic slot_t lane_select(input lanes_t lanes, input logic [ADDR_W-1:0] addr);
     if (pending_valid && pending_addr == addr)
       return pending_slot;
     else
-      return slot_table[addr];
+      return lanes[addr[ADDR_W-1:LANE_W]];
   endfunction
+
+  // Lookup stage. The payload comes from the port queue one cycle after the grant.
+  lanes_t lookup_lanes;
+
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      lookup_drop <= 1'b0;
+      lookup_reserved <= 1'b0;
+    end else begin
+      lookup_valid <= input_valid;
+      lookup_drop <= input_drop;
+      lookup_reserved <= input_reserved;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    lookup_lanes <= lane_lookup(input_addr[LANE_W-1:0]);
+    lookup_payload <= grant_payload;
+    lookup_side <= input_side;
+    lookup_left_edge <= input_left_edge;
+    lookup_set_seq <= input_set_seq;
+    lookup_addr <= input_addr;
+    lookup_q_x <= input_q_x;
+    lookup_q_y <= input_q_y;
+  end
 
   // Slot stage
   slot_t current;
-  logic input_gen;
+  logic lookup_gen;
   logic holds_own;
   logic holds_other;
   logic [1:0] action;
   slot_t next_slot;
 
-  assign current = slot_lookup(input_addr);
-  assign input_gen = input_set_seq[2];
-  assign holds_own = current.half[input_side];
-  assign holds_other = current.half[!input_side];
+  assign current = lane_select(lookup_lanes, lookup_addr);
+  assign lookup_gen = lookup_set_seq[2];
+  assign holds_own = current.half[lookup_side];
+  assign holds_other = current.half[!lookup_side];
 
   always_comb begin
-    if (input_drop)
+    if (lookup_drop)
       action = SLOT_DROP;
     else if (!holds_own && !holds_other)
       action = SLOT_WRITE;
-    else if (current.gen != input_gen)
+    else if (current.gen != lookup_gen)
       action = SLOT_REPLACE;
     else if (holds_other)
       action = SLOT_PAIR;
@@ -199,10 +282,10 @@ module sch_bstore_bank
   end
 
   always_comb begin
-    next_slot.gen = input_gen;
+    next_slot.gen = lookup_gen;
     next_slot.half = '0;
     if (action != SLOT_PAIR)
-      next_slot.half[input_side] = 1'b1;
+      next_slot.half[lookup_side] = 1'b1;
   end
 
   always_ff @(posedge bank_clk) begin
@@ -215,14 +298,14 @@ module sch_bstore_bank
       error_duplicate <= 1'b0;
       error_stale <= 1'b0;
     end else begin
-      pending_valid <= input_valid && action != SLOT_DROP;
+      pending_valid <= lookup_valid && action != SLOT_DROP;
       for (int m = 0; m < MACROS; m++)
-        sram_enable[m] <= input_valid && action != SLOT_DROP && macro_of(input_addr) == MACRO_W'(m);
-      access_pair <= input_valid && action == SLOT_PAIR;
-      credit_release <= input_valid && input_reserved && action != SLOT_PAIR;
-      slot_event.valid <= input_valid;
-      error_duplicate <= input_valid && action == SLOT_DROP;
-      error_stale <= input_valid && action == SLOT_REPLACE;
+        sram_enable[m] <= lookup_valid && action != SLOT_DROP && macro_of(lookup_addr) == MACRO_W'(m);
+      access_pair <= lookup_valid && action == SLOT_PAIR;
+      credit_release <= lookup_valid && lookup_reserved && action != SLOT_PAIR;
+      slot_event.valid <= lookup_valid;
+      error_duplicate <= lookup_valid && action == SLOT_DROP;
+      error_stale <= lookup_valid && action == SLOT_REPLACE;
     end
   end
 
@@ -234,37 +317,53 @@ module sch_bstore_bank
   endfunction
 
   always_ff @(posedge bank_clk) begin
-    pending_addr <= input_addr;
+    pending_addr <= lookup_addr;
     pending_slot <= next_slot;
     sram_write <= action != SLOT_PAIR;
-    sram_address <= input_addr[7:0];
-    sram_write_data <= input_payload;
+    sram_address <= lookup_addr[7:0];
+    sram_write_data <= lookup_payload;
     slot_event.action <= action;
-    slot_event.set_seq <= input_set_seq;
-    access_side <= input_side;
-    access_left_edge <= input_left_edge;
-    access_q_x <= input_q_x;
-    access_q_y <= input_q_y;
-    access_macro <= macro_of(input_addr);
+    slot_event.set_seq <= lookup_set_seq;
+    access_side <= lookup_side;
+    access_left_edge <= lookup_left_edge;
+    access_q_x <= lookup_q_x;
+    access_q_y <= lookup_q_y;
+    access_macro <= macro_of(lookup_addr);
   end
 
   always_ff @(posedge bank_clk) begin
-    if (rst_n && input_valid && action == SLOT_PAIR)
-      assert (input_reserved);
+    if (rst_n && lookup_valid && action == SLOT_PAIR)
+      assert (lookup_reserved);
   end
 
-  // Slot probe. A record in the slot stage for the probed slot leaves it empty or holding that
-  // record's half. The answer assumes the half, which is only wrong after a pair and then errs safe.
-  logic probe_might_pair;
+  // Slot probe, in the same two levels. By the second level the record granted in the probe's
+  // first cycle is in the slot stage. It leaves the slot empty or holding that record's half, and
+  // the answer assumes the half, which is only wrong after a pair and then errs safe.
+  lanes_t probe_lanes;
   slot_t probe_slot;
+  logic probe_might_pair;
 
-  assign probe_slot = slot_lookup(probe_addr);
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n)
+      probe_lookup_valid <= 1'b0;
+    else
+      probe_lookup_valid <= probe_valid;
+  end
+
+  always_ff @(posedge bank_clk) begin
+    probe_lanes <= lane_lookup(probe_addr[LANE_W-1:0]);
+    probe_lookup_addr <= probe_addr;
+    probe_lookup_side <= probe_side;
+    probe_lookup_gen <= probe_gen;
+  end
+
+  assign probe_slot = lane_select(probe_lanes, probe_lookup_addr);
 
   always_comb begin
-    if (input_valid && !input_drop && input_addr == probe_addr)
-      probe_might_pair = probe_side != input_side && probe_gen == input_gen;
+    if (lookup_valid && !lookup_drop && lookup_addr == probe_lookup_addr)
+      probe_might_pair = probe_lookup_side != lookup_side && probe_lookup_gen == lookup_gen;
     else
-      probe_might_pair = probe_slot.half[!probe_side] && probe_slot.gen == probe_gen;
+      probe_might_pair = probe_slot.half[!probe_lookup_side] && probe_slot.gen == probe_lookup_gen;
   end
 
   always_ff @(posedge bank_clk) begin
@@ -300,93 +399,114 @@ module sch_bstore_bank
     read_macro <= access_macro;
   end
 
-  // Strength stage 1
+  // Strength stage 1: macro select, reference compare, fields of p and q
   function automatic logic [6:0] reference(input logic [REC_W-1:0] record, input int partition, input int list);
     return record[18 + 7 * (2 * partition + list) +: 7];
-  endfunction
-
-  function automatic logic signed [12:0] motion(input logic [REC_W-1:0] record, input int block, input int list, input int component);
-    return record[48 + 13 * (4 * block + 2 * list + component) +: 13];
-  endfunction
-
-  // Four quarter samples or more apart
-  function automatic logic far_apart(input logic signed [12:0] a, input logic signed [12:0] b);
-    logic signed [13:0] difference;
-    difference = 14'(a) - 14'(b);
-    return difference > 14'sd3 || difference < -14'sd3;
   endfunction
 
   logic [REC_W-1:0] stored_record;
   logic [17:5] upper_fields;
   logic [17:5] lower_fields;
-  logic [3:0] motion_flags;
+  logic [3:0] reference_differs;
+  logic [3:0] reference_used;
 
   assign stored_record = read_data[MACROS > 1 ? read_macro : 0];
   assign upper_fields = read_side ? kept_record[17:5] : stored_record[17:5];
   assign lower_fields = read_side ? stored_record[17:5] : kept_record[17:5];
 
-  // The motion test is symmetric in p and q, so it takes the two records before the swap
+  // Reference r is partition r / 2, list r % 2. The motion test is symmetric in p and q, so it takes
+  // the two records before the swap. Where the references match, the kept one tells whether the list is used.
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      motion_flags[b] = 1'b0;
-      for (int l = 0; l < 2; l++) begin
-        logic [6:0] kept_reference;
-        logic [6:0] stored_reference;
-        kept_reference = reference(kept_record, b / 2, l);
-        stored_reference = reference(stored_record, b / 2, l);
-        if (kept_reference != stored_reference)
-          motion_flags[b] = 1'b1;
-        if (kept_reference != 7'd127 && (far_apart(motion(kept_record, b, l, 0), motion(stored_record, b, l, 0)) || far_apart(motion(kept_record, b, l, 1), motion(stored_record, b, l, 1))))
-          motion_flags[b] = 1'b1;
-      end
+    for (int r = 0; r < 4; r++) begin
+      reference_differs[r] = reference(kept_record, r / 2, r % 2) != reference(stored_record, r / 2, r % 2);
+      reference_used[r] = reference(kept_record, r / 2, r % 2) != 7'd127;
     end
   end
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n)
-      flags_valid <= 1'b0;
+      compare_valid <= 1'b0;
     else
-      flags_valid <= read_pair;
+      compare_valid <= read_pair;
   end
 
   always_ff @(posedge bank_clk) begin
-    flags_intra <= kept_record[4] || stored_record[4];
-    flags_coded <= kept_record[3:0] | stored_record[3:0];
-    flags_motion <= motion_flags;
-    flags_q_x <= read_q_x;
-    flags_q_y <= read_q_y;
-    flags_left_edge <= read_left_edge;
-    flags_qp_p <= upper_fields[10:5];
-    flags_qp_q <= lower_fields[10:5];
-    flags_tidx_p <= upper_fields[17:11];
-    flags_tidx_q <= lower_fields[17:11];
+    compare_intra <= kept_record[4] || stored_record[4];
+    compare_coded <= kept_record[3:0] | stored_record[3:0];
+    compare_reference <= reference_differs;
+    compare_used <= reference_used;
+    compare_kept <= kept_record[REC_W-1:MOTION_LOW];
+    compare_stored <= stored_record[REC_W-1:MOTION_LOW];
+    compare_q_x <= read_q_x;
+    compare_q_y <= read_q_y;
+    compare_left_edge <= read_left_edge;
+    compare_qp_p <= upper_fields[10:5];
+    compare_qp_q <= lower_fields[10:5];
+    compare_tidx_p <= upper_fields[17:11];
+    compare_tidx_q <= lower_fields[17:11];
   end
 
-  // Strength stage 2
-  task_t new_task;
+  // Strength stage 2: motion compare
+  function automatic logic [12:0] motion(input logic [MOTION_W-1:0] vectors, input int block, input int list, input int component);
+    return vectors[13 * (4 * block + 2 * list + component) +: 13];
+  endfunction
+
+  // x equals y + 1, that is x + ~y is zero, which needs no carry chain to test
+  function automatic logic one_above(input logic [11:0] x, input logic [11:0] y);
+    logic [11:0] sum_bits;
+    logic [11:0] carry_bits;
+    sum_bits = x ^ ~y;
+    carry_bits = (x | ~y) << 1;
+    return sum_bits == carry_bits;
+  endfunction
+
+  // Four quarter samples or more apart. With each component split as 4 h + l, the two are closer
+  // only when the h parts match, or differ by one with the l parts in the opposite order. That
+  // keeps the subtraction and its carry chain out of the stage.
+  function automatic logic far_apart(input logic [12:0] a, input logic [12:0] b);
+    logic [11:0] a_high;
+    logic [11:0] b_high;
+    logic near;
+    a_high = {a[12], a[12:2]};
+    b_high = {b[12], b[12:2]};
+    near = a_high == b_high;
+    if (one_above(a_high, b_high) && a[1:0] < b[1:0])
+      near = 1'b1;
+    if (one_above(b_high, a_high) && b[1:0] < a[1:0])
+      near = 1'b1;
+    return !near;
+  endfunction
+
+  logic [3:0] motion_flags;
+  queued_task_t new_task;
 
   always_comb begin
-    new_task.tidx_p = flags_tidx_p;
-    new_task.tidx_q = flags_tidx_q;
-    new_task.qp_q = flags_qp_q;
-    new_task.qp_p = flags_qp_p;
-    new_task.left_edge = flags_left_edge;
-    new_task.q_y = flags_q_y;
-    new_task.q_x = flags_q_x;
     for (int b = 0; b < 4; b++) begin
-      if (flags_intra)
-        new_task.strength[3 * b +: 3] = 3'd4;
-      else if (flags_coded[b])
-        new_task.strength[3 * b +: 3] = 3'd2;
-      else if (flags_motion[b])
-        new_task.strength[3 * b +: 3] = 3'd1;
-      else
-        new_task.strength[3 * b +: 3] = 3'd0;
+      motion_flags[b] = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        if (compare_reference[2 * (b / 2) + l])
+          motion_flags[b] = 1'b1;
+        if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, l, 1))))
+          motion_flags[b] = 1'b1;
+      end
     end
   end
 
+  always_comb begin
+    new_task.tidx_p = compare_tidx_p;
+    new_task.tidx_q = compare_tidx_q;
+    new_task.qp_q = compare_qp_q;
+    new_task.qp_p = compare_qp_p;
+    new_task.intra = compare_intra;
+    new_task.coded = compare_coded;
+    new_task.motion = motion_flags;
+    new_task.left_edge = compare_left_edge;
+    new_task.q_y = compare_q_y;
+    new_task.q_x = compare_q_x;
+  end
+
   // Task queue
-  task_t task_queue [TASK_CREDITS];
+  queued_task_t task_queue [TASK_CREDITS];
   logic [$clog2(TASK_CREDITS)-1:0] task_write_pointer;
   logic [$clog2(TASK_CREDITS)-1:0] task_read_pointer;
 
@@ -396,25 +516,51 @@ module sch_bstore_bank
       task_read_pointer <= '0;
       task_count <= '0;
     end else begin
-      if (flags_valid)
+      if (compare_valid)
         task_write_pointer <= task_write_pointer + 1'b1;
       if (task_pop)
         task_read_pointer <= task_read_pointer + 1'b1;
-      task_count <= task_count + 3'(flags_valid) - 3'(task_pop);
+      task_count <= task_count + 3'(compare_valid) - 3'(task_pop);
     end
   end
 
   always_ff @(posedge bank_clk) begin
-    if (flags_valid)
+    if (compare_valid)
       task_queue[task_write_pointer] <= new_task;
   end
 
+  // Strengths of the head task
+  queued_task_t head_task;
+  task_t out_task;
+
+  assign head_task = task_queue[task_read_pointer];
+
+  always_comb begin
+    out_task.tidx_p = head_task.tidx_p;
+    out_task.tidx_q = head_task.tidx_q;
+    out_task.qp_q = head_task.qp_q;
+    out_task.qp_p = head_task.qp_p;
+    out_task.left_edge = head_task.left_edge;
+    out_task.q_y = head_task.q_y;
+    out_task.q_x = head_task.q_x;
+    for (int b = 0; b < 4; b++) begin
+      if (head_task.intra)
+        out_task.strength[3 * b +: 3] = 3'd4;
+      else if (head_task.coded[b])
+        out_task.strength[3 * b +: 3] = 3'd2;
+      else if (head_task.motion[b])
+        out_task.strength[3 * b +: 3] = 3'd1;
+      else
+        out_task.strength[3 * b +: 3] = 3'd0;
+    end
+  end
+
   assign task_valid = task_count != '0;
-  assign task_word = task_queue[task_read_pointer];
+  assign task_word = out_task;
 
   // Credits reserved at the arbiter cover every task in flight
   always_ff @(posedge bank_clk) begin
-    if (rst_n && flags_valid)
+    if (rst_n && compare_valid)
       assert (task_count != 3'(TASK_CREDITS));
   end
 

@@ -1,4 +1,4 @@
-// Round robin over the banks' task queues into the post-filter output register
+// Round robin over the banks' task queues into the post-filter output register and a spare entry
 module sch_task_merge
   import sch_pkg::*;
 #(
@@ -19,9 +19,10 @@ module sch_task_merge
   logic [BOUNDARY_BANKS-1:0] pick;
   logic [TASK_BITS-1:0] picked_task;
   logic [TASK_BITS-1:0] output_task;
+  logic [TASK_BITS-1:0] spare_task;
+  logic spare_valid;
+  logic take;
   logic output_free;
-
-  assign output_free = !task_valid || task_ready;
 
   // Lowest requesting bank at or above the mask, else lowest requesting bank
   always_comb begin
@@ -50,24 +51,39 @@ module sch_task_merge
     end
   end
 
-  assign bank_task_pop = pick & {BOUNDARY_BANKS{output_free}};
+  // A task is taken from a bank whenever the spare entry is free, so the pops and the credits
+  // they return never wait for task_ready, which arrives late in the cycle.
+  assign take = |bank_task_valid && !spare_valid;
+  assign bank_task_pop = pick & {BOUNDARY_BANKS{!spare_valid}};
+  assign output_free = !task_valid || task_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '0;
+    end else if (take) begin
+      for (int b = 0; b < BOUNDARY_BANKS; b++)
+        priority_mask[b] <= |(pick & BOUNDARY_BANKS'((1 << b) - 1));
+    end
+  end
+
+  // Output and spare entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       task_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else if (output_free) begin
-      task_valid <= |bank_task_valid;
-      if (|bank_task_valid) begin
-        for (int b = 0; b < BOUNDARY_BANKS; b++)
-          priority_mask[b] <= |(pick & BOUNDARY_BANKS'((1 << b) - 1));
-      end
+      task_valid <= spare_valid || take;
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_valid || take;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_free)
-      output_task <= picked_task;
+      output_task <= spare_valid ? spare_task : picked_task;
+    if (!spare_valid)
+      spare_task <= picked_task;
   end
 
   assign task_data = {(TASK_W - TASK_BITS)'(0), output_task};

@@ -77,7 +77,7 @@ module sch_window
       if (retire)
         base_seq <= base_seq + 1'b1;
       entry_count <= entry_count + 5'(open_accept) - 5'(retire);
-      set_open_ready <= (entry_count + 5'(open_accept) - 5'(retire)) != 5'(ENTRIES);
+      set_open_ready <= retire || !(entry_count == 5'(ENTRIES) || (entry_count == 5'(ENTRIES - 1) && open_accept));
     end
   end
 

@@ -1,9 +1,10 @@
 // Port queues and bank arbiters of the boundary store.
 // Each port writes its records into a four-entry queue whose entries carry admission bits,
 // recomputed every cycle from the window flags. A bank arbiter grants one admitted head that
-// targets its bank, pops it in the same cycle and passes it through an 8:1 multiplexer into the
-// bank input register. The arbiter also keeps the bank's task credits and runs the slot probe
-// that lets known writes through without a credit.
+// targets its bank, pops it in the same cycle and passes its slot fields through an 8:1 multiplexer
+// into the bank input register. The payload follows one cycle later from the popped entry, which
+// no push can reach before then. The arbiter also keeps the bank's task credits and runs the slot
+// probe that lets known writes through without a credit.
 module sch_xbar
   import sch_pkg::*;
 #(
@@ -23,7 +24,7 @@ module sch_xbar
   input  logic [15:0] entry_valid,
   input  logic [15:0] entry_open,
   input  logic [15:0] entry_admit,
-  // bank input registers
+  // bank input registers, the payload one cycle after the grant
   output logic [BOUNDARY_BANKS-1:0] bank_active,
   output logic [BOUNDARY_BANKS-1:0] grant_valid,
   output logic [BOUNDARY_BANKS-1:0] grant_drop,
@@ -50,7 +51,6 @@ module sch_xbar
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
 
   typedef struct packed {
-    logic [REC_W-1:0] payload;
     logic side;
     logic left_edge;
     logic [SEQ_W-1:0] set_seq;
@@ -92,6 +92,7 @@ module sch_xbar
 
   held_record_t incoming [CORES];
   held_record_t head [CORES];
+  logic [DEPTH-1:0][REC_W-1:0] queue_payload [CORES];
   logic [PTR_W-1:0] write_pointer [CORES];
   logic [PTR_W-1:0] read_pointer [CORES];
   logic [DEPTH-1:0] entry_full [CORES];
@@ -105,8 +106,8 @@ module sch_xbar
   for (genvar n = 0; n < CORES; n++) begin : g_queue
     logic queue_clk;
     held_record_t storage [DEPTH];
+    logic [DEPTH-1:0][REC_W-1:0] payload_storage;
 
-    assign incoming[n].payload = queue_entry[n].payload;
     assign incoming[n].side = queue_entry[n].side;
     assign incoming[n].left_edge = queue_entry[n].left_edge;
     assign incoming[n].set_seq = queue_entry[n].set_seq;
@@ -126,11 +127,14 @@ module sch_xbar
 
     always_ff @(posedge queue_clk) begin
       for (int k = 0; k < DEPTH; k++) begin
-        if (write_pointer[n] == PTR_W'(k))
+        if (write_pointer[n] == PTR_W'(k)) begin
           storage[k] <= incoming[n];
+          payload_storage[k] <= queue_entry[n].payload;
+        end
       end
     end
 
+    assign queue_payload[n] = payload_storage;
     assign head[n] = storage[read_pointer[n]];
     assign head_eligible[n] = entry_eligible[n][read_pointer[n]];
     assign head_drop[n] = entry_drop[n][read_pointer[n]];
@@ -221,6 +225,7 @@ module sch_xbar
     logic [CORES-1:0] known_write;
     logic reserve;
     held_record_t selected;
+    logic [CORES-1:0][DEPTH-1:0] payload_select;
 
     always_comb begin
       for (int n = 0; n < CORES; n++)
@@ -229,8 +234,9 @@ module sch_xbar
 
     assign bank_active[b] = |eligible;
 
-    // Arbitration
-    assign credit_available = credits != '0;
+    // Arbitration. A credit coming back this cycle may be spent at once. Both returns come from
+    // registers, so this adds a gate to the grant path and takes a cycle off the credit loop.
+    assign credit_available = credits != '0 || credit_release[b] || task_pop[b];
     assign request = eligible & ({CORES{credit_available}} | head_drop | known_write);
     assign grant[b] = round_robin(request, priority_mask);
 
@@ -253,7 +259,25 @@ module sch_xbar
     assign grant_valid[b] = |request;
     assign grant_drop[b] = |(grant[b] & head_drop);
     assign grant_reserved[b] = reserve;
-    assign grant_payload[b] = selected.payload;
+
+    // Payload of the entry popped last cycle
+    always_ff @(posedge clk) begin
+      for (int n = 0; n < CORES; n++) begin
+        for (int k = 0; k < DEPTH; k++)
+          payload_select[n][k] <= grant[b][n] && read_pointer[n] == PTR_W'(k);
+      end
+    end
+
+    always_comb begin
+      grant_payload[b] = '0;
+      for (int n = 0; n < CORES; n++) begin
+        for (int k = 0; k < DEPTH; k++) begin
+          if (payload_select[n][k])
+            grant_payload[b] = grant_payload[b] | queue_payload[n][k];
+        end
+      end
+    end
+
     assign grant_side[b] = selected.side;
     assign grant_left_edge[b] = selected.left_edge;
     assign grant_set_seq[b] = selected.set_seq;
@@ -274,15 +298,19 @@ module sch_xbar
         assert (credits <= 3'(TASK_CREDITS));
     end
 
-    // Slot probe: pick a head in cycle 1, the bank looks the slot up in cycle 2, and the answer
-    // may let that head through without a credit in cycle 3. Any grant of the picked head, or of
-    // another head for the same slot, in cycles 1 and 2 voids the answer.
+    // Slot probe: pick a head in cycle 1, the bank looks the slot up in cycles 2 and 3, and the
+    // answer may let that head through without a credit in cycle 4. Any grant of the picked head,
+    // or of another head for the same slot, in cycles 1 to 3 voids the answer.
     logic [CORES-1:0] probe_candidate;
     logic [CORES-1:0] probe_pick;
     logic [CORES-1:0] probe_mask;
     logic [CORES-1:0] probe_port;
+    logic [CORES-1:0] check_port;
     logic [CORES-1:0] answer_port;
-    logic [CORES-1:0] slot_match;
+    logic [ADDR_W-1:0] check_addr;
+    logic [CORES-1:0] probe_match;
+    logic [CORES-1:0] check_match;
+    logic check_valid;
     logic answer_valid;
     held_record_t probe_record;
 
@@ -301,12 +329,14 @@ module sch_xbar
       if (!rst_n) begin
         probe_mask <= '0;
         probe_valid[b] <= 1'b0;
+        check_valid <= 1'b0;
         answer_valid <= 1'b0;
       end else begin
         if (|probe_candidate)
           probe_mask <= mask_above(probe_pick);
         probe_valid[b] <= |probe_candidate && !(|(probe_pick & grant[b]));
-        answer_valid <= probe_valid[b] && !(|(slot_match & grant[b]));
+        check_valid <= probe_valid[b] && !(|(probe_match & grant[b]));
+        answer_valid <= check_valid && !(|(check_match & grant[b]));
       end
     end
 
@@ -315,12 +345,16 @@ module sch_xbar
       probe_addr[b] <= probe_record.addr;
       probe_side[b] <= probe_record.side;
       probe_gen[b] <= probe_record.set_seq[2];
-      answer_port <= probe_port;
+      check_port <= probe_port;
+      check_addr <= probe_addr[b];
+      answer_port <= check_port;
     end
 
     always_comb begin
-      for (int n = 0; n < CORES; n++)
-        slot_match[n] = head[n].addr == probe_addr[b];
+      for (int n = 0; n < CORES; n++) begin
+        probe_match[n] = head[n].addr == probe_addr[b];
+        check_match[n] = head[n].addr == check_addr;
+      end
     end
 
     assign known_write = answer_port & {CORES{answer_valid && !probe_pair[b]}};

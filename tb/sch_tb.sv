@@ -144,6 +144,7 @@ module sch_tb;
     bit repeat_left;
     int tail_lower;
     int tail_upper;
+    bit hold_last_lower;
   } plan_t;
 
   sch_model model = new();
@@ -211,6 +212,17 @@ module sch_tb;
   int window_count = 0;
   bit window_enable = 0;
 
+  // Event transfers and query answers, kept while log_links is set
+  typedef struct {
+    int core;
+    logic [31:0] data;
+    longint cycle;
+  } link_word_t;
+
+  bit log_links = 0;
+  link_word_t event_log [$];
+  link_word_t answer_log [$];
+
   // Reset tracking, in edges seen with the reset low
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
@@ -248,6 +260,7 @@ module sch_tb;
     evt_item_t done;
     bit upper_seen = 0;
     bit pause;
+    int last_lower = -1;
     if (!plan.skip_records) begin
       model.slice_records(g, plan.interleave, places);
 
@@ -263,8 +276,12 @@ module sch_tb;
         places = ordered;
       end
 
+      foreach (places[i])
+        if (places[i].kind == KIND_LOWER) last_lower = i;
+
       foreach (places[i]) begin
         pause = (i == 0 && plan.hold_start) || i == plan.pause_index ||
+                (plan.hold_last_lower && i == last_lower) ||
                 (places[i].kind == KIND_UPPER && !upper_seen && plan.hold_upper) ||
                 (places[i].kind == KIND_LEFT && plan.hold_left);
         queue_record(n, places[i].kind, places[i].pos, i == 0 ? 0 : plan.gap, pause);
@@ -314,6 +331,7 @@ module sch_tb;
       fail($sformatf("core %0d: event accepted during the core reset", n));
     if (evt_first_after_reset[n] < 0) evt_first_after_reset[n] = cycle;
     if (core_in_reset()) return;
+    if (log_links) event_log.push_back('{n, evt_data[n], cycle});
     model.event_in(n, evt_data[n], cycle);
   endfunction
 
@@ -456,6 +474,7 @@ module sch_tb;
       if (asg_valid_seen[n] && asg_ready[n]) assignment_taken(n);
       if (rsp_valid[n] && !core_in_reset()) begin
         activity_cycle = cycle;
+        if (log_links) answer_log.push_back('{n, rsp_data[n], cycle});
         model.response(n, rsp_data[n], cycle);
       end
     end
@@ -2185,6 +2204,328 @@ module sch_tb;
       check_registers("test mode after a core reset");
     endtask
 
+    // Late repeats
+
+    // One repeat offered at core n while the rest of the block is quiet. It
+    // must be dropped at the port with error bit 1 alone, leave OCCUPANCY as
+    // it was and bring no task.
+    task late_repeat(int n, int kind, int pos, string where);
+      logic [271:0] record = make_record(kind, pos, random_payload());
+      int duplicates = model.slices[model.core_slice[n]].duplicates;
+      inject_record(n, record);
+      expect_error(ERR_DUPLICATE, $sformatf("%s, core %0d kind %0d position %0d", where, n, kind, pos));
+      if (model.slices[model.core_slice[n]].duplicates != duplicates + 1)
+        fail($sformatf("%s: core %0d kind %0d position %0d was not a repeat in the model", where, n, kind, pos));
+    endtask
+
+    // Slice 0 fills columns 0 to 239 of row 0 and the slices after it are
+    // 480 long, so every edge of set i pairs with slice i + 1. Step i holds
+    // slice i + 1 before its last kind 0 record, which keeps set i open with
+    // every other edge paired, and repeats one record of each kind from both
+    // sides. The slot of a paired edge is empty, so the store would take a
+    // repeat that passed the port as a new half.
+    task test_late_repeats();
+      int counts[$];
+      int first;
+      int upper_core;
+      int lower_core;
+      int upper_pos;
+      int lower_pos;
+      string where;
+      plan_t plan;
+      reset_all();
+      counts.push_back(240);
+      for (int i = 0; i < 9; i++) counts.push_back(480);
+      counts.push_back(129600 - 240 - 9 * 480);
+      first = add_picture(counts, 8'h81);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plan.hold_last_lower = 1;
+      plan.hold_done = 1;
+      foreach (counts[i]) plans[first + i] = plan;
+
+      wait_assigned(first + CORES - 1, 5000, "late repeats");
+      wait_rec_held(core_of(first), 3000, "late repeats");
+      rec_hold[core_of(first)] = 0;
+
+      for (int i = 0; i < CORES; i++) begin
+        where = $sformatf("late repeats into set %0d", i);
+        wait_assigned(first + i + 1, 20000, where);
+        upper_core = core_of(first + i);
+        lower_core = core_of(first + i + 1);
+        if (upper_core != i || lower_core != (i + 1) % CORES)
+          fail($sformatf("%s: slices %0d and %0d went to cores %0d and %0d", where, i, i + 1, upper_core, lower_core));
+
+        // set i paired but for its last top edge
+        wait_rec_held(lower_core, 20000, where);
+        rec_hold[lower_core] = 0;
+        wait_rec_held(lower_core, 20000, where);
+        wait_evt_held(upper_core, 20000, where);
+        wait_quiet(64, 5000, where);
+        if (model.slices[first + i].set_closed ||
+            model.slices[first + i].set_paired != model.slices[first + i].set_expected - 1 ||
+            model.set_tasks_pending(first + i) != 0)
+          abort($sformatf("%s: %0d of %0d edges paired, %0d tasks pending, expected all but one sent",
+                          where, model.slices[first + i].set_paired, model.slices[first + i].set_expected,
+                          model.set_tasks_pending(first + i)));
+
+        // A kind 0 repeat at the last accepted position in even steps and
+        // below it in odd ones; the kind 1 repeat always lies below the
+        // unpaired last edge.
+        upper_pos = (53 * i + 17) % (model.slices[first + i].k - 1);
+        lower_pos = model.slices[first + i + 1].last_lower - (i % 2 == 0 ? 0 : 31 * i);
+        late_repeat(upper_core, KIND_UPPER, upper_pos, where);
+        late_repeat(upper_core, KIND_LEFT, 0, where);
+        late_repeat(lower_core, KIND_LOWER, lower_pos, where);
+        late_repeat(lower_core, KIND_RIGHT, 0, where);
+
+        // the last edge closes set i
+        rec_hold[lower_core] = 0;
+        evt_hold[upper_core] = 0;
+        wait_slice_done(first + i, 5000, where);
+      end
+
+      release_holds('1);
+      wait_released(1, 60000, "late repeats");
+      wait_quiet(64, 3000, "late repeats end");
+      check_registers("late repeats end");
+    endtask
+
+    // Set tracking
+
+    // Each round puts eight 60-macroblock slices in one row and a full row
+    // slice L under them, so the tracker of L's port steps back eight slices
+    // for L's first kind 0 record and then forward through slice numbers that
+    // cross a multiple of eight. The eight short slices hold their done events
+    // on cores 0 to 7 until only the target core's is let go, so L goes to the
+    // target core. Two pictures of four rounds give every core one L.
+    task test_set_tracking();
+      int counts[$];
+      int first[2];
+      int base;
+      int short_first;
+      int long_slice;
+      int target;
+      string where;
+      plan_t plan;
+      reset_all();
+
+      // pictures, with the parser held before each round
+      for (int p = 0; p < 2; p++) begin
+        counts = '{480};
+        for (int j = 0; j < 4; j++) begin
+          for (int i = 0; i < CORES; i++) counts.push_back(60);
+          counts.push_back(480);
+        end
+        counts.push_back(129600 - 9 * 480);
+        base = desc_items.size();
+        first[p] = add_picture(counts, 8'(8'h90 + p));
+        plan = plan_default();
+        plan.hold_done = 1;
+        for (int j = 0; j < 4; j++) begin
+          desc_items[base + 1 + 9 * j].pause = 1;
+          for (int i = 0; i < CORES; i++) plans[first[p] + 1 + 9 * j + i] = plan;
+        end
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        for (int j = 0; j < 4; j++) begin
+          target = 4 * p + j;
+          short_first = first[p] + 1 + 9 * j;
+          long_slice = short_first + CORES;
+          where = $sformatf("set tracking, picture %0d round %0d", p, j);
+
+          // every earlier slice finished and every core idle
+          while (!desc_hold) begin
+            @(tick);
+            if (model.slices.size() > short_first) abort($sformatf("%s: parser not held", where));
+          end
+          for (int g = 0; g < short_first; g++) wait_slice_done(g, 60000, where);
+          wait_quiet(64, 5000, where);
+          wait_cycles(IDLE_MARGIN);
+          desc_hold = 0;
+
+          // the short slices in core order, then L on the target core
+          wait_assigned(short_first + CORES - 1, 5000, where);
+          for (int i = 0; i < CORES; i++) begin
+            if (core_of(short_first + i) != i)
+              fail($sformatf("%s: short slice %0d went to core %0d", where, i, core_of(short_first + i)));
+            wait_evt_held(i, 5000, where);
+          end
+          evt_hold[target] = 0;
+          wait_assigned(long_slice, 5000, where);
+          if (core_of(long_slice) != target)
+            fail($sformatf("%s: the full row slice went to core %0d, expected %0d", where, core_of(long_slice), target));
+          evt_hold = '0;
+          wait_slice_done(long_slice, 20000, where);
+        end
+        wait_released(p + 1, 60000, $sformatf("set tracking, picture %0d", p));
+      end
+      wait_quiet(64, 3000, "set tracking end");
+      check_registers("set tracking end");
+    endtask
+
+    // Map words
+
+    // Lets the held events of the given cores go in the same cycle, once
+    // their update queues and the map have drained
+    task release_together(bit [CORES-1:0] cores, string where);
+      longint start = cycle;
+      while ((evt_hold & cores) != cores) begin
+        @(tick);
+        if (cycle - start > 2000) abort($sformatf("%s: events did not reach their sync point", where));
+      end
+      wait_cycles(16);
+      evt_hold = evt_hold & ~cores;
+    endtask
+
+    // Queries of the four entries that a completion of (x, y) sets, from core n
+    task query_targets(int n, int x, int y);
+      int dx[4] = '{1, -1, 0, 1};
+      int dy[4] = '{0, 1, 1, 1};
+      for (int t = 0; t < 4; t++)
+        if (x + dx[t] >= 0 && x + dx[t] < COLUMNS && y + dy[t] < ROWS)
+          push_event(n, EVT_QUERY, x + dx[t], y + dy[t], 2);
+    endtask
+
+    // Slice n + 1 starts at column 32 w + 16 of row 2 n + 1, so cores n and
+    // n + 1 complete (32 w + j, y) and (32 w + 16 + j, y) side by side. These
+    // send their updates to the same banks in the same order, and the entries
+    // of each bank lie in one map word. Core n + 1 follows core n by 0 to 3
+    // cycles, so at every bank the two updates meet, come back to back, or
+    // come with the first one's write-back between them. In the second pass
+    // core n completes its macroblocks again, whose bits are all set, while
+    // core n + 1 completes the row below. Afterwards every entry is queried.
+    task map_word_pairs(int groups[CORES - 1]);
+      string where;
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int n = 0; n < CORES - 1; n++) begin
+          int x = 32 * groups[n];
+          int y = 2 * n + 1;
+          where = $sformatf("map words, pass %0d, cores %0d and %0d", pass, n, n + 1);
+          for (int j = 0; j < 16; j++) begin
+            push_event(n, EVT_COMPLETE, x + j, y, 0, 1);
+            push_event(n + 1, EVT_COMPLETE, x + 16 + j, y + pass, (j + n + pass) % 4, 1);
+            release_together(core_mask(n) | core_mask(n + 1), where);
+          end
+          wait_quiet(32, 3000, where);
+        end
+        wait_cycles(64);
+        for (int n = 0; n < CORES - 1; n++) begin
+          int x = 32 * groups[n];
+          int y = 2 * n + 1;
+          for (int j = 0; j < 16; j++) begin
+            query_targets(n, x + j, y);
+            query_targets(n + 1, x + 16 + j, y + pass);
+          end
+        end
+        wait_quiet(32, 10000, $sformatf("map words, queries after pass %0d", pass));
+      end
+    endtask
+
+    // A query that reaches its bank in the cycle between an update's read and
+    // its write-back must take the pending value. Core 7 completes (x, y) and
+    // core 6 asks for (x, y + 1) 2 cycles before to 10 cycles after it, one
+    // trial each. The completion sends one update to the queried bank, and
+    // the bank takes no request in that update's write-back cycle, so the
+    // query that arrives then is answered after more than 6 cycles. That
+    // names the write-back cycle: the query one cycle earlier was granted
+    // between read and write-back and must see the upper bit, and one
+    // arriving two cycles earlier met the update and must not.
+    task map_pending_query();
+      string where;
+      for (int b = 0; b < MAP_BANKS; b++) begin
+        int y = 20 + 2 * b;
+        int offsets[$];
+        int latencies[$];
+        bit seen[$];
+        int write_back;
+        int delayed = 0;
+        bit between = 0;
+        where = $sformatf("map pending query, bank %0d", b);
+        for (int t = 0; t < 13; t++) begin
+          int d = t - 2;
+          int x = b + 16 * t;
+          longint completed = -1;
+          longint asked = -1;
+          longint answered = -1;
+          logic [31:0] answer = '0;
+          event_log.delete();
+          answer_log.delete();
+          log_links = 1;
+          push_event(7, EVT_COMPLETE, x, y, d < 0 ? -d : 0, 1);
+          push_event(6, EVT_QUERY, x, y + 1, d > 0 ? d : 0, 1);
+          release_together(8'hc0, where);
+          wait_quiet(24, 2000, where);
+          log_links = 0;
+          foreach (event_log[i]) begin
+            if (event_log[i].core == 7) completed = event_log[i].cycle;
+            if (event_log[i].core == 6) asked = event_log[i].cycle;
+          end
+          foreach (answer_log[i])
+            if (answer_log[i].core == 6) begin
+              answered = answer_log[i].cycle;
+              answer = answer_log[i].data;
+            end
+          if (completed < 0 || asked < 0 || answered < 0) begin
+            fail($sformatf("%s: trial at (%0d,%0d) lost its completion, query or answer", where, x, y));
+            continue;
+          end
+          offsets.push_back(int'(asked - completed));
+          latencies.push_back(int'(answered - asked) + 1);
+          seen.push_back(answer[20]);
+        end
+
+        foreach (latencies[i])
+          if (latencies[i] > QUERY_LATENCY) begin
+            delayed++;
+            write_back = offsets[i];
+          end
+        if (delayed != 1) begin
+          fail($sformatf("%s: %0d queries delayed at offsets %p, latencies %p; expected one, in the write-back cycle",
+                         where, delayed, offsets, latencies));
+          continue;
+        end
+        foreach (offsets[i]) begin
+          if (offsets[i] == write_back - 1) between = 1;
+          if (offsets[i] >= write_back - 1 && !seen[i])
+            fail($sformatf("%s: query %0d cycles after the completion, whose write-back delays the query at %0d, missed the upper bit",
+                           where, offsets[i], write_back));
+          if (offsets[i] <= write_back - 2 && seen[i])
+            fail($sformatf("%s: query %0d cycles after the completion, whose write-back delays the query at %0d, saw the upper bit",
+                           where, offsets[i], write_back));
+        end
+        if (!between) fail($sformatf("%s: no query arrived between read and write-back, offsets %p", where, offsets));
+      end
+    endtask
+
+    task test_map_words();
+      int groups[CORES - 1] = '{1, 4, 7, 10, 13, 1, 4};
+      int counts[$];
+      int start = 0;
+      int first;
+      plan_t plan;
+      reset_all();
+      for (int n = 0; n < CORES - 1; n++) begin
+        int next = COLUMNS * (2 * n + 1) + 32 * groups[n] + 16;
+        counts.push_back(next - start);
+        start = next;
+      end
+      counts.push_back(MACROBLOCKS - start);
+      first = add_picture(counts, 8'ha1);
+      plan = plan_default();
+      plan.skip_records = 1;
+      plan.skip_done = 1;
+      foreach (counts[i]) plans[first + i] = plan;
+      wait_assigned(first + CORES - 1, 3000, "map words");
+      for (int n = 0; n < CORES; n++)
+        if (core_of(first + n) != n) fail($sformatf("map words: slice %0d went to core %0d", n, core_of(first + n)));
+      wait_quiet(64, 3000, "map words before the pairs");
+      map_word_pairs(groups);
+      map_pending_query();
+      check_registers("map words end");
+    endtask
+
   endclass
 
   // Watchdog and run selection
@@ -2240,6 +2581,9 @@ module sch_tb;
         runs.interface_assignment_stalls();
         runs.interface_descriptor_limit();
       end
+      "late_repeats": runs.test_late_repeats();
+      "set_tracking": runs.test_set_tracking();
+      "map_words": runs.test_map_words();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     runs.finish_run();

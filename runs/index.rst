@@ -49,3 +49,24 @@ means the stage did not produce the figure.
      - -
      - 28,474
      - placement.rst
+   * - ports, map and dispatcher paths off the cycle edges
+     - d7be711
+     - placement
+     - +27 (store work in the tree)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - placement.rst
+   * - store closed at two banks, all units committed
+     - 1862cfb
+     - placement
+     - +37.0 (func), +27.2 (capture)
+     - 0
+     - -
+     - -
+     - -
+     - 30,800
+     - placement.rst
+

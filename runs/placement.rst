@@ -63,6 +63,65 @@ The map address moves into the pin register stage, the dispatcher registers
 its finished assignment word, and each link's first register takes its pin
 directly.
 
+Run 4: ports, map and dispatcher (commits ebc5637, d7be711)
+-----------------------------------------------------------
+
+The port now computes a query's map word from the event pins ahead of its
+pin register; to make that fit, a group of 16 rows of a map bank takes 15
+words, so the word is a five-bit difference. A query that loses its bank's
+arbitration waits in a hold register beside the banks, so the arbiters are
+off the ready path back to the port. The dispatcher registers the finished
+assignment word and its pick of port, and the ports capture it plainly.
+Records and events enter plain pin registers, with the two-entry buffers
+behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - func WNS (ps)
+     - TNS, both modes (ps)
+   * - before (run 3)
+     - -139.6
+     - -48,943
+   * - ebc5637
+     - -91.8
+     - -6,316
+   * - d7be711
+     - +37.0
+     - 0
+
+Run 5: the store at two banks (commit 1862cfb)
+----------------------------------------------
+
+The slot state is read in two registered levels (a lane of 32 slots by the
+low address bits, then the lane), with the pending update forwarded at both
+levels, and the probe uses the same two levels. The payload leaves the
+queue one cycle after the grant, so only the slot fields pass the 8:1
+grant multiplexer. Strength stage 1 registers the macro read data, and the
+motion test of stage 2 needs no subtraction. The merge has a spare entry,
+so only its output register waits for ``pf_task_ready``.
+
+The placement of 1862cfb, with every unit committed, is the reference for
+this stage (``make place`` in a clean build):
+
+.. code-block:: text
+
+   synthesis   162,070 cells, 42,508 flops
+   floorplan   cells 28,164 um2, macros 45,538 um2, utilisation 59.0%
+   placement   200,165 cells, 30,800 um2, utilisation 61.1%
+               SLVT 20,854 cells (10.4%)
+   func        worst setup slack 36.99 ps
+   capture     worst setup slack 27.21 ps
+   both        wns max 0.00, tns max 0.00
+   scan        16 chains of 2,656 or 2,657 flops, traced in the DEF
+   equivalence placed netlist against the RTL: EQUIVALENT
+
+The pipeline registers added on the way (ports, map hold, store lookup
+stage) took the flops from 37,118 at the first synthesis to 42,508, so the
+floorplan, still sized by the first synthesis, now starts at 59% in place
+of 55%. The outline is fixed at RTL freeze, which will size it again.
+
 What was not checked
 --------------------
 

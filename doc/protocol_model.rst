@@ -428,6 +428,17 @@ resets or record checks (error bits 0, 3 and 4). Cores are two, so the
 cases that need many cores in flight at once, such as the 20-slice row
 above, are argued at full size rather than checked.
 
+The bank model follows the pipeline as it stood when the models were
+checked: the slot stage reads the slot state in one cycle, so two granted
+records at most are not yet in the state. To close timing at two banks the
+RTL later split the slot lookup and the probe into two registered levels,
+with the pending update forwarded at both. Three granted records can then
+be in flight ahead of the state, and a returned task credit can be spent in
+the cycle it returns. The bank model has not been run again on that
+arrangement; the top-level testbench's runs (``review``, ``review2``) and
+the store's assertions (no task into a full queue, no pair without a
+reserved credit) cover it by simulation only.
+
 Running
 -------
 

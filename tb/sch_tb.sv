@@ -2499,6 +2499,23 @@ module sch_tb;
       end
     endtask
 
+    // Every entry position of a map word at every bank, read once with all
+    // four bits set and once with none. Core 7 completes columns 31 to 64 of
+    // rows 63 to 79, so every entry of columns 32 to 63 in rows 64 to 79 has
+    // all its neighbours reconstructed, while rows 96 to 111 stay untouched.
+    task map_scan();
+      for (int y = 63; y < 80; y++)
+        for (int x = 31; x <= 64; x++)
+          push_event(7, EVT_COMPLETE, x, y);
+      wait_quiet(64, 20000, "map scan completions");
+      for (int y = 64; y < 80; y++)
+        for (int x = 32; x < 64; x++) begin
+          push_event((x + y) % CORES, EVT_QUERY, x, y, 1);
+          push_event((x + y + 1) % CORES, EVT_QUERY, x + 64, y + 32, 1);
+        end
+      wait_quiet(64, 20000, "map scan queries");
+    endtask
+
     task test_map_words();
       int groups[CORES - 1] = '{1, 4, 7, 10, 13, 1, 4};
       int counts[$];
@@ -2523,6 +2540,7 @@ module sch_tb;
       wait_quiet(64, 3000, "map words before the pairs");
       map_word_pairs(groups);
       map_pending_query();
+      map_scan();
       check_registers("map words end");
     endtask
 

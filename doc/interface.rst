@@ -414,9 +414,13 @@ Query answer (``core<n>_rsp_data``)
    * - 31:26
      - zero
 
-The answer comes exactly 6 cycles after the query is captured in the pin
-register when no other request meets it at the map bank, and later under
-contention. A query always sees every completion whose event was captured
+The answer comes exactly 6 cycles after the query's transfer on
+``core<n>_evt`` (``rsp_valid`` is high in the sixth cycle after the transfer
+cycle) when no other request meets it at the map bank, and later under
+contention. A core's own completions count as contention in one case: the
+port holds one waiting completion aside and lets a later query pass it, but
+a second completion that must wait stays in the event buffer, and the events
+behind it wait with it. A query always sees every completion whose event was captured
 before it on any port and has reached the bank first; a query and a
 completion that reach one map word in the same cycle are served query first,
 and the query does not see that completion. A neighbour outside the picture

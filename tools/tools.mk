@@ -17,5 +17,9 @@ equivalence = CELL_VT="LVT RVT SLVT" BOUNDARY_BANKS=$(BOUNDARY_BANKS) THREADS=$(
 # simulation of the bench: $(call simulate,FILE_LIST,PLUSARGS)
 simulate = poppy sim -f $(1) --top sch_tb --seed 1 $(2)
 
+# four-state simulation with the kit's cell models, timing checks off:
+# $(call simulate_cells,FILE_LIST,CELL_FILES,TOP,PLUSARGS)
+simulate_cells = poppy sim -f $(1) $(addprefix -v ,$(2)) -nospecify --threads 4 --top $(3) --seed 1 $(4)
+
 # versions, for the run records
 tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version

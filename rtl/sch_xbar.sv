@@ -49,6 +49,8 @@ module sch_xbar
 
   localparam int DEPTH = QUEUE_DEPTH;
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
+  localparam int PAYLOAD_SLICE_W = 32;
+  localparam int PAYLOAD_SLICES = REC_W / PAYLOAD_SLICE_W;
 
   typedef struct packed {
     logic side;
@@ -225,7 +227,7 @@ module sch_xbar
     logic [CORES-1:0] known_write;
     logic reserve;
     held_record_t selected;
-    logic [CORES-1:0][DEPTH-1:0] payload_select;
+    logic [PAYLOAD_SLICES-1:0][CORES-1:0][DEPTH-1:0] payload_select;
 
     always_comb begin
       for (int n = 0; n < CORES; n++)
@@ -261,19 +263,25 @@ module sch_xbar
     assign grant_reserved[b] = reserve;
 
     // Payload of the entry popped last cycle
+    // The one-hot select is held once for each 32-bit slice of the payload. A single
+    // copy drove 256 gates spread over the queues and missed the clock by 97 ps at placement.
     always_ff @(posedge clk) begin
-      for (int n = 0; n < CORES; n++) begin
-        for (int k = 0; k < DEPTH; k++)
-          payload_select[n][k] <= grant[b][n] && read_pointer[n] == PTR_W'(k);
+      for (int s = 0; s < PAYLOAD_SLICES; s++) begin
+        for (int n = 0; n < CORES; n++) begin
+          for (int k = 0; k < DEPTH; k++)
+            payload_select[s][n][k] <= grant[b][n] && read_pointer[n] == PTR_W'(k);
+        end
       end
     end
 
     always_comb begin
       grant_payload[b] = '0;
-      for (int n = 0; n < CORES; n++) begin
-        for (int k = 0; k < DEPTH; k++) begin
-          if (payload_select[n][k])
-            grant_payload[b] = grant_payload[b] | queue_payload[n][k];
+      for (int s = 0; s < PAYLOAD_SLICES; s++) begin
+        for (int n = 0; n < CORES; n++) begin
+          for (int k = 0; k < DEPTH; k++) begin
+            if (payload_select[s][n][k])
+              grant_payload[b][s*PAYLOAD_SLICE_W +: PAYLOAD_SLICE_W] = grant_payload[b][s*PAYLOAD_SLICE_W +: PAYLOAD_SLICE_W] | queue_payload[n][k][s*PAYLOAD_SLICE_W +: PAYLOAD_SLICE_W];
+          end
         end
       end
     end

@@ -107,10 +107,13 @@ $(BUILD)/equiv_place/passed: $(BUILD)/3_place.v
 	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv_place,$(RTL))
 	touch $@
 
-# floorplan rules: the failing cases first, then the placed layout
+# floorplan and layout rules: the failing cases first, then the placed layout and the routed one once it exists
+ROUTED_DEF ?= $(BUILD)/6_final.def
 check: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 	python3 scripts/check_floorplan.py --stage place $(BUILD)/3_place.def
+	@if [ -f $(ROUTED_DEF) ]; then python3 scripts/check_floorplan.py --stage route $(ROUTED_DEF); \
+	else echo "check: no $(ROUTED_DEF), so the route stage is not checked"; fi
 
 model:
 	$(MAKE) -C model model

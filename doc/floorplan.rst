@@ -264,10 +264,12 @@ over the macros, since single cells are too small to show at 1200 pixels.
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads a floorplan or placement DEF, the
-settings in ``flow/setup.tcl`` and the platform's LEF sizes, and fails on
-any of these. Given a placement, it also reads ``2_floorplan.def`` beside
-it for the utilisation band.
+``scripts/check_floorplan.py`` reads a floorplan, placement or routed DEF,
+the settings in ``flow/setup.tcl`` and the platform's LEF, and fails on
+any of these. Given a placement or a routed layout, it also reads
+``2_floorplan.def`` beside it for the utilisation band. The stage follows
+from the file name (``2_*`` floorplan, ``5_*`` and ``6_*`` routed, else
+placement) unless ``--stage`` names it.
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +279,21 @@ it for the utilisation band.
    * - utilisation
      - cells and macros over the core lie within 53% to 60% at the
        floorplan (55% from synthesis plus the scan flops) and at most 70%
-       after placement
+       after placement and routing, taps, fillers and decaps left out
    * - keepout
-     - no cell overlaps the keep-out, and no wire on M1 to M4 enters it
+     - no cell overlaps the keep-out, and no wire or via shape on M1 to M4
+       enters it, power grid included
    * - pins
      - every signal pin lies on its edge as in the pin table
    * - layers
-     - the top signal layer is M7, and no pin or signal wire is above it
+     - the top signal layer is M7, no pin, signal wire or signal via
+       reaches above it, and every via is defined in the LEF or the DEF
+   * - routing
+     - in a routed layout, signal nets have wires
+   * - slvt
+     - after placement and routing, at most 25% of the standard cells are
+       SLVT, counted from the DEF's components without taps, fillers and
+       decaps
    * - macros
      - every macro is R0 or MY, and the 14 um in front of its pins hold no
        other macro and stay inside the core
@@ -295,8 +305,14 @@ it for the utilisation band.
        mean
 
 Macro positions are snapped to sites, so a channel is allowed to come out
-0.11 um short. The cases in ``tests/cases/floorplan/`` are small layouts
-with their own settings: ``good`` must pass, and each ``bad_RULE_*`` case
-must fail on that rule. ``check_floorplan.py --self-test
-tests/cases/floorplan`` runs them and fails if any case comes out
-otherwise.
+0.11 um short. Every wire, via and patch of the nets and special nets is
+read as its metal shapes: a wire is as wide as its layer's LEF width, or
+its own width on a special net, and a via covers the metal of its LEF or
+DEF definition.
+
+The cases in ``tests/cases/floorplan/`` are small layouts with their own
+settings: ``good`` must pass, and each ``bad_RULE_*`` case must fail on
+that rule. A case with ``route`` in its name is checked as a routed
+layout, with ``good.def`` as its floorplan. ``check_floorplan.py
+--self-test tests/cases/floorplan`` runs them and fails if any case comes
+out otherwise.

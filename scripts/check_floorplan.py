@@ -16,6 +16,9 @@ SIDES = [
 ]
 LOW_LAYERS = {"M1", "M2", "M3", "M4"}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+SLVT_SHARE_LIMIT = 0.25
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
 
 def read_settings(path):
@@ -52,9 +55,193 @@ def read_lef_sizes(platform_dir):
     return sizes, site
 
 
+def read_lef_routing(platform_dir):
+    """Default width of each metal layer and the metal shapes of each fixed via, from the technology LEF."""
+    widths = {}
+    vias = {}
+    for path in glob.glob(os.path.join(platform_dir, "lef", "*tech*.lef")):
+        layer = None
+        via = None
+        via_layer = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and via is None and len(words) >= 2:
+                layer = words[1]
+            elif words[0] == "WIDTH" and layer in SIGNAL_LAYERS and layer not in widths and len(words) >= 2:
+                widths[layer] = float(words[1])
+            elif words[0] == "VIA" and len(words) >= 2:
+                via = words[1]
+                vias[via] = []
+            elif via is not None and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via is not None and words[0] == "RECT" and via_layer in SIGNAL_LAYERS:
+                vias[via].append((via_layer, tuple(float(v) for v in words[1:5])))
+            elif words[0] == "END" and len(words) >= 2 and words[1] in (layer, via):
+                layer = via = via_layer = None
+    return widths, vias
+
+
+def read_def_vias(text, scale):
+    """Metal shapes of the vias that the DEF defines, fixed (RECT) or generated from a via rule."""
+    vias = {}
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        shapes = []
+        fields = {}
+        for match in re.finditer(r"\+\s+(\w+)((?:\s+[^+\s]+)*)", entry):
+            key, values = match.group(1), match.group(2).replace("(", " ").replace(")", " ").split()
+            if key == "RECT" and values[0] in SIGNAL_LAYERS:
+                numbers = [float(v) / scale for v in values[1:5]]
+                shapes.append((values[0], (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+                                           max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))))
+            elif key == "POLYGON" and values[0] in SIGNAL_LAYERS:
+                numbers = [float(v) / scale for v in values[1:]]
+                shapes.append((values[0], (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))))
+            else:
+                fields[key] = values
+        if "LAYERS" in fields:
+            cut_x, cut_y = (float(v) / scale for v in fields["CUTSIZE"])
+            space_x, space_y = (float(v) / scale for v in fields.get("CUTSPACING", ["0", "0"]))
+            rows, columns = (int(v) for v in fields.get("ROWCOL", ["1", "1"]))
+            enclosure = [float(v) / scale for v in fields.get("ENCLOSURE", ["0"] * 4)]
+            origin = [float(v) / scale for v in fields.get("ORIGIN", ["0", "0"])]
+            offset = [float(v) / scale for v in fields.get("OFFSET", ["0"] * 4)]
+            half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+            half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+            bottom, _, top = fields["LAYERS"][:3]
+            for layer, (enclose_x, enclose_y), (shift_x, shift_y) in (
+                    (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+                x = origin[0] + shift_x
+                y = origin[1] + shift_y
+                shapes.append((layer, (x - half_x - enclose_x, y - half_y - enclose_y,
+                                       x + half_x + enclose_x, y + half_y + enclose_y)))
+        vias[words[1]] = shapes
+    return vias
+
+
+def routed_shapes(path, scale, widths, vias):
+    """Yields (section, net, layer, box) for every metal shape routed in NETS and SPECIALNETS.
+
+    A via that neither the LEF nor the DEF defines comes out with layer None.
+    """
+    section = None
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            if section is None:
+                match = re.match(r"(SPECIALNETS|NETS)\s+\d+\s*;", line)
+                if match:
+                    section = match.group(1)
+                continue
+            if line.startswith("END " + section):
+                section = None
+                statement = []
+                continue
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                tokens = " ".join(statement).split()
+                statement = []
+                if len(tokens) > 1 and tokens[0] == "-":
+                    yield from _wire_shapes(section, tokens, scale, widths, vias)
+
+
+def _wire_shapes(section, tokens, scale, widths, vias):
+    net = tokens[1].replace("\\", "")
+    special = section == "SPECIALNETS"
+    count = len(tokens)
+    index = 2
+    while index < count:
+        token = tokens[index]
+        index += 1
+        if token == "+" and index < count and tokens[index] in ("RECT", "POLYGON") and special:
+            layer = tokens[index + 1]
+            index += 2
+            numbers = []
+            while index < count and tokens[index] not in ("+", ";"):
+                if tokens[index] not in ("(", ")"):
+                    numbers.append(float(tokens[index]) / scale)
+                index += 1
+            yield section, net, layer, (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            continue
+        if not (token == "NEW" or token == "+" and index < count and tokens[index] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")):
+            continue
+        if token == "+":
+            index += 1
+        layer = tokens[index]
+        index += 1
+        half = widths.get(layer, 0.0) / 2
+        extension = half
+        if special and index < count and re.match(r"-?\d+$", tokens[index]):
+            half = float(tokens[index]) / scale / 2
+            extension = 0.0
+            index += 1
+        last = None
+        while index < count and tokens[index] not in ("NEW", ";"):
+            token = tokens[index]
+            if token == "+":
+                # Attributes of a special wire come before its points
+                if index + 1 < count and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                    index += 3
+                    continue
+                break
+            if token in ("(", "VIRTUAL"):
+                start = index + 1 if token == "(" else index + 2
+                close = tokens.index(")", start)
+                x, y = tokens[start:start + 2]
+                point = (last[0] if x == "*" else float(x) / scale, last[1] if y == "*" else float(y) / scale)
+                if last is not None and token == "(":
+                    yield section, net, layer, _segment(last, point, half, extension)
+                last = point
+                index = close + 1
+            elif token == "RECT":
+                close = tokens.index(")", index + 2)
+                dx1, dy1, dx2, dy2 = (float(v) / scale for v in tokens[index + 2:close])
+                yield section, net, layer, (last[0] + min(dx1, dx2), last[1] + min(dy1, dy2),
+                                            last[0] + max(dx1, dx2), last[1] + max(dy1, dy2))
+                index = close + 1
+            elif token in ("MASK", "TAPERRULE", "STYLE"):
+                index += 2
+            elif token == "TAPER":
+                index += 1
+            else:
+                index += 1
+                if index < count and tokens[index] in ORIENTS:
+                    index += 1
+                repeat_x = repeat_y = 1
+                step_x = step_y = 0.0
+                if index < count and tokens[index] == "DO":
+                    repeat_x, repeat_y = int(tokens[index + 1]), int(tokens[index + 3])
+                    step_x, step_y = float(tokens[index + 5]) / scale, float(tokens[index + 6]) / scale
+                    index += 7
+                shapes = vias.get(token)
+                if shapes is None or last is None:
+                    yield section, net, None, token
+                    continue
+                for via_layer, box in shapes:
+                    yield section, net, via_layer, (last[0] + box[0], last[1] + box[1],
+                                                    last[0] + box[2] + (repeat_x - 1) * step_x,
+                                                    last[1] + box[3] + (repeat_y - 1) * step_y)
+                # Routing goes on from the via's other metal layer
+                metals = sorted({via_layer for via_layer, _ in shapes})
+                if layer in metals and len(metals) == 2:
+                    layer = metals[1 - metals.index(layer)]
+                    half = extension = widths.get(layer, 0.0) / 2
+
+
+def _segment(start, end, half, extension):
+    if start[1] == end[1]:
+        return (min(start[0], end[0]) - extension, start[1] - half, max(start[0], end[0]) + extension, start[1] + half)
+    return (start[0] - half, min(start[1], end[1]) - extension, start[0] + half, max(start[1], end[1]) + extension)
+
+
 def read_def(path):
     text = open(path).read()
-    design = {"components": [], "pins": [], "wires": [], "rows": []}
+    design = {"components": [], "pins": [], "rows": []}
     design["units"] = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     scale = design["units"]
     points = re.search(r"DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text).group(1)
@@ -99,21 +286,7 @@ def read_def(path):
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
                 design["nets"][head.group(1)] = [(a.replace("\\", ""), b) for a, b in pins]
 
-    for section_name in ("NETS", "SPECIALNETS"):
-        section = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (section_name, section_name), text, re.M | re.S)
-        if not section:
-            continue
-        for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d|Pad)\s+(?:(\d+)\s+)?((?:\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)\s*)+)", section.group(1)):
-            layer, width, chain = match.groups()
-            last = None
-            for px, py in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", chain):
-                x = last[0] if px == "*" else float(px) / scale
-                y = last[1] if py == "*" else float(py) / scale
-                if last is not None:
-                    half = float(width) / scale / 2 if width else 0.0
-                    design["wires"].append((section_name, layer, min(last[0], x) - half, min(last[1], y) - half,
-                                            max(last[0], x) + half, max(last[1], y) + half))
-                last = (x, y)
+    design["vias"] = read_def_vias(text, scale)
     return design
 
 
@@ -190,7 +363,7 @@ def utilisation_of(design, sizes, core_area):
         area = sizes[master][0] * sizes[master][1]
         if master.startswith("fakeram"):
             macro_area += area
-        elif not master.startswith("TAPCELL"):
+        elif not master.startswith(PHYSICAL_ONLY):
             cell_area += area
     return cell_area, macro_area, (cell_area + macro_area) / core_area
 
@@ -216,12 +389,12 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
     for component in design["components"]:
         if component[1] not in sizes:
             fail("lef", "%s: no LEF size for %s" % (component[0], component[1]))
-        elif component[2] is None and stage == "place":
+        elif component[2] is None and stage != "floorplan":
             fail("placement", "%s is not placed" % component[0])
     macro_masters = {c[1] for c in design["components"] if c[1].startswith("fakeram")}
     floorplans = [("floorplan", design)]
-    if stage == "place":
-        floorplans = [("place", design)]
+    if stage != "floorplan":
+        floorplans = [(stage, design)]
         if floorplan_path and os.path.exists(floorplan_path):
             floorplans.append(("floorplan", read_def(floorplan_path)))
         else:
@@ -246,9 +419,6 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
     for component in design["components"]:
         if component[2] is not None and component[1] in sizes and overlaps(component_box(component, sizes), keepout):
             fail("keepout", "%s (%s) lies in the keep-out" % (component[0], component[1]))
-    for section_name, layer, *box in design["wires"]:
-        if layer in LOW_LAYERS and overlaps(box, keepout):
-            fail("keepout", "%s wire on %s at (%.2f %.2f) in the keep-out" % (section_name, layer, box[0], box[1]))
 
     # Pins
     die = design["die"]
@@ -272,10 +442,49 @@ def check(def_path, settings_path, platform_dir, stage, chains_path, floorplan_p
             fail("pins", "%s is on the %s edge, not the %s" % (pin["name"], side, wanted[0]))
         if pin["layer"] and SIGNAL_LAYERS.index(pin["layer"]) > top_index:
             fail("layers", "%s is on %s, above %s" % (pin["name"], pin["layer"], top_layer))
-    for section_name, layer, *box in design["wires"]:
-        if section_name == "NETS" and SIGNAL_LAYERS.index(layer) > top_index:
-            fail("layers", "signal wire on %s at (%.2f %.2f)" % (layer, box[0], box[1]))
-            break
+
+    # Wires and vias
+    # A routed DEF holds millions of wires, so they are streamed, not held.
+    widths, lef_vias = read_lef_routing(platform_dir)
+    vias = dict(lef_vias, **design["vias"])
+    signal_shapes = 0
+    unknown_vias = set()
+    high = []
+    low = []
+    for section_name, net, layer, box in routed_shapes(def_path, design["units"], widths, vias):
+        if layer is None:
+            unknown_vias.add(box)
+            continue
+        if section_name == "NETS":
+            signal_shapes += 1
+            if layer not in SIGNAL_LAYERS or SIGNAL_LAYERS.index(layer) > top_index:
+                high.append((net, layer, box))
+        if layer in LOW_LAYERS and overlaps(box, keepout):
+            low.append((section_name, net, layer, box))
+    notes.append("wires: %d signal shapes, %d above %s, %d shapes on M1 to M4 in the keep-out"
+                 % (signal_shapes, len(high), top_layer, len(low)))
+    if stage == "route" and signal_shapes == 0:
+        fail("routing", "no signal net is routed")
+    for via in sorted(unknown_vias):
+        fail("layers", "via %s is defined neither in the LEF nor in the DEF" % via)
+    for net, layer, box in high[:5]:
+        fail("layers", "signal net %s on %s at (%.2f %.2f)" % (net, layer, box[0], box[1]))
+    if len(high) > 5:
+        fail("layers", "%d more signal shapes above %s" % (len(high) - 5, top_layer))
+    for section_name, net, layer, box in low[:5]:
+        fail("keepout", "%s %s on %s at (%.2f %.2f) in the keep-out" % (section_name, net, layer, box[0], box[1]))
+    if len(low) > 5:
+        fail("keepout", "%d more shapes on M1 to M4 in the keep-out" % (len(low) - 5))
+
+    # SLVT share of the standard cells by count, taps, fillers and decaps left out
+    if stage != "floorplan":
+        cells = [c[1] for c in design["components"] if c[1] not in macro_masters and not c[1].startswith(PHYSICAL_ONLY)]
+        slvt = sum(1 for master in cells if master.endswith("_SL"))
+        share = slvt / len(cells) if cells else 0.0
+        notes.append("SLVT %d of %d cells (%.1f%%)" % (slvt, len(cells), 100 * share))
+        if share > SLVT_SHARE_LIMIT:
+            fail("slvt", "%d of %d cells are SLVT (%.1f%%), above %.0f%%"
+                 % (slvt, len(cells), 100 * share, 100 * SLVT_SHARE_LIMIT))
 
     # Macros: R0 or MY, pins facing a channel
     # Macro positions are snapped to sites, which can take up to two sites off a channel.
@@ -355,7 +564,9 @@ def self_test(case_dir, platform_dir):
     for def_path in sorted(glob.glob(os.path.join(case_dir, "*.def"))):
         stem = os.path.basename(def_path)[:-4]
         chains = os.path.join(case_dir, stem + ".scan_chains.txt")
-        failures, _ = check(def_path, settings, platform_dir, "floorplan", chains)
+        # Routed cases take good.def as their floorplan
+        stage = "route" if "route" in stem.split("_") else "floorplan"
+        failures, _ = check(def_path, settings, platform_dir, stage, chains, os.path.join(case_dir, "good.def"))
         rules = sorted({rule for rule, _ in failures})
         if stem.startswith("good"):
             ok = not failures
@@ -377,8 +588,8 @@ def self_test(case_dir, platform_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?")
-    parser.add_argument("--stage", choices=["floorplan", "place"],
-                        help="default: floorplan for a DEF named 2_*, else place")
+    parser.add_argument("--stage", choices=["floorplan", "place", "route"],
+                        help="default: floorplan for a DEF named 2_*, route for 5_* and 6_*, else place")
     parser.add_argument("--floorplan", help="floorplan DEF for the band; default 2_floorplan.def beside the DEF")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "setup.tcl"))
     parser.add_argument("--chains", help="scan chain list; default scan_chains.txt beside the DEF")
@@ -392,7 +603,7 @@ def main():
     if not args.def_file:
         parser.error("a DEF file is needed")
     chains = args.chains or os.path.join(os.path.dirname(args.def_file), "scan_chains.txt")
-    stage = args.stage or ("floorplan" if os.path.basename(args.def_file).startswith("2_") else "place")
+    stage = args.stage or {"2": "floorplan", "5": "route", "6": "route"}.get(os.path.basename(args.def_file)[:1], "place")
     floorplan = args.floorplan or os.path.join(os.path.dirname(args.def_file), "2_floorplan.def")
     failures, notes = check(args.def_file, args.settings, args.platform, stage, chains, floorplan)
     for note in notes:

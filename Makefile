@@ -115,6 +115,40 @@ check: $(BUILD)/3_place.def
 	@if [ -f $(ROUTED_DEF) ]; then python3 scripts/check_floorplan.py --stage route $(ROUTED_DEF); \
 	else echo "check: no $(ROUTED_DEF), so the route stage is not checked"; fi
 
+CHECKS := build/checks
+.PHONY: xprop scan-shift
+
+# four-state reset run of the RTL: the mutant in tests/cases/xprop must show an unknown output, then the RTL none
+XPROP_FILES := $(RTL) $(filter tb/macros/%,$(BENCH)) tb/sch_ref_pkg.sv tb/sch_xprop_tb.sv
+XPROP_MUTANT := $(foreach file,$(XPROP_FILES),$(or $(wildcard tests/cases/xprop/$(notdir $(file))),$(file)))
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_*.v)
+xprop:
+	@mkdir -p $(CHECKS)/xprop
+	@printf '%s\n' $(XPROP_MUTANT) > $(CHECKS)/xprop/mutant.f
+	@printf '%s\n' $(XPROP_FILES) > $(CHECKS)/xprop/rtl.f
+	@if $(call simulate_cells,$(CHECKS)/xprop/mutant.f,$(CELL_MODELS),sch_xprop_tb) > $(CHECKS)/xprop/mutant.log 2>&1; then \
+	  echo "xprop: the mutant passed"; exit 1; fi
+	@grep -o 'XPROP [^ ]* is [xz].*' $(CHECKS)/xprop/mutant.log | sed 's/^/mutant: /' | grep . || \
+	  { echo "xprop: the mutant failed without an unknown output"; tail -20 $(CHECKS)/xprop/mutant.log; exit 1; }
+	@$(call simulate_cells,$(CHECKS)/xprop/rtl.f,$(CELL_MODELS),sch_xprop_tb) > $(CHECKS)/xprop/rtl.log 2>&1 || \
+	  { grep -o 'XPROP.*' $(CHECKS)/xprop/rtl.log; tail -20 $(CHECKS)/xprop/rtl.log; exit 1; }
+	@grep -o 'XPROP PASS.*' $(CHECKS)/xprop/rtl.log
+
+# scan shift through all 16 chains: netlists edited by the recipes in tests/cases/scan must fail, then SCAN_NETLIST must pass
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/6_final.v,$(BUILD)/3_place.v)
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulate '$(call simulate_cells,{sources},{cells},sch_scan_tb,{plusargs})'
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS)/scan
+	@for recipe in tests/cases/scan/*.links; do \
+	  name=$$(basename $$recipe .links); \
+	  python3 tests/cases/scan/swap_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) $$recipe $(CHECKS)/scan/$$name.v || exit 1; \
+	  $(SCAN_SHIFT) $(CHECKS)/scan/$$name.v $(SCAN_CHAINS) --work $(CHECKS)/scan/$$name > $(CHECKS)/scan/$$name.txt; \
+	  status=$$?; grep -v 'bits through' $(CHECKS)/scan/$$name.txt; rm -f $(CHECKS)/scan/$$name.v; \
+	  if [ $$status -ne 1 ]; then echo "scan-shift: $$name must fail on a broken chain, ended with status $$status"; exit 1; fi; \
+	done
+	$(SCAN_SHIFT) $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(CHECKS)/scan/netlist
+
 model:
 	$(MAKE) -C model model
 

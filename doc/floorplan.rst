@@ -13,13 +13,13 @@ Outline
 -------
 
 The core is a rectangle 1.4 times as wide as high, sized for 55%
-utilisation (standard cells and macros over the core) at the first
-synthesis. The floorplan stage computes it from the netlist, then rounds
+utilisation (standard cells and macros over the core) from the synthesised
+netlist. The floorplan stage computes it from the netlist, then rounds
 the width up to 40 sites and the height up to an even number of rows. The
-first synthesis fixed it at 419.04 x 298.08 um, and these numbers are now
-frozen as ``core_width`` and ``core_height`` in ``flow/setup.tcl``, so the
-pins and macros stay where the top level expects them. Cleared, the two
-settings are computed again.
+outline was sized once at the first synthesis and again at RTL freeze, and
+the RTL freeze numbers are now fixed as ``core_width`` and ``core_height``
+in ``flow/setup.tcl``, so the pins and macros stay where the top level
+expects them. Cleared, the two settings are computed again.
 
 .. list-table::
    :header-rows: 1
@@ -27,26 +27,32 @@ settings are computed again.
    * - item
      - planned
      - first synthesis
+     - RTL freeze (outline)
    * - standard cells
      - 15,000 um2
      - 22,778 um2 (147,771 cells, 37,118 registers)
+     - 25,066 um2
    * - macros
+     - 45,538 um2
      - 45,538 um2
      - 45,538 um2
    * - core area at 55%
      - 110,069 um2
      - 124,211 um2
+     - 128,371 um2
    * - core (rounded)
      - 393.12 x 280.80 um
      - 419.04 x 298.08 um
+     - 425.52 x 302.94 um (54.8%)
    * - die (2.16 um margin)
      - 397.44 x 285.12 um
      - 423.36 x 302.40 um
+     - 429.84 x 307.26 um, 132,073 um2
 
 The macro area is 16 x 16.72 x 84 (map), 8 x 33.25 x 84 (store) and
-2 x 16.72 x 21.6 (slice table). The first synthesis, with two boundary-store
-banks, came out at 1.52 times the planned cell area, so the block is 6.6%
-wider and 6.2% higher than planned. Swapping the flops for scan flops adds
+2 x 16.72 x 21.6 (slice table). At RTL freeze, with two boundary-store banks,
+the cells came out at 1.67 times the planned area, so the core is 8.2%
+wider and 7.9% higher than planned. Swapping the flops for scan flops adds
 2,705 um2 and takes the floorplan from 54.7% to 56.9%.
 
 Macros

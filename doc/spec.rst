@@ -377,6 +377,26 @@ its test enable, and gates each bank, each map bank and each central queue.
 Scan flops, chain stitching and lockup latches are added by the flow after
 the floorplan; ``scan_out`` is tied low in the RTL.
 
+Outline
+-------
+
+The outline was fixed at RTL freeze from the synthesised netlist at two
+boundary-store banks: 25,066 um2 of standard cells and 45,538 um2 of SRAMs,
+at 55% utilisation and 1.4:1. The floorplan document (doc/floorplan.rst)
+derives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 425.52 x 302.94 um (128,907 um2, 54.8%)
+   * - die, with a 2.16 um margin
+     - 429.84 x 307.26 um (132,073 um2)
+   * - keep-out
+     - 40 x 40 um, centred a quarter of the core in from the north and east edges
+
 Memories
 --------
 

@@ -38,13 +38,14 @@ foreach macro $macro_masters {
 }
 
 # Floorplan
-# Frozen at the first synthesis (22,778 um2 of cells). Cleared, they are
-# computed again from the netlist for 55% utilisation.
+# Frozen at RTL freeze from the synthesised netlist (25,066 um2 of cells
+# and 45,538 um2 of SRAMs at 55%). Cleared, they are computed again from
+# the netlist.
 set target_utilisation 0.55
 set utilisation_band {0.53 0.60}
 set aspect_ratio 1.4
-set core_width 419.04
-set core_height 298.08
+set core_width 425.52
+set core_height 302.94
 set core_margin 2.16
 set site_name asap7sc7p5t
 set row_height 0.270

@@ -20,7 +20,7 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth synth-timing floorplan place picture bench mutants early equiv equiv-place check model ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place cts groute route final picture bench mutants early equiv equiv-place check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -61,13 +61,70 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/3_place.odb
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.def $(PLACE_SCRIPTS) $(SDC))
+	$(call stamp,$(BUILD)/2_floorplan.def $(PLACE_SCRIPTS) $(SDC) flow/constraints/sch_capture.sdc)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	mkdir -p $(LOGS) $(BUILD)/reports
 	$(call layout,flow/place.tcl,$(LOGS)/3_place.log)
 
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+# clock tree, then timing repair against port budgets that count from it
+SDC_MODES := $(SDC) flow/constraints/sch_capture.sdc flow/constraints/sch_shift.sdc
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts_tree: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl tools/hooks/cts.tcl $(SDC))
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts_tree
+	$(call layout,flow/cts.tcl,$(LOGS)/4_1_cts.log)
+
+$(STAMPS)/cts: $(BUILD)/4_1_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_1_cts.def flow/setup.tcl flow/scenes.tcl flow/cts_repair.tcl $(SDC_MODES))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call layout,flow/cts_repair.tcl,$(LOGS)/4_2_cts_repair.log)
+
+# global route and repair on its wires
+groute: $(BUILD)/5_1_grt.odb
+
+$(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.def flow/setup.tcl flow/scenes.tcl flow/groute.tcl $(SDC_MODES))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/groute
+	$(call layout,flow/groute.tcl,$(LOGS)/5_1_grt.log)
+
+# detailed route, then the scripted repair of the last misses on extracted wires
+route: $(BUILD)/5_3_eco.odb
+
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.def flow/setup.tcl flow/route.tcl)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route
+	$(call layout,flow/route.tcl,$(LOGS)/5_2_route.log)
+
+$(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.def flow/setup.tcl flow/scenes.tcl flow/eco.tcl $(SDC_MODES))
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(call layout,flow/eco.tcl,$(LOGS)/5_3_eco.log)
+
+# fillers, final DEF and netlist, and the GDS
+final: $(BUILD)/6_final.gds
+
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/5_3_eco.def flow/setup.tcl flow/scenes.tcl flow/finish.tcl $(SDC_MODES))
+
+$(BUILD)/6_final.def: $(STAMPS)/final
+	$(call layout,flow/finish.tcl,$(LOGS)/6_final.log)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --out $@ > $(LOGS)/6_final_gds.log || { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
 
 # picture of the placement, drawn by OpenROAD from the DEF
 picture: $(BUILD)/3_place.png

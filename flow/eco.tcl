@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+read_db $build_dir/5_2_route.odb
+load_wire_values
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+define_scenes {SS FF}
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics
+report_scene_slacks $build_dir/reports/5_3_eco_before.rpt
+
+# Last setup, hold and slew misses on extracted wires
+# Only new and resized cells move, and only their nets are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 2
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+write_db $build_dir/5_3_eco.odb
+write_def $build_dir/5_3_eco.def
+
+extract_parasitics
+report_scene_slacks $build_dir/reports/5_3_eco_slack.rpt

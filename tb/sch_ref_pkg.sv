@@ -592,7 +592,8 @@ package sch_ref_pkg;
       g = core_slice[n];
       kind = int'(word[257:256]);
       pos = int'(word[266:258]);
-      if (g < 0 || word[271:267] != 0 || slices[g].bad || !record_legal(g, kind, pos)) begin
+      // A slice stored from a bad descriptor is judged as it was stored
+      if (g < 0 || word[271:267] != 0 || !record_legal(g, kind, pos)) begin
         errors[ERR_RECORD] = 1;
         return REC_BAD;
       end

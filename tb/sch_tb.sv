@@ -607,6 +607,10 @@ module sch_tb;
   // its own function, rather than inlined into the run's process.
   class bench_runs;
 
+    // Query offset from a completion that lands between the read and the
+    // write-back of its update, per map bank, as map_pending_query finds it
+    int between_offset [MAP_BANKS];
+
     // Ring accesses
 
     task ring_frame(input logic [47:0] frame, output logic [47:0] answer, output int latency,
@@ -2065,18 +2069,20 @@ module sch_tb;
       check_registers("assignment stalls end");
     endtask
 
-    // A picture's 65th descriptor is taken and dropped with error bit 4. It
-    // gets no seq and no core, and the picture then has no last slice.
+    // A picture's 65th and 66th descriptors are taken and dropped with error
+    // bit 4, the first of them not flagged last. They get no seq and no core,
+    // and the picture then has no last slice.
     task interface_descriptor_limit();
       longint start;
       reset_all();
-      for (int i = 0; i < MAX_SLICES; i++)
+      for (int i = 0; i <= MAX_SLICES; i++)
         add_descriptor(make_descriptor(60 * i, 60, 0, 8'h66, {$urandom, $urandom}));
-      add_descriptor(make_descriptor(60 * MAX_SLICES, 129600 - 60 * MAX_SLICES, 1, 8'h66, {$urandom, $urandom}));
+      add_descriptor(make_descriptor(60 * (MAX_SLICES + 1), 129600 - 60 * (MAX_SLICES + 1), 1, 8'h66,
+                                     {$urandom, $urandom}));
       start = cycle;
       while (desc_items.size() != 0 || prs_desc_valid) begin
         @(tick);
-        if (cycle - start > 20000) abort("descriptor limit: 65th descriptor not taken");
+        if (cycle - start > 20000) abort("descriptor limit: 65th and 66th descriptors not taken");
       end
       wait_quiet(100, 20000, "descriptor limit");
       if (model.next_assign != MAX_SLICES || !model.errors[ERR_DESCRIPTOR])
@@ -2369,13 +2375,13 @@ module sch_tb;
 
     // Lets the held events of the given cores go in the same cycle, once
     // their update queues and the map have drained
-    task release_together(bit [CORES-1:0] cores, string where);
+    task release_together(bit [CORES-1:0] cores, string where, int settle = 16);
       longint start = cycle;
       while ((evt_hold & cores) != cores) begin
         @(tick);
         if (cycle - start > 2000) abort($sformatf("%s: events did not reach their sync point", where));
       end
-      wait_cycles(16);
+      wait_cycles(settle);
       evt_hold = evt_hold & ~cores;
     endtask
 
@@ -2443,6 +2449,7 @@ module sch_tb;
         int delayed = 0;
         bit between = 0;
         where = $sformatf("map pending query, bank %0d", b);
+        between_offset[b] = -1;
         for (int t = 0; t < 13; t++) begin
           int d = t - 2;
           int x = b + 16 * t;
@@ -2496,6 +2503,7 @@ module sch_tb;
                            where, offsets[i], write_back));
         end
         if (!between) fail($sformatf("%s: no query arrived between read and write-back, offsets %p", where, offsets));
+        else between_offset[b] = write_back - 1;
       end
     endtask
 
@@ -2514,6 +2522,80 @@ module sch_tb;
           push_event((x + y + 1) % CORES, EVT_QUERY, x + 64, y + 32, 1);
         end
       wait_quiet(64, 20000, "map scan queries");
+    endtask
+
+    // Core 7 completes (x, y), whose upper update goes to row r of a map
+    // word, and core 6 asks for another row of that word in the same column
+    // at the bank's between offset. The answer must show exactly the bits
+    // given.
+    task map_forward_trial(int x, int y, int row, int r, logic [3:0] bits, string where);
+      int b = x % MAP_BANKS;
+      int d = between_offset[b];
+      int qy = y + 1 + row - r;
+      longint completed = -1;
+      longint asked = -1;
+      logic [31:0] answer = 'x;
+      event_log.delete();
+      answer_log.delete();
+      log_links = 1;
+      push_event(7, EVT_COMPLETE, x, y, d < 0 ? -d : 0, 1);
+      push_event(6, EVT_QUERY, x, qy, d > 0 ? d : 0, 1);
+      release_together(8'hc0, where, 1);
+      wait_quiet(16, 2000, where);
+      log_links = 0;
+      foreach (event_log[i]) begin
+        if (event_log[i].core == 7) completed = event_log[i].cycle;
+        if (event_log[i].core == 6) asked = event_log[i].cycle;
+      end
+      foreach (answer_log[i])
+        if (answer_log[i].core == 6) answer = answer_log[i].data;
+      if (completed < 0 || asked < 0 || asked - completed != d)
+        fail($sformatf("%s: query of (%0d,%0d) %0d cycles after the completion of (%0d,%0d), expected %0d",
+                       where, x, qy, asked - completed, x, y, d));
+      if (answer[21:18] !== bits)
+        fail($sformatf("%s: query of (%0d,%0d) between read and write-back reads %b, expected %b",
+                       where, x, qy, answer[21:18], bits));
+    endtask
+
+    // A query granted between an update's read and its write-back takes its
+    // entry from the SRAM input register. Every entry position of such a word
+    // is read so at every bank, once with all four bits set and once with
+    // none. Core 7 first completes columns 31 to 64 of rows 127 to 143, which
+    // sets every bit in word 121 (rows 128 to 143, columns 32 to 63) of each
+    // bank. In the empty words 151 and 181 the trials run from the bottom row
+    // up, right to left and from bank 15 down, so a trial's completion sets
+    // bits only in entries already read. Row 15 is read in word 181, where
+    // the completion's update goes to row 0.
+    task map_forward();
+      string where;
+      for (int b = 0; b < MAP_BANKS; b++)
+        if (between_offset[b] < 0) begin
+          fail($sformatf("map forward: no between offset for bank %0d", b));
+          return;
+        end
+      for (int y = 127; y < 144; y++)
+        for (int x = 31; x <= 64; x++)
+          push_event(7, EVT_COMPLETE, x, y);
+      wait_quiet(64, 20000, "map forward completions");
+
+      for (int b = 0; b < MAP_BANKS; b++)
+        for (int e = 0; e < 32; e++) begin
+          int r = (e + 8) % 16;
+          where = $sformatf("map forward, bank %0d, entry %0d set", b, e);
+          map_forward_trial(32 + 16 * (e / 16) + b, 127 + r, e % 16, r, 4'hf, where);
+        end
+
+      for (int h = 1; h >= 0; h--)
+        for (int b = MAP_BANKS - 1; b >= 0; b--) begin
+          where = $sformatf("map forward, bank %0d, entry %0d clear", b, 16 * h + 15);
+          map_forward_trial(32 + 16 * h + b, 191, 15, 0, 4'h0, where);
+        end
+      for (int row = 14; row >= 0; row--)
+        for (int h = 1; h >= 0; h--)
+          for (int b = MAP_BANKS - 1; b >= 0; b--) begin
+            where = $sformatf("map forward, bank %0d, entry %0d clear", b, 16 * h + row);
+            map_forward_trial(32 + 16 * h + b, 160 + row, row, row + 1, 4'h0, where);
+          end
     endtask
 
     task test_map_words();
@@ -2541,7 +2623,86 @@ module sch_tb;
       map_word_pairs(groups);
       map_pending_query();
       map_scan();
+      map_forward();
       check_registers("map words end");
+    endtask
+
+    // Closed sets
+
+    // Slices 1 and 2 both claim row 2, slice 2 by a descriptor that breaks
+    // the cover rule and is stored as it came. Their kind 0 records belong to
+    // set 0 and share its slots, so slice 2's can meet slice 1's half in a
+    // slot, fill a slot again after its edge has paired, or arrive after set
+    // 0 has closed. No record comes for the sets of slices 1 and 2.
+    task start_doubled_row(logic [7:0] picture_id, string where);
+      int first;
+      plan_t plan;
+      reset_all();
+      first = descriptors_sent;
+      plan = plan_default();
+      plan.skip_records = 1;
+      plan.skip_done = 1;
+      for (int i = 0; i < 3; i++) plans[first + i] = plan;
+      add_descriptor(make_descriptor(0, 960, 0, picture_id, {$urandom, $urandom}));
+      add_descriptor(make_descriptor(960, 480, 0, picture_id, {$urandom, $urandom}));
+      add_descriptor(make_descriptor(960, 480, 0, picture_id, {$urandom, $urandom}));
+      wait_assigned(first + 2, 3000, where);
+      for (int i = 0; i < 3; i++)
+        if (core_of(first + i) != i) fail($sformatf("%s: slice %0d went to core %0d", where, i, core_of(first + i)));
+      expect_error(ERR_DESCRIPTOR, {where, ", slice 2 over slice 1"});
+    endtask
+
+    // Records of one kind from core n at positions from to to, then quiet
+    task send_records(int n, int kind, int from, int to, string where);
+      for (int pos = from; pos <= to; pos++) queue_record(n, kind, pos, 0, 0);
+      wait_quiet(64, 5000, where);
+      if (model.tasks_pending() != 0) fail($sformatf("%s: %0d tasks not sent", where, model.tasks_pending()));
+    endtask
+
+    // The error bit of the last records and nothing else, in the model too
+    task expect_record_error(int bit_index, string where);
+      if (model.errors != 5'(1 << bit_index)) fail($sformatf("%s: model error bits %b", where, model.errors));
+      expect_error(bit_index, where);
+    endtask
+
+    // Slice 2's halves meet slice 1's in five slots of the open set 0 and are
+    // dropped at the bank. The set then pairs all 480 edges and closes with no
+    // half held, and slice 2's later records for it are dropped at the bank.
+    task closed_set_drops();
+      string where = "closed sets, drops";
+      start_doubled_row(8'hb1, where);
+      send_records(1, KIND_LOWER, 0, 9, where);
+      send_records(2, KIND_LOWER, 0, 4, where);
+      expect_record_error(ERR_DUPLICATE, {where, ", lower half already held"});
+      send_records(0, KIND_UPPER, 0, 479, where);
+      send_records(1, KIND_LOWER, 10, 479, where);
+      if (!model.slices[0].set_closed || model.tasks_seen != 480)
+        fail($sformatf("%s: set 0 not closed in the model, %0d tasks", where, model.tasks_seen));
+      check_registers({where, ", set 0 closed"});
+      check_oldest({where, ", set 0 closed"});
+      send_records(2, KIND_LOWER, 10, 14, where);
+      expect_record_error(ERR_DUPLICATE, {where, ", records of the closed set 0"});
+      check_registers({where, " end"});
+    endtask
+
+    // Slice 2's halves fill five slots of set 0 after their edges have paired,
+    // so the set closes with five halves held and error bit 2, and they stay.
+    task closed_set_stale();
+      string where = "closed sets, halves held";
+      start_doubled_row(8'hb2, where);
+      send_records(0, KIND_UPPER, 0, 479, where);
+      send_records(1, KIND_LOWER, 0, 9, where);
+      send_records(2, KIND_LOWER, 0, 4, where);
+      check_registers({where, ", five slots filled again"});
+      send_records(1, KIND_LOWER, 10, 479, where);
+      if (!model.slices[0].set_closed || model.slices[0].set_held != 5)
+        fail($sformatf("%s: set 0 closed %b with %0d halves in the model", where, model.slices[0].set_closed,
+                       model.slices[0].set_held));
+      expect_record_error(ERR_STALE, {where, ", set 0 closed"});
+      send_records(2, KIND_LOWER, 5, 9, where);
+      expect_record_error(ERR_DUPLICATE, {where, ", records of the closed set 0"});
+      check_registers({where, " end"});
+      check_oldest({where, " end"});
     endtask
 
   endclass
@@ -2602,6 +2763,10 @@ module sch_tb;
       "late_repeats": runs.test_late_repeats();
       "set_tracking": runs.test_set_tracking();
       "map_words": runs.test_map_words();
+      "closed_sets": begin
+        runs.closed_set_drops();
+        runs.closed_set_stale();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     runs.finish_run();

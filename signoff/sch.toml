@@ -95,3 +95,14 @@ reason = "the status word is held from its capture until the ring side has copie
 [power]
 workload = "test=workload"
 corner = "TT"
+
+# coverage
+[[coverage.exclude]]
+module = "sch_window"
+text = ["else if (occupancy_sum < 0)"]
+reason = "OCCUPANCY counts slots that hold a half: a bank reports a write only into an empty slot and a pair only out of a slot that an earlier, already counted write filled (a replace keeps the slot full and is not counted), so the sum never falls below zero and the floor at 0 is a safety net"
+
+[[coverage.exclude]]
+module = "sch_window"
+text = ["else if (occupancy_sum > $signed({1'b0, OCCUPANCY_MAX}))"]
+reason = "the count of slots holding a half cannot pass the number of slots, which is 2,048 at every bank count (B banks of 256 x 8 / B slots), so the ceiling at OCCUPANCY_MAX is a safety net"

@@ -1,9 +1,6 @@
 # Tool commands of the SCH build, included by the top Makefile
 
 THREADS := 8
-
-# tool-specific options of the layout stages
-export FLOW_HOOKS := $(CURDIR)/tools/hooks
 SYNTH_VT ?= LVT RVT
 
 # synthesis: $(call synthesize,OUT_DIR,RTL_FILES)

@@ -1,0 +1,188 @@
+Bench coverage
+==============
+
+The bench (``sch_tb`` with the reference model in ``tb/sch_ref_pkg.sv``) is
+judged by the sign-off command's coverage check over all its runs together.
+It needs 90% of the RTL's lines and 90% of its branches, where a branch is
+each arm of an if or ``?:`` and each case item. The figures here come from
+
+.. code-block:: text
+
+   signoff run signoff/sch.toml --only coverage --out build/cov/signoff
+
+at commit 208fd43, which holds the bench of c765060 and the two exclusions
+in ``signoff/sch.toml``. The bench check
+(``--only lock,design,bench``) passes at the same commit.
+
+Results
+-------
+
+The bar was already met before this work. What the ten runs missed was the
+store bank's drop of a record whose set has closed, the dispatcher's drop of
+a 65th descriptor that is not flagged last, and the two saturations of
+OCCUPANCY in the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - commit
+     - runs
+     - lines
+     - branches
+   * - before
+     - a6785a0
+     - 10
+     - 99.60% (1,483 of 1,489)
+     - 99.23% (514 of 518)
+   * - new tests
+     - c765060
+     - 11
+     - 99.73% (1,487 of 1,491)
+     - 99.61% (516 of 518)
+   * - with exclusions
+     - 208fd43
+     - 11
+     - 100% (1,486 of 1,486)
+     - 100% (515 of 515)
+
+The line count grew by two between a6785a0 and c765060 because the crossbar's
+payload select was split into 32-bit slices in f5642b6. The report of the
+last row reads:
+
+.. code-block:: text
+
+   exclude/sch_window/else_if_(occupancy_sum_<_0) this exclusion matches 1 points
+   exclude/sch_window/else_if_(occupancy_sum_>_$signed({1'b0,_OCCUPANCY_MAX})) this exclusion matches 2 points
+   lines 100 % (at least 90), 1486 of 1486 covered
+   branches 100 % (at least 90), 515 of 515 covered
+
+The new run ``closed_sets`` stores a picture whose slice 2 claims slice 1's
+row again. The descriptor sets error bit 4 and is stored as it came, so the
+kind 0 records of both slices belong to set 0 and share its slots. Slice 2's
+records then meet slice 1's halves and are dropped at the bank, fill slots
+again after their edges have paired so that set 0 closes with halves held
+(error bit 2), and arrive after set 0 has closed and are dropped at the bank
+(error bit 1, OCCUPANCY unchanged). The model now judges the records of such
+a slice against the slice as stored. The interface run sends a 65th
+descriptor without the last flag and a 66th with it.
+
+Both saturations of OCCUPANCY are excluded. The count is the number of
+slots holding a half, because a bank reports a write only into an empty slot
+and a pair only out of a full one, and a replace is not counted. It can
+therefore neither fall below zero nor pass the 2,048 slots that the store
+has at every bank count.
+
+Runs
+----
+
+Cycles and simulator seconds are those of the bench check at c765060.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+     - cycles
+     - seconds
+   * - ``workload``
+     - the 480-record edge at the banks' capacity (edge drain figure)
+     - 2,608
+     - 0.08
+   * - ``slices64``
+     - a picture of 64 slices on all cores
+     - 39,593
+     - 1.38
+   * - ``queries``
+     - map query latency, contention, slice and picture edges
+     - 2,619
+     - 0.10
+   * - ``resets``
+     - core and ring resets with traffic in flight
+     - 12,923
+     - 0.26
+   * - ``review``
+     - findings of the first design review
+     - 18,154
+     - 0.44
+   * - ``review2``
+     - findings of the second design review
+     - 39,562
+     - 1.40
+   * - ``interface``
+     - test mode, ring, status age, OLDEST, stalls, descriptor limit
+     - 41,505
+     - 1.42
+   * - ``late_repeats``
+     - repeats dropped at the port while their set is open
+     - 17,146
+     - 0.54
+   * - ``set_tracking``
+     - the set tracker stepping eight slices back and forward
+     - 17,030
+     - 0.43
+   * - ``map_words``
+     - map words shared by neighbouring cores, reads between an update's
+       read and write-back at every entry of every bank
+     - 54,184
+     - 2.90
+   * - ``closed_sets``
+     - records of a closed set and halves held at a set's close
+     - 5,791
+     - 0.13
+
+The eleven runs take 9.1 s together in that check (9.9 s in a second check at
+the next commit), against 40 s allowed.
+
+Mutant survivors
+----------------
+
+The mutant check of a6785a0 left five survivors. Each was tried by hand as
+an edit of a copy of the RTL, with the bench built by Verilator as the
+sign-off command builds it. The edits that now fail a run are kept in
+``tests/cases/bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - edit tried
+     - result
+   * - map SRAM enable on during reset (``sch_map_bank``)
+     - ``sram_enable`` resets to 1
+     - Every run passes. The map is cleared after every reset before the
+       first assignment, and a core without a slice cannot query, so no
+       output can see what the macro did during the reset.
+   * - record of a closed set dropped at the bank (``sch_bstore_bank``)
+     - ``input_drop`` held at 0
+     - ``closed_sets`` fails (error bit 1 missing, OCCUPANCY five high)
+   * - hold counts of the window (``sch_window``)
+     - ``held_nonzero`` held at 0
+     - ``closed_sets`` fails (no error bit 2 at set 0's close)
+   * - replace outcome of the window (``sch_window``)
+     - ``SLOT_DROP`` read as ``SLOT_REPLACE`` in the event count
+     - ``closed_sets`` fails (error bit 2 after five drops at the bank)
+   * - one input of a one-hot entry OR
+     - the map bank's pick from the SRAM input register, entry 4 lost or
+       entry 0 stuck high; the crossbar's payload select, one bit of one
+       queue entry lost
+     - ``map_words`` fails for the map bank. For the crossbar, bits 47:46
+       pass every run, since the interface ignores them, and the other
+       bits tried fail in several runs.
+
+Only a clean stream was driven before, in which the ports drop every repeat,
+so no record reached a closed set's slot and no set closed with a half held.
+A stream with a bad descriptor reaches both.
+
+Not checked
+-----------
+
+Line coverage counts each evaluation of a combinational block, whether or
+not its record is valid. The bank's replace outcome shows thousands of hits,
+but no run sends a record into a slot that holds a stale half of another
+set, because the model keys halves by edge and not by slot, so it cannot
+predict a replace. The model also never closes the set of a slice from a bad
+descriptor, while the RTL counts that set from the stored descriptor. After a
+dropped descriptor that is flagged last, the RTL starts the next picture and
+the model does not. The interface does not say which is meant, and no run
+sends a descriptor after one. The mutant check itself was not run again.

@@ -74,7 +74,7 @@ SDC_MODES := $(SDC) flow/constraints/sch_capture.sdc flow/constraints/sch_shift.
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts_tree: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl tools/hooks/cts.tcl $(SDC))
+	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl $(SDC))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts_tree
 	$(call layout,flow/cts.tcl,$(LOGS)/4_1_cts.log)

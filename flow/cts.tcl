@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
 
 read_db $build_dir/3_place.odb
 load_wire_values
@@ -12,18 +13,24 @@ read_sdc $sdc_file
 # clock nets.
 set_wire_rc -clock -layer M5
 
+# A cluster of 24 registers needs no more than one buffer under its gate.
+set clock_gate_master ICGx1_ASAP7_75t_R
+set gate_cluster_size 24
+source $flow_dir/clock_gates.tcl
+detailed_placement
+
 # Clock cells
 # LVT buffers keep the insertion delay short. Skew is held to 30 ps because
 # the port registers must sit within 47.6 ps of the mean arrival at every
 # corner, and detailed routing adds some.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_tool_options {}
-if {[info exists ::env(FLOW_HOOKS)]} {
-  source $::env(FLOW_HOOKS)/cts.tcl
-}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 30 -max_sink_slew 60 -apply_ndr root_only {*}$cts_tool_options
+  -max_skew 30 -max_sink_slew 60 -apply_ndr root_only
 repair_clock_nets
+
+# The gate copies load their enable and test enable nets.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 
 detailed_placement
 check_placement -verbose

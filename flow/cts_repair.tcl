@@ -5,6 +5,7 @@ read_db $build_dir/4_1_cts.odb
 load_wire_values
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+allow_hold_cells
 
 # Constraints read again over the built tree, so port budgets count from the
 # registers' mean clock arrival at each corner

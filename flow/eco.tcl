@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 read_db $build_dir/5_2_route.odb
 load_wire_values
 set_dont_use $dont_use_cells
+allow_hold_cells
 set ::clock_tree_built 1
 define_scenes {SS FF}
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -5,6 +5,7 @@ read_db $build_dir/4_cts.odb
 load_wire_values
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+allow_hold_cells
 set ::clock_tree_built 1
 define_scenes {SS FF}
 

@@ -18,6 +18,13 @@ proc library_files {corner} {
   return $files
 }
 
+# Delay cells for hold repair
+# The platform bars every xp cell for pin access. The four hold buffers are
+# freed, since one of them replaces a chain of three to six buffers.
+proc allow_hold_cells {} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+}
+
 proc define_scenes {corners} {
   foreach corner $corners {
     if {$corner eq "SS"} continue

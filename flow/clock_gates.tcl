@@ -1,0 +1,71 @@
+# Clock gates copied for each cluster of their registers
+# A gate that clocks a thousand registers sits at the root of a deep subtree,
+# so it takes its clock some 350 ps ahead of them and its enable loses that
+# much of the period. Each copy clocks one cluster, so the tree reaches it
+# near the leaves. The copies share the gate's clock, enable and test enable.
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+
+# Sinks split into groups of at most the cluster size, by alternate medians
+proc split_sinks {sinks axis} {
+  if {[llength $sinks] <= $::gate_cluster_size} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set next [expr {1 - $axis}]
+  concat [split_sinks [lrange $sorted 0 $half-1] $next] [split_sinks [lrange $sorted $half end] $next]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    lappend gates $inst
+  }
+}
+
+set copies 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set groups [split_sinks $sinks 0]
+  foreach group [lrange $groups 1 end] {
+    incr copies
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
+    foreach pin {CLK ENA} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    # The test enable comes from the scan_en leaf of a register in the
+    # cluster, which is already buffered near it.
+    set test_enable [[$gate findITerm SE] getNet]
+    foreach sink $group {
+      set register_enable [[[lindex $sink 2] getInst] findITerm SE]
+      if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+        set test_enable [$register_enable getNet]
+        break
+      }
+    }
+    [$copy findITerm SE] connect $test_enable
+    set net [odb::dbNet_create $block "[$gated_net getName]_copy$copies"]
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+      incr x [lindex $sink 0]
+      incr y [lindex $sink 1]
+    }
+    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "clock gates: [llength $gates] gates, $copies copies, at most $gate_cluster_size registers or macros each"

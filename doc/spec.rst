@@ -397,6 +397,25 @@ derives it.
    * - keep-out
      - 40 x 40 um, centred a quarter of the core in from the north and east edges
 
+Clocks
+------
+
+``clk`` (952 ps) and ``ring_clk`` (10 ns) are asynchronous, and both enter
+on the north edge. Each has one tree built by the flow. The 26 clock gates of
+the RTL are copied after placement, one copy for every 24 registers or
+macros they clock, so that every copy takes its clock near the leaves of the
+tree and its enable keeps most of the period. The tree is held to 30 ps of
+skew, so that the port registers stay within 47.6 ps (5% of the period) of
+the mean register arrival at every corner.
+
+The SRAM clock pins are clocked with the registers: at SS and at FF each
+SRAM clock pin must arrive within 20 ps of the mean arrival at the registers,
+early or late. The SRAMs' inputs then need no more hold cells than a
+register's, and a read has the full period to reach its registers. The SRAMs
+hang on the same tree as the registers behind their gates, and the
+flow reports the offset of every SRAM at both corners
+(``reports/*_sram_clocks.rpt``).
+
 Memories
 --------
 

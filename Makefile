@@ -20,7 +20,7 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth synth-timing floorplan place cts groute route final picture bench mutants early equiv equiv-place check model ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place cts groute route final picture bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -164,13 +164,28 @@ $(BUILD)/equiv_place/passed: $(BUILD)/3_place.v
 	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv_place,$(RTL))
 	touch $@
 
-# floorplan and layout rules: the failing cases first, then the placed layout and the routed one once it exists
+# routed netlist, after fillers, against the RTL
+equiv-route: $(BUILD)/equiv_route/passed
+
+$(BUILD)/equiv_route/passed: $(BUILD)/6_final.def
+	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/6_final.v,$(BUILD)/synth/stages,$(BUILD)/equiv_route,$(RTL))
+	touch $@
+
+# floorplan and layout rules: the failing cases first, then the placed and the routed layout
 ROUTED_DEF ?= $(BUILD)/6_final.def
-check: $(BUILD)/3_place.def
+check: $(BUILD)/3_place.def $(ROUTED_DEF)
 	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
 	python3 scripts/check_floorplan.py --stage place $(BUILD)/3_place.def
-	@if [ -f $(ROUTED_DEF) ]; then python3 scripts/check_floorplan.py --stage route $(ROUTED_DEF); \
-	else echo "check: no $(ROUTED_DEF), so the route stage is not checked"; fi
+	python3 scripts/check_floorplan.py --stage route $(ROUTED_DEF)
+
+# router violations and negative slack of the routed layout that signoff/pending does not list
+route-check: $(BUILD)/6_final.def
+	python3 scripts/check_route.py --self-test tests/cases/route
+	python3 scripts/check_route.py --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt
+
+# line and branch coverage of the bench
+coverage:
+	signoff run signoff/sch.toml -j $(THREADS) --only coverage --out $(SIGNOFF_OUT)/sch.coverage
 
 CHECKS := build/checks
 .PHONY: xprop scan-shift
@@ -211,7 +226,8 @@ model:
 
 # Every step runs even after a failure, so one run shows all that is broken.
 # The protocol models run outside CI (make model).
-CI_STEPS := bench mutants synth floorplan place picture early equiv-place check
+CI_STEPS := bench coverage mutants synth floorplan place picture early cts groute route final equiv-route \
+  check route-check xprop scan-shift
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -224,8 +240,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: $(BUILD)/synth/sch.v
-	signoff run signoff/sch.toml -j $(THREADS)
+# The whole sign-off on the level built from this checkout, then the own checks.
+# The run's memory grows with the cell count, so it takes two jobs.
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/sch.toml -j 2 --out $(SIGNOFF_OUT)/sch; status=$$?; \
+	for step in check route-check xprop scan-shift; do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

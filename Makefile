@@ -20,7 +20,7 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 
-.PHONY: all synth synth-timing floorplan place cts groute route final picture bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
+.PHONY: all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -131,6 +131,13 @@ picture: $(BUILD)/3_place.png
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) -log $(LOGS)/3_place_image.log flow/image.tcl > /dev/null
+
+# picture of the routed layout
+picture-route: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/image.tcl
+	IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) \
+	  -log $(LOGS)/6_final_image.log flow/image.tcl > /dev/null
 
 # testbench under sign-off's rules
 bench:

@@ -8,7 +8,10 @@ allow_hold_cells
 set ::clock_tree_built 1
 define_scenes {SS FF}
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set spef_file $build_dir/5_3_eco.spef
 extract_parasitics
+write_spef $spef_file
+read_spef $spef_file
 report_scene_slacks $build_dir/reports/5_3_eco_before.rpt
 
 # Last setup, hold and slew misses on extracted wires
@@ -26,4 +29,6 @@ write_db $build_dir/5_3_eco.odb
 write_def $build_dir/5_3_eco.def
 
 extract_parasitics
+write_spef $spef_file
+read_spef $spef_file
 report_scene_slacks $build_dir/reports/5_3_eco_slack.rpt

@@ -1,6 +1,8 @@
 # SCH sign-off configuration, following the implementation
 include = "signoff/sch.limits.toml"
 design = "design.json"
+# About twice the cells of the planned block, so every tool gets three times its time
+patience = 3
 
 [files]
 synth = "build/sch/synth/sch.v"

@@ -72,9 +72,11 @@ cp -r "$stages" "$work/in/stages"
   # Two clocks: glitches and crossings are left to the crossing check of sign-off.
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
+  # The layout copies each clock gate for every cluster of its registers.
+  echo "cloned_gates: allow"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
-  echo "budget_wall_s: 3600"
+  echo "budget_wall_s: ${EQUIV_BUDGET:-3600}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"

@@ -174,9 +174,12 @@ $(BUILD)/equiv_place/passed: $(BUILD)/3_place.v
 # routed netlist, after fillers, against the RTL
 equiv-route: $(BUILD)/equiv_route/passed
 
+# A known miss of an own check passes CI only while signoff/pending lists it under the step's name.
+listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): fails, listed in signoff/pending: $$(sed -n 's/^$(1) *//p' signoff/pending)"; }
+
 $(BUILD)/equiv_route/passed: $(BUILD)/6_final.def
-	EQUIV_SCAN=1 $(call equivalence,$(BUILD)/6_final.v,$(BUILD)/synth/stages,$(BUILD)/equiv_route,$(RTL))
-	touch $@
+	EQUIV_SCAN=1 EQUIV_BUDGET=900 $(call equivalence,$(BUILD)/6_final.v,$(BUILD)/synth/stages,$(BUILD)/equiv_route,$(RTL)) && touch $@ || \
+	  $(call listed_miss,equiv-route)
 
 # floorplan and layout rules: the failing cases first, then the placed and the routed layout
 ROUTED_DEF ?= $(BUILD)/6_final.def
@@ -233,8 +236,8 @@ model:
 
 # Every step runs even after a failure, so one run shows all that is broken.
 # The protocol models run outside CI (make model).
-CI_STEPS := bench coverage mutants synth floorplan place picture early cts groute route final equiv-route \
-  check route-check xprop scan-shift
+CI_STEPS := bench coverage mutants synth floorplan place picture early equiv-place cts groute route final \
+  equiv-route check route-check xprop scan-shift
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

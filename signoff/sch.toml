@@ -1,8 +1,6 @@
 # SCH sign-off configuration, following the implementation
 include = "signoff/sch.limits.toml"
 design = "design.json"
-# About twice the cells of the planned block, so every tool gets three times its time
-patience = 3
 
 [files]
 synth = "build/sch/synth/sch.v"
@@ -50,6 +48,39 @@ name = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
 modes = ["func", "capture", "shift"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from its ring_clk flops to clk flops, added by scan stitching"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "pf_task_data[57]", "pf_task_data[58]", "pf_task_data[59]", "pf_task_data[60]", "pf_task_data[61]", "pf_task_data[62]",
+  "pf_task_data[63]", "pf_task_data[64]", "pf_task_data[65]", "pf_task_data[66]", "pf_task_data[67]", "pf_task_data[68]",
+  "pf_task_data[69]", "pf_task_data[70]", "pf_task_data[71]", "pf_task_data[72]", "pf_task_data[73]", "pf_task_data[74]",
+  "pf_task_data[75]", "pf_task_data[76]", "pf_task_data[77]", "pf_task_data[78]", "pf_task_data[79]", "pf_task_data[80]",
+  "pf_task_data[81]", "pf_task_data[82]", "pf_task_data[83]", "pf_task_data[84]", "pf_task_data[85]", "pf_task_data[86]",
+  "pf_task_data[87]", "pf_task_data[88]", "pf_task_data[89]", "pf_task_data[90]", "pf_task_data[91]", "pf_task_data[92]",
+  "pf_task_data[93]", "pf_task_data[94]", "pf_task_data[95]",
+]
+reason = "task bits 95:57 are zero by the interface (task encoding)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "core*_evt_data[20]", "core*_evt_data[21]", "core*_evt_data[22]", "core*_evt_data[23]", "core*_evt_data[24]", "core*_evt_data[25]",
+  "core*_evt_data[26]", "core*_evt_data[27]", "core*_evt_data[28]", "core*_evt_data[29]", "core*_evt_data[30]", "core*_evt_data[31]",
+  "core*_rec_data[11]", "core*_rec_data[12]", "core*_rec_data[13]", "core*_rec_data[14]", "core*_rec_data[15]", "core*_rec_data[16]",
+  "core*_rec_data[17]",
+  "prs_desc_data[35]", "prs_desc_data[36]", "prs_desc_data[37]", "prs_desc_data[38]", "prs_desc_data[39]", "prs_desc_data[40]",
+  "prs_desc_data[41]", "prs_desc_data[42]", "prs_desc_data[43]", "prs_desc_data[44]", "prs_desc_data[45]", "prs_desc_data[46]",
+  "prs_desc_data[47]", "prs_desc_data[56]", "prs_desc_data[57]", "prs_desc_data[58]", "prs_desc_data[59]", "prs_desc_data[60]",
+  "prs_desc_data[61]", "prs_desc_data[62]", "prs_desc_data[63]",
+]
+reason = "bits the interface defines as zero or ignored on input: event bits 31:20, record bits 17:11 (the store writes the sender's slice-table index there), descriptor bits 47:35 and 63:56"
 
 # scan
 [[inserted]]

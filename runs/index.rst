@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. Slack is setup slack at the SS corner
 in ps, the worse of the func and capture modes, with ideal clocks until a
-clock tree exists. Area is standard-cell area without the macros. A dash
+clock tree exists; hold is the worst hold slack at FF over all modes. Area is standard-cell area without the macros. A dash
 means the stage did not produce the figure.
 
 .. list-table::
@@ -69,4 +69,63 @@ means the stage did not produce the figure.
      - -
      - 30,800
      - placement.rst
-
+   * - placement in the RTL freeze outline
+     - e3e2109 RTL
+     - placement
+     - -96.6
+     - -126,365
+     - -
+     - -
+     - -
+     - -
+     - layout.rst, run 6
+   * - crossbar select sliced (RTL freeze)
+     - f5642b6
+     - placement
+     - -83.9
+     - -2,172
+     - -
+     - -
+     - -
+     - 31,507
+     - layout.rst, run 7
+   * - first clock tree, one gate per bank
+     - dc2432a
+     - clock tree
+     - -238.9 after repair
+     - -40,853
+     - +5.0
+     - -
+     - -
+     - -
+     - layout.rst, run 8
+   * - clock gates copied per 24 registers
+     - 964c895
+     - clock tree
+     - -51.1
+     - -764
+     - +6.6
+     - -
+     - -
+     - 79,619 with macros
+     - layout.rst, run 9
+   * - global and detailed route, repair stage, fillers
+     - 964c895
+     - GDS
+     - +5.4 (extracted)
+     - 0
+     - +8.4
+     - 987 tracks over the 25% reserve, none short of tracks
+     - 0
+     - 34,032
+     - layout.rst, run 10
+   * - whole sign-off
+     - 3466ab1
+     - stopped out of memory
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - signoff.rst

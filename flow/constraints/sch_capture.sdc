@@ -22,13 +22,7 @@ source flow/constraints/sch_ports.sdc
 source flow/constraints/sch_crossings.sdc
 
 # scan_en at the ring_clk registers
-# The ring registers capture on their own 10 ns clock, so scan_en is timed
-# there against ring_clk with the ring port budget, in place of the bound of
-# one core period that the crossing from clk would give it.
-set ring_arrival [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_arrival -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_arrival -min 0 -add_delay [get_ports scan_en]
-# The clk-timed scan_en reaches the ring registers only across that crossing.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# The ring_clk-timed scan_en is for the ring registers alone.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# The ring registers capture on their own 10 ns clock, so scan_en is bound
+# there by one ring period in place of the one core period that the crossing
+# from clk gives every other path. The crossing's own false hold still holds.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]

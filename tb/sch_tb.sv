@@ -2091,6 +2091,31 @@ module sch_tb;
       check_oldest("descriptor limit");
     endtask
 
+    // Eight 60-macroblock slices fill row 0, then seven 960-macroblock slices
+    // send each slice's kind 1 records ahead of its kind 0 records, which the
+    // interface allows. Every task must leave and the picture must be released.
+    task plane_share();
+      int counts[$];
+      int first;
+      plan_t plan;
+      logic [31:0] value;
+      reset_all();
+      for (int i = 0; i < CORES; i++) counts.push_back(60);
+      for (int i = 0; i < CORES - 1; i++) counts.push_back(960);
+      counts.push_back(129600 - 8 * 60 - 7 * 960);
+      first = add_picture(counts, 8'h69);
+      plan = plan_default();
+      plan.upper_first = 1;
+      for (int i = CORES; i < 2 * CORES - 1; i++) plans[first + i] = plan;
+      wait_quiet(500, 60000, "plane share");
+      ring_read(REG_ERRORS, value);
+      $display("plane_share: ERRORS %b (model %b)", value[4:0], model.errors);
+      ring_read(REG_PICTURES, value);
+      $display("plane_share: PICTURES %0d (model %0d)", value, model.released);
+      $display("plane_share: tasks expected %0d, seen %0d", model.tasks_expected, model.tasks_seen);
+      check_registers("plane share");
+    endtask
+
     function int transfer_delay(longint taken, longint release_edge);
       return taken < 0 ? -1 : int'(taken - release_edge);
     endfunction
@@ -2760,6 +2785,7 @@ module sch_tb;
         runs.interface_assignment_stalls();
         runs.interface_descriptor_limit();
       end
+      "plane_share": runs.plane_share();
       "late_repeats": runs.test_late_repeats();
       "set_tracking": runs.test_set_tracking();
       "map_words": runs.test_map_words();

@@ -305,6 +305,17 @@ A record that is not admitted waits at the head of its port's queue, and the
 records behind it wait too. A record whose set has already closed is a
 duplicate and is dropped with error bit 1.
 
+These rules have a known fault, which is open. The second rule admits the
+oldest unfinished slice's records even where an older open set shares their
+plane and columns. When that slice sends kind 1 records while older sets of
+its plane still wait for its own kind 0 records, its records meet their
+halves: some are dropped (error bit 1), some replace them (error bit 2), the
+older sets never close, and their picture is never released. The bench run
+``plane_share`` shows it with a picture whose row 0 holds eight slices and
+whose next seven slices are 960 macroblocks long and send kind 1 records
+first (180 tasks lost). Cores that send kind 0 records ahead of kind 1
+records in each slice do not meet it.
+
 The parser's stream must keep one limit so that the 16 tracked sets always
 hold every set that the oldest open set waits on: any 480 consecutive
 macroblocks of a picture hold the first macroblock of at most 15 slices.

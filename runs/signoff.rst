@@ -60,3 +60,39 @@ times the tools' time.
    survivor 106 (control): rtl/sch_window.sv:133: 'hold_sum[i] <= '0' inverted
 
 Both bars are met, so the open row for mutants was removed.
+
+A functional fault: the plane_share run (commit of the run, 2026-12-21)
+-----------------------------------------------------------------------
+
+A search for a test against one of the survivors (98, the port's record
+ready) found a legal record order that the design mishandles. Eight
+60-macroblock slices fill row 0; the next seven slices are 960 macroblocks
+long and send their kind 1 records ahead of their kind 0 records, which the
+interface allows. Once slices 0 to 7 finish, slice 8 is the oldest
+unfinished slice, and the admission rules let its kind 1 records (set 8,
+plane 0) into the banks while sets 0 and 4 of the same plane still wait for
+slice 8's own kind 0 records.
+
+.. code-block:: text
+
+   signoff run signoff/sch.toml --only lock,design,bench,coverage
+   OPEN  bench        15 of 16 items passed
+           fail run/test=plane_share: BENCH FAIL, after: plane_share: ERRORS 00110 (model 00000)
+   OPEN  coverage     1 of 2 items passed
+           error run: run test=plane_share of sch_tb does not pass
+
+At columns 0 to 59 set 8's records meet set 0's halves of the same
+generation and are dropped (error bit 1); at columns 240 to 299 set 4's
+halves are replaced (error bit 2). 180 tasks never leave, and the picture is
+never released. The fault is in the interface's admission rules, which the
+RTL follows, and the protocol models ran cores in macroblock order only, so
+they did not reach it. The run stays in the bench as an open item; coverage
+and the mutant check, which need every run to pass, are open behind it. A
+fix changes the architecture after RTL freeze, so it needs the design
+review, the protocol model and a new layout, and is the next work.
+
+The same search found that survivors 1, 24 and 106 change no output in any
+run (the RTL and each mutant were run side by side from a zero start), and
+that survivor 98 is reachable: ``core3_rec_ready`` differs in 8 of the 11
+runs, and no check reads it. The test that catches it stalls cores with the
+same kind 1 first order, so it waits for the fault's fix.

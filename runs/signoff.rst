@@ -61,8 +61,8 @@ times the tools' time.
 
 Both bars are met, so the open row for mutants was removed.
 
-A functional fault: the plane_share run (commit of the run, 2026-12-21)
------------------------------------------------------------------------
+A functional fault: the plane_share run (commit 33b1b84)
+--------------------------------------------------------
 
 A search for a test against one of the survivors (98, the port's record
 ready) found a legal record order that the design mishandles. Eight

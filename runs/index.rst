@@ -129,3 +129,13 @@ means the stage did not produce the figure.
      - -
      - -
      - signoff.rst
+   * - capture constraints' scan_en bound
+     - 39e227e
+     - GDS
+     - -15.7 (capture, extracted)
+     - -135.7
+     - +10.1
+     - 988 tracks over the 25% reserve, none short of tracks
+     - 0
+     - -
+     - layout.rst, run 11

@@ -110,3 +110,31 @@ flops.
 
 Not checked in these runs: crosstalk (the flow does not time it), and IR
 drop and the decks, which only the sign-off command runs.
+
+Run 11: the capture constraints' scan_en bound (commit 39e227e)
+---------------------------------------------------------------
+
+The early sign-off check of CI's dry run failed on the capture constraints
+of run 8's fix: the two false paths through ``scan_en`` matched no path, and
+the ``ring_clk`` input delay on ``scan_en`` left crossings without a bound.
+``scan_en`` is now bound at the ring registers by one ring period with
+``set_max_delay``, and the early check passes (exceptions 3 of 3,
+constrained 26 of 26, sdc 30 of 30). The flow is repeatable: CI's dry run
+of 80433fe gave the same final slack as run 10 to the hundredth of a ps. The
+new constraints move the timing-driven placement, and every stage after it.
+
+.. code-block:: text
+
+   placement       wns -22.94   tns -55.75
+   clock tree      func_ss -20.52   capture_ss -78.75 (after repair)
+   SRAM clock offset: SS -7.0 to +20.0 ps, FF -10.6 to +12.0 ps; SRAM input hold at FF 8.3 ps
+   global route    980 edges over the 25% reserve by 988 tracks, none short of tracks
+                   func_ss +1.80   capture_ss +1.43 after repair, hold met
+   detailed route  0 violations
+   repair stage    func_ss +8.43   capture_ss -15.68 (TNS -135.7)   hold +10.1 ps at FF
+
+The capture miss is ``scan_en`` to the test enables of the copied clock
+gates: about 330 ps of inverters from the south pin to a map bank's gate,
+which takes its clock some 190 ps before the registers. The repair stage did
+not close it. It stands in ``signoff/pending`` as ``route-setup``; the SRAM
+clock offset at SS reaches the specification's 20 ps.

@@ -96,3 +96,27 @@ run (the RTL and each mutant were run side by side from a zero start), and
 that survivor 98 is reachable: ``core3_rec_ready`` differs in 8 of the 11
 runs, and no check reads it. The test that catches it stalls cores with the
 same kind 1 first order, so it waits for the fault's fix.
+
+CI dry run (commit 80433fe)
+---------------------------
+
+``.ci/run`` on a clean clone with an empty ``HOME``: 4,668 s of steps, 78
+minutes in all, 17 steps passed and 1 failed.
+
+.. code-block:: text
+
+   PASS bench (51 s)        PASS coverage (71 s)     PASS mutants (978 s)
+   PASS synth (30 s)        PASS floorplan (15 s)    PASS place (136 s)
+   PASS picture (8 s)       FAIL early (970 s)       PASS equiv-place (44 s)
+   PASS cts (678 s)         PASS groute (229 s)      PASS route (161 s)
+   PASS final (384 s)       PASS equiv-route (841 s, listed miss)
+   PASS check (52 s)        PASS route-check (1 s)   PASS xprop (1 s)
+   PASS scan-shift (18 s)
+
+The early check failed on the capture constraints (runs/layout.rst, run
+11), which were then changed; the early check of the new placement passes
+(exceptions 3 of 3, constrained 26 of 26, sdc 30 of 30, in 937 s). The
+routed netlist's equivalence is a listed miss, so the step reports it and
+passes. CI stays well under its time limit but far above the 30 minutes
+that the requirements aim at; the mutant check and the early check take
+two fifths of it.

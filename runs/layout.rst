@@ -132,6 +132,7 @@ new constraints move the timing-driven placement, and every stage after it.
                    func_ss +1.80   capture_ss +1.43 after repair, hold met
    detailed route  0 violations
    repair stage    func_ss +8.43   capture_ss -15.68 (TNS -135.7)   hold +10.1 ps at FF
+   after fillers   func_ss +8.47   capture_ss -16.06                 hold +10.1 ps at FF
 
 The capture miss is ``scan_en`` to the test enables of the copied clock
 gates: about 330 ps of inverters from the south pin to a map bank's gate,

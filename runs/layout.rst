@@ -46,7 +46,7 @@ One tree for ``clk`` (42,956 flops, 26 SRAMs behind 26 gates) and one for
 .. code-block:: text
 
    clk latency 505 to 524 ps, skew 18.9 ps, 2,797 leaf buffers, depth 13 to 15
-   clk reaches a clock gate 359.5 ps before its last register
+   a clock gate takes its clock 359.5 ps before its last register
    before repair   func_ss -204.8   capture_ss -314.4   shift_ss hold -315.4
    -204.8 ps  u_map.g_bank[13].map_bank.bank_gate.u_icg/ENA
    -314.4 ps  scan_en -> u_ring.skid_data[45]/SE (capture)
@@ -72,7 +72,7 @@ Run 9: clock tree with copied gates (commit 964c895)
 .. code-block:: text
 
    clock gates: 26 gates, 1254 copies, at most 24 registers or macros each
-   clk latency 472 to 494 ps, skew 21.5 ps; a gate leads its last register by 187.9 ps
+   clk latency 472 to 494 ps, skew 21.5 ps; a gate takes its clock 187.9 ps before its last register
    before repair   func_ss -448.7   capture_ss -494.5   (enable nets strung as chains)
    after repair    func_ss -45.2    capture_ss -51.1    hold met everywhere, 8,495 hold cells
    SRAM clock offset from the register mean: SS -2.9 to +15.9 ps, FF -4.5 to +8.7 ps
@@ -85,7 +85,7 @@ Global routing on M2 to M7 with a quarter of each layer held back:
 
 .. code-block:: text
 
-   976 gcell edges exceed the adjusted capacity by 987 tracks; all have free tracks
+   overflow of 987 tracks on 976 gcell edges over the 25% reserve, no edge short of real tracks
    usage M2 31.8%  M3 36.3%  M4 40.6%  M5 25.2%  M6 45.7%  M7 27.7%
    before repair   func_ss -9.53   capture_ss -19.77   func_ff hold -3.96
    after repair    func_ss +0.72   capture_ss +8.71    hold met

@@ -120,3 +120,34 @@ routed netlist's equivalence is a listed miss, so the step reports it and
 passes. CI stays well under its time limit but far above the 30 minutes
 that the requirements aim at; the mutant check and the early check take
 two fifths of it.
+
+Timing and layout groups (layout of 39e227e, started 16:15)
+-----------------------------------------------------------
+
+``signoff run signoff/sch.toml -j 2 --only timing`` and
+``--only layout -j 1``, each with its own output folder, on the routed
+layout of 39e227e. Neither had ended when this record was written (after 55
+minutes), so their verdicts are not known. The layout group had reported:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   FAIL  grid         7 of 8 items passed, 1514 s
+           fail pending/*: nothing fails under the pending row sch:grid: remove the row
+   PASS  placement    4 of 4 items passed, 1998 s
+
+The timing check had written its path reports for every mode at SS and TT,
+and for func and shift at FF. The worst slacks read from them, in ns:
+
+.. code-block:: text
+
+   func     SS setup +0.0145   FF hold +0.0092   TT setup +0.1752
+   capture  SS setup -0.0252   scan_en -> u_map.g_bank[9].map_bank.bank_gate.u_icg_copy227
+            SS hold  +0.0272
+   shift    SS setup +0.2715   FF hold +0.0092
+
+Capture at SS misses by 25.2 ps on the path that the flow's own timing puts
+at -16.1 ps, ``scan_en`` to the test enable of a copied clock gate; the
+other paths meet. These figures are read from unfinished reports and are no
+verdict of the command; capture at FF, the clock, electrical and constraint
+checks of the group had not reported.

@@ -241,13 +241,27 @@ and its edge are:
 A record that is not legal, or has a reserved bit set, is accepted and
 dropped, and sets error bit 0.
 
-A core sends each kind of record in increasing position, and the kind 0
-record of a macroblock before its kind 1 record. Kind-major order (every
-kind 0 record, then every kind 1 record) and macroblock order both keep
-these rules. A record whose position is not above the last accepted record
-of its kind from the same slice, or a second kind 2 or kind 3 record, is a
-duplicate: it is accepted and dropped, and sets error bit 1. So a repeated
-record never reaches the store.
+A core sends each kind of record in increasing position, and sends a kind 1
+record only after the kind 0 records of every macroblock of its slice up to
+its own. Macroblock order and kind-major order (every kind 0 record, then
+every kind 1 record) both keep these rules. A slice of two rows or more that
+sends a kind 1 record ahead of its kind 0 records does not.
+
+A record whose position is not above the last accepted record of its kind
+from the same slice, or a second kind 2 or kind 3 record, is a duplicate: it
+is accepted and dropped, and sets error bit 1. So a repeated record never
+reaches the store.
+
+A kind 1 record at position ``pos`` must follow the slice's kind 0 record at
+position ``j = min(len - k + pos, k - 1)``, the last kind 0 record whose
+macroblock is not above its own, unless ``first + j < 480`` (that macroblock
+is on row 0 and has no kind 0 record). If no kind 0 record at ``j`` or above
+has been accepted from the slice, the kind 1 record is out of order: it is
+accepted and dropped, and sets error bit 0. Its edge then never pairs, so its
+set stays open and the picture is not released until the core domain is
+reset. For example, a slice of 960 macroblocks starting at column 0 of row 1
+has ``j = 479`` for every kind 1 record, so all 480 of its kind 0 records
+must go first.
 
 Record layout (bits 255:0), for the four 4x4 blocks along the edge (left to
 right for a top edge, top to bottom for a left edge):
@@ -305,16 +319,14 @@ A record that is not admitted waits at the head of its port's queue, and the
 records behind it wait too. A record whose set has already closed is a
 duplicate and is dropped with error bit 1.
 
-These rules have a known fault, which is open. The second rule admits the
-oldest unfinished slice's records even where an older open set shares their
-plane and columns. When that slice sends kind 1 records while older sets of
-its plane still wait for its own kind 0 records, its records meet their
-halves: some are dropped (error bit 1), some replace them (error bit 2), the
-older sets never close, and their picture is never released. The bench run
-``plane_share`` shows it with a picture whose row 0 holds eight slices and
-whose next seven slices are 960 macroblocks long and send kind 1 records
-first (180 tasks lost). Cores that send kind 0 records ahead of kind 1
-records in each slice do not meet it.
+The second rule is safe because of the record order. Take a kind 1 record of
+the oldest unfinished slice in column ``x``, and an older open set of the
+same plane with an edge in that column. That edge's lower macroblock lies
+in an older slice or in the same slice above the record's own macroblock.
+An older slice is finished, so its records have left its port, and the same
+slice sent that kind 0 record first. Either way the record that closes the
+older edge reaches the bank, which serves its records in grant order, ahead
+of the kind 1 record, so the slot is empty when the kind 1 record arrives.
 
 The parser's stream must keep one limit so that the 16 tracked sets always
 hold every set that the oldest open set waits on: any 480 consecutive

@@ -1,11 +1,12 @@
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
-RUMURFLAGS ?= --deadlock-detection stuck
+RUMURFLAGS ?= --deadlock-detection stuck --threads 4
 BUILD ?= ../build/murphi
 
 CROWDED := LAYOUT=1 TABLE=4 SETS=15 MAX_SLICES=6
 WIDE := LAYOUT=2 COLS=5 MBS=15 EDGES=30 PICTURES=1 SETS=6 MAX_SLICES=6
+ROWS := LAYOUT=3 MBS=16 EDGES=32 SETS=12
 FIRST_ISSUE := UNOPENED_WAITS=false PORT_DROPS_DUPLICATES=false MACROBLOCK_ORDER=true
 
 # checks of the specification
@@ -17,6 +18,8 @@ sets_crowded_MODEL := sch_sets.m
 sets_crowded_SET := $(CROWDED)
 sets_wide_MODEL := sch_sets.m
 sets_wide_SET := $(WIDE)
+sets_rows_MODEL := sch_sets.m
+sets_rows_SET := $(ROWS)
 bank_MODEL := sch_bank.m
 bank_SET :=
 bank_stall_MODEL := sch_bank.m
@@ -26,8 +29,8 @@ bank_short_SET := TRANSPORT_STAGE=false
 bank_short_stall_MODEL := sch_bank.m
 bank_short_stall_SET := TRANSPORT_STAGE=false PF_STALL=true
 
-CHECKS := sets sets_stray sets_crowded sets_wide bank bank_stall bank_short \
-          bank_short_stall
+CHECKS := sets sets_stray sets_crowded sets_wide sets_rows bank bank_stall \
+          bank_short bank_short_stall
 
 # the rules of the interface's first issue, kept to replay its counterexamples
 first_stray_MODEL := sch_sets.m
@@ -37,8 +40,15 @@ first_crowded_SET := $(FIRST_ISSUE) $(CROWDED)
 
 FIRST := first_stray first_crowded
 
+# the earlier record order, in which a kind 1 record waits only for the kind 0
+# record of its own macroblock
+early_rows_MODEL := sch_sets.m
+early_rows_SET := $(ROWS) KIND1_EARLY=true
+
+EARLY := early_rows
+
 # One thread gives the same shortest trace on every run.
-$(FIRST:%=$(BUILD)/%.c): RUMURFLAGS += --threads 1
+$(FIRST:%=$(BUILD)/%.c) $(EARLY:%=$(BUILD)/%.c): RUMURFLAGS += --threads 1
 
 # broken variants, each of which must fail with its own message
 probe_blind_MODEL := sch_bank.m
@@ -53,10 +63,11 @@ no_plane_hold_EXPECT := no error bit but a dropped duplicate
 wide_table4_MODEL := sch_sets.m
 wide_table4_SET := $(WIDE) TABLE=4
 wide_table4_EXPECT := deadlock
+early_rows_EXPECT := no error bit but a dropped duplicate
 
-BROKEN := probe_blind probe_blind_short no_plane_hold wide_table4
+BROKEN := probe_blind probe_blind_short no_plane_hold wide_table4 early_rows
 
-.PHONY: model first-issue broken clean
+.PHONY: model first-issue early-kind1 broken clean
 .SECONDEXPANSION:
 .PRECIOUS: $(BUILD)/%.m $(BUILD)/%.c $(BUILD)/%.bin
 
@@ -67,6 +78,8 @@ model: $(CHECKS:%=$(BUILD)/%.log)
 	done
 
 first-issue: $(FIRST:%=$(BUILD)/%.log)
+
+early-kind1: $(EARLY:%=$(BUILD)/%.log)
 
 broken: $(BROKEN:%=$(BUILD)/%.broken)
 

@@ -18,6 +18,7 @@ const
   STRAY: false;
   PLANE_HOLD: true;
   MACROBLOCK_ORDER: false;
+  KIND1_EARLY: false;
   UNOPENED_WAITS: true;
   PORT_DROPS_DUPLICATES: true;
 
@@ -102,11 +103,15 @@ var
 -- picture 1 into 5, 3 and 4. Layout 1 crowds a row: pictures 0 and 2 are cut
 -- 4, 1, 1, 1, 1, 4, so four slices hold the lower neighbours of one set.
 -- Layout 2 is one picture five columns wide, cut 5, 1, 1, 1, 2, 5, so the
--- fourth slice after the first holds two of its lower neighbours.
+-- fourth slice after the first holds two of its lower neighbours. Layout 3 has
+-- pictures of 4 x 4 cut 3, 1, 8, 4, then 1, 1, 9, 5, then 3, 1, 8, 4 again.
+-- Slice 2 is at least two rows long and holds lower neighbours of slice 0,
+-- whose set shares its plane.
 
 function last_seq(p: picture_t): seq_t;
 begin
   if LAYOUT = 2 then return 5; end;
+  if LAYOUT = 3 then return 4 * p + 3; end;
   if LAYOUT = 0 then
     switch p
     case 0: return 3;
@@ -149,6 +154,19 @@ begin
     case 0: return 0;
     case 5: return 10;
     else return n + 4;
+    endswitch;
+  end;
+  if LAYOUT = 3 & picture_of(s) = 1 then
+    switch n
+    case 3: return 11;
+    else return n;
+    endswitch;
+  elsif LAYOUT = 3 then
+    switch n
+    case 0: return 0;
+    case 1: return 3;
+    case 2: return 4;
+    else return 12;
     endswitch;
   end;
   if picture_of(s) = 1 then
@@ -251,8 +269,7 @@ begin
   return r;
 end;
 
--- A core sends each kind in increasing position, and the kind 0 record of a
--- macroblock before its kind 1 record.
+-- macroblock order of the records, for MACROBLOCK_ORDER
 function next_place(c: core_t; kind: kind_t): 0..4 * MBS + 3;
 var s: seq_t; sent: record_count_t; m: mb_t;
 begin
@@ -272,8 +289,10 @@ begin
   endswitch;
 end;
 
--- With MACROBLOCK_ORDER the core keeps one order of the many allowed:
--- macroblock order, and within a macroblock kinds 2, 0, 1 and 3.
+-- A core sends each kind in increasing position, and a kind 1 record only
+-- after the kind 0 records of its slice up to its own macroblock. With
+-- MACROBLOCK_ORDER the core keeps one order of the many allowed: macroblock
+-- order, and within a macroblock kinds 2, 0, 1 and 3.
 function may_send(c: core_t; kind: kind_t): boolean;
 var s: seq_t; sent: record_count_t;
 begin
@@ -585,12 +604,15 @@ begin
           layout_set0[s][layout_count[s][0]] := slice_at(layout_picture[s], m - COLS);
           layout_count[s][0] := layout_count[s][0] + 1;
         end;
+        -- A kind 1 record waits for the kind 0 records up to its own
+        -- macroblock, which gives none on row 0. KIND1_EARLY keeps the
+        -- earlier order, in which it waits only for its own macroblock's.
         if has_kind1(s, m) then
           layout_mb[s][1][layout_count[s][1]] := m;
-          if has_kind0(s, m) then
-            layout_need0[s][layout_count[s][1]] := layout_count[s][0];
-          else
+          if KIND1_EARLY & !has_kind0(s, m) then
             layout_need0[s][layout_count[s][1]] := 0;
+          else
+            layout_need0[s][layout_count[s][1]] := layout_count[s][0];
           end;
           layout_count[s][1] := layout_count[s][1] + 1;
         end;

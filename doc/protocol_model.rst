@@ -13,7 +13,10 @@ The models found two faults in the first issue of the interface: a record
 could reach a bank for a set that the window had not opened, and a stray
 half could pair with a set eight sequence numbers later. The interface has
 since been changed for both, and ``make model`` checks the rules as they now
-stand. The counterexamples are kept under Counterexamples.
+stand. The testbench later found a third fault, in the record order, with
+slices of two rows, which no layout of the models had. Layout 3 has such
+slices and shows the fault, and the interface's record order has been
+changed for it. The counterexamples are kept under Counterexamples.
 
 Edge sets model
 ---------------
@@ -27,10 +30,12 @@ tries every order of them:
   room, and gives the next slice to the lowest-numbered idle core once every
   slice of the previous picture is finished.
 * A core sends its slice's records into its port queue in any order that
-  "Boundary record" allows: each kind in increasing position, and the kind 0
-  record of a macroblock before its kind 1 record. The kind 2 and kind 3
-  records can come at any point. Then it sends slice done, and the port is
-  idle again when slice done has come and its queue is empty.
+  "Boundary record" allows: each kind in increasing position, and a kind 1
+  record only after the kind 0 records of its slice's macroblocks up to its
+  own. A macroblock on row 0 has no kind 0 record, so a kind 1 record there
+  waits for none. The kind 2 and kind 3 records can come at any point. Then
+  the core sends slice done, and the port is idle again when slice done has
+  come and its queue is empty.
 * The arbiter may grant the head of any queue that the window admits: its
   set is open or closed in the table, and one of the three rules of "Edges
   and sets" holds. A head that is not admitted blocks its queue. A grant
@@ -46,14 +51,25 @@ A kind 0 record's set is the slice that holds ``m - 480``, as the port's
 tracker finds it. Ghost variables record the set and edge that wrote each
 half and the tasks of each edge, and only the properties read them.
 
-Three layouts are checked. Layout 0 has three pictures of 4 x 3
+Four layouts are checked. Layout 0 has three pictures of 4 x 3
 macroblocks, cut into slices of 2, 2, 3 and 5, then 5, 3 and 4, then 2, 2,
 3 and 5 again. Its third slice lies under the first, so the plane rule is
 exercised, and the third picture reuses the first one's table slot. Layout 1
 crowds a row: a full-row slice is followed by four slices of one macroblock,
 then a last slice, so the lower neighbours of one set lie in four slices.
 Layout 2 is one picture 5 x 3 cut 5, 1, 1, 1, 2, 5, so the fourth slice after
-the first holds two of its lower neighbours.
+the first holds two of its lower neighbours. Layout 3 has three pictures of
+4 x 4, cut 3, 1, 8, 4, then 1, 1, 9, 5, then 3, 1, 8, 4 again. In each, slice
+2 is at least two rows long and holds lower neighbours of slice 0, whose set
+shares its plane. Slice 2 is the oldest unfinished slice while set 0 still
+waits for its kind 0 records. In the second picture slice 2 starts on row 0,
+so two of its first four macroblocks have no kind 0 record.
+
+``KIND1_EARLY`` gives the cores the earlier order, in which a kind 1 record
+waits only for the kind 0 record of its own macroblock. The two orders differ
+only in slices of two rows or more. In a shorter slice the last macroblock
+with a kind 0 record also has a kind 1 record, and every later kind 1 record
+follows it.
 
 With ``STRAY`` set, one core may once send the last record of some kind
 again, at any point of any slice, and its port drops the repeat.
@@ -100,7 +116,7 @@ Sizes
      - models
    * - picture
      - 480 x 270 macroblocks
-     - 4 x 3 (5 x 3 in layout 2)
+     - 4 x 3 (5 x 3 in layout 2, 4 x 4 in layout 3)
    * - ``k``
      - ``min(480, len)``
      - ``min(4, len)``
@@ -193,7 +209,9 @@ Results
 
 These figures were printed by one run of ``make -k model broken`` in
 ``model/`` on the development machine (15 hardware threads, rumur
-2025.02.02). Wall times vary with the machine's load.
+2025.02.02). Each verifier runs on four threads (``--threads 4`` in
+``RUMURFLAGS``), and the checks run one after another. Wall times vary with
+the machine's load, which was heavy during this run.
 
 .. list-table::
    :header-rows: 1
@@ -207,32 +225,37 @@ These figures were printed by one run of ``make -k model broken`` in
      - layout 0
      - 419,194
      - 1,814,598
-     - 52 s
+     - 53 s
    * - ``sets_stray``
      - layout 0, repeated record
      - 838,303
      - 5,016,481
-     - 109 s
+     - 121 s
    * - ``sets_crowded``
      - layout 1
      - 512,325
      - 2,227,468
-     - 62 s
+     - 65 s
    * - ``sets_wide``
      - layout 2
      - 142,515
      - 579,604
-     - 15 s
+     - 16 s
+   * - ``sets_rows``
+     - layout 3
+     - 571,710
+     - 2,569,288
+     - 107 s
    * - ``bank``
      - seven stages
      - 69,461
      - 1,111,331
-     - 21 s
+     - 17 s
    * - ``bank_stall``
      - seven stages, post-filter stalled
      - 45,034
      - 360,272
-     - 2 s
+     - 1 s
    * - ``bank_short``
      - slot stage after the grant
      - 28,757
@@ -244,16 +267,19 @@ These figures were printed by one run of ``make -k model broken`` in
      - 140,832
      - 1 s
 
-All eight pass. The free record order costs most of the states: with
-macroblock order (``MACROBLOCK_ORDER``) layout 0 has 46,452.
+All nine pass. The free record order costs most of the states: with
+macroblock order (``MACROBLOCK_ORDER``) layout 0 has 46,452. The new order
+leaves the figures of layouts 0 to 2 as they were, because none of their
+slices spans two rows.
 
 Counterexamples
 ---------------
 
-Both were found against the first issue of the interface, and ``make
-first-issue`` replays them with its rules on one thread, so that the trace
-is the same shortest one on every run. The cores keep macroblock order in
-these runs.
+The first two were found against the first issue of the interface, and
+``make first-issue`` replays them with its rules on one thread, so that the
+trace is the same shortest one on every run. The cores keep macroblock order
+in these runs. The third is the earlier record order on layout 3, and ``make
+early-kind1`` replays it in the same way.
 
 Record for an unopened set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,6 +362,57 @@ above the last one of its kind, so a repeat never reaches the store. In
 ``sets_stray`` the repeat is dropped with error bit 1 and no other error bit
 is ever set, so the generation bit is left as a safety net.
 
+Kind 1 record ahead of its slice's kind 0 records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The earlier record order held a kind 1 record back only for the kind 0
+record of its own macroblock. In a slice of two rows or more, no macroblock
+with a kind 1 record has a kind 0 record, so the core could send every kind
+1 record first. The second admission rule then let the oldest unfinished
+slice's records into a plane whose older open sets still waited for that
+slice's kind 0 records, although the safety argument in "Edges and sets"
+needs those records to be ahead in the queue. The trace of ``early_rows``
+(layout 3, in its first picture) is 25 steps long:
+
+#. Sets 0 to 2 open, and slices 0 (macroblocks 0 to 2) and 1 (macroblock 3)
+   go to cores 0 and 1.
+#. Slice 0's kind 1 records write set 0's upper halves at columns 0 to 2 of
+   plane 0, generation 0. Its kind 3 record writes the left half of the edge
+   from macroblock 2 to 3, and slice 0 finishes.
+#. Slice 2 (macroblocks 4 to 11) goes to core 0, which sends its kind 1
+   record of macroblock 8 first. The earlier order allows this because
+   macroblock 8 has no kind 0 record.
+#. Slice 1's kind 1 record writes set 1's upper half at column 3 of plane 1,
+   and its kind 2 record pairs the left edge. Slice 1 finishes, so slice 2 is
+   now the oldest unfinished slice. Set 0 still waits for slice 2's kind 0
+   records of macroblocks 4 to 6.
+#. Slice 2's kind 1 record (set 2, edge from macroblock 8 to 12) is admitted
+   as the oldest unfinished slice's record. The first rule would hold it
+   back, because set 0 is open in plane 0 and overlaps its columns. At column
+   0 of plane 0 it finds set 0's upper half of generation 0, replaces it as a
+   stale half and sets error bit 2.
+#. Slice 2's kind 0 record of macroblock 4 would then replace set 2's half
+   in turn. Neither edge pairs, sets 0 and 2 never close and the picture is
+   never released.
+
+The cut of the second picture fails in the same way when it is placed
+first. Its slice 2 (macroblocks 2 to 10) starts on row 0, and the kind 1
+records of macroblocks 7 and 8 go ahead of the kind 0 records of 4 and 5.
+
+At full size the planes are ``seq mod 4``. In the testbench run
+``plane_share`` row 0 is cut into eight slices of 60 macroblocks and the
+slices after them are 960 long. Once slices 0 to 7 finish, slice 8 is the
+oldest unfinished slice, and its kind 1 records enter plane 0 while sets 0
+and 4 there still wait for its kind 0 records.
+
+The interface now holds a kind 1 record at position ``pos`` back until the
+slice's kind 0 record at ``j = min(len - k + pos, k - 1)`` has gone, which
+is the last kind 0 record whose macroblock is not above its own. The record
+that closes an older set's edge in the same column then lies ahead of the
+kind 1 record in the same queue, and ``sets_rows`` passes. A kind 1 record
+that comes early is dropped at the port with error bit 0. The model's cores
+never send one, so that drop is not modelled.
+
 Broken variants
 ---------------
 
@@ -361,6 +438,9 @@ faults they are meant to catch.
    * - ``wide_table4``
      - layout 2 with a table of four, breaking the slice limit
      - deadlock
+   * - ``early_rows``
+     - layout 3 with the earlier record order (``KIND1_EARLY``)
+     - a stale half replaced (error bit 2)
 
 Review findings
 ---------------
@@ -374,7 +454,8 @@ these findings.
    * - finding
      - covered by
    * - R1, admission of the oldest unfinished slice
-     - every sets check reaches the release of every picture
+     - every sets check reaches the release of every picture, and
+       ``early_rows`` shows the fault of the earlier record order
    * - R4, late descriptors
      - every sets check, since descriptors come at any point
    * - R6, repeated records
@@ -426,7 +507,12 @@ its own slot, so stale halves and generations are left to the sets model.
 Neither model has the macroblock map, queries and completions, the ring,
 resets or record checks (error bits 0, 3 and 4). Cores are two, so the
 cases that need many cores in flight at once, such as the 20-slice row
-above, are argued at full size rather than checked.
+above, are argued at full size rather than checked. Layout 3 has no slice
+longer than 9 macroblocks. In a longer slice every kind 1 record waits for
+the last kind 0 record (``j = k - 1``), as in slice 2 of layout 3, so the
+order is the same. Nor does it have a slice of two rows that starts at
+macroblock 0 and so has no kind 0 record at all. Such a slice is the first of
+its picture, and no older set of the picture waits for it.
 
 The bank model follows the pipeline as it stood when the models were
 checked: the slot stage reads the slot state in one cycle, so two granted
@@ -442,10 +528,13 @@ reserved credit) cover it by simulation only.
 Running
 -------
 
-``make -C model model`` runs the eight checks, ``make -C model first-issue``
-replays the two counterexamples, and ``make -C model broken`` runs the
-broken variants. Verifiers and logs go to ``build/murphi/``. A failed check
-leaves its trace in ``build/murphi/<check>.failed``. Each check's constants
-are set in ``model/Makefile``. ``UNOPENED_WAITS`` and
+``make -C model model`` runs the nine checks, ``make -C model first-issue``
+replays the two counterexamples of the first issue, ``make -C model
+early-kind1`` replays that of the earlier record order, and ``make -C model
+broken`` runs the broken variants. The two replay targets stop with an
+error, as they should. Verifiers and logs go to ``build/murphi/``. A failed
+check leaves its trace in ``build/murphi/<check>.failed``. Each check's
+constants are set in ``model/Makefile``. ``UNOPENED_WAITS`` and
 ``PORT_DROPS_DUPLICATES`` in ``sch_sets.m`` turn on the two rules that the
-first issue lacked.
+first issue lacked, and ``KIND1_EARLY`` gives the cores the earlier record
+order.

@@ -395,10 +395,6 @@ needs those records to be ahead in the queue. The trace of ``early_rows``
    in turn. Neither edge pairs, sets 0 and 2 never close and the picture is
    never released.
 
-The cut of the second picture fails in the same way when it is placed
-first. Its slice 2 (macroblocks 2 to 10) starts on row 0, and the kind 1
-records of macroblocks 7 and 8 go ahead of the kind 0 records of 4 and 5.
-
 At full size the planes are ``seq mod 4``. In the testbench run
 ``plane_share`` row 0 is cut into eight slices of 60 macroblocks and the
 slices after them are 960 long. Once slices 0 to 7 finish, slice 8 is the

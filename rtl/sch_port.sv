@@ -89,6 +89,7 @@ module sch_port
     logic last_slice;
     logic [COORD_W-1:0] wrap_first;
     logic [COORD_W-1:0] wrap_tail;
+    logic [COORD_W-1:0] tail_offset;
   } slice_t;
 
   // Record in the check stage
@@ -151,6 +152,15 @@ module sch_port
   logic [3:0] kind_seen;
   logic [1:0][COORD_W-1:0] kind_last_pos;
   logic check_tracked;
+
+  // record order
+  logic [COORD_W-1:0] rows;
+  logic [COORD_W+1:0] tail_lead;
+  logic [COORD_W-1:0] order_start;
+  logic [COORD_W-1:0] order_reach;
+  logic [COORD_W:0] order_ahead;
+  logic [COORD_W-1:0] order_next;
+  logic order_early;
 
   // set tracker
   logic [5:0] track_num;
@@ -226,6 +236,14 @@ module sch_port
       slice.above_first <= slice.above_first - (MB_W + 1)'(MB_COLS);
       slice.wrap_first <= COORD_W'(MB_COLS) - slice.first_x;
 
+      if (slice.edge_len != COORD_W'(MB_COLS) || rows == '0) begin
+        slice.tail_offset <= '0;
+      end else if (rows > COORD_W'(2) || tail_lead >= (COORD_W + 2)'(LAST_COL)) begin
+        slice.tail_offset <= LAST_COL;
+      end else begin
+        slice.tail_offset <= tail_lead[COORD_W-1:0];
+      end
+
       // first of the last k macroblocks, and the position at which a top
       // edge from there wraps into the next row
       if (slice.edge_len != COORD_W'(MB_COLS)) begin
@@ -241,6 +259,29 @@ module sch_port
         slice.tail_y <= slice.last_y - 1'b1;
         slice.wrap_tail <= LAST_COL - slice.last_x;
       end
+    end
+  end
+
+  // Record order constants
+  // tail_offset is len - k, held at 479 once every kind 1 record of the
+  // slice waits for kind 0 position 479.
+  assign rows = slice.last_y - slice.first_y;
+  assign tail_lead = (COORD_W + 2)'(slice.last_x) + 1'b1 - (COORD_W + 2)'(slice.first_x)
+    + (rows == COORD_W'(2) ? (COORD_W + 2)'(MB_COLS) : '0);
+
+  // Kind 1 positions that wait for no kind 0 record. These are the whole
+  // edge when the first k macroblocks lie on row 0, else those on row 0.
+  always_comb begin
+    if (slice.first_y != '0) begin
+      order_start = '0;
+    end else if (slice.first_x == '0 || slice.last_y == '0) begin
+      order_start = COORD_W'(MB_COLS);
+    end else if (slice.last_y != COORD_W'(1)) begin
+      order_start = '0;
+    end else if (slice.edge_len != COORD_W'(MB_COLS)) begin
+      order_start = COORD_W'(MB_COLS) - slice.first_x;
+    end else begin
+      order_start = LAST_COL - slice.last_x;
     end
   end
 
@@ -432,6 +473,17 @@ module sch_port
       check_in.duplicate = kind_seen[check_in.kind]
         && (check_in.kind[1] || check_in.pos <= kind_last_pos[check_in.kind[0]]);
     end
+
+    // A kind 1 record ahead of its kind 0 record is dropped as illegal. Both
+    // compares are made, and the late check_move only picks one.
+    if (check_move && check.kind == KIND_TOP_LOWER) begin
+      order_early = check_in.pos >= order_next;
+    end else begin
+      order_early = check_in.pos >= order_reach;
+    end
+    if (check_in.kind == KIND_TOP_UPPER && order_early) begin
+      check_in.legal = 1'b0;
+    end
   end
 
   // Check stage
@@ -552,6 +604,32 @@ module sch_port
     end
     if (check_move && !check.kind[1]) begin
       kind_last_pos[check.kind[0]] <= check.pos;
+    end
+  end
+
+  // Record order
+  // order_reach is the first kind 1 position that still waits for its kind 0
+  // record. A kind 0 record at position p that goes on moves it to
+  // p - len + k + 1, or past the edge for p = 479. It is loaded without a
+  // compare against its start, because a kind 0 record that goes on lies
+  // below row 0 and so already covers every kind 1 position there.
+  assign order_ahead = {1'b0, check.pos} + 1'b1 - {1'b0, slice.tail_offset};
+
+  always_comb begin
+    if (check.pos == LAST_COL) begin
+      order_next = COORD_W'(MB_COLS);
+    end else if (order_ahead[COORD_W]) begin
+      order_next = '0;
+    end else begin
+      order_next = order_ahead[COORD_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (assign_settle) begin
+      order_reach <= order_start;
+    end else if (check_move && check.kind == KIND_TOP_LOWER) begin
+      order_reach <= order_next;
     end
   end
 

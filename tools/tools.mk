@@ -14,6 +14,9 @@ layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 
 equivalence = CELL_VT="LVT RVT SLVT" BOUNDARY_BANKS=$(BOUNDARY_BANKS) THREADS=$(THREADS) \
 	tools/equiv.sh $(1) $(2) $(3) $(4)
 
+# equivalence of two netlists of the layout: $(call equivalence_layout,GOLDEN,CANDIDATE,LIBRARY_WORK_DIR,WORK_DIR)
+equivalence_layout = THREADS=$(THREADS) tools/equiv_layout.sh $(1) $(2) $(3) $(4)
+
 # simulation of the bench: $(call simulate,FILE_LIST,PLUSARGS)
 simulate = poppy sim -f $(1) --top sch_tb --seed 1 $(2)
 

@@ -18,7 +18,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constraints/sch_crossings.sdc
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
 
 .PHONY: all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
@@ -74,7 +74,7 @@ SDC_MODES := $(SDC) flow/constraints/sch_capture.sdc flow/constraints/sch_shift.
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts_tree: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl $(SDC))
+	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl flow/enable_tree.tcl $(SDC))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts_tree
 	$(call layout,flow/cts.tcl,$(LOGS)/4_1_cts.log)
@@ -172,14 +172,20 @@ $(BUILD)/equiv_place/passed: $(BUILD)/3_place.v
 	touch $@
 
 # routed netlist, after fillers, against the RTL
+# The routed netlist is proved equal to the placed one, which equiv-place proves
+# equal to the RTL. The copy in tests/cases/equiv has one gate changed and
+# must fail first.
 equiv-route: $(BUILD)/equiv_route/passed
 
-# A known miss of an own check passes CI only while signoff/pending lists it under the step's name.
-listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): fails, listed in signoff/pending: $$(sed -n 's/^$(1) *//p' signoff/pending)"; }
-
-$(BUILD)/equiv_route/passed: $(BUILD)/6_final.def
-	EQUIV_SCAN=1 EQUIV_BUDGET=900 $(call equivalence,$(BUILD)/6_final.v,$(BUILD)/synth/stages,$(BUILD)/equiv_route,$(RTL)) && touch $@ || \
-	  $(call listed_miss,equiv-route)
+$(BUILD)/equiv_route/passed: $(BUILD)/6_final.def $(BUILD)/equiv_place/passed tests/cases/equiv/swap_gate.sed
+	mkdir -p $(BUILD)/equiv_route_bad
+	sed -f tests/cases/equiv/swap_gate.sed $(BUILD)/6_final.v > $(BUILD)/equiv_route_bad/candidate.v
+	@if cmp -s $(BUILD)/6_final.v $(BUILD)/equiv_route_bad/candidate.v; then echo "equiv-route: the bad case changed nothing"; exit 1; fi
+	@if $(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/equiv_route_bad/candidate.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route_bad/work) > $(BUILD)/equiv_route_bad/run.log 2>&1; then \
+	  echo "equiv-route: the netlist with a changed gate passed"; exit 1; fi
+	@grep -o 'Verdict: [A-Z]*' $(BUILD)/equiv_route_bad/run.log | sed 's/^/equiv-route bad case: /'
+	$(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/6_final.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route)
+	touch $@
 
 # floorplan and layout rules: the failing cases first, then the placed and the routed layout
 ROUTED_DEF ?= $(BUILD)/6_final.def

@@ -1,0 +1,1 @@
+0,/^ *OAI22x1_ASAP7_75t_R /s/^\( *\)OAI22x1_ASAP7_75t_R /\1AOI22x1_ASAP7_75t_R /

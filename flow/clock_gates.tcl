@@ -2,7 +2,8 @@
 # A gate that clocks a thousand registers sits at the root of a deep subtree,
 # so it takes its clock some 350 ps ahead of them and its enable loses that
 # much of the period. Each copy clocks one cluster, so the tree reaches it
-# near the leaves. The copies share the gate's clock, enable and test enable.
+# near the leaves. The copies share the gate's clock and enable, and every
+# gate's test enable is then taken from a tree of the gates' own.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -42,17 +43,6 @@ foreach gate $gates {
     foreach pin {CLK ENA} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    # The test enable comes from the scan_en leaf of a register in the
-    # cluster, which is already buffered near it.
-    set test_enable [[$gate findITerm SE] getNet]
-    foreach sink $group {
-      set register_enable [[[lindex $sink 2] getInst] findITerm SE]
-      if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
-        set test_enable [$register_enable getNet]
-        break
-      }
-    }
-    [$copy findITerm SE] connect $test_enable
     set net [odb::dbNet_create $block "[$gated_net getName]_copy$copies"]
     [$copy findITerm GCLK] connect $net
     set x 0
@@ -69,3 +59,26 @@ foreach gate $gates {
   }
 }
 puts "clock gates: [llength $gates] gates, $copies copies, at most $gate_cluster_size registers or macros each"
+
+# Test enable tree over every gate
+# The tree that placement built for the gates is replaced by one that also
+# reaches the copies.
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    set iterm [$inst findITerm SE]
+    $iterm disconnect
+    lappend gate_enables $iterm
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_gate_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+source [file join [file dirname [info script]] enable_tree.tcl]
+set enable_buffer_count 0
+build_enable_tree $gate_enables scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers"

@@ -195,47 +195,8 @@ puts [format "scan: %d chains of %d to %d flops (%.1f%% apart), ring_clk segment
   $scan_chain_count $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] \
   [llength $ring_flops] $ring_chain]
 
-# Scan enable tree
-# The loads are cut into columns and runs of 24 along each column, and each
-# run gets a buffer at its centre. Above those, buffers are split in four by
-# medians in x and then in y, each driving four below it, so a net spans at
-# most a quarter of its parent's area.
-proc place_buffer {master name sinks} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_y]
-  [$buffer findITerm Y] connect $net
-  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / [llength $sinks]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach sink $sinks {
-    set iterm [lindex $sink 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr ::enable_buffer_count
-  list $x $y [$buffer findITerm A] $net
-}
-
-proc enable_tree {sinks name level} {
-  # The top levels span most of the die and get the strongest buffers.
-  set master [expr {$level < 3 ? "BUFx16f_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]
-  if {[llength $sinks] <= 6} {
-    return [place_buffer $master $name $sinks]
-  }
-  set by_x [lsort -integer -index 0 $sinks]
-  set half [expr {[llength $by_x] / 2}]
-  set children {}
-  foreach side [list [lrange $by_x 0 $half-1] [lrange $by_x $half end]] {
-    set by_y [lsort -integer -index 1 $side]
-    set quarter [expr {[llength $by_y] / 2}]
-    foreach part [list [lrange $by_y 0 $quarter-1] [lrange $by_y $quarter end]] {
-      lappend children [enable_tree $part ${name}_[llength $children] [expr {$level + 1}]]
-    }
-  }
-  place_buffer $master $name $children
-}
+# Scan enable trees
+source [file join [file dirname [info script]] enable_tree.tcl]
 
 # The buffers and inverter pairs that repair put on scan_en during placement
 # are taken out first.
@@ -270,23 +231,19 @@ foreach inst $enable_buffers {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
-set placed {}
-foreach iterm $loads {
-  set box [[$iterm getInst] getBBox]
-  lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-}
+# The clock gates' test enables get a tree of their own. A gate takes its
+# clock well ahead of its registers, so in capture its enable must come
+# through far fewer levels than the registers' scan enables.
 set enable_buffer_count 0
-set columns [expr {max(1, int(sqrt([llength $placed] / 24.0)))}]
-set per_column [expr {int(ceil(double([llength $placed]) / $columns))}]
-set by_x [lsort -integer -index 0 $placed]
-set leaves {}
-for {set start 0} {$start < [llength $by_x]} {incr start $per_column} {
-  set column [lsort -integer -index 1 [lrange $by_x $start [expr {$start + $per_column - 1}]]]
-  for {set first 0} {$first < [llength $column]} {incr first 24} {
-    set leaf [place_buffer BUFx4_ASAP7_75t_R scan_en_leaf_[llength $leaves] [lrange $column $first [expr {$first + 23}]]]
-    lappend leaves $leaf
+set gate_loads {}
+set register_loads {}
+foreach iterm $loads {
+  if {[[[$iterm getInst] getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    lappend gate_loads $iterm
+  } else {
+    lappend register_loads $iterm
   }
 }
-set top [enable_tree $leaves scan_en_tree 0]
-[lindex $top 2] connect $enable_net
-puts "scan: scan_en reaches [llength $loads] pins through $enable_buffer_count buffers, [llength $enable_buffers] earlier buffers removed"
+build_enable_tree $register_loads scan_en BUFx4_ASAP7_75t_R {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+build_enable_tree $gate_loads scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+puts "scan: scan_en reaches [llength $register_loads] register and [llength $gate_loads] clock gate pins through $enable_buffer_count buffers, [llength $enable_buffers] earlier buffers removed"

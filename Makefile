@@ -20,6 +20,8 @@ SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constra
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
 
+SIGNOFF_THREADS ?= 2
+.PHONY: signoff-groups views
 .PHONY: all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
@@ -258,10 +260,33 @@ ci:
 
 # The whole sign-off on the level built from this checkout, then the own checks.
 # The run's memory grows with the cell count, so it takes two jobs.
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds views
 	signoff run signoff/sch.toml -j 2 --out $(SIGNOFF_OUT)/sch; status=$$?; \
-	for step in check route-check xprop scan-shift; do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for step in equiv-route check route-check xprop scan-shift; do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
+
+# The whole run needs more memory than this machine has at SCH's size, so
+# the same checks also run group by group, one at a time, each in its own folder.
+SIGNOFF_GROUPS := project function logic layout decks timing
+signoff-groups: $(BUILD)/6_final.gds
+	status=0; for group in $(SIGNOFF_GROUPS); do \
+	  signoff run signoff/sch.toml -j $(SIGNOFF_THREADS) --only $$group --out $(SIGNOFF_OUT)/sch.$$group || status=1; \
+	done; exit $$status
+
+# hand-off views: abstract, Liberty at each corner in a session of its own,
+# netlist, parasitics, constraints and GDS
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/sch.lef
+
+$(VIEWS)/sch.lef: $(BUILD)/6_final.gds flow/views.tcl
+	rm -rf $(VIEWS)
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+	done
+	cp $(BUILD)/6_final.v $(VIEWS)/sch.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/sch.spef
+	cp $(BUILD)/6_final.gds $(VIEWS)/sch.gds
+	cp -r flow/constraints $(VIEWS)/constraints
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

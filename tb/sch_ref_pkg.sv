@@ -29,8 +29,11 @@ package sch_ref_pkg;
   localparam int QUERY_HOLD_CYCLES = 2;
   localparam int MAP_BANKS = 16;
 
-  // Sets the store tracks from the oldest open one
+  // Sets the store tracks from the oldest open one, and the first of them
+  // that a record of any slice may enter
   localparam int TRACKED_SETS = 16;
+  localparam int ADMITTED_SETS = 8;
+  localparam int PLANES = 4;
 
   // Margin for a finished core to be reported idle to the dispatcher
   localparam int IDLE_MARGIN = 64;
@@ -69,9 +72,12 @@ package sch_ref_pkg;
   typedef enum int {
     REC_WRITE,
     REC_PAIR,
+    REC_REPLACE,
     REC_BAD,
+    REC_EARLY,
     REC_DUPLICATE,
-    REC_CLOSED
+    REC_CLOSED,
+    REC_WAIT
   } outcome_e;
 
   int failures = 0;
@@ -256,6 +262,9 @@ package sch_ref_pkg;
     bit right_seen;
     bit left_seen;
     int duplicates;
+    int early;
+    int waiting;
+    int replaced;
   } slice_t;
 
   typedef struct {
@@ -266,11 +275,19 @@ package sch_ref_pkg;
     int slot;
   } picture_t;
 
+  // A slot of the store and the half it holds
   typedef struct {
     bit upper;
     logic [255:0] data;
     int slice;
+    int owner;
   } half_t;
+
+  // A record past the port's checks that waits at its queue head, or behind it
+  typedef struct {
+    int slice;
+    logic [271:0] word;
+  } waiting_t;
 
   typedef struct {
     logic [95:0] word;
@@ -299,6 +316,7 @@ package sch_ref_pkg;
     slice_t slices[$];
     picture_t pictures[$];
     half_t halves[longint];
+    waiting_t waiting[CORES][$];
     task_t expected[longint][$];
     query_t queries[CORES][$];
     longint completions[int];
@@ -337,6 +355,7 @@ package sch_ref_pkg;
       expected.delete();
       for (int n = 0; n < CORES; n++) begin
         queries[n].delete();
+        waiting[n].delete();
         core_slice[n] = -1;
         offered_slice[n] = -1;
         last_slice[n] = -1;
@@ -505,7 +524,7 @@ package sch_ref_pkg;
       if (core_slice[n] >= 0 || offered_slice[n] >= 0) return 0;
       g = last_slice[n];
       if (g < 0) return 1;
-      if (slices[g].unresolved != 0) return 0;
+      if (slices[g].unresolved != 0 || waiting[n].size() != 0) return 0;
       return cycle > slices[g].done_cycle + IDLE_MARGIN && cycle > slices[g].evidence_cycle + IDLE_MARGIN;
     endfunction
 
@@ -532,6 +551,9 @@ package sch_ref_pkg;
       if (core_slice[n] >= 0 || offered_slice[n] >= 0)
         fail($sformatf("core %0d: given slice %0d while it holds slice %0d", n, g,
                        core_slice[n] >= 0 ? core_slice[n] : offered_slice[n]));
+      else if (waiting[n].size() != 0)
+        fail($sformatf("core %0d: given slice %0d while %0d records of slice %0d still wait at its port", n, g,
+                       waiting[n].size(), waiting[n][0].slice));
       for (int lower = 0; lower < n; lower++)
         if (certainly_idle(lower, cycle))
           fail($sformatf("slice %0d went to core %0d while core %0d was idle", g, n, lower));
@@ -543,8 +565,8 @@ package sch_ref_pkg;
         finished = 0;
         foreach (pictures[previous].slices[i]) begin
           int h = pictures[previous].slices[i];
-          if (!slices[h].done)
-            fail($sformatf("picture %0d starts while slice %0d of picture %0d is not done",
+          if (!slice_finished(h))
+            fail($sformatf("picture %0d starts while slice %0d of picture %0d is not finished",
                            slices[g].picture, slices[h].number, previous));
           else if (slices[h].done_cycle > finished)
             finished = slices[h].done_cycle;
@@ -579,23 +601,69 @@ package sch_ref_pkg;
 
     // Records
 
+    function int record_owner(int g, int kind, int pos);
+      int m = record_mb(g, kind, pos);
+      case (kind)
+        KIND_LOWER: return find_slice(slices[g].picture, m - COLUMNS);
+        KIND_RIGHT: return g - 1;
+        default: return g;
+      endcase
+    endfunction
+
+    // A kind 1 record comes too early while the kind 0 record of the last
+    // macroblock of its slice at or before its own is still to come. That
+    // macroblock has no kind 0 record when it lies in row 0.
+    function bit upper_early(int g, int pos);
+      int j = min_int(slices[g].count - slices[g].k + pos, slices[g].k - 1);
+      if (slices[g].first + j < COLUMNS) return 0;
+      return slices[g].last_lower < j;
+    endfunction
+
+    // A set's columns are those of its slice's last k macroblocks, a range
+    // that may wrap past column 479
+    function int set_first_column(int u);
+      return mb_x(slices[u].last_mb - slices[u].k + 1);
+    endfunction
+
+    function bit columns_overlap(int a, int b);
+      int first_a = set_first_column(a);
+      int first_b = set_first_column(b);
+      return (first_b - first_a + COLUMNS) % COLUMNS < slices[a].k ||
+             (first_a - first_b + COLUMNS) % COLUMNS < slices[b].k;
+    endfunction
+
+    // Admission at the queue head. A record of a closed set, or of one older
+    // than the oldest open set, goes on and is dropped at the bank.
+    function bit admitted(int g, logic [271:0] word);
+      int kind = int'(word[257:256]);
+      int owner = record_owner(g, kind, int'(word[266:258]));
+      int oldest = oldest_open_set();
+      int d;
+      if (owner < 0 || oldest < 0 || owner < oldest || slices[owner].set_closed) return 1;
+      d = owner - oldest;
+      if (d >= TRACKED_SETS) return 0;
+      if (kind == KIND_RIGHT || kind == KIND_LEFT || g == oldest_unfinished()) return 1;
+      if (d >= ADMITTED_SETS) return 0;
+      return d < PLANES || slices[owner - PLANES].set_closed || !columns_overlap(owner - PLANES, owner);
+    endfunction
+
+    // A record as the port takes it: dropped by the port's checks, held
+    // behind the queue head, or passed to the store
     function outcome_e record(int n, logic [271:0] word, longint cycle);
-      int g;
-      int kind;
-      int pos;
-      int m;
-      int q;
-      int owner;
-      bit upper;
-      bit left_edge;
-      longint key;
-      g = core_slice[n];
-      kind = int'(word[257:256]);
-      pos = int'(word[266:258]);
+      int g = core_slice[n];
+      int kind = int'(word[257:256]);
+      int pos = int'(word[266:258]);
+      waiting_t entry;
+      outcome_e outcome;
       // A slice stored from a bad descriptor is judged as it was stored
       if (g < 0 || word[271:267] != 0 || !record_legal(g, kind, pos)) begin
         errors[ERR_RECORD] = 1;
         return REC_BAD;
+      end
+      if (kind == KIND_UPPER && upper_early(g, pos)) begin
+        slices[g].early++;
+        errors[ERR_RECORD] = 1;
+        return REC_EARLY;
       end
       if (port_duplicate(g, kind, pos)) begin
         slices[g].duplicates++;
@@ -603,28 +671,87 @@ package sch_ref_pkg;
         return REC_DUPLICATE;
       end
       slices[g].records++;
-      m = record_mb(g, kind, pos);
-      case (kind)
-        KIND_LOWER: begin q = m; owner = find_slice(slices[g].picture, m - COLUMNS); upper = 0; left_edge = 0; end
-        KIND_UPPER: begin q = m + COLUMNS; owner = g; upper = 1; left_edge = 0; end
-        KIND_RIGHT: begin q = m; owner = g - 1; upper = 0; left_edge = 1; end
-        default: begin q = m + 1; owner = g; upper = 1; left_edge = 1; end
-      endcase
+      if (waiting[n].size() != 0 || !admitted(g, word)) begin
+        entry.slice = g;
+        entry.word = word;
+        waiting[n].push_back(entry);
+        slices[g].waiting++;
+        return REC_WAIT;
+      end
+      outcome = store(g, word, cycle);
+      admit_waiting(cycle);
+      return outcome;
+    endfunction
+
+    // Lets waiting records into the store in each port's order, for as long
+    // as one of them moves
+    function void admit_waiting(longint cycle);
+      bit moved = 1;
+      while (moved) begin
+        moved = 0;
+        for (int n = 0; n < CORES; n++)
+          while (waiting[n].size() != 0 && admitted(waiting[n][0].slice, waiting[n][0].word)) begin
+            waiting_t entry = waiting[n].pop_front();
+            slices[entry.slice].waiting--;
+            void'(store(entry.slice, entry.word, cycle));
+            moved = 1;
+          end
+      end
+      check_release(cycle);
+    endfunction
+
+    function int records_waiting();
+      int count = 0;
+      for (int n = 0; n < CORES; n++) count += waiting[n].size();
+      return count;
+    endfunction
+
+    // A top edge's slot is its lower macroblock's column in its set's plane,
+    // a left edge's the table index of its right-hand slice
+    function longint slot_key(int g, int kind, int owner, int q);
+      if (kind == KIND_RIGHT || kind == KIND_LEFT)
+        return (longint'(1) << 20) | longint'(slices[g].tidx + (kind == KIND_LEFT));
+      return longint'((slices[owner].seq % PLANES) * COLUMNS + mb_x(q));
+    endfunction
+
+    // A record at its bank
+    function outcome_e store(int g, logic [271:0] word, longint cycle);
+      int kind = int'(word[257:256]);
+      int pos = int'(word[266:258]);
+      int m = record_mb(g, kind, pos);
+      int owner = record_owner(g, kind, pos);
+      bit upper = kind == KIND_UPPER || kind == KIND_LEFT;
+      bit left_edge = kind == KIND_RIGHT || kind == KIND_LEFT;
+      int q = kind == KIND_UPPER ? m + COLUMNS : kind == KIND_LEFT ? m + 1 : m;
+      longint key;
+      half_t h;
       if (owner < 0 || slices[owner].set_closed) begin
         errors[ERR_DUPLICATE] = 1;
         return REC_CLOSED;
       end
-      key = (longint'(slices[g].picture) << 20) | (longint'(left_edge) << 17) | longint'(q);
+      key = slot_key(g, kind, owner, q);
+      h.upper = upper;
+      h.data = word[255:0];
+      h.slice = g;
+      h.owner = owner;
       if (!halves.exists(key)) begin
-        half_t h;
-        h.upper = upper;
-        h.data = word[255:0];
-        h.slice = g;
         halves[key] = h;
         occupancy++;
         slices[owner].set_held++;
         slices[g].unresolved++;
         return REC_WRITE;
+      end
+
+      // a half of another set that shares the plane is replaced, and stays counted
+      if (halves[key].owner != owner) begin
+        slices[halves[key].owner].set_held--;
+        slices[halves[key].owner].replaced++;
+        slices[halves[key].slice].unresolved--;
+        halves[key] = h;
+        slices[owner].set_held++;
+        slices[g].unresolved++;
+        errors[ERR_STALE] = 1;
+        return REC_REPLACE;
       end
       if (halves[key].upper == upper) begin
         errors[ERR_DUPLICATE] = 1;
@@ -685,11 +812,16 @@ package sch_ref_pkg;
       check_release(cycle);
     endfunction
 
+    // A slice is finished once its done event is in and none of its records waits
+    function bit slice_finished(int g);
+      return slices[g].done && slices[g].waiting == 0;
+    endfunction
+
     function bit picture_finished(int p);
       if (!pictures[p].complete) return 0;
       foreach (pictures[p].slices[i]) begin
         int g = pictures[p].slices[i];
-        if (!slices[g].done || !slices[g].set_closed) return 0;
+        if (!slice_finished(g) || !slices[g].set_closed) return 0;
       end
       return 1;
     endfunction
@@ -785,7 +917,7 @@ package sch_ref_pkg;
           slices[g].done_cycle = cycle;
           last_slice[n] = g;
           core_slice[n] = -1;
-          check_release(cycle);
+          admit_waiting(cycle);
         end
         EVT_COMPLETE: begin
           if (outside || m < slices[g].first || m > slices[g].last_mb)
@@ -957,7 +1089,7 @@ package sch_ref_pkg;
     // Oldest unfinished slice and oldest open set, or -1
     function int oldest_unfinished();
       foreach (slices[g])
-        if (!slices[g].done) return g;
+        if (!slice_finished(g)) return g;
       return -1;
     endfunction
 

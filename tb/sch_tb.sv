@@ -264,9 +264,10 @@ module sch_tb;
     if (!plan.skip_records) begin
       model.slice_records(g, plan.interleave, places);
 
-      // Every kind 1 record ahead of the kind 0 records keeps the per-kind
-      // order only in a slice of 960 or more macroblocks, where no
-      // macroblock sends both kinds.
+      // Every kind 1 record ahead of the kind 0 records. Only a slice whose
+      // first k macroblocks all lie in row 0, so that it has no kind 0
+      // record, keeps the record order this way; in any other slice the
+      // port drops the kind 1 records that come too early.
       if (plan.upper_first) begin
         int order[4] = '{KIND_RIGHT, KIND_UPPER, KIND_LOWER, KIND_LEFT};
         record_place_t ordered[$];
@@ -691,17 +692,18 @@ module sch_tb;
 
     // Link and model state for a run that stops early
     function void show_state();
-      $display("STATE cycle %0d tasks expected %0d seen %0d occupancy %0d released %0d errors %b",
-               cycle, model.tasks_expected, model.tasks_seen, model.occupancy, model.released, model.errors);
+      $display("STATE cycle %0d tasks expected %0d seen %0d occupancy %0d released %0d errors %b, %0d records waiting",
+               cycle, model.tasks_expected, model.tasks_seen, model.occupancy, model.released, model.errors,
+               model.records_waiting());
       for (int n = 0; n < CORES; n++)
         $display("STATE core %0d slice %0d rec %0d items hold %b valid %b ready %b kind %0d pos %0d, evt %0d items hold %b valid %b ready %b",
                  n, model.core_slice[n], rec_items[n].size(), rec_hold[n], rec_valid[n], rec_ready[n],
                  rec_data[n][257:256], rec_data[n][266:258], evt_items[n].size(), evt_hold[n], evt_valid[n], evt_ready[n]);
       foreach (model.slices[g])
         if (!model.slices[g].done || !model.slices[g].set_closed)
-          $display("STATE slice %0d seq %0d core %0d done %b set %0d of %0d held %0d", g, model.slices[g].seq,
-                   model.slices[g].core, model.slices[g].done, model.slices[g].set_paired,
-                   model.slices[g].set_expected, model.slices[g].set_held);
+          $display("STATE slice %0d seq %0d core %0d done %b waiting %0d set %0d of %0d held %0d", g,
+                   model.slices[g].seq, model.slices[g].core, model.slices[g].done, model.slices[g].waiting,
+                   model.slices[g].set_paired, model.slices[g].set_expected, model.slices[g].set_held);
       $display("STATE parser %0d items valid %b ready %b, post-filter valid %b ready %b",
                desc_items.size(), prs_desc_valid, prs_desc_ready, pf_task_valid, pf_task_ready);
     endfunction
@@ -1286,7 +1288,33 @@ module sch_tb;
       wait_quiet(64, 3000, "resets after the core reset");
       check_registers("resets after the core reset");
 
-      // five-cycle core reset between two ring clock edges
+      // Five-cycle core reset between two ring clock edges, 2 ns after the
+      // edge that takes the first of three STATUS reads offered back to back.
+      // The first two may be answered from the sample taken before the reset
+      // or as in reset, but the third, taken two ring cycles later, must
+      // show the core reset. The status handshake must then bring a fresh
+      // sample within the six reads that follow.
+      ring_done = 0;
+      fork
+        begin
+          int ticket = ring_issued;
+          for (int i = 0; i < 3; i++) begin
+            ring_requests.push_back(make_frame(0, 0, 0, REG_STATUS, 0));
+            ring_take_limits.push_back(40);
+            ring_issued++;
+          end
+          while (ring_completed < ticket + 3) @(ring_tick);
+          for (int i = 0; i < 3; i++) begin
+            logic [31:0] status = ring_answers[ticket + i][31:0];
+            if (ring_latencies[ticket + i] > 6 || !(status inside {32'h1, 32'h2}) || (i == 2 && status !== 32'h1))
+              fail($sformatf("resets: STATUS read %0d over the short core reset reads %h after %0d ring cycles",
+                             i, status, ring_latencies[ticket + i]));
+          end
+          ring_done = 1;
+        end
+      join_none
+      wait (ring_in_valid);
+      if (!ring_in_ready) fail("resets: STATUS read not taken ahead of the short core reset");
       @(posedge ring_clk);
       #2.0;
       rst_n = 0;
@@ -1296,12 +1324,13 @@ module sch_tb;
       rst_n = 1;
       @(tick);
       model.reset(cycle);
+      while (!ring_done) @(ring_tick);
       for (int i = 0; i < 6; i++) begin
         ring_read(REG_PICTURES, value);
         if (value !== 32'h0) fail($sformatf("resets: PICTURES reads %h after the short core reset", value));
       end
       ring_read(REG_STATUS, value);
-      if (!(value inside {32'h1, 32'h2})) fail($sformatf("resets: STATUS reads %h after the short core reset", value));
+      if (value !== 32'h2) fail($sformatf("resets: STATUS reads %h after the short core reset", value));
       first = add_picture('{129600}, 8'h73);
       wait_assigned(first, 4000, "resets after the short core reset");
       wait_released(1, 4000, "resets after the short core reset");
@@ -1586,6 +1615,53 @@ module sch_tb;
       check_registers("review2 S1 end");
     endtask
 
+    // The plan's picture of 64 slices of 2,025 macroblocks with slice 0
+    // held. Slice 1's top records give set 0 480 lower halves in plane 0,
+    // and sets 1 to 3 close behind it. Set 4 shares plane 0 and all its
+    // columns with the open set 0, so slice 4's kind 1 records must wait at
+    // their queue head, as must slice 5's kind 0 records for set 4.
+    task review2_plan_slices();
+      int counts[$];
+      int first;
+      int core4;
+      plan_t plan;
+      reset_all();
+      for (int i = 0; i < MAX_SLICES; i++) counts.push_back(2025);
+      first = add_picture(counts, 8'h48);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first] = plan;
+      wait_assigned(first + 5, 5000, "review2 P1");
+      wait_rec_held(core_of(first), 3000, "review2 P1");
+      wait_still(300, 60000, "review2 P1 with slice 0 held");
+
+      core4 = core_of(first + 4);
+      if (model.slices[first].set_held != 481 || model.slices[first].set_closed)
+        fail($sformatf("review2 P1: set 0 holds %0d halves, expected slice 1's 480 lower halves and its left edge",
+                       model.slices[first].set_held));
+      for (int u = 1; u <= 3; u++)
+        if (!model.slices[first + u].set_closed) fail($sformatf("review2 P1: set %0d not closed in the model", u));
+      if (!rec_valid[core4] || rec_ready[core4] || model.waiting[core4].size() != 7 ||
+          model.waiting[core4][0].word[257:256] != 2'(KIND_UPPER) || model.waiting[core4][0].word[266:258] != 0)
+        fail($sformatf("review2 P1: slice 4's kind 1 records do not wait at the queue head of core %0d (%0d waiting)",
+                       core4, model.waiting[core4].size()));
+      if (model.slices[first + 5].waiting == 0 || model.slices[first + 4].set_paired != 0)
+        fail("review2 P1: slice 5's kind 0 records for set 4 did not wait");
+      if (model.errors != 0) fail($sformatf("review2 P1: model error bits %b", model.errors));
+      check_registers("review2 P1 with slice 0 held");
+      check_oldest("review2 P1 with slice 0 held");
+
+      rec_hold[core_of(first)] = 0;
+      wait_released(1, 150000, "review2 P1");
+      wait_quiet(64, 3000, "review2 P1 end");
+      check_registers("review2 P1 end");
+    endtask
+
+    // Five slices of 96 fill row 0. Slices 0 to 3 finish first with their
+    // sets open, then slice 4 sends its bottom records into plane 0 as the
+    // oldest unfinished slice. Slice 5 then closes set 0 with its first 96
+    // top records, which must leave slice 4's halves in the plane for its
+    // records at columns 384 to 479.
     task review2_short_row();
       int first;
       plan_t plan;
@@ -1593,10 +1669,32 @@ module sch_tb;
       first = add_picture('{96, 96, 96, 96, 96, 129120}, 8'h42);
       plan = plan_default();
       plan.hold_start = 1;
+      plans[first + 4] = plan;
+      plan.pause_index = 96;
       plans[first + 5] = plan;
       wait_assigned(first + 5, 3000, "review2 S2");
+      for (int g = first; g < first + 4; g++) wait_slice_done(g, 5000, "review2 S2");
+      wait_quiet(100, 10000, "review2 S2 before slice 4");
+      if (model.oldest_unfinished() != first + 4) fail("review2 S2: slice 4 is not the oldest unfinished slice");
+      check_oldest("review2 S2 before slice 4");
+
+      rec_hold[core_of(first + 4)] = 0;
+      wait_slice_done(first + 4, 5000, "review2 S2");
       wait_quiet(100, 10000, "review2 S2 before slice 5");
+      for (int u = 0; u < 5; u++)
+        if (model.slices[first + u].set_closed) fail($sformatf("review2 S2: set %0d closed before slice 5", u));
+      if (model.slices[first + 4].set_held != 96)
+        fail($sformatf("review2 S2: set 4 holds %0d halves, expected 96", model.slices[first + 4].set_held));
       check_registers("review2 S2 before slice 5");
+
+      rec_hold[core_of(first + 5)] = 0;
+      wait_rec_held(core_of(first + 5), 3000, "review2 S2");
+      wait_quiet(100, 10000, "review2 S2 with set 0 closed");
+      if (!model.slices[first].set_closed || model.slices[first + 4].set_held != 96)
+        fail("review2 S2: set 0 open, or set 4's halves gone, after slice 5's first 96 records");
+      check_registers("review2 S2 with set 0 closed");
+      check_oldest("review2 S2 with set 0 closed");
+
       rec_hold = '0;
       wait_released(1, 10000, "review2 S2");
       wait_quiet(64, 3000, "review2 S2 end");
@@ -1621,11 +1719,63 @@ module sch_tb;
       check_registers("review2 S3 end");
     endtask
 
-    // The upper half of slot (0, plane 0) is granted with no task credit in
-    // bank 0, and its lower half follows from another port a few cycles later.
+    // One-macroblock slices in row 0 have disjoint columns, so none of their
+    // records waits. Here slices 1 to 7 have one macroblock each in row 1
+    // under the full row of the held slice 0, so set 4 overlaps set 0 in
+    // plane 0 and slice 4's bottom and left-side records wait at the queue
+    // head of core 4 after its done event. Core 4 must not be idle until
+    // they leave, and slice 8 must go to another core once one is free.
+    task review2_waiting_record();
+      int counts[$];
+      int first;
+      int core4;
+      plan_t plan;
+      reset_all();
+      counts = '{480, 1, 1, 1, 1, 1, 1, 1, 953, 128160};
+      first = add_picture(counts, 8'h49);
+      plan = plan_default();
+      plan.hold_start = 1;
+      for (int i = 0; i < CORES; i++) if (i != 4) plans[first + i] = plan;
+      wait_assigned(first + 7, 3000, "review2 S3b");
+      core4 = core_of(first + 4);
+      wait_slice_done(first + 4, 3000, "review2 S3b");
+      wait_still(300, 5000, "review2 S3b with slice 4 done");
+      if (model.waiting[core4].size() != 2 || !model.slices[first + 4].done)
+        fail($sformatf("review2 S3b: %0d records of slice 4 wait at core %0d, expected its kind 1 and kind 3",
+                       model.waiting[core4].size(), core4));
+      if (core_of(first + 8) >= 0)
+        fail($sformatf("review2 S3b: slice 8 went to core %0d while every other core held its slice", core_of(first + 8)));
+      check_registers("review2 S3b with slice 4 done");
+
+      for (int i = 1; i < CORES; i++) if (i != 4) rec_hold[core_of(first + i)] = 0;
+      wait_assigned(first + 9, 5000, "review2 S3b");
+      if (core_of(first + 8) == core4 || core_of(first + 9) == core4)
+        fail("review2 S3b: core 4 was given a slice while its records waited");
+      wait_still(300, 10000, "review2 S3b with slice 0 held");
+      if (model.waiting[core4].size() != 2)
+        fail($sformatf("review2 S3b: %0d records of slice 4 wait with slice 0 held, expected 2", model.waiting[core4].size()));
+      check_registers("review2 S3b with slice 0 held");
+
+      rec_hold = '0;
+      wait_released(1, 20000, "review2 S3b");
+      wait_quiet(64, 3000, "review2 S3b end");
+      check_registers("review2 S3b end");
+    endtask
+
+    // The upper half of slot (0, plane 0) from core 0 and its lower half
+    // from core 2 reach bank 0 while it has no task credit. The upper record
+    // is granted as a proven write, and a probe of the lower record that
+    // missed that grant would let it pair without a credit. The lower
+    // record's port first steps its set tracker back two slices, so it
+    // reaches its queue head well after a kind 1 record released with it,
+    // and the bench cannot see either. Each trial releases the two cores
+    // with another offset (core 2 first when negative), and the 27 offsets
+    // put the lower record at its head from before the upper record's grant
+    // to after it.
     task review2_credit_race(int offset);
       int first;
       plan_t plan;
+      string where = $sformatf("review2 S4 offset %0d", offset);
       reset_all();
       first = add_picture('{240, 240, 240, 240, 128640}, 8'h44);
       plan = plan_default();
@@ -1633,20 +1783,20 @@ module sch_tb;
       plans[first] = plan;
       plans[first + 2] = plan;
       plans[first + 3] = plan;
-      wait_assigned(first + 4, 3000, "review2 S4");
-      wait_quiet(64, 5000, "review2 S4 before the stall");
+      wait_assigned(first + 4, 3000, where);
+      wait_quiet(64, 5000, {where, " before the stall"});
       pf_mode = 1;
       rec_hold[3] = 0;
-      wait_cycles(600);
+      wait_cycles(300);
       @(tick);
-      rec_hold[0] = 0;
-      if (offset > 0) wait_cycles(offset);
-      rec_hold[2] = 0;
-      wait_cycles(1500);
+      rec_hold[offset < 0 ? 2 : 0] = 0;
+      if (offset != 0) wait_cycles(offset < 0 ? -offset : offset);
+      rec_hold[offset < 0 ? 0 : 2] = 0;
+      wait_cycles(600);
       pf_mode = 0;
-      wait_released(1, 20000, "review2 S4");
-      wait_quiet(64, 3000, "review2 S4 end");
-      check_registers("review2 S4 end");
+      wait_released(1, 20000, where);
+      wait_quiet(64, 3000, {where, " end"});
+      check_registers({where, " end"});
     endtask
 
     // Repeated records: the same kind and position again, a lower position
@@ -1739,19 +1889,19 @@ module sch_tb;
       wait_still(300, 30000, "review2 C1 with slice 15 held");
       for (int g = first; g < first + 15; g++)
         if (!model.slices[g].done) fail($sformatf("review2 C1: slice %0d not finished ahead of slice 15", g - first));
-      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done)
+      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done ||
+          model.slices[first + 17].waiting != model.slices[first + 17].records)
         fail("review2 C1: slice 17's records for the unopened set 16 did not wait");
-      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy - model.slices[first + 17].records,
-                  "review2 C1 with slice 15 held");
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy, "review2 C1 with slice 15 held");
       check_oldest("review2 C1 with slice 15 held");
 
       release_holds(core_mask(held_core));
       wait_slice_done(first + 15, 5000, "review2 C1 oldest slice's records outside the eight-set window");
       wait_still(300, 30000, "review2 C1 with slice 16 held");
-      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done)
+      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done ||
+          model.slices[first + 17].waiting != model.slices[first + 17].records)
         fail("review2 C1: slice 17's records went ahead of the oldest unfinished slice 16");
-      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy - model.slices[first + 17].records,
-                  "review2 C1 with slice 16 held");
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy, "review2 C1 with slice 16 held");
       check_oldest("review2 C1 with slice 16 held");
 
       release_holds(core_mask(crowd_core));
@@ -1760,11 +1910,13 @@ module sch_tb;
       check_registers("review2 C1 end");
     endtask
 
-    // As in the crowded row, set 0 waits on the held slice 15, but slice 17
-    // spans two rows and sends its kind 1 records first. They belong to set
-    // 17, one past the sixteen tracked sets, while set 1, sixteen places
-    // before it, has already closed. They must wait at their queue head like
-    // any record of an untracked set, and pair once slice 15 goes on.
+    // As in the crowded row, set 0 waits on the held slice 15 and the table
+    // holds sets 0 to 15. Slice 17 fills row 3 and slice 18, from row 4 on,
+    // starts with its kind 0 records for set 17. Set 17 lies past the
+    // sixteen tracked sets, and set 1, sixteen places before it in the same
+    // plane with the same generation bit, has already closed. The records
+    // must wait at their queue head like any record of an untracked set, and
+    // pair once slice 15 goes on.
     task review2_young_set();
       int counts[$];
       int first;
@@ -1774,32 +1926,31 @@ module sch_tb;
       counts.push_back(480);
       for (int i = 0; i < 15; i++) counts.push_back(32);
       counts.push_back(480);
-      counts.push_back(960);
-      counts.push_back(129600 - 3 * 480 - 960);
+      counts.push_back(480);
+      counts.push_back(129600 - 4 * 480);
       first = add_picture(counts, 8'h47);
       plan = plan_default();
       plan.hold_start = 1;
       plans[first + 15] = plan;
-      plans[first + 18] = plan;
       plan = plan_default();
       plan.pause_index = 96;
       plans[first + 16] = plan;
-      plan = plan_default();
-      plan.upper_first = 1;
-      plans[first + 17] = plan;
 
       wait_assigned(first + 18, 20000, "review2 C2");
-      young_core = core_of(first + 17);
+      young_core = core_of(first + 18);
       wait_rec_held(core_of(first + 15), 20000, "review2 C2");
       wait_rec_held(core_of(first + 16), 20000, "review2 C2");
       wait_still(300, 30000, "review2 C2 with slice 15 held");
       if (!model.slices[first + 1].set_closed || model.slices[first].set_closed)
         fail("review2 C2: set 1 not closed, or set 0 closed, with slice 15 held");
-      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 17].done)
-        fail("review2 C2: slice 17's records for the untracked set 17 did not wait");
+      if (!rec_valid[young_core] || rec_ready[young_core] || model.slices[first + 18].waiting == 0 ||
+          model.slices[first + 18].waiting != model.slices[first + 18].records ||
+          model.record_owner(first + 18, KIND_LOWER, 0) != first + 17)
+        fail("review2 C2: slice 18's records for the untracked set 17 did not wait");
+      if (model.slices[first + 17].waiting != model.slices[first + 17].records)
+        fail("review2 C2: slice 17's records for the untracked set 16 did not wait");
       wait_ring_cycles(8);
-      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy - model.slices[first + 17].records,
-                  "review2 C2 with slice 15 held");
+      ring_expect(REG_OCCUPANCY, 32'hfff, model.occupancy, "review2 C2 with slice 15 held");
       ring_expect(REG_ERRORS, 32'h1f, model.errors, "review2 C2 with slice 15 held");
       check_oldest("review2 C2 with slice 15 held");
 
@@ -2092,13 +2243,17 @@ module sch_tb;
     endtask
 
     // Eight 60-macroblock slices fill row 0, then seven 960-macroblock slices
-    // send each slice's kind 1 records ahead of its kind 0 records, which the
-    // interface allows. Every task must leave and the picture must be released.
+    // from row 1 on send their kind 1 records ahead of their kind 0 records.
+    // Each of those kind 1 records needs kind 0 record 479 first, so the port
+    // drops all 480 with error bit 0, and sets 8 to 14 can never close.
+    // Slices 13 to 15 then enter planes 0 to 2 as the oldest unfinished
+    // slice and replace the lower halves of sets 8 to 10 there, which sets
+    // error bit 2. Nothing may be lost or paired wrongly otherwise.
     task plane_share();
       int counts[$];
       int first;
+      int replaced = 0;
       plan_t plan;
-      logic [31:0] value;
       reset_all();
       for (int i = 0; i < CORES; i++) counts.push_back(60);
       for (int i = 0; i < CORES - 1; i++) counts.push_back(960);
@@ -2108,12 +2263,132 @@ module sch_tb;
       plan.upper_first = 1;
       for (int i = CORES; i < 2 * CORES - 1; i++) plans[first + i] = plan;
       wait_quiet(500, 60000, "plane share");
-      ring_read(REG_ERRORS, value);
-      $display("plane_share: ERRORS %b (model %b)", value[4:0], model.errors);
-      ring_read(REG_PICTURES, value);
-      $display("plane_share: PICTURES %0d (model %0d)", value, model.released);
-      $display("plane_share: tasks expected %0d, seen %0d", model.tasks_expected, model.tasks_seen);
+
+      for (int g = first; g < first + 2 * CORES; g++) begin
+        bit open = g >= first + CORES && g < first + 2 * CORES - 1;
+        int early = open ? COLUMNS : 0;
+        if (model.slices[g].early != early || model.slices[g].duplicates != 0)
+          fail($sformatf("plane share: slice %0d had %0d kind 1 records dropped early and %0d repeats, expected %0d and 0",
+                         g - first, model.slices[g].early, model.slices[g].duplicates, early));
+        if (model.slices[g].set_closed == open || !model.slice_finished(g))
+          fail($sformatf("plane share: slice %0d finished %b, set closed %b", g - first,
+                         model.slice_finished(g), model.slices[g].set_closed));
+        replaced += model.slices[g].replaced;
+        if (model.slices[g].replaced != (g >= first + CORES && g < first + CORES + 3 ? COLUMNS : 0))
+          fail($sformatf("plane share: %0d halves of set %0d replaced", model.slices[g].replaced, g - first));
+      end
+      if (model.errors != 5'b00101 || model.released != 0 || model.occupancy != 4 * COLUMNS)
+        fail($sformatf("plane share: model error bits %b, %0d pictures released, occupancy %0d",
+                       model.errors, model.released, model.occupancy));
+      $display("plane_share: %0d tasks, %0d halves held, %0d replaced, errors %b",
+               model.tasks_seen, model.occupancy, replaced, model.errors);
       check_registers("plane share");
+      check_oldest("plane share");
+    endtask
+
+    // The same picture with every core in macroblock order. Slice 8 is held
+    // until slices 0 to 7 have finished, when it is the oldest unfinished
+    // slice, its own set 8 lies outside the eight admitted sets, and sets 0
+    // and 4 in its plane wait for its kind 0 records. Its first 30 records
+    // must be taken and pair while those sets are still open.
+    task plane_order();
+      int counts[$];
+      int first;
+      int core8;
+      plan_t plan;
+      reset_all();
+      for (int i = 0; i < CORES; i++) counts.push_back(60);
+      for (int i = 0; i < CORES - 1; i++) counts.push_back(960);
+      counts.push_back(129600 - 8 * 60 - 7 * 960);
+      first = add_picture(counts, 8'h6a);
+      plan = plan_default();
+      plan.interleave = 1;
+      foreach (counts[i]) plans[first + i] = plan;
+      plans[first + CORES].hold_start = 1;
+      plans[first + CORES].pause_index = 30;
+
+      wait_assigned(first + CORES, 5000, "plane order");
+      core8 = core_of(first + CORES);
+      for (int g = first; g < first + CORES; g++) wait_slice_done(g, 5000, "plane order");
+      wait_rec_held(core8, 3000, "plane order");
+      wait_still(100, 5000, "plane order before slice 8");
+      if (model.oldest_unfinished() != first + CORES || model.oldest_open_set() != first ||
+          model.slices[first + 4].set_closed)
+        fail("plane order: slice 8 not the oldest unfinished slice with sets 0 and 4 open");
+      check_registers("plane order before slice 8");
+      check_oldest("plane order before slice 8");
+
+      rec_hold[core8] = 0;
+      wait_rec_held(core8, 3000, "plane order");
+      wait_still(100, 5000, "plane order with slice 8 paused");
+      if (model.slices[first + CORES].records != 30 || model.slices[first + CORES].waiting != 0 ||
+          model.slices[first].set_closed || model.slices[first + 4].set_closed || model.slices[first].set_paired != 31)
+        fail($sformatf("plane order: slice 8 sent %0d records, %0d waiting, set 0 %0d of %0d paired, expected 30, none, 31 of 61",
+                       model.slices[first + CORES].records, model.slices[first + CORES].waiting,
+                       model.slices[first].set_paired, model.slices[first].set_expected));
+      check_registers("plane order with slice 8 paused");
+      check_oldest("plane order with slice 8 paused");
+
+      rec_hold = '0;
+      wait_released(1, 60000, "plane order");
+      wait_quiet(64, 3000, "plane order end");
+      if (model.errors != 0) fail($sformatf("plane order: model error bits %b", model.errors));
+      check_registers("plane order end");
+    endtask
+
+    // Row 0 holds eight slices of 60 macroblocks, and the held one keeps
+    // its set open, so the eight admitted sets stay those of row 0. Seven
+    // one-row slices follow in macroblock order, each offering a record only
+    // every third cycle. The first of them sends its kind 0 records into
+    // row 0's sets, and every one of them then reaches a record for sets 8
+    // to 14, which must wait at its queue head. Behind that head each port
+    // takes exactly six more: three for the rest of its central queue, one
+    // for the check stage and two for the buffer behind the pin register.
+    task record_buffer_stall(int held, logic [7:0] picture_id);
+      int counts[$];
+      int first;
+      bit [CORES-1:0] stalled = '0;
+      string where = $sformatf("record buffer, slice %0d held", held);
+      plan_t plan;
+      for (int i = 0; i < CORES; i++) counts.push_back(60);
+      for (int i = 0; i < CORES - 1; i++) counts.push_back(480);
+      counts.push_back(129600 - 8 * 60 - 7 * 480);
+      first = add_picture(counts, picture_id);
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first + held] = plan;
+      plan = plan_default();
+      plan.gap = 2;
+      for (int i = CORES; i < 2 * CORES - 1; i++) plans[first + i] = plan;
+
+      wait_assigned(first + 2 * CORES - 2, 20000, where);
+      wait_still(200, 20000, where);
+      for (int g = first + CORES; g < first + 2 * CORES - 1; g++) begin
+        int n = core_of(g);
+        int admitted = g == first + CORES ? COLUMNS : 0;
+        stalled[n] = 1;
+        if (model.slices[g].waiting != 7 || model.slices[g].records != admitted + 7 || !rec_valid[n] || rec_ready[n])
+          fail($sformatf("%s: core %0d took %0d records of slice %0d, %0d from its waiting queue head on (ready %b), expected %0d and 7",
+                         where, n, model.slices[g].records, g - first, model.slices[g].waiting, rec_ready[n],
+                         admitted + 7));
+      end
+      if (stalled != ~core_mask(core_of(first + held)))
+        fail($sformatf("%s: waiting slices on cores %b", where, stalled));
+      check_registers({where, ", queue heads waiting"});
+
+      for (int n = 0; n < CORES; n++) foreach (rec_items[n][i]) rec_items[n][i].gap = 0;
+      release_holds('1);
+    endtask
+
+    // The second picture holds slice 1, so that core 0's port waits too
+    task interface_record_buffer();
+      reset_all();
+      record_buffer_stall(0, 8'h6b);
+      wait_released(1, 60000, "record buffer, first picture");
+      record_buffer_stall(1, 8'h6c);
+      wait_released(2, 60000, "record buffer, second picture");
+      wait_quiet(64, 3000, "record buffer end");
+      check_registers("record buffer end");
     endtask
 
     function int transfer_delay(longint taken, longint release_edge);
@@ -2745,6 +3020,8 @@ module sch_tb;
   initial begin
     bench_runs runs = new;
     int seed = 1;
+    string tests[$];
+    string current = "";
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int n = 0; n < CORES; n++) begin
@@ -2756,7 +3033,15 @@ module sch_tb;
       pace_phase[n] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
-    case (test_name)
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        tests.push_back(current);
+        current = "";
+      end else
+        current = {current, test_name.substr(i, i)};
+    end
+    tests.push_back(current);
+    foreach (tests[t]) case (tests[t])
       "workload": runs.test_workload();
       "slices64": runs.test_slices64();
       "queries": runs.test_queries();
@@ -2769,10 +3054,11 @@ module sch_tb;
       end
       "review2": begin
         runs.review2_slow_slice();
+        runs.review2_plan_slices();
         runs.review2_short_row();
         runs.review2_tiny_slices();
-        runs.review2_credit_race(1);
-        runs.review2_credit_race(2);
+        runs.review2_waiting_record();
+        for (int offset = -24; offset <= 2; offset++) runs.review2_credit_race(offset);
         runs.review2_repeated_records();
         runs.review2_crowded_row();
         runs.review2_young_set();
@@ -2784,8 +3070,10 @@ module sch_tb;
         runs.interface_oldest();
         runs.interface_assignment_stalls();
         runs.interface_descriptor_limit();
+        runs.interface_record_buffer();
       end
       "plane_share": runs.plane_share();
+      "plane_order": runs.plane_order();
       "late_repeats": runs.test_late_repeats();
       "set_tracking": runs.test_set_tracking();
       "map_words": runs.test_map_words();
@@ -2793,7 +3081,7 @@ module sch_tb;
         runs.closed_set_drops();
         runs.closed_set_stale();
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", tests[t]));
     endcase
     runs.finish_run();
   end

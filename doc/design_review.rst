@@ -136,7 +136,8 @@ Second review
        keeps its place. Sets d and d - 4 share a plane, so d is held back
        while d - 4 is open and their columns overlap. The generation bit
        catches what is left.
-     - protocol model; run ``review2``
+     - protocol model; run ``review2`` (``review2_plan_slices``: the plan's
+       64 slices of 2,025 macroblocks with slice 0 held)
    * - S2
      - serious
      - Closing set 0 cleared its whole plane and erased slice 4's valid
@@ -151,7 +152,7 @@ Second review
        records in the same queue, and the store deadlocked.
      - A slice is finished, and its core idle, only when slice-done has
        arrived and every record has left the port for a bank.
-     - protocol model; run ``review2``
+     - protocol model; run ``review2`` (``review2_waiting_record``)
    * - S4
      - serious
      - The arbiter judged pairing from slot state that two granted records
@@ -181,3 +182,37 @@ Second review
      - ``rst_n`` asserts a reset synchroniser on ``ring_clk`` directly, so
        any core reset reaches the ring side.
      - run ``resets`` (short core reset)
+
+After RTL freeze
+----------------
+
+A testbench run found one more fault after RTL freeze. It changes the
+interface, so it is entered here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - Row 0 holds eight slices of 60 macroblocks, and the next seven slices
+       are 960 macroblocks long and send their kind 1 records first, which
+       the interface then allowed. Once slices 0 to 7 finish, slice 8 is the
+       oldest unfinished slice, so its kind 1 records (set 8, plane 0) are
+       admitted while sets 0 and 4 of the same plane still wait for its own
+       kind 0 records. Halves are dropped or replaced, 180 tasks are lost
+       and the picture is never released.
+     - A kind 1 record must follow the kind 0 records of its slice up to its
+       own macroblock, as macroblock order and kind-major order both do.
+       The port drops a kind 1 record that comes early and sets error bit 0.
+       The admission of the oldest unfinished slice is then safe in a shared
+       plane.
+     - run ``plane_share``, which plays the early order (dropped and
+       flagged) and then the same picture in macroblock order; protocol
+       model layout 3 (``make model``, and ``make early-kind1`` for the
+       early order)

@@ -217,6 +217,18 @@ plane is ``g * floor(60/B) + i div B`` for ``i < B floor(60/B)``, and
 60-macroblock slices side by side then start in eight different banks and stay
 apart, one record a bank a cycle, which the throughput run needs.
 
+Throughput run: the bench's ``workload`` run measures how fast the store
+takes one edge. Row 268 holds eight slices of 60 macroblocks, one on each
+core, whose kind 1 records are the upper halves of 480 edges whose partners
+in row 269 are not yet held, so every record is a write. Their sets are
+disjoint in columns, so the window admits all eight. Each core offers its 60
+records one every 8 / B cycles, phased so that the links that offer together
+reach B different banks, which is the banks' whole capacity. The run prints
+``FIGURE edge_drain_cycles N``, the cycles from the first of the 480 link
+transfers to the last, inclusive (a record reaches its bank a fixed number of
+cycles after its transfer), and ``FIGURE boundary_banks B``. The goal is
+``N x B`` at most 480, and the run fails unless ``N = 480 / B``.
+
 Admission (``sch_window``): the window holds up to 16 sets in sequence
 order, from the oldest open one. It reports each entry's state and, for the
 first eight, whether the set may be admitted: entry d (d = 4 to 7) is held

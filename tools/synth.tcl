@@ -25,7 +25,8 @@ read_liberty [list \
 # barred cells
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the layout can swap for an SDFH.
 # The small xp and x1p cells are barred as in the platform, for pin access.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# The router's vias onto FAx1's pins break the deck's V1 corner spacing (V1.S.2), so the full adder is barred too.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7*}
 
 # registers
 # Registers keep their names and polarity, and constant or equal ones stay, so the netlist pairs with the RTL register by register.

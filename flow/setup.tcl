@@ -98,7 +98,7 @@ set scan_bin_height 4.32
 set place_density 0.55
 set place_utilisation_limit 0.70
 set max_wire_length 100
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*}
 
 # Wire values
 proc load_wire_values {} {

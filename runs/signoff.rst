@@ -151,3 +151,91 @@ at -16.1 ps, ``scan_en`` to the test enable of a copied clock gate; the
 other paths meet. These figures are read from unfinished reports and are no
 verdict of the command; capture at FF, the clock, electrical and constraint
 checks of the group had not reported.
+
+Decks on the layout of 39e227e (started 18:26)
+-----------------------------------------------
+
+``signoff run signoff/sch.toml -j 2 --only decks`` on the routed layout of
+39e227e, in its own folder. It ended in 74 minutes, with the command's own
+process at about 5 GB when last read, so the decks fit this machine when
+run alone.
+
+.. code-block:: text
+
+   FAIL  lvs   7 of 8 items passed, 448 s
+           fail pending/*: nothing fails under the pending row sch:lvs: remove the row
+   OPEN  drc   3 of 5 items passed, 4413 s
+           fail rule/M7.W.2: 6959 of 'Max. horizontal width of M7 : 640nm' ...; stock blocks have none
+           fail rule/V1.S.2: 368 of 'Min. corner-to-corner spacing between two V1 instances ... : 23nm' ...
+           note: the deck ran on 267 of the die's 1333 windows; --seed draws others
+           note: 262197 markers lie in 20 rules that stock blocks break too, and are not judged
+
+LVS passes. Two DRC rules fail that stock blocks do not break, and each has
+one cause:
+
+* M7.W.2: every marker is a 716 nm wide pad of a via stack from an M9 strap
+  down to the M1 rails. A stack's pad on each layer is as wide as the strap,
+  which was 0.8 um. The straps are now 0.6 um (49e118f), so the pads stay
+  under 640 nm. The sign-off IR check feeds the grid over its M9 straps, so
+  the narrower straps do not change its figure.
+* V1.S.2: all 368 markers lie on FAx1 cells (the marker boxes, matched to
+  the cells of the DEF by a short script run by hand). The router's vias onto
+  the full adder's pins break the corner spacing. FAx1 is now barred in
+  synthesis and in repair (856fe4f, 9b51a8f); the design had 927 of them.
+
+Both fixes go into the next layout, whose decks are recorded below.
+
+The record order: plane_share and the review cases (commits 378b04b to ca874ea)
+--------------------------------------------------------------------------------
+
+The plane_share fault is closed by a rule on the order of a slice's records,
+which the plan's macroblock order already keeps: a kind 1 record must follow
+the slice's kind 0 records up to its own macroblock (``doc/interface.rst``,
+Boundary record). The port drops a kind 1 record that comes early and sets
+error bit 0 (32b5087, 18 flops a port, port paths +93.0 ps at synthesis
+against +70.2 ps before). With the rule, the oldest unfinished slice's
+records find every older edge of their plane closed, so their admission in a
+shared plane is safe (``doc/interface.rst``, Edges and sets). The protocol
+model gained a layout with slices of two rows: with the new order every
+check passes, and with the old one the checker finds the stale-half fault
+in 25 steps (``doc/protocol_model.rst``).
+
+The bench keeps plane_share with its stream, which is now out of order, and
+checks what the interface says of it: 480 kind 1 records dropped for each of
+slices 8 to 14 with error bit 0, sets 8 to 14 left open, and 1,440 stale
+halves of sets 8 to 10 replaced with error bit 2 when slices 13 to 15 enter
+as the oldest unfinished slice. The same run then plays the picture in
+macroblock order (plane_order), which sends every task with no error. The
+review cases of the second review each have a directed task that reproduces
+them as written (``doc/design_review.rst``, S1 to S6), and the interface run
+now counts the seven records that a port takes behind a waiting queue head,
+which catches mutant survivor 98.
+
+.. code-block:: text
+
+   signoff run signoff/sch.toml -j 4 --only lock,design,bench,coverage   (8472fcd)
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   FAIL  bench        16 of 17 items passed
+           fail pending/run/test=plane_share: nothing fails under the pending row ...: remove the row
+   FAIL  coverage     5 of 6 items passed
+           fail pending/run: nothing fails under the pending row sch:coverage:run: remove the row
+   coverage figures: lines_percent 99.74, branches_percent 99.62
+   figures: bench_edge_drain_cycles=240 bench_boundary_banks=2 bench_peak_occupancy=1429
+
+Every run passed; the only failing items were the two open rows, which were
+then removed.
+
+Weak spots of the bench that remain:
+
+* plane_order's first records from slice 8 belong to set 0 and would be
+  admitted without the oldest-unfinished rule; plane_share and review2 are
+  the runs that need that rule.
+* The bench does not see grants, so no passing run proves that the credit
+  race happened. The planted fault shows only at one release offset (-14) of
+  the 27 that review2 sweeps.
+* The reference model admits waiting records as soon as its own state
+  allows, ahead of the hardware. It checks order and counts, not the cycle
+  of admission.
+* The interface does not say what OLDEST shows for a slice that is done but
+  whose records still wait, and the bench does not check it.

@@ -176,14 +176,16 @@ $(BUILD)/equiv_place/passed: $(BUILD)/3_place.v
 # routed netlist, after fillers, against the RTL
 # The routed netlist is proved equal to the placed one, which equiv-place proves
 # equal to the RTL. The copy in tests/cases/equiv has one gate changed and
-# must fail first.
+# must fail first; the checker finds its difference but, with the copied clock
+# gates unpaired, gives no trace, so it ends with no answer (exit 2) and is
+# given 300 s.
 equiv-route: $(BUILD)/equiv_route/passed
 
 $(BUILD)/equiv_route/passed: $(BUILD)/6_final.def $(BUILD)/equiv_place/passed tests/cases/equiv/swap_gate.sed
 	mkdir -p $(BUILD)/equiv_route_bad
 	sed -f tests/cases/equiv/swap_gate.sed $(BUILD)/6_final.v > $(BUILD)/equiv_route_bad/candidate.v
 	@if cmp -s $(BUILD)/6_final.v $(BUILD)/equiv_route_bad/candidate.v; then echo "equiv-route: the bad case changed nothing"; exit 1; fi
-	@if $(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/equiv_route_bad/candidate.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route_bad/work) > $(BUILD)/equiv_route_bad/run.log 2>&1; then \
+	@if EQUIV_BUDGET=300 $(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/equiv_route_bad/candidate.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route_bad/work) > $(BUILD)/equiv_route_bad/run.log 2>&1; then \
 	  echo "equiv-route: the netlist with a changed gate passed"; exit 1; fi
 	@grep -o 'Verdict: [A-Z]*' $(BUILD)/equiv_route_bad/run.log | sed 's/^/equiv-route bad case: /'
 	$(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/6_final.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route)

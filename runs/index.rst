@@ -139,3 +139,33 @@ means the stage did not produce the figure.
      - 0
      - -
      - layout.rst, run 11
+   * - test enable tree for the clock gates
+     - 825e6f4
+     - clock tree
+     - -21.7
+     - -25.7
+     - -
+     - -
+     - -
+     - -
+     - layout.rst, run 12
+   * - record-order RTL, M9 straps 0.6 um
+     - 49e118f
+     - repair stage (stopped)
+     - -27.1 (capture, extracted)
+     - -39.8
+     - +11.1
+     - -
+     - 0
+     - -
+     - layout.rst, run 13
+   * - FAx1 barred, scan_in bound at the ring registers
+     - 9b51a8f
+     - GDS
+     - +2.9 (extracted)
+     - 0
+     - +10.9
+     - 1,223 tracks over the 25% reserve, none short of tracks
+     - 0
+     - 33,809
+     - layout.rst, run 14

@@ -139,3 +139,83 @@ gates: about 330 ps of inverters from the south pin to a map bank's gate,
 which takes its clock some 190 ps before the registers. The repair stage did
 not close it. It stands in ``signoff/pending`` as ``route-setup``; the SRAM
 clock offset at SS reaches the specification's 20 ps.
+
+Run 12: a test enable tree for the clock gates (commit 825e6f4)
+---------------------------------------------------------------
+
+Run 11's capture miss came from where the copied clock gates took their test
+enable: each copy hung on the ``scan_en`` leaf of a register in its cluster,
+at the bottom of a tree of some 20 levels after placement repair. A gate
+takes its clock far ahead of its registers, so its test enable has much less
+time than theirs. The gates' test enables now get a tree of their own from
+the ``scan_en`` port: built over the 26 gates at placement, and rebuilt over
+all 1,280 gates and copies at the tree stage, split in four by medians down
+to six pins a net with LVT buffers (``flow/enable_tree.tcl``). The registers
+keep their tree. Run on the netlist of run 11, through the clock tree only:
+
+.. code-block:: text
+
+                         run 11 (39e227e)     run 12 (825e6f4)
+   placement, capture    -22.94 ps            +3.46 ps (worst is now a functional path)
+   clock tree, capture   -78.75 ps            -21.70 ps (= func, a functional path)
+   clock tree, TNS       -3,447.7 ps          -25.7 ps
+   gate test enables     on register leaves   341 buffers from the port
+
+Run 13: the record-order RTL and narrower M9 straps (commit 49e118f)
+--------------------------------------------------------------------
+
+The first full run of the RTL with the port's record-order check (32b5087),
+with the gate enable tree and the M9 straps cut to 0.6 um for the deck's M7
+width rule (``runs/signoff.rst``). It was stopped after the repair stage,
+because two further fixes were found then:
+
+.. code-block:: text
+
+   after detailed route   func_ss -19.23   capture_ss -27.54   hold +9.81 ps at FF
+   after repair stage     func_ss -18.81   capture_ss -27.12   hold +11.09 ps at FF
+
+Both misses were one path: ``scan_in[7]`` to the scan input of
+``u_ring.status_copy[20]``, the first register of chain 7, which is a
+``ring_clk`` register. The crossing bound from ``clk`` to ``ring_clk`` gave
+it one core period (952 ps) from the port's budget at the registers' mean
+clock arrival. The register captures on its own 10 ns clock and shifts only
+in the shift mode, which times both clocks together, so the path is now
+bound by one ring period, as ``scan_en`` already was in capture
+(``flow/constraints/sch_crossings.sdc``). The best functional path was +6.3
+ps. The decks of run 11 had meanwhile shown V1 spacing markers on every
+FAx1, so FAx1 is barred from synthesis and repair for the next run.
+
+Run 14: FAx1 barred and scan_in bound at the ring registers (commit 9b51a8f)
+----------------------------------------------------------------------------
+
+The RTL of 32b5087 with every fix above, from synthesis to the GDS in 43
+minutes on eight threads. Without FAx1, synthesis gives 164,511 cells
+(43,100 flops), 1,196 more than at RTL freeze, and placement with ideal
+clocks ends worse (-181.9 ps in ``clk``), but the clock tree's repair closes
+it, and no stage after the tree misses setup:
+
+.. code-block:: text
+
+   placement       wns -181.89 (clk, ideal clocks)
+   clock tree      func_ss +1.90   capture_ss +1.90   hold +5.11 ps at FF (after repair)
+   global route    1,208 edges over the 25% reserve by 1,223 tracks, none short of tracks
+                   func_ss +9.27   capture_ss +8.07 after repair
+   detailed route  2 violations after the first passes, 0 at the end
+   repair stage    func_ss +2.85   capture_ss +3.53   hold +10.87 ps at FF
+   after fillers   func_ss +2.88   capture_ss +3.45   shift_ss +158.79   hold +10.89 ps at FF
+   SRAM clocks     SS offset -3.4 to +20.1 ps, FF -6.3 to +9.6 ps; SRAM input hold at FF +11.43 ps
+
+The routed layout has 225,762 cells, 7.0% of them SLVT, 33,809 um2 of
+standard cells and 61.6% utilisation with the macros, and 16 chains of
+2,693 or 2,694 flops that each shift their pattern through (``make
+scan-shift``). ``make check`` and ``make route-check`` pass, and the routed
+netlist is proved equal to the placed one (``make equiv-route``), which is
+proved equal to the RTL.
+
+One target of the specification is missed: the SRAM clock pin of
+``u_store.g_bank[0].u_bank.g_macro[0]`` arrives 20.1 ps after the register
+mean at SS, 0.1 ps past the 20 ps that ``doc/spec.rst`` (Clocks) allows. At
+the clock tree stage it was 18.7 ps; the routed wires add the rest. Each
+SRAM has a BUFx12f leaf of its own behind its gate copy, so the offset comes
+from the gate copy's place in the tree. It stands in ``signoff/pending`` as
+``sram-clock``.

@@ -239,3 +239,62 @@ Weak spots of the bench that remain:
   of admission.
 * The interface does not say what OLDEST shows for a slice that is done but
   whose records still wait, and the bench does not check it.
+
+Groups on the layout of 9b51a8f (run 14, started 20:11)
+--------------------------------------------------------
+
+Each group in its own folder, with ``--record``, several at once. The layout
+group took 43 minutes, the decks 33 with four threads, the logic group 6.
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed, 176 s
+   PASS  placement    4 of 4 items passed, 209 s
+   PASS  macros       15 of 15 items passed (the open row's item aside)
+   PASS  power        4 of 4 items passed (the open row's item aside); power_mw=142.81
+   OPEN  ir           0 of 2 items passed, 2243 s
+           fail drop/VDD: 6.7179 % (at most 2), 47 mV at u_dispatch.u_table_low.u_macro (229.436, 283.536)
+           fail drop/VSS: 7.5469 % (at most 2), 52.8 mV at u_dispatch.u_table_low.u_macro (229.436, 283.152)
+   PASS  routing      6 of 6 items passed (the open row's item aside)
+   PASS  lvs          7 of 7 items passed (the open row's item aside)
+   OPEN  drc          3 of 4 items passed, 1977 s
+           fail rule/M5.W.3: 13620 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed (the open row's item aside)
+   PASS  equiv        6 of 6 items passed (the open row's item aside)
+   OPEN  crossings    9 of 10 items passed
+           fail reset/rst_n: ring_rst_n to u_ring.config_clear: stage 1 of 2 (u_ring.config_clear) must feed
+                one flip-flop of its own clock and nothing else ... and 6 more
+   OPEN  rtl          0 of 1 items passed
+           error run: read_slang: yosys exited with -9: no output
+
+The grid, placement, macros, power, routing, LVS, size, structure and the
+equivalence of the final netlist with the synthesised one pass. V1.S.2 and
+M7.W.2 are gone from the DRC.
+
+* M5.W.3 is new. Its markers are 480 nm wide M5 pads of the via stacks
+  under the 0.6 um M9 straps, an even multiple of M5's minimum width. The
+  straps are now 0.7 um (9cdb02c), which gives 580 nm pads on M5 and 616
+  nm on M7.
+* The crossing check traced the raw ``ring_rst_n`` to the D pins of 11 ring
+  registers. Synthesis had flattened the reset synchroniser and merged its
+  test bypass (``test_mode ? ring_rst_n : stage2``) into the registers'
+  reset logic as an OA222 whose redundant consensus term reads
+  ``ring_rst_n`` even with ``test_mode`` at 0. Synthesis now keeps
+  ``sch_reset_sync`` as a module (c26a7ab). A trial synthesis with it gives
+  the bypass as one AO21 inside the module, whose ``ring_rst_n`` input the
+  constant ``test_mode`` blocks.
+* The rtl check's Yosys was killed (exit -9) while the mutant check, the
+  timing group and a layout run shared the machine's memory, so it did not
+  judge. It has to run alone.
+* The static drop is over the limit in two places. The worst nodes are the
+  two slice-table macros (47 and 29 mV on VDD, 53 and 42 mV on VSS), where a
+  2 mW store macro drops 8 mV. The table macro's supplies reach M9 through
+  only four VDD and three VSS stacks, each with one V5 cut, and it has no M8
+  strap; a store macro has 51 and 34 stacks and M8 straps. The other hot
+  spots are rows beside the west map columns (VSS, x near 120 um) and round
+  the slice table. The mean drop is 0.8 mV on VDD and 1.0 mV on VSS, so the
+  grid needs more stacks at those places rather than more metal overall.
+  284 VDD and 910 VSS nodes of 563,900 lie over 2%. This is not mended
+  yet.

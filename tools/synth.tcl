@@ -36,12 +36,6 @@ set_design_rules -same_polarity
 
 # design
 read_rtl -top sch -parameter BOUNDARY_BANKS=$::env(BOUNDARY_BANKS) $argv
-
-# The reset synchronisers stay modules of their own. Flattened, their test
-# bypass was merged into the ring registers' reset logic with a redundant term
-# that reads the raw ring_rst_n, which the crossing check takes as an
-# unsynchronised reset.
-set_keep_hierarchy sch_reset_sync
 link_design
 
 # The bank clock gates are instantiated cells. Keep them even where an enable is constant.

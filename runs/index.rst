@@ -169,3 +169,13 @@ means the stage did not produce the figure.
      - 0
      - 33,809
      - layout.rst, run 14
+   * - reset synchroniser kept apart, M9 straps 0.7 um
+     - 9cdb02c
+     - GDS, rejected (buffers with no input)
+     - +2.2 (capture, extracted)
+     - 0
+     - +9.2
+     - 1,413 tracks over the 25% reserve, none short of tracks
+     - 0
+     - -
+     - layout.rst, run 15

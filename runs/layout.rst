@@ -217,5 +217,29 @@ One target of the specification is missed: the SRAM clock pin of
 mean at SS, 0.1 ps past the 20 ps that ``doc/spec.rst`` (Clocks) allows. At
 the clock tree stage it was 18.7 ps; the routed wires add the rest. Each
 SRAM has a BUFx12f leaf of its own behind its gate copy, so the offset comes
-from the gate copy's place in the tree. It stands in ``signoff/pending`` as
-``sram-clock``.
+from the gate copy's place in the tree. Run 15's layout meets it.
+
+Run 15: the reset synchroniser kept apart and 0.7 um M9 straps (commit 9cdb02c)
+--------------------------------------------------------------------------------
+
+The sign-off groups on run 14 found two causes that needed a new layout (the
+M5 pads of 0.6 um straps and the merged reset bypass, ``runs/signoff.rst``),
+so run 15 took both fixes from synthesis to the GDS. Synthesis kept the three
+reset synchronisers as modules (164,676 cells, 43,100 flops). The flow's
+timing met everywhere (after fillers func_ss +6.37, capture_ss +2.19, hold
++9.23 ps at FF; SRAM clocks at SS -6.4 to +19.7 ps), and the router left no
+violation. The layout is rejected all the same:
+
+.. code-block:: text
+
+   equiv-route: Verdict: REJECTED (exit 3): candidate-undriven-net in/candidate.v:1176603:
+                instance load_slew62613 (BUFx2_ASAP7_75t_R), open pin A has no source
+
+Five buffers that repair put on the ``scan_en`` register tree had no
+input in the database; the flow's timing passes over a pin with no
+driver. Run 14, from a flat netlist with the same scripts, has none, so the
+hierarchical netlist is the cause. A trial synthesis also showed that the
+kept module still builds the bypass with the redundant term on the raw
+reset. Synthesis is flat again (75741e3), the reset crossing stays open, and
+run 16 keeps only the 0.7 um straps.
+

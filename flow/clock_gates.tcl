@@ -71,14 +71,37 @@ foreach inst [$block getInsts] {
     lappend gate_enables $iterm
   }
 }
-foreach inst [$block getInsts] {
-  if {[string match scan_en_gate_* [$inst getName]]} {
+# The placement's gate tree is taken down from its leaves: a buffer goes only
+# once nothing reads its output, because placement repair can hang register
+# enables or other buffers on its nets.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_en_gate_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    set removed 1
   }
 }
 source [file join [file dirname [info script]] enable_tree.tcl]
 set enable_buffer_count 0
-build_enable_tree $gate_enables scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+build_enable_tree $gate_enables scan_en_gates "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers"
+
+# Every signal input must still have a driver's net after these edits.
+set open_inputs {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_inputs]} {
+  error "clock gates: [llength $open_inputs] inputs left unconnected: [lrange $open_inputs 0 9]"
+}

@@ -179,3 +179,13 @@ means the stage did not produce the figure.
      - 0
      - -
      - layout.rst, run 15
+   * - M9 straps 0.7 um alone
+     - 75741e3
+     - GDS, rejected (buffers with no input)
+     - +0.6 (capture, extracted)
+     - 0
+     - +11.6
+     - 978 tracks over the 25% reserve, none short of tracks
+     - 0
+     - -
+     - layout.rst, run 15

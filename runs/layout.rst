@@ -236,10 +236,19 @@ violation. The layout is rejected all the same:
                 instance load_slew62613 (BUFx2_ASAP7_75t_R), open pin A has no source
 
 Five buffers that repair put on the ``scan_en`` register tree had no
-input in the database; the flow's timing passes over a pin with no
-driver. Run 14, from a flat netlist with the same scripts, has none, so the
-hierarchical netlist is the cause. A trial synthesis also showed that the
-kept module still builds the bypass with the redundant term on the raw
-reset. Synthesis is flat again (75741e3), the reset crossing stays open, and
-run 16 keeps only the 0.7 um straps.
+input in the database; the flow's timing passes over a pin with no driver.
+A trial synthesis also showed that the kept module still builds the bypass
+with the redundant term on the raw reset, so synthesis is flat again
+(75741e3) and the reset crossing stays open.
+
+Run 16 (75741e3), with only the 0.7 um straps, met timing too (after
+fillers func_ss +2.77, capture_ss +0.64, hold +11.59 ps at FF, no router
+violation) and was rejected in the same way, now at ``scan_en_leaf_880``,
+so the hierarchy was not the cause. The input was lost at the clock tree
+stage: to rebuild the gates' test enable tree over the copies, the stage
+destroyed every buffer of the placement's gate tree with its output net, and
+placement repair had hung register enables and register-tree buffers on
+some of those nets. Run 14 passed by chance. The stage now takes that tree
+down only where nothing reads a buffer, names the new tree apart, and stops
+on any signal input left without a net (6e38050).
 

@@ -91,6 +91,7 @@ while {$removed} {
 source [file join [file dirname [info script]] enable_tree.tcl]
 set enable_buffer_count 0
 build_enable_tree $gate_enables scan_en_gates "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+hold_enable_tree scan_en_gates
 puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers"
 
 # Every signal input must still have a driver's net after these edits.

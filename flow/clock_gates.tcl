@@ -63,6 +63,8 @@ puts "clock gates: [llength $gates] gates, $copies copies, at most $gate_cluster
 # Test enable tree over every gate
 # The tree that placement built for the gates is replaced by one that also
 # reaches the copies.
+source [file join [file dirname [info script]] enable_tree.tcl]
+hold_enable_tree scan_en_gate 0
 set gate_enables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
@@ -88,7 +90,6 @@ while {$removed} {
     set removed 1
   }
 }
-source [file join [file dirname [info script]] enable_tree.tcl]
 set enable_buffer_count 0
 build_enable_tree $gate_enables scan_en_gates "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 hold_enable_tree scan_en_gates

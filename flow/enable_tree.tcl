@@ -74,13 +74,13 @@ proc build_enable_tree {iterms name leaf_master masters} {
 # Timing repair leaves a tree alone once it is marked: both trees carry
 # scan_en, and repair merged the gates' tree into the registers' deeper one,
 # which made the gates' test enables late again.
-proc hold_enable_tree {prefix} {
+proc hold_enable_tree {prefix {hold 1}} {
   set block [ord::get_db_block]
   set held 0
   foreach inst [$block getInsts] {
     if {[string match ${prefix}_tree* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      [[$inst findITerm Y] getNet] setDoNotTouch 1
+      $inst setDoNotTouch $hold
+      [[$inst findITerm Y] getNet] setDoNotTouch $hold
       incr held
     }
   }

@@ -176,17 +176,19 @@ Power grid
 ----------
 
 The standard cells take their supply from M1 rails along the rows. VDD and
-VSS straps on M9, 0.7 um wide, run north to south every 6.48 um, each net
+VSS straps on M9, 0.6 um wide, run north to south every 6.48 um, each net
 every 12.96 um, and a via stack joins each strap to every rail of its net
 that it crosses. M2 to M7 carry no straps and stay free for signals. Each
-stack still blocks about its strap's width on the lower layers, about 11% of
-the vertical tracks. The stack's pads are set by the strap's width, and two
-rules of the deck bound it. M7 allows at most 640 nm across, and the pads
-there are 84 nm narrower than the strap: 0.8 um straps broke that rule
-(M7.W.2 in the sign-off DRC of the layout of 39e227e). An M5 pad, 120 nm
-narrower than the strap, may not be an even multiple of M5's minimum width:
-0.6 um straps gave 480 nm pads and broke that (M5.W.3 in the DRC of the
-layout of 9b51a8f). At 0.7 um the pads are 616 nm on M7 and 580 nm on M5. The M9 straps are the block's supply pins, where
+stack still blocks about its strap's width on the lower layers, about 9% of
+the vertical tracks. The stack's pad on each layer is as wide as the strap,
+and M7 allows at most 640 nm across: with 0.8 um straps the pads were 716 nm
+wide and broke that rule (M7.W.2, 6,372 markers in the sign-off DRC of the
+layout of 39e227e). At 0.6 um the M5 pads are 480 nm wide, an even
+multiple of M5's minimum width, which rule M5.W.3 forbids (13,620 markers
+in the DRC of the layout of 9b51a8f). Straps of 0.7 um clear both rules (no
+marker beyond a stock block's in the DRC of the layout of 9cdb02c), but the
+layouts built with them so far fail in other ways (``runs/layout.rst``,
+runs 15 to 18), so the grid stays at 0.6 um for now. The M9 straps are the block's supply pins, where
 the top level feeds it.
 
 The pitch is under the map macro's width (16.72 um), so each macro has a

@@ -63,8 +63,6 @@ puts "clock gates: [llength $gates] gates, $copies copies, at most $gate_cluster
 # Test enable tree over every gate
 # The tree that placement built for the gates is replaced by one that also
 # reaches the copies.
-source [file join [file dirname [info script]] enable_tree.tcl]
-hold_enable_tree scan_en_gate 0
 set gate_enables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
@@ -73,26 +71,16 @@ foreach inst [$block getInsts] {
     lappend gate_enables $iterm
   }
 }
-# The placement's gate tree is taken down from its leaves: a buffer goes only
-# once nothing reads its output, because placement repair can hang register
-# enables or other buffers on its nets.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match scan_en_gate_* [$inst getName]]} continue
+foreach inst [$block getInsts] {
+  if {[string match scan_en_gate_* [$inst getName]]} {
     set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    set removed 1
+    odb::dbNet_destroy $net
   }
 }
+source [file join [file dirname [info script]] enable_tree.tcl]
 set enable_buffer_count 0
-build_enable_tree $gate_enables scan_en_gates "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-hold_enable_tree scan_en_gates
+build_enable_tree $gate_enables scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers"
 
 # Every signal input must still have a driver's net after these edits.

@@ -189,3 +189,23 @@ means the stage did not produce the figure.
      - 0
      - -
      - layout.rst, run 15
+   * - gate tree taken down only where unread
+     - 6e38050
+     - GDS
+     - -75.7 (capture, extracted)
+     - -
+     - +10.3
+     - -
+     - 0
+     - -
+     - layout.rst, runs 17 and 18
+   * - gate tree kept from repair
+     - 172961f
+     - clock tree (stopped)
+     - -828.1 (capture)
+     - -
+     - +6.5
+     - -
+     - -
+     - -
+     - layout.rst, runs 17 and 18

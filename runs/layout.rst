@@ -252,3 +252,31 @@ some of those nets. Run 14 passed by chance. The stage now takes that tree
 down only where nothing reads a buffer, names the new tree apart, and stops
 on any signal input left without a net (6e38050).
 
+
+Runs 17 and 18: the gate enable tree after the teardown fix (commits 6e38050, 172961f)
+----------------------------------------------------------------------------------------
+
+Run 17 took run 16's netlist from the clock tree on, with the placement's
+gate tree taken down only where nothing read a buffer. No input was left
+open, but capture missed setup at the tree stage (-232.4 ps after repair)
+and after fillers (-75.7 ps). The worst path was ``scan_en`` to the test
+enable of ``u_store.u_xbar.g_queue[0].u_gate.u_icg`` through a register
+tree leaf (``scan_en_leaf_701``) and 30 inverters of repair. Both trees carry
+``scan_en``, and placement repair had joined the gates' tree into the
+registers' one, so the buffers that run 14 destroyed were shared, and the
+gate was now reached through the deep tree.
+
+Run 18 marked the gates' tree so that repair leaves it alone. Its leaves
+then keep the wires of the median split unrepaired: at the tree stage a
+leaf net of five gates held 91 fF, the test enable pin of a queue's gate saw
+a 1.45 ns slew, and capture missed by 828 ps. The original gates stay where
+placement put them, at the middle of all their registers, while their own
+cluster lies elsewhere, so a leaf can span much of the die. The run was
+stopped there.
+
+Neither fix is kept: the flow is back to run 14's scripts with the stop on
+open inputs (e6e8ecb), which passes on run 14's tree stage (0 open inputs;
+with one buffer input cut by hand in a copy, it names
+``scan_en_leaf_880/A``). What is left to do is to place each original gate
+at its own cluster's centre, build the gates' tree by distance, and then
+keep repair off it.

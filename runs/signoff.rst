@@ -298,3 +298,28 @@ M7.W.2 are gone from the DRC.
   grid needs more stacks at those places rather than more metal overall.
   284 VDD and 910 VSS nodes of 563,900 lie over 2%. This is not mended
   yet.
+
+Mutant check (RTL of 32b5087, bench of ca874ea)
+-----------------------------------------------
+
+``signoff run signoff/sch.toml -j 1 --only mutants``, 3,816 s. Two earlier
+tries with ``-j 2`` were stopped: two of its Yosys processes reached 16 GB
+each beside a layout run. One Yosys alone peaks near 20 GB.
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 1 set aside)
+   survivor 1 (all): rtl/sch_map_bank.sv:161: ... stuck at 1 in 'if (!rst_n) begin' (sram_enable)
+   survivor 22 (all): rtl/sch_port.sv:482: u_port3.check_in[35] stuck at 0 in
+                      'check_in.pos >= order_reach' (bit 7 of 9 of the position)
+   survivor 25 (all): rtl/sch_window.sv:133: rst_n inverted in 'hold_sum[i] <= '0'
+
+Both bars are met, so the open row for mutants was removed. The interface
+run's new count of records behind a waiting head now catches survivor 98 of
+the earlier draw. Survivors 1 and 25 are the earlier draw's 1 and 24, which
+change no output in any run. Survivor 22 is new and is a weakness of the
+bench: with bit 7 of the position held at 0 in port 3's order compare, no
+run sends port 3 a kind 1 record at a position of 128 or more that the
+compare would then let through early. It needs a run that sends an early
+kind 1 record at such a position on every port, which is not written yet.

@@ -1,6 +1,8 @@
 # SCH sign-off configuration, following the implementation
 include = "signoff/sch.limits.toml"
 design = "design.json"
+# At 164,000 synthesised cells the RTL check reads the routed netlist for over 15 minutes.
+patience = 4
 
 [files]
 synth = "build/sch/synth/sch.v"

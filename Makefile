@@ -146,8 +146,9 @@ bench:
 	signoff run signoff/sch.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/sch.bench
 
 # mutants drawn from the RTL against the bench
+# Each of the check's Yosys proofs can reach 20 GB at SCH's size, so two run at once.
 mutants:
-	signoff run signoff/sch.toml -j $(THREADS) --only mutants --out $(SIGNOFF_OUT)/sch.mutants
+	signoff run signoff/sch.toml -j 2 --only mutants --out $(SIGNOFF_OUT)/sch.mutants
 
 # constraints and taps on the placed layout
 early: $(BUILD)/3_place.def

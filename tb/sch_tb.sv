@@ -2391,6 +2391,51 @@ module sch_tb;
       check_registers("record buffer end");
     endtask
 
+    // Slice 8 runs from column 0 of row 1 for 480 macroblocks, so its kind 1
+    // record at position p needs kind 0 record p first. After kind 0 records
+    // 0 to 199, kind 1 record 250 is early and 150 is not. Both have bit 7
+    // set, and 250 would pass as 122, so the order compare needs every bit.
+    // The row 0 slices send no records and only core n's finishes, once all
+    // eight are out, which puts slice 8 on core n.
+    task interface_record_order();
+      for (int n = 0; n < CORES; n++) begin
+        string where = $sformatf("record order, core %0d", n);
+        int counts[$];
+        int first;
+        int g;
+        plan_t plan;
+        reset_all();
+        for (int i = 0; i < CORES; i++) counts.push_back(60);
+        counts.push_back(COLUMNS);
+        counts.push_back(129600 - CORES * 60 - COLUMNS);
+        first = add_picture(counts, 8'hd0 + 8'(n));
+        g = first + CORES;
+        plan = plan_default();
+        plan.skip_records = 1;
+        plan.hold_done = 1;
+        plans[first + n] = plan;
+        plan.skip_done = 1;
+        for (int i = 0; i <= CORES; i++) if (i != n) plans[first + i] = plan;
+
+        wait_assigned(g - 1, 3000, where);
+        release_holds(core_mask(n));
+        wait_assigned(g, 3000, where);
+        if (core_of(g) != n) abort($sformatf("%s: slice 8 went to core %0d", where, core_of(g)));
+
+        send_records(n, KIND_LOWER, 0, 199, where);
+        check_registers({where, ", kind 0 to 199"});
+
+        send_records(n, KIND_UPPER, 250, 250, where);
+        expect_record_error(ERR_RECORD, {where, ", kind 1 at 250"});
+
+        send_records(n, KIND_UPPER, 150, 150, where);
+        if (model.slices[g].early != 1 || model.slices[g].records != 201)
+          fail($sformatf("%s: model took %0d records, %0d early, expected 201 and 1", where,
+                         model.slices[g].records, model.slices[g].early));
+        check_registers({where, ", kind 1 at 150"});
+      end
+    endtask
+
     function int transfer_delay(longint taken, longint release_edge);
       return taken < 0 ? -1 : int'(taken - release_edge);
     endfunction
@@ -3071,6 +3116,7 @@ module sch_tb;
         runs.interface_assignment_stalls();
         runs.interface_descriptor_limit();
         runs.interface_record_buffer();
+        runs.interface_record_order();
       end
       "plane_share": runs.plane_share();
       "plane_order": runs.plane_order();

@@ -318,8 +318,11 @@ each beside a layout run. One Yosys alone peaks near 20 GB.
 Both bars are met, so the open row for mutants was removed. The interface
 run's new count of records behind a waiting head now catches survivor 98 of
 the earlier draw. Survivors 1 and 25 are the earlier draw's 1 and 24, which
-change no output in any run. Survivor 22 is new and is a weakness of the
-bench: with bit 7 of the position held at 0 in port 3's order compare, no
-run sends port 3 a kind 1 record at a position of 128 or more that the
-compare would then let through early. It needs a run that sends an early
-kind 1 record at such a position on every port, which is not written yet.
+change no output in any run. Survivor 22 was new: with bit 7 of the
+position held at 0 in port 3's order compare, no run sent port 3 an early
+kind 1 record at a position whose bit 7 decides the compare. The interface
+run now does so on every port (``interface_record_order``, cbfffce): a
+480-macroblock slice sends kind 0 records 0 to 199, then kind 1 record 250,
+which must be dropped with error bit 0, and kind 1 record 150, which must be
+taken. The planted survivor (``tests/cases/bench``) fails it on core 3 and
+passes on the other ports. The mutant check has not been run again since.

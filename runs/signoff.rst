@@ -326,3 +326,36 @@ run now does so on every port (``interface_record_order``, cbfffce): a
 which must be dropped with error bit 0, and kind 1 record 150, which must be
 taken. The planted survivor (``tests/cases/bench``) fails it on core 3 and
 passes on the other ports. The mutant check has not been run again since.
+
+The RTL check and the second timing run (layout of 9b51a8f)
+-----------------------------------------------------------
+
+The first timing run of this layout was stopped before its clock and
+constraint checks reported, so the group was run again (``-j 3``). The RTL
+check was run on its own folder beside it, first with the sign-off
+command's default time-outs and then with ``patience = 4``:
+
+.. code-block:: text
+
+   error run: read_slang: yosys had not finished after 15 minutes (patience = 3 triples every time-out)
+   kernel: Out of memory: Killed process 15240 (python3) ... anon-rss:41744212kB
+
+With the longer time-out the command's own process grew to 41.7 GB while
+the check read the routed netlist, and the kernel stopped it. The RTL
+check cannot run on this machine at this size. The routed netlist is
+proved equal to the placed one register by register, and the placed one to
+the RTL (``make equiv-route``, ``make equiv-place``), which covers the same
+question with the project's own runs of the equivalence checker, and the
+sign-off equivalence check proves the final netlist equal to the
+synthesised one.
+
+From the timing group (both runs):
+
+.. code-block:: text
+
+   PASS  corners      14 of 14 items passed
+   PASS  slack        63 of 63 items passed (the open row's item aside)
+   PASS  electrical   19 of 19 items passed (the open row's item aside)
+   PASS  parasitics   3 of 3 items passed (the open row's item aside)
+   worst slack (ns, from the reports): func SS setup +0.0132, FF hold +0.0068, TT setup +0.1469
+                                       capture SS setup +0.0132; shift SS setup +0.1467, FF hold +0.0068

@@ -359,3 +359,9 @@ From the timing group (both runs):
    PASS  parasitics   3 of 3 items passed (the open row's item aside)
    worst slack (ns, from the reports): func SS setup +0.0132, FF hold +0.0068, TT setup +0.1469
                                        capture SS setup +0.0132; shift SS setup +0.1467, FF hold +0.0068
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` in
+the group runs of the layout of 9b51a8f (layout, logic and size). A run of
+``--only size,record`` then passed the record check on the figure it had
+(164,485 synthesised cells). Figures that a later run records are added to
+the file by the same command.

@@ -365,3 +365,11 @@ the group runs of the layout of 9b51a8f (layout, logic and size). A run of
 ``--only size,record`` then passed the record check on the figure it had
 (164,485 synthesised cells). Figures that a later run records are added to
 the file by the same command.
+
+When this record was written (23:55) the second timing run had not yet
+reported its clocks, sdc, constrained and exceptions checks on the routed
+layout, so the port-register skew that the clocks check judges is not known
+for it. The early check of the placed layout passes sdc, constrained and
+exceptions (30 of 30, 26 of 26, 3 of 3) with the same constraints. The
+gatesim check was not run this session: its netlist simulations at this size
+did not fit beside the other groups.

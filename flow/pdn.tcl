@@ -18,10 +18,19 @@ add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
 # rails, and the M8 straps there tie its M9 straps together.
 # The M9 pitch is under the map macro's width, so every macro has a strap of
 # each net above it, reached from its M4 supply pins.
-define_pdn_grid -name sram -macro -cells {fakeram.*} -grid_over_boundary
+define_pdn_grid -name sram -macro -cells [lsearch -all -inline -not $macro_masters $table_master] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+
+# Slice-table macros
+# A table macro is 16.7 um wide, so one core strap of each net crosses it.
+# In the SRAM grid its stacks reached the macro's M4 supply pins at only four
+# and three of their 28 crossings, and the macro dropped 6.7% on VDD and 7.5%
+# on VSS at sign-off. A grid of their own, with no straps, stacks the core
+# straps onto every pin that they cross.
+define_pdn_grid -name table -macro -cells [list $table_master]
+add_pdn_connect -grid table -layers {M4 M9} -cut_pitch 0.114
 
 pdngen
 foreach net {VDD VSS} {

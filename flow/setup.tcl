@@ -74,7 +74,7 @@ set top_pin_pitch 0.576
 
 # Power grid
 set rail_width 0.018
-set strap_width 0.6
+set strap_width 0.7
 set m8_width 1.6
 set m9_pitch 12.96
 set m8_pitch 8.64

@@ -28,6 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 set copies 0
+set moved 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -37,6 +38,17 @@ foreach gate $gates {
     lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }
   set groups [split_sinks $sinks 0]
+  # The gate itself keeps the first cluster and moves to its centre: left at
+  # the centre of all its registers, its test enable leaf would span the
+  # die and its gated clock would reach its cluster through a long wire.
+  if {[llength $groups] > 1} {
+    set first [lindex $groups 0]
+    set x [tcl::mathop::+ {*}[lmap sink $first { lindex $sink 0 }]]
+    set y [tcl::mathop::+ {*}[lmap sink $first { lindex $sink 1 }]]
+    $gate setLocation [expr {$x / [llength $first]}] [expr {$y / [llength $first]}]
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
   foreach group [lrange $groups 1 end] {
     incr copies
     set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
@@ -58,11 +70,15 @@ foreach gate $gates {
     $copy setPlacementStatus PLACED
   }
 }
-puts "clock gates: [llength $gates] gates, $copies copies, at most $gate_cluster_size registers or macros each"
+puts "clock gates: [llength $gates] gates, $copies copies, $moved gates moved to their first cluster, at most $gate_cluster_size registers or macros each"
 
 # Test enable tree over every gate
 # The tree that placement built for the gates is replaced by one that also
-# reaches the copies.
+# reaches the copies. Placement held that tree from repair, so only its own
+# buffers sit on its nets and it can be taken down whole; it is released
+# first, since a held net's pins cannot be disconnected.
+source [file join [file dirname [info script]] enable_tree.tcl]
+set released [hold_enable_tree scan_en_gate 0]
 set gate_enables {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_master} {
@@ -78,10 +94,9 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $net
   }
 }
-source [file join [file dirname [info script]] enable_tree.tcl]
 set enable_buffer_count 0
 build_enable_tree $gate_enables scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers"
+puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers, $released held placement buffers replaced"
 
 # Every signal input must still have a driver's net after these edits.
 set open_inputs {}

@@ -70,3 +70,20 @@ proc build_enable_tree {iterms name leaf_master masters} {
   set top [enable_tree $leaves ${name}_tree 0 $masters]
   [lindex $top 2] connect [[$block findBTerm scan_en] getNet]
 }
+
+# Timing repair leaves a tree alone once it is marked. Both trees carry
+# scan_en, and placement repair, left free, hung register-tree buffers on the
+# gates' tree nets, so taking that tree down at the clock tree stage left
+# their inputs open. Returns the number of buffers marked or released.
+proc hold_enable_tree {prefix {hold 1}} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_tree* [$inst getName]]} {
+      $inst setDoNotTouch $hold
+      [[$inst findITerm Y] getNet] setDoNotTouch $hold
+      incr held
+    }
+  }
+  return $held
+}

@@ -246,4 +246,7 @@ foreach iterm $loads {
 }
 build_enable_tree $register_loads scan_en BUFx4_ASAP7_75t_R {BUFx16f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 build_enable_tree $gate_loads scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+# The clock tree stage replaces the gates' tree, so placement repair must not
+# share its nets with the registers' tree.
+hold_enable_tree scan_en_gate
 puts "scan: scan_en reaches [llength $register_loads] register and [llength $gate_loads] clock gate pins through $enable_buffer_count buffers, [llength $enable_buffers] earlier buffers removed"

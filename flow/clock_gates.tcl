@@ -96,9 +96,6 @@ foreach inst [$block getInsts] {
 }
 set enable_buffer_count 0
 build_enable_tree $gate_enables scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-# Held from repair, as at placement: with each gate at its own cluster, the
-# tree's nets are short by construction.
-hold_enable_tree scan_en_gate
 puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers, $released held placement buffers replaced"
 
 # Every signal input must still have a driver's net after these edits.

@@ -74,10 +74,10 @@ proc build_enable_tree {iterms name leaf_master masters} {
 # Timing repair leaves a tree alone once it is marked. Both trees carry
 # scan_en, and placement repair, left free, hung register-tree buffers on the
 # gates' tree nets, so taking that tree down at the clock tree stage left
-# their inputs open; after the clock tree, repair rebuilt the gates' tree
-# into a chain of 17 inverters that missed capture by 73 ps. The root buffer
-# itself stays free, so that scan_en can still get its port buffer. Returns
-# the number of buffers marked or released.
+# their inputs open. The root buffer itself stays free, so that scan_en can
+# still get its port buffer: without it, repair after the clock tree rebuilt
+# the gates' tree into a chain of 17 inverters that missed capture by 73 ps.
+# Returns the number of buffers marked or released.
 proc hold_enable_tree {prefix {hold 1}} {
   set block [ord::get_db_block]
   set held 0

@@ -203,7 +203,14 @@ module sch
     .reset_sync_n(core_reset_n)
   );
 
-  sch_reset_sync u_ring_reset (
+  // The ring reset's bypass is built from kit cells (the reset crossing
+  // check found the mapped multiplexer's redundant term there). The two
+  // synchronisers on rst_n keep the multiplexer: built from cells, their
+  // shared term (test_mode & rst_n) was never updated by the bench's
+  // simulator after rst_n rose, so test mode never left reset there.
+  sch_reset_sync #(
+    .BYPASS_CELLS(1'b1)
+  ) u_ring_reset (
     .clk(ring_clk),
     .reset_n(ring_rst_n),
     .test_mode(test_mode),

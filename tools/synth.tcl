@@ -40,6 +40,8 @@ link_design
 
 # The bank clock gates are instantiated cells. Keep them even where an enable is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
+# So is the ring reset synchroniser's test bypass.
+set_dont_touch [get_cells -hierarchical {*u_bypass *u_bypass_inv}]
 
 read_sdc -read_dir /opt/signoff flow/constraints/sch_func.sdc
 

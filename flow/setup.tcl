@@ -76,7 +76,11 @@ set top_pin_pitch 0.576
 set rail_width 0.018
 set strap_width 0.7
 set m8_width 1.6
-set m9_pitch 12.96
+# Straps of each net every 6.48 um. At 12.96 um the rails between stacks
+# dropped up to 28 mV beside pairs of clock buffers, past the 2% limit; at
+# half that pitch an own estimate on the same placement put the worst rail
+# at 11.6 mV (runs/layout.rst, run 21).
+set m9_pitch 6.48
 set m8_pitch 8.64
 
 # Taps

@@ -9,15 +9,23 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set gate_master [[ord::get_db] findMaster $clock_gate_master]
 
-# Sinks split into groups of at most the cluster size, by alternate medians
-proc split_sinks {sinks axis} {
-  if {[llength $sinks] <= $::gate_cluster_size} {
+# Sinks split into groups of at most the cluster size and span, each time at
+# the median of the longer side. Split by count alone, a group of a widely
+# spread gate could span much of the die, and the tree built four to six
+# levels below such a copy, which then took its clock up to 225 ps ahead of
+# the register mean and left its test enable too little time in capture.
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $::gate_cluster_size && max($span_x, $span_y) <= $::gate_cluster_span)} {
     return [list $sinks]
   }
-  set sorted [lsort -real -index $axis $sinks]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  set next [expr {1 - $axis}]
-  concat [split_sinks [lrange $sorted 0 $half-1] $next] [split_sinks [lrange $sorted $half end] $next]
+  concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]
 }
 
 set gates {}
@@ -31,13 +39,22 @@ set copies 0
 set moved 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
+  # An SRAM counts at its clock pin, which lies on its edge: counted at its
+  # centre, it pulled its cluster's copy away from the registers, and the
+  # tree balanced the long branch with levels below the copy, which took
+  # the copy's clock up to 275 ps ahead of the registers and left its test
+  # enable too little time in capture.
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
-    set box [[$iterm getInst] getBBox]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    } else {
+      set box [[$iterm getInst] getBBox]
+    }
     lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
   }
-  set groups [split_sinks $sinks 0]
+  set groups [split_sinks $sinks]
   # The gate itself keeps the first cluster and moves to its centre: left at
   # the centre of all its registers, its test enable leaf would span the
   # die and its gated clock would reach its cluster through a long wire.
@@ -97,6 +114,21 @@ foreach inst [$block getInsts] {
 set enable_buffer_count 0
 build_enable_tree $gate_enables scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 puts "clock gates: test enables of [llength $gate_enables] gates through $enable_buffer_count buffers, $released held placement buffers replaced"
+
+# The registers' scan_en tree is held from here on. In capture its ends have
+# some 500 ps to spare, since the registers take their clock at the mean;
+# left free, repair merged the gates' tree into it, and gates came to be
+# reached through register-tree leaves (capture -47 ps after the tree).
+set register_tree_buffers 0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set load [$iterm getInst]
+  if {[$load getName] eq "scan_en_gate_tree"} continue
+  if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+    incr register_tree_buffers [hold_subtree $load]
+  }
+}
+puts "clock gates: the registers' scan_en tree of $register_tree_buffers buffers held from repair"
 
 # Every signal input must still have a driver's net after these edits.
 set open_inputs {}

@@ -92,3 +92,28 @@ proc hold_enable_tree {prefix {hold 1}} {
   }
   return $held
 }
+
+# Hold a tree from the given buffer down to the first pins that are not a
+# buffer's or an inverter's, whatever its buffers are named. Returns the
+# number of buffers held.
+proc hold_subtree {root} {
+  set held 0
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      $inst setDoNotTouch 1
+      incr held
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [$iterm getInst]
+        }
+      }
+    }
+    set front $next
+  }
+  return $held
+}

@@ -39,22 +39,43 @@ set copies 0
 set moved 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  # An SRAM counts at its clock pin, which lies on its edge: counted at its
-  # centre, it pulled its cluster's copy away from the registers, and the
-  # tree balanced the long branch with levels below the copy, which took
-  # the copy's clock up to 275 ps ahead of the registers and left its test
-  # enable too little time in capture.
+  # The registers are split into groups; an SRAM then joins the group whose
+  # centre lies nearest its clock pin, which is on its edge. Counted at its
+  # centre, an SRAM pulled its group's copy away from the registers; in a
+  # group of its own, its copy clocked no register, and the equivalence
+  # check pairs clock gate copies only through the registers they clock.
   set sinks {}
+  set macro_sinks {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set box [$iterm getBBox]
+      lappend macro_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     } else {
       set box [[$iterm getInst] getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
-    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  if {![llength $sinks]} {
+    error "clock gates: [$gate getName] clocks no register"
   }
   set groups [split_sinks $sinks]
+  set centres [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+  }]
+  foreach macro $macro_sinks {
+    set nearest 0
+    set best -1
+    foreach centre $centres index [lsearch -all $centres *] {
+      set distance [expr {abs([lindex $centre 0] - [lindex $macro 0]) + abs([lindex $centre 1] - [lindex $macro 1])}]
+      if {$best < 0 || $distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    lset groups $nearest [concat [lindex $groups $nearest] [list $macro]]
+  }
   # The gate itself keeps the first cluster and moves to its centre: left at
   # the centre of all its registers, its test enable leaf would span the
   # die and its gated clock would reach its cluster through a long wire.

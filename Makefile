@@ -22,7 +22,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_
 
 SIGNOFF_THREADS ?= 2
 .PHONY: signoff-groups views
-.PHONY: all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
+.PHONY: ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -200,6 +200,14 @@ check: $(BUILD)/3_place.def $(ROUTED_DEF)
 	python3 scripts/check_floorplan.py --stage route $(ROUTED_DEF)
 
 # router violations and negative slack of the routed layout that signoff/pending does not list
+# own static drop estimate of the routed layout, to compare power grids;
+# IR_PDN=script builds another grid on the same placement first
+IR_ESTIMATE := $(BUILD)/ir_estimate
+ir-estimate: $(BUILD)/6_final.def
+	IR_ODB=$(BUILD)/6_final.odb IR_OUT=$(IR_ESTIMATE) $(if $(IR_PDN),IR_PDN=$(IR_PDN)) \
+	  $(call layout,scripts/ir_estimate.tcl,$(LOGS)/ir_estimate.log)
+	python3 scripts/ir_worst.py $(IR_ESTIMATE)
+
 route-check: $(BUILD)/6_final.def
 	python3 scripts/check_route.py --self-test tests/cases/route
 	python3 scripts/check_route.py --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt
@@ -214,7 +222,7 @@ CHECKS := build/checks
 # four-state reset run of the RTL: the mutant in tests/cases/xprop must show an unknown output, then the RTL none
 XPROP_FILES := $(RTL) $(filter tb/macros/%,$(BENCH)) tb/sch_ref_pkg.sv tb/sch_xprop_tb.sv
 XPROP_MUTANT := $(foreach file,$(XPROP_FILES),$(or $(wildcard tests/cases/xprop/$(notdir $(file))),$(file)))
-CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_*.v)
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_*.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_*.v)
 xprop:
 	@mkdir -p $(CHECKS)/xprop
 	@printf '%s\n' $(XPROP_MUTANT) > $(CHECKS)/xprop/mutant.f

@@ -16,7 +16,11 @@ report_scene_slacks $build_dir/reports/4_cts_before_repair.rpt
 
 # Setup, then hold at every corner and mode
 # Hold is repaired 5 ps past zero to leave room for the router's detours.
-repair_timing -setup
+# From here on, setup repair swaps no pins and rebuilds no logic: in run 21
+# it rebuilt the enable logic of one bank's clock gate into two cones and
+# split the gate's copies between them, after which the equivalence check
+# of the routed netlist could pair no clock gate copy.
+repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -22,7 +22,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_
 
 SIGNOFF_THREADS ?= 2
 .PHONY: signoff-groups views
-.PHONY: ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
+.PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -250,13 +250,27 @@ scan-shift: $(SCAN_NETLIST)
 	done
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(CHECKS)/scan/netlist
 
+# every bench run on the last netlist in the project's simulator, in four
+# states: the sign-off command's netlist simulation fails on its simulator
+# (README, Status), and this stands in. The netlist edited by the recipe in
+# tests/cases/netlist must fail the interface run first.
+NETLIST_BENCH = python3 scripts/netlist_bench.py --simulate '$(call simulate_cells,{sources},{cells},sch_tb,{plusargs} +period_ns=0.952)'
+netlist-bench: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS)/netlist_bench
+	@sed -f tests/cases/netlist/bypass_swap.sed $(SCAN_NETLIST) > $(CHECKS)/netlist_bench/bad.v
+	@if cmp -s $(SCAN_NETLIST) $(CHECKS)/netlist_bench/bad.v; then echo "netlist-bench: the bad case changed nothing"; exit 1; fi
+	@$(NETLIST_BENCH) $(CHECKS)/netlist_bench/bad.v --only +test=interface --work $(CHECKS)/netlist_bench/bad; \
+	  status=$$?; rm -f $(CHECKS)/netlist_bench/bad.v; \
+	  if [ $$status -ne 1 ]; then echo "netlist-bench: the bad case must fail the interface run, ended with status $$status"; exit 1; fi
+	$(NETLIST_BENCH) $(SCAN_NETLIST) --work $(CHECKS)/netlist_bench/netlist
+
 model:
 	$(MAKE) -C model model
 
 # Every step runs even after a failure, so one run shows all that is broken.
 # The protocol models run outside CI (make model).
 CI_STEPS := bench coverage mutants synth floorplan place picture early equiv-place cts groute route final \
-  equiv-route check route-check xprop scan-shift
+  equiv-route check route-check xprop scan-shift netlist-bench
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

@@ -18,7 +18,7 @@ report_scene_slacks $build_dir/reports/5_3_eco_before.rpt
 # Only new and resized cells move, and only their nets are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental

@@ -23,7 +23,7 @@ report_scene_slacks $build_dir/reports/5_1_grt_before_repair.rpt
 # Repair on global-route wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental

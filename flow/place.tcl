@@ -31,6 +31,20 @@ stage_time scan_stitch
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
+# Each data input keeps the buffer just put on it: left free, repair split
+# the nets of rst_n and of an event bit so that they reach logic directly,
+# which the sign-off electrical check fails (port_buffers, run 23). scan_en
+# and the clocks are left out: their trees are built on the port's net.
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk scan_en}} continue
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "place: the nets of $held_ports input ports held from repair"
 repair_design -max_wire_length $max_wire_length
 stage_time repair_design
 

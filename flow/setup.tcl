@@ -102,6 +102,10 @@ set scan_bin_height 4.32
 set place_density 0.55
 set place_utilisation_limit 0.70
 set max_wire_length 100
+# Setup repair on routed wires aims this far past zero: sign-off times the
+# slow corner with maximum RC, and on run 23 it found the gates' test
+# enables 11 ps later than the flow's extraction did.
+set setup_margin 15
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*}
 
 # Wire values

@@ -373,3 +373,121 @@ for it. The early check of the placed layout passes sdc, constrained and
 exceptions (30 of 30, 26 of 26, 3 of 3) with the same constraints. The
 gatesim check was not run this session: its netlist simulations at this size
 did not fit beside the other groups.
+
+Groups on the layout of 4195a36 (run 20)
+----------------------------------------
+
+``signoff run signoff/sch.toml -j 4 --only`` with ``crossings,structure``,
+``layout`` and ``decks``, each in its own folder:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   FAIL  crossings    10 of 11 items passed
+           fail pending/*: nothing fails under the pending row sch:crossings: remove the row
+   PASS  placement, grid, macros, power (142.97 mW), routing, lvs
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.7016 % (at most 2), 25.9 mV at clkbuf_leaf_37_clk (263.142, 66.15)
+           fail drop/VSS: 4.2866 % (at most 2), 30 mV at clkbuf_leaf_409_clk (124.686, 103.14)
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row sch:drc: remove the row
+
+The ring reset's bypass from kit cells passes the reset crossing, and with
+0.7 um straps the deck finds no marker beyond a stock block's in its 267
+sampled windows. The slice-table macros drop 4.4 mV at most. What passes 2%
+now are rails beside clock leaf buffers, between stacks 12.96 um apart; the
+grid was halved to 6.48 um for run 21 (``doc/floorplan.rst``).
+
+Groups on the layout of e90c9f4 (run 23)
+----------------------------------------
+
+``--only layout,size --record``, ``decks``, ``timing``,
+``equiv,structure,crossings,frozen`` and ``gatesim``, side by side
+(``-j 4``, ``-j 3`` and ``-j 2``); the RTL check was left out, since it does not
+fit this machine (below).
+
+.. code-block:: text
+
+   PASS  size, grid, placement, macros, routing, lvs, structure, equiv, crossings, corners, parasitics
+   PASS  power        4 of 4 items passed; power_mw=147.96
+   PASS  ir           drop/VDD: 0.987 % (at most 2), 6.91 mV at clkbuf_leaf_729_clk (175.932, 58.59)
+                      drop/VSS: 1.0156 % (at most 2), 7.11 mV at clkbuf_leaf_607_clk (3.51, 247.32)
+   N/A   frozen       the configuration freezes nothing
+   OPEN  drc          fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple
+                      of its minimum width' at (84.84, 26.52) in sch, (84.84, 26.57) in sch
+   FAIL  slack        fail setup/capture/SS: -0.009079 ns, scan_en to
+                      u_map.g_bank[0].map_bank.bank_gate.u_icg_copy17/SE; 3 of 137962 endpoints miss
+   FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between:
+                      core5_evt_data[18], rst_n
+   OPEN  gatesim      22 of 24 items passed
+           fail synth/test=interface: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+                MISMATCH 353.192 ns: test mode: core 0 record access not taken after the reset pin rose
+           fail final/test=interface: (the same)
+
+* The static drop now meets 2% on both rails.
+* M5.W.3: one stack at the south-west corner of ``u_map.g_bank[6]``, where
+  an M9 strap crosses the macro's west edge, got a 480 nm M5 pad onto the
+  macro's VSS pin. The grid trims 34 such pads in all; they are now widened
+  by one minimum width (0595d70).
+* Capture at SS misses by 9.1 ps at three gates' test enables, where the
+  flow's own timing, on its extraction, gave +2.0 ps. Sign-off times the
+  slow corner with maximum RC, which costs most on these long nets, so
+  setup repair on global and extracted wires now aims 15 ps past zero.
+* Two input ports reach logic with no buffer. Placement repair had split
+  the nets behind the buffers that ``buffer_ports`` put on them; the input
+  ports' nets are now held from repair after that (7ce94a5).
+* The netlist simulation fails the interface run from every start, on the
+  synthesised and on the routed netlist, with the same line as the RTL with
+  the core reset bypass from kit cells (``runs/layout.rst``, run 20): in
+  test mode the core ports never leave reset after ``rst_n`` rises. Both
+  netlists are proved equal to the RTL, which passes that run, and the same
+  routed netlist passes all 12 runs in the project's simulator in four
+  states (``make netlist-bench``, 77 s; a netlist with the ring bypass's
+  inputs swapped fails the interface run there). For the RTL with the cell
+  bypass, the C++ that the sign-off simulator generated computes the shared
+  term ``rst_n & test_mode`` only once, at its start; the netlist runs show
+  the same line, but their C++ was not traced. The open row for gatesim
+  therefore starts with 'tool:', and the own run stands in.
+* The layout group's ``--record`` wrote ``runs/signoff.csv`` for this
+  layout; the figures of the layout of record replace them (run 25, below).
+
+Groups on the layout of 7ce94a5 (run 25), the layout of record
+----------------------------------------------------------------
+
+The same groups as for run 23 (the timing group with ``--only
+slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions``),
+side by side with the project's own checks:
+
+.. code-block:: text
+
+   PASS  size, grid, placement, macros, routing, lvs, structure, equiv, crossings, corners,
+         parasitics, electrical (19 of 19)
+   PASS  power        power_mw=147.70
+   PASS  ir           drop/VDD: 1.3591 % (at most 2), 9.51 mV at clkbuf_1_0_0_clk (177.552, 233.01)
+                      drop/VSS: 1.0816 % (at most 2), 7.57 mV at clkbuf_leaf_698_clk (67.284, 280.26)
+   PASS  drc          no marker beyond a stock block's in 267 sampled windows
+   FAIL  slack        fail setup/capture/SS: -0.004323 ns, scan_en to
+                      u_map.g_bank[7].map_bank.bank_gate.u_icg_copy319/SE; 1 of 137940 endpoints miss
+   OPEN  gatesim      22 of 24 items passed; synth/test=interface and final/test=interface fail
+                      from every start, as on run 23
+   worst slack (ns, from the reports): func SS setup +0.0192, capture SS setup -0.0043,
+                                       shift SS setup +0.2016; FF hold +0.0090 in every mode
+
+The IR, DRC and port-buffer findings of run 23 are gone, and so are their
+open rows; the SRAM clock offset row went too, since the flow's report
+gives -13.4 to +18.5 ps at SS. What stays open, with its row in
+``signoff/pending``:
+
+* capture setup at SS, 4.3 ps at one gate copy's test enable;
+* the clock check, whose run had not reported when this was written (the
+  timing group's clock and constraint checks take longest; the early check
+  passes sdc, constrained and exceptions on this placement);
+* the netlist simulation ('tool:'), which ``make netlist-bench`` stands in
+  for: all 12 runs pass on this routed netlist (69 s);
+* the RTL check, which does not fit this machine.
+
+``runs/signoff.csv`` is the layout group's ``--record`` on this layout
+(164,911 synthesised cells, 34,184 um2 of cells, 147.7 mW). The own checks
+on it all pass: ``make early``, ``equiv-place``, ``equiv-route``,
+``check``, ``route-check``, ``xprop``, ``scan-shift`` and
+``netlist-bench``.

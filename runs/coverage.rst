@@ -186,3 +186,17 @@ descriptor, while the RTL counts that set from the stored descriptor. After a
 dropped descriptor that is flagged last, the RTL starts the next picture and
 the model does not. The interface does not say which is meant, and no run
 sends a descriptor after one. The mutant check itself was not run again.
+
+Coverage and mutants on the RTL of 08efdf1
+------------------------------------------
+
+The ring reset synchroniser's bypass is now built from kit cells, chosen by
+a parameter, so the multiplexer's line stays in the two synchronisers on
+``rst_n``. ``signoff run --only coverage`` (ccc8883): 1,517 of 1,521 lines
+(99.7%) and 531 of 533 branches (99.6%), the same four lines and two
+branches of ``sch_port`` uncovered as before. ``signoff run -j 1 --only
+mutants`` (5f360e5, 1,966 s): 29 of 30 (96.7%) and 20 of 20 in control
+logic. The one survivor is the earlier draw's survivor 1, which changes no
+output in any run; the check's own try to prove it equivalent was stopped
+out of memory (its Yosys exited with -9), which the check notes and which
+does not change its verdict.

@@ -209,3 +209,83 @@ means the stage did not produce the figure.
      - -
      - -
      - layout.rst, runs 17 and 18
+   * - gates' tree held at placement, tree stage tried three ways
+     - 2c07286 to fbcc5fd
+     - clock tree (stopped)
+     - -72.9 / -314.2 / -154.3 (capture)
+     - -
+     - +5.0
+     - -
+     - -
+     - -
+     - layout.rst, run 19
+   * - ring reset bypass from kit cells
+     - 4195a36
+     - GDS
+     - -57.2 (capture, extracted)
+     - -466.4
+     - +9.1
+     - 1,185 tracks over the 25% reserve, none short of tracks
+     - 0
+     - -
+     - layout.rst, run 20
+   * - clock gate groups within 25 um, registers' scan_en tree held
+     - aa78218
+     - clock tree (trials on run 20's placement)
+     - -15.3 (capture)
+     - -
+     - +5.9
+     - -
+     - -
+     - -
+     - layout.rst, clock tree trials
+   * - M9 straps every 6.48 um
+     - 5f360e5
+     - GDS
+     - +2.1 (capture, extracted)
+     - 0
+     - +8.5
+     - 1,257 tracks over the 25% reserve, none short of tracks
+     - 0
+     - 31,495 (placement)
+     - layout.rst, run 21
+   * - SRAMs in register groups
+     - ccc8883
+     - GDS
+     - -3.3 (capture, extracted)
+     - -86.6
+     - +9.9
+     - -
+     - 0
+     - -
+     - layout.rst, runs 22 and 23
+   * - setup repair keeps logic after the clock tree
+     - e90c9f4
+     - GDS
+     - +1.2 (func, extracted)
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 34,091 (routed)
+     - layout.rst, runs 22 and 23
+   * - M5 pads widened
+     - 0595d70
+     - GDS
+     - +0.5 (capture, extracted)
+     - 0
+     - +9.0
+     - -
+     - 0
+     - -
+     - layout.rst, run 24
+   * - port nets held, 15 ps setup aim on routed wires
+     - 7ce94a5
+     - GDS, sign-off groups
+     - +5.2 (capture, extracted); -4.3 at sign-off
+     - 0
+     - +9.7 (+9.0 at sign-off)
+     - 1,220 tracks over the 25% reserve, none short of tracks
+     - 0
+     - 34,184 (routed)
+     - layout.rst, run 25; signoff.rst

@@ -280,3 +280,191 @@ with one buffer input cut by hand in a copy, it names
 ``scan_en_leaf_880/A``). What is left to do is to place each original gate
 at its own cluster's centre, build the gates' tree by distance, and then
 keep repair off it.
+
+Run 19: the gates' test enable tree held at placement (commits 2c07286 to fbcc5fd)
+-------------------------------------------------------------------------------------
+
+Run 19 took the RTL of run 14 with 0.7 um M9 straps, the slice-table macro
+grid, and the gates' test enable tree held from placement repair, so that
+the clock tree stage can take it down whole. Each original gate now moves
+to the centre of the cluster it keeps. No input was left open in any try.
+The clock tree stage was tried three ways, each judged by capture setup at
+SS after the tree's repair:
+
+.. code-block:: text
+
+   tree left to repair, root buffer held (2c07286)   capture -72.9 ps: scan_en had no port buffer
+                                                     (a held load stops it), and repair rebuilt
+                                                     the gates' tree into a chain of 17 inverters
+   new tree held as built (d09cc1f)                  capture -314.2 ps: unbuffered long nets, one
+                                                     of 57 fF took 226 ps
+   root free, new tree left to repair (fbcc5fd)      capture -154.3 ps
+
+On run 14's placement, a step that raised the buffers above late SRAM
+leaves to the leaf's size made the latest SRAM later (15.7 to 19.1 ps after
+the mean at SS), and taking out the stage above a late leaf overshot by
+about 30 ps where it was allowed, and made an SRAM 42 ps late where a gate
+drove the leaf directly. Neither step is kept.
+
+Run 20: the ring reset bypass from kit cells (commit 4195a36)
+---------------------------------------------------------------
+
+The ring reset synchroniser's bypass is built from an instantiated INVx1
+and AO22x1 (08efdf1). Both synchronisers on ``rst_n`` keep the multiplexer:
+built from the same cells, their shared term ``test_mode & rst_n`` was
+computed once at the simulator's start and never again, so in test mode the
+core ports never left reset and the interface run failed (a probe on the
+bench build showed ``A1 = A2 = 1`` and ``Y = 0`` on the AO22 for over ten
+cycles). The flow is that of fbcc5fd. To the GDS in about 25 minutes on
+eight threads:
+
+.. code-block:: text
+
+   synthesis       164,937 cells (43,100 flops)
+   clock tree      func_ss +2.0   capture_ss -173.8 ps after repair
+   global route    1,185 tracks over the reserve; capture_ss -71.6 after repair
+   after fillers   func_ss -0.2   capture_ss -57.2   hold +9.1 ps at FF
+   SRAM clocks     SS -11.5 to +17.8 ps, FF -7.6 to +5.8 ps
+   router          0 violations
+
+The sign-off groups on this layout (``runs/signoff.rst``) found the reset
+crossing and the DRC deck clean, the slice-table macros at 4 mV, and the
+rails beside clock buffers at 3.7% (VDD) and 4.3% (VSS).
+
+Clock tree trials on run 20's placement
+----------------------------------------
+
+The flow's clock tree and repair stages alone (``flow/cts.tcl`` and
+``flow/cts_repair.tcl``, four threads, about seven minutes) on the placement
+of run 20, each judged by capture setup at SS after repair. Every miss was a
+gate's test enable; the limit is how early the gate takes its clock, since
+its enable must arrive a setup time before it.
+
+.. code-block:: text
+
+   run 20 as built                                  capture -173.8   func +2.0
+   original gates left where placement put them     capture -206.9   func +4.5
+   gates' tree held after repair_design (run 14's   capture -696.1   (its buffers had
+     placement)                                                       been sized down to BUFx2)
+   each SRAM on a copy of its own                   capture -106.2   SRAM SS up to +19.6 ps
+   SRAM counted at its clock pin                    capture -183.7   func -11.8
+   groups within 25 um, SRAM at its pin             capture  -43.6   SRAM SS -7.8 to +13.6 ps
+   as above, registers' scan_en tree held           capture  -15.3   func +6.9, SRAM SS -7.6 to +13.8
+
+Grouped by count alone, a gate whose registers are spread gave groups that
+spanned much of the die, and the tree built four to six levels below such
+a copy: its clock came up to 225 ps ahead of the register mean. Within 25 um,
+1,621 copies drive one leaf level and 469 drive their registers directly,
+and the earliest copy is 119 ps ahead. Left free, repair had also hung gates
+on register-tree leaves. The last trial is kept (aa78218), with 2,078 copies
+in place of 1,254.
+
+Run 21: straps every 6.48 um and the new clock gate groups (commit 5f360e5)
+-----------------------------------------------------------------------------
+
+The M9 pitch is halved, since the rails beside clock buffers dropped past
+2% in the sign-off of run 20. An own estimate (``scripts/ir_estimate.tcl``
+and ``scripts/ir_worst.py``: OpenROAD's static analysis with an input
+activity of 0.1 on slow-corner views, fed at the M9 pins, to compare grids
+on one placement only) on the routed layout of 9b51a8f gave:
+
+.. code-block:: text
+
+   grid                                  worst standard-cell node   worst macro    nodes past 2%
+   as built in 9b51a8f (0.6 um, 12.96)   28.2 mV (VDD)              84.1 mV (VSS)  12,957 (VSS)
+   0.7 um, 12.96, slice-table grid       28.1 mV (VDD)              18.9 mV        12,583 (VSS)
+   0.7 um, 6.48, slice-table grid        11.6 mV (VSS)              12.4 mV        0
+
+The flow of 5f360e5 then built the layout from the netlist of run 20, to
+the GDS in about 25 minutes on eight threads:
+
+.. code-block:: text
+
+   placement       wns -23.1 ps (ideal clocks)
+   clock tree      2,093 gate copies; func_ss -18.5   capture_ss -60.4 ps after repair
+   global route    1,257 tracks over the 25% reserve, none short of tracks;
+                   func_ss +13.3   capture_ss +12.7 after repair
+   repair stage    func_ss +8.2    capture_ss +2.6    hold +8.5 ps at FF
+   after fillers   func_ss +7.7    capture_ss +2.1    shift_ss +202.3   hold +8.5 ps at FF;
+                   no negative slack in any scene
+   SRAM clocks     SS -4.4 to +16.7 ps, FF -7.2 to +6.0 ps; SRAM input hold at FF +17.7 ps
+   router          0 violations
+
+``make scan-shift`` passes on run 21's routed netlist (16 chains of 2,693 or
+2,694 flops), as do ``make check``, ``make route-check``, ``make early`` and
+``make equiv-place``. ``make xprop`` failed at first because its cell models
+lacked the AO cells that the ring reset bypass uses; with them it passes.
+``make equiv-route`` did not prove the routed netlist:
+
+.. code-block:: text
+
+   Verdict: INCONCLUSIVE (exit 2): unmatched-registers ... 2093 registers have no partner
+
+Netlists written from the stages show where it starts: the clock tree
+stage before repair (``4_1_cts``) proves equal to the placed netlist, and
+the stage after repair (``4_cts``) does not. Every copy still takes
+``scan_en`` (through an even count of inverters) and clocks the registers of
+its own gate, but setup repair had rebuilt the enable logic of
+``u_store.g_bank[1].u_bank.u_gate`` into two cones (``remap83610``, a NAND3,
+and ``remap81979``, a NAND2) and split the gate's copies between them. Both
+groupings of the copies, with and without SRAM-only groups, prove equal
+before repair, so the grouping was not the cause.
+
+Runs 22 and 23: SRAMs in register groups, and repair that keeps logic (commits ccc8883, e90c9f4)
+--------------------------------------------------------------------------------------------------
+
+Both start from run 21's placement. In run 22 each SRAM joins the register
+group nearest its clock pin (2,098 gates with their copies, none clocking
+an SRAM alone), with repair as before. Run 23 takes run 22's clock tree
+and repairs setup from there on without pin swaps or rebuilt logic.
+
+.. code-block:: text
+
+                   run 22 (ccc8883)                    run 23 (e90c9f4)
+   clock tree      func_ss -22.0  capture_ss -96.7     func_ss -25.7  capture_ss -75.3
+   global route    func_ss  +2.6  capture_ss  -0.4     func_ss  +3.7  capture_ss  +9.3
+   after fillers   func_ss  +8.5  capture_ss  -3.3     func_ss  +1.2  capture_ss  +2.0
+                   hold +9.9 ps at FF                  hold +9.2 ps at FF, no negative slack
+   SRAM clocks     SS -12.1 to +14.4, FF -11.5 to +8.0 SS -10.7 to +13.7, FF -12.2 to +7.1 ps
+   router          0 violations                        0 violations
+   equiv-route     equivalent                          equivalent
+
+Run 22's repair happened not to split an enable cone, so its routed
+netlist proves equal, but nothing held that; run 23's cannot split one.
+Run 23 is the layout of record: ``make check``, ``make route-check``,
+``make xprop`` and ``make equiv-route`` pass on it, and its placement is
+run 21's, on which ``make early`` and ``make equiv-place`` pass.
+
+Run 24: M5 pads widened (commit 0595d70)
+----------------------------------------
+
+From the floorplan on, with the 34 stack pads that the grid trims to 480 nm
+on M5 widened to 504 nm. To the GDS in 15 minutes on eight threads: after
+fillers func_ss +3.0, capture_ss +0.5, hold +9.0 ps at FF, no negative
+slack; SRAM clocks SS -10.0 to +14.1 ps, FF -11.9 to +7.0 ps; 0 router
+violations. The sign-off deck finds no marker beyond a stock block's on it
+(``runs/signoff.rst``).
+
+Run 25: held port nets and a setup margin on routed wires (commit 7ce94a5)
+--------------------------------------------------------------------------
+
+From the floorplan on: the input ports' nets are held from repair once
+their buffers are in (2,655 ports), and setup repair on global-route and
+extracted wires aims 15 ps past zero. To the GDS in 16 minutes on eight
+threads:
+
+.. code-block:: text
+
+   placement       wns -62.6 ps (ideal clocks)
+   clock tree      func_ss -87.7   capture_ss -96.7 ps after repair
+   global route    1,220 tracks over the 25% reserve, none short of tracks;
+                   func_ss +18.7   capture_ss +10.8 after repair
+   repair stage    func_ss +22.6   capture_ss +5.4
+   after fillers   func_ss +22.5   capture_ss +5.2   shift_ss +186.9   hold +9.7 ps at FF;
+                   no negative slack in any scene
+   SRAM clocks     SS -13.4 to +18.5 ps, FF -9.4 to +7.2 ps; SRAM input hold at FF +16.1 ps
+   router          0 violations
+
+The repair could not reach the 15 ps aim on the gates' test enables in
+capture. The latest SRAM clock pin is 18.5 ps after the register mean at SS,
+1.5 ps inside the specification's 20 ps.

@@ -176,29 +176,45 @@ Power grid
 ----------
 
 The standard cells take their supply from M1 rails along the rows. VDD and
-VSS straps on M9, 0.6 um wide, run north to south every 6.48 um, each net
-every 12.96 um, and a via stack joins each strap to every rail of its net
+VSS straps on M9, 0.7 um wide, run north to south every 3.24 um, each net
+every 6.48 um, and a via stack joins each strap to every rail of its net
 that it crosses. M2 to M7 carry no straps and stay free for signals. Each
-stack still blocks about its strap's width on the lower layers, about 9% of
-the vertical tracks. The stack's pad on each layer is as wide as the strap,
-and M7 allows at most 640 nm across: with 0.8 um straps the pads were 716 nm
-wide and broke that rule (M7.W.2, 6,372 markers in the sign-off DRC of the
-layout of 39e227e). At 0.6 um the M5 pads are 480 nm wide, an even
-multiple of M5's minimum width, which rule M5.W.3 forbids (13,620 markers
-in the DRC of the layout of 9b51a8f). Straps of 0.7 um clear both rules (no
-marker beyond a stock block's in the DRC of the layout of 9cdb02c), but the
-layouts built with them so far fail in other ways (``runs/layout.rst``,
-runs 15 to 18), so the grid stays at 0.6 um for now. The M9 straps are the block's supply pins, where
-the top level feeds it.
+stack still blocks about its strap's width on the lower layers, about 22%
+of the vertical tracks. The M9 straps are the block's supply pins, where the
+top level feeds it.
 
-The pitch is under the map macro's width (16.72 um), so each macro has a
-strap of each net above it. A macro grid joins the macros' M4 supply pins to
-M9 through stacks and adds M8 straps (1.6 um, every 8.64 um) over each
-macro. M8 straps over the rows did not work: a strap of one net covers the
-stacks of the other net's rails, which then stay unconnected. The stacks
-use a cut pitch of 0.114 um, which holds V6 and V8 to the deck's spacing.
-M8 and M9 get the resistance of the extraction rules, since the platform's
-RC settings give them none.
+The strap width follows from the stacks' pads, which are as wide as the
+strap on each layer. M7 allows at most 640 nm across: with 0.8 um straps the
+pads were 716 nm wide and broke that rule (M7.W.2, 6,372 markers in the
+sign-off DRC of the layout of 39e227e). At 0.6 um the M5 pads are 480 nm
+wide, an even multiple of M5's minimum width, which rule M5.W.3 forbids
+(13,620 markers in the DRC of the layout of 9b51a8f). At 0.7 um the deck
+finds no marker beyond a stock block's (layout of 4195a36, ``runs/signoff.rst``).
+
+The pitch follows from the static drop. With each net every 12.96 um, the
+rails between two stacks dropped up to 30 mV beside pairs of clock buffers
+(3.7% on VDD and 4.3% on VSS in the sign-off of the layout of 4195a36,
+against 2%). Halving the pitch quarters the rail's share of the drop and
+halves each stack's current; an own estimate on the same placement
+(``scripts/ir_estimate.tcl``, ``runs/layout.rst``, run 21) put the worst
+node at 11.6 mV, and the sign-off of the layout of 7ce94a5 gives 1.36% on
+VDD and 1.08% on VSS.
+
+A macro grid joins the SRAMs' M4 supply pins to M9 through stacks and adds
+M8 straps (1.6 um, every 8.64 um) over each map and store macro. M8 straps
+over the rows did not work: a strap of one net covers the stacks of the
+other net's rails, which then stay unconnected. The slice-table macros
+(16.7 um wide) have a grid of their own with no straps: in the SRAM grid the
+stacks reached their M4 supply pins at only four and three of the 28
+crossings of each strap, and the macro dropped 6.7% on VDD and 7.5% on VSS
+in the sign-off of the layout of 9b51a8f. Their own grid stacks every
+crossing, and the table macros no longer appear among the worst nodes
+(layout of 4195a36). Where a strap crosses an SRAM's west edge, the grid trims the
+M5 pad of the stack onto the macro's pin to 480 nm, an even multiple of the
+minimum width (M5.W.3, two markers in the DRC of run 23); the grid script
+widens such pads by one minimum width. The stacks use a cut pitch of 0.114
+um, which holds V6 and V8 to the deck's spacing. M8 and M9 get the resistance of the
+extraction rules, since the platform's RC settings give them none.
 
 The macros draw 1.2 mW (256x128), 2.0 mW (256x256) and 0.5 mW (128x64)
 each, 36.2 mW together. The drop on each rail is judged at sign-off against

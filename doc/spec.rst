@@ -380,7 +380,9 @@ Three reset synchronisers, two flops each with asynchronous assertion: core
 reset into ``clk``, ring reset into ``ring_clk``, and core reset into
 ``ring_clk``. They hold the only flops with an asynchronous reset, since no
 ASAP7 scan flop has one. With ``test_mode`` high each output follows its
-reset pin directly. All other state is reset synchronously, or not at all
+reset pin directly. The ring reset's bypass is built from kit cells, so
+that synthesis cannot give the raw reset a path to the registers with
+``test_mode`` low. All other state is reset synchronously, or not at all
 where its value is never used before it is written (data registers behind a
 valid bit, SRAM contents).
 
@@ -414,9 +416,10 @@ Clocks
 
 ``clk`` (952 ps) and ``ring_clk`` (10 ns) are asynchronous, and both enter
 on the north edge. Each has one tree built by the flow. The 26 clock gates of
-the RTL are copied after placement, one copy for every 24 registers or
-macros they clock, so that every copy takes its clock near the leaves of the
-tree and its enable keeps most of the period. The tree is held to 30 ps of
+the RTL are copied after placement, one copy for every group of at most 24
+registers within 25 um, each SRAM joining the group nearest its clock pin,
+so that every copy takes its clock near the leaves of the tree and its
+enable, and in capture its test enable, keep most of the period. The tree is held to 30 ps of
 skew, so that the port registers stay within 47.6 ps (5% of the period) of
 the mean register arrival at every corner.
 

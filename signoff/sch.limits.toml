@@ -1,10 +1,10 @@
 # SCH, the slice-parallel decode coordinator: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 160000                 # ceiling: twice the planned 80,000 cells at eight boundary-store banks
+cells = 160000                 # ceiling: twice the top level's own 80,000 cells, the boundary store hardened apart
 
 [limits]
-ir_drop_pct = 2.0              # static drop on each rail
+ir_drop_pct = 1.0              # static drop on each rail: the top's half of 2%, since the boundary store's own drop adds to it
 
 [routing]
 top_layer = "M7"               # M1 to M7 carry signals
@@ -78,3 +78,16 @@ load_ff = 4.0
 figure = "edge_drain_bank_cycles"
 value = "bench_edge_drain_cycles * bench_boundary_banks"
 max = 480
+
+# Outline fixed at RTL freeze: 1.4:1, sized for 55% starting utilisation
+# (die 429.84 x 307.26 um)
+[[goal]]
+figure = "die_area_um2"
+min = 132072
+max = 132073
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41

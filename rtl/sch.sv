@@ -166,6 +166,7 @@ module sch
   logic [11:0] occupancy;
   logic error_duplicate;
   logic error_stale;
+  logic [15:0] store_scan_out;
 
   // macroblock map
   logic [CORES-1:0] map_query_valid;
@@ -616,12 +617,12 @@ module sch
   );
 
   // boundary store
-  sch_bstore #(
-    .BOUNDARY_BANKS(BOUNDARY_BANKS)
-  ) u_store (
+  sch_bstore u_store (
     .clk(clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(store_scan_out),
     .queue_push(queue_push),
     .queue_entry(queue_entry),
     .queue_credit(queue_credit),
@@ -673,8 +674,9 @@ module sch
     .error_set(error_set)
   );
 
-  // Scan chains are stitched after placement; until then the outputs are
-  // tied low and scan_in is read by nothing.
+  // Scan chains are stitched after placement. Each chain enters the boundary
+  // store first and leaves it into the top's own segment, so until then the
+  // outputs are tied low and store_scan_out is read by nothing.
   assign scan_out = '0;
 
 endmodule

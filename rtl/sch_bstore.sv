@@ -2,11 +2,13 @@
 module sch_bstore
   import sch_pkg::*;
 #(
-  parameter int BOUNDARY_BANKS = 8
+  parameter int BOUNDARY_BANKS = 2
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out,
   // central queues, one per port (push from the port's transport register; credit back one per pop)
   input  logic [CORES-1:0] queue_push,
   input  queue_entry_t [CORES-1:0] queue_entry,
@@ -155,6 +157,10 @@ module sch_bstore
     .task_ready(task_ready),
     .task_data(task_data)
   );
+
+  // Scan segments are stitched in the layout; until then the outputs are
+  // tied low and scan_in is read by nothing.
+  assign scan_out = '0;
 
   assign error_duplicate = |bank_duplicate;
   assign error_stale = |bank_stale || window_stale;

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Equivalence of a synthesised or laid-out netlist against the RTL
 # usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR RTL_FILES...
-# EQUIV_SCAN=1 takes the stitched scan outputs off both sides.
+# EQUIV_TOP names the level, EQUIV_CLOCKS its clocks, EQUIV_BLACKBOX a hardened
+# block that both sides keep as a box. EQUIV_SCAN=1 takes the stitched scan
+# outputs off both sides.
 set -euo pipefail
 
 netlist=$1
@@ -37,7 +39,11 @@ if [ "${EQUIV_SCAN:-0}" = 1 ]; then
 fi
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$work/$lib"); done
-gatesyn ref --top sch -G BOUNDARY_BANKS="$BOUNDARY_BANKS" "${lib_args[@]}" "${remove[@]}" \
+box=()
+if [ -n "${EQUIV_BLACKBOX:-}" ]; then
+  box=(--blackbox "$EQUIV_BLACKBOX")
+fi
+gatesyn ref --top "$EQUIV_TOP" "${box[@]}" "${lib_args[@]}" "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 # candidate
@@ -62,15 +68,17 @@ cp -r "$stages" "$work/in/stages"
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'sch'"
-  echo "verilog_design2_top: 'sch'"
+  echo "verilog_design1_top: '$EQUIV_TOP'"
+  echo "verilog_design2_top: '$EQUIV_TOP'"
   printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libs[@]}" | sed 's/, $//')"
   echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
-  echo "clock: ['clk', 'ring_clk']"
-  # Two clocks: glitches and crossings are left to the crossing check of sign-off.
-  echo "control_rule: off"
+  echo "clock: [$(printf "'%s', " $EQUIV_CLOCKS | sed 's/, $//')]"
+  # With two clocks, glitches and crossings are left to the crossing check of sign-off.
+  if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
   echo "constants: {scan_en: 0}"
   # The layout copies each clock gate for every cluster of its registers.
   echo "cloned_gates: allow"

@@ -26,13 +26,15 @@ for lib in "$work"/in/*.lib; do libs+=("in/$(basename "$lib")"); done
   echo "input_paths:"
   echo "  - ['in/golden.v', 'in/ref.v.boxes']"
   echo "  - ['in/candidate.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'sch'"
-  echo "verilog_design2_top: 'sch'"
+  echo "verilog_design1_top: '$EQUIV_TOP'"
+  echo "verilog_design2_top: '$EQUIV_TOP'"
   printf "liberty_files: [%s]\n" "$(printf "'%s', " "${libs[@]}" | sed 's/, $//')"
   echo "mode: strict"
-  echo "clock: ['clk', 'ring_clk']"
-  # Two clocks: glitches and crossings are left to the crossing check of sign-off.
-  echo "control_rule: off"
+  echo "clock: [$(printf "'%s', " $EQUIV_CLOCKS | sed 's/, $//')]"
+  # With two clocks, glitches and crossings are left to the crossing check of sign-off.
+  if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
   # The clock tree stage copies each clock gate for every cluster of its registers.
   echo "cloned_gates: allow"
   echo "threads: $THREADS"

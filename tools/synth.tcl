@@ -1,5 +1,6 @@
-# Synthesis of sch at the slow corner
-# Arguments: RTL files in design.json order. Environment: PLATFORM_DIR, SYNTH_DIR, BOUNDARY_BANKS, SYNTH_VT.
+# Synthesis of one level at the slow corner
+# Arguments: RTL files in design.json order. Environment: PLATFORM_DIR, SYNTH_DIR, SYNTH_TOP, SYNTH_SDC, SYNTH_VT,
+# and for the top SYNTH_BLOCK (the hardened block's module) with SYNTH_BLOCK_LIB (its slow view, if built).
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(SYNTH_DIR)
@@ -22,6 +23,15 @@ read_liberty [list \
   $lib_dir/fakeram_256x128.lib \
   $lib_dir/fakeram7_256x256.lib]
 
+# the hardened block, a black box timed by its slow view once that exists
+set blackbox {}
+if {[info exists ::env(SYNTH_BLOCK)] && $::env(SYNTH_BLOCK) ne ""} {
+  set blackbox [list -blackbox $::env(SYNTH_BLOCK)]
+  if {[info exists ::env(SYNTH_BLOCK_LIB)] && [file exists $::env(SYNTH_BLOCK_LIB)]} {
+    read_liberty $::env(SYNTH_BLOCK_LIB)
+  }
+}
+
 # barred cells
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the layout can swap for an SDFH.
 # The small xp and x1p cells are barred as in the platform, for pin access.
@@ -35,15 +45,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
-read_rtl -top sch -parameter BOUNDARY_BANKS=$::env(BOUNDARY_BANKS) $argv
+read_rtl -top $::env(SYNTH_TOP) {*}$blackbox $argv
 link_design
 
 # The bank clock gates are instantiated cells. Keep them even where an enable is constant.
-set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical -quiet *u_icg]
 # So is the ring reset synchroniser's test bypass.
-set_dont_touch [get_cells -hierarchical {*u_bypass *u_bypass_inv}]
+set_dont_touch [get_cells -hierarchical -quiet {*u_bypass *u_bypass_inv}]
 
-read_sdc -read_dir /opt/signoff flow/constraints/sch_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 
@@ -52,4 +62,4 @@ report_cell_usage -flat > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record $out/registers.tsv
-write_netlist $out/sch.v
+write_netlist $out/$::env(SYNTH_TOP).v

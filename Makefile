@@ -1,10 +1,13 @@
 # SCH build
+# Two levels: the hardened boundary store sch_bstore, then the top sch, which
+# places it as a macro. LEVEL picks the level of a stage target; the targets
+# without a level (final, views, ci, signoff) build the block first.
 
 include tools/tools.mk
 
-# The RTL's default bank count, unless make is given another for a study
-BOUNDARY_BANKS ?= $(shell sed -n 's/^ *parameter int BOUNDARY_BANKS = \([0-9]*\).*/\1/p' rtl/sch.sv)
-BUILD := build/sch
+LEVEL ?= sch
+BLOCK := sch_bstore
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SIGNOFF_OUT := build/signoff
@@ -12,16 +15,34 @@ SIGNOFF_OUT := build/signoff
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR := $(BUILD)
-export SDC_FILE := flow/constraints/sch_func.sdc
+export LEVEL
+export SDC_FILE := flow/constraints/$(LEVEL)_func.sdc
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ifeq ($(LEVEL),$(BLOCK))
+DESIGN_JSON := designs/$(BLOCK).json
+SDC := flow/constraints/$(BLOCK)_func.sdc flow/constraints/$(BLOCK)_ports.sdc
+SYNTH_BLOCK :=
+LEVEL_VIEWS :=
+LEVEL_CLOCKS := clk
+else
+DESIGN_JSON := design.json
 SDC := flow/constraints/sch_func.sdc flow/constraints/sch_ports.sdc flow/constraints/sch_crossings.sdc
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+SYNTH_BLOCK := $(BLOCK)
+LEVEL_CLOCKS := clk ring_clk
+# The block's abstract, timing views and GDS, from its own build
+export BLOCK_VIEWS ?= build/$(BLOCK)/views
+LEVEL_VIEWS := $(BLOCK_VIEWS)/$(BLOCK).lef
+endif
+SDC_MODES := $(SDC) flow/constraints/$(LEVEL)_capture.sdc flow/constraints/$(LEVEL)_shift.sdc
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl)
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
 
 SIGNOFF_THREADS ?= 2
-.PHONY: signoff-groups views
+.PHONY: signoff-groups views block-views level-views
 .PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
@@ -31,29 +52,31 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } | sha256sum | cut -c1-
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
-synth: $(BUILD)/synth/sch.v
+# The top's synthesis keeps the block as a black box.
+NETLIST := $(BUILD)/synth/$(LEVEL).v
+synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl $(SDC),$(BOUNDARY_BANKS) $(SYNTH_VT))
+	$(call stamp,$(RTL) tools/synth.tcl $(SDC),$(LEVEL) $(SYNTH_VT))
 
-$(BUILD)/synth/sch.v: $(STAMPS)/synth
+$(NETLIST): $(STAMPS)/synth
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	$(call synthesize,$(BUILD)/synth,$(RTL))
+	$(call synthesize,$(BUILD)/synth,$(RTL),$(LEVEL),$(SDC_FILE),$(SYNTH_BLOCK))
 	python3 scripts/count_cells.py $@ | tee $(BUILD)/synth/counts.txt
 
 # OpenSTA on the synthesised netlist: ideal clocks, no wires
 synth-timing: $(BUILD)/reports/synth_timing.txt
 
-$(BUILD)/reports/synth_timing.txt: $(BUILD)/synth/sch.v scripts/time_netlist.tcl $(SDC)
+$(BUILD)/reports/synth_timing.txt: $(NETLIST) scripts/time_netlist.tcl $(SDC)
 	mkdir -p $(BUILD)/reports $(LOGS)
-	NETLIST=$(BUILD)/synth/sch.v REPORT=$@ sta -no_splash -threads $(THREADS) -exit scripts/time_netlist.tcl > $(LOGS)/synth_timing.log
+	NETLIST=$(NETLIST) REPORT=$@ sta -no_splash -threads $(THREADS) -exit scripts/time_netlist.tcl > $(LOGS)/synth_timing.log
 
 # floorplan, macros, pins, grid, taps, scan flops
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(STAMPS)/floorplan: $(BUILD)/synth/sch.v FORCE
-	$(call stamp,$(BUILD)/synth/sch.v $(FLOORPLAN_SCRIPTS) $(SDC))
+$(STAMPS)/floorplan: $(NETLIST) $(LEVEL_VIEWS) FORCE
+	$(call stamp,$(NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC) $(LEVEL_VIEWS))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(LOGS) $(BUILD)/reports
@@ -63,7 +86,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/3_place.odb
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.def $(PLACE_SCRIPTS) $(SDC) flow/constraints/sch_capture.sdc)
+	$(call stamp,$(BUILD)/2_floorplan.def $(PLACE_SCRIPTS) $(SDC) flow/constraints/$(LEVEL)_capture.sdc $(wildcard $(BLOCK_VIEWS)/*_ss.lib))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	mkdir -p $(LOGS) $(BUILD)/reports
@@ -72,17 +95,17 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 
 # clock tree, then timing repair against port budgets that count from it
-SDC_MODES := $(SDC) flow/constraints/sch_capture.sdc flow/constraints/sch_shift.sdc
+LEVEL_LIBS := $(wildcard $(BLOCK_VIEWS)/*.lib)
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts_tree: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl flow/enable_tree.tcl $(SDC))
+	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl flow/enable_tree.tcl $(SDC) $(LEVEL_LIBS))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts_tree
 	$(call layout,flow/cts.tcl,$(LOGS)/4_1_cts.log)
 
 $(STAMPS)/cts: $(BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_1_cts.def flow/setup.tcl flow/scenes.tcl flow/cts_repair.tcl $(SDC_MODES))
+	$(call stamp,$(BUILD)/4_1_cts.def flow/setup.tcl flow/scenes.tcl flow/cts_repair.tcl $(SDC_MODES) $(LEVEL_LIBS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call layout,flow/cts_repair.tcl,$(LOGS)/4_2_cts_repair.log)
@@ -91,7 +114,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 groute: $(BUILD)/5_1_grt.odb
 
 $(STAMPS)/groute: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.def flow/setup.tcl flow/scenes.tcl flow/groute.tcl $(SDC_MODES))
+	$(call stamp,$(BUILD)/4_cts.def flow/setup.tcl flow/scenes.tcl flow/groute.tcl $(SDC_MODES) $(LEVEL_LIBS))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/groute
 	$(call layout,flow/groute.tcl,$(LOGS)/5_1_grt.log)
@@ -106,7 +129,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route
 	$(call layout,flow/route.tcl,$(LOGS)/5_2_route.log)
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.def flow/setup.tcl flow/scenes.tcl flow/eco.tcl $(SDC_MODES))
+	$(call stamp,$(BUILD)/5_2_route.def flow/setup.tcl flow/scenes.tcl flow/eco.tcl $(SDC_MODES) $(LEVEL_LIBS))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(call layout,flow/eco.tcl,$(LOGS)/5_3_eco.log)
@@ -115,7 +138,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 final: $(BUILD)/6_final.gds
 
 $(STAMPS)/final: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/5_3_eco.def flow/setup.tcl flow/scenes.tcl flow/finish.tcl $(SDC_MODES))
+	$(call stamp,$(BUILD)/5_3_eco.def flow/setup.tcl flow/scenes.tcl flow/finish.tcl $(SDC_MODES) $(LEVEL_LIBS))
 
 $(BUILD)/6_final.def: $(STAMPS)/final
 	$(call layout,flow/finish.tcl,$(LOGS)/6_final.log)
@@ -152,16 +175,16 @@ mutants:
 
 # constraints and taps on the placed layout
 early: $(BUILD)/3_place.def
-	signoff run signoff/sch.toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/sch.early
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(LEVEL).early
 
 # synthesised netlist against the RTL
 equiv: $(BUILD)/equiv/passed
 
-$(STAMPS)/equiv: $(BUILD)/synth/sch.v FORCE
-	$(call stamp,$(BUILD)/synth/sch.v $(RTL) tools/equiv.sh)
+$(STAMPS)/equiv: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(RTL) tools/equiv.sh)
 
 $(BUILD)/equiv/passed: $(STAMPS)/equiv
-	$(call equivalence,$(BUILD)/synth/sch.v,$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL))
+	$(call equivalence,$(NETLIST),$(BUILD)/synth/stages,$(BUILD)/equiv,$(RTL))
 	touch $@
 
 # placed netlist, scan chains stitched, against the RTL
@@ -301,17 +324,28 @@ signoff-groups: $(BUILD)/6_final.gds
 # hand-off views: abstract, Liberty at each corner in a session of its own,
 # netlist, parasitics, constraints and GDS
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/sch.lef
+level-views: $(VIEWS)/$(LEVEL).lef
 
-$(VIEWS)/sch.lef: $(BUILD)/6_final.gds flow/views.tcl
+$(VIEWS)/$(LEVEL).lef: $(BUILD)/6_final.gds flow/views.tcl
 	rm -rf $(VIEWS)
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log); \
 	done
-	cp $(BUILD)/6_final.v $(VIEWS)/sch.v
-	cp $(BUILD)/6_final.spef $(VIEWS)/sch.spef
-	cp $(BUILD)/6_final.gds $(VIEWS)/sch.gds
-	cp -r flow/constraints $(VIEWS)/constraints
+	cp $(BUILD)/6_final.v $(VIEWS)/$(LEVEL).v
+	cp $(BUILD)/6_final.spef $(VIEWS)/$(LEVEL).spef
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	mkdir -p $(VIEWS)/constraints
+	cp $(SDC_MODES) $(VIEWS)/constraints
+	cp $(BUILD)/pin_order.txt $(VIEWS)/$(LEVEL)_pin_order.txt
+
+# the block's views, which the top's floorplan and timing read
+block-views:
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK) level-views
+
+# both levels, the block first
+views:
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK) level-views
+	$(MAKE) --no-print-directory LEVEL=sch level-views
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)

@@ -14,7 +14,6 @@ read_sdc $sdc_file
 set_wire_rc -clock -layer M5
 
 # A cluster of 24 registers needs no more than one buffer under its gate.
-set clock_gate_master ICGx1_ASAP7_75t_R
 set gate_cluster_size 24
 set gate_cluster_span [expr {25 * [[ord::get_db_block] getDefUnits]}]
 source $flow_dir/clock_gates.tcl

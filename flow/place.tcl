@@ -22,7 +22,7 @@ proc stage_time {label} {
 set stage_start [clock seconds]
 
 # Global placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 stage_time global_placement
 
 source $flow_dir/scan_stitch.tcl

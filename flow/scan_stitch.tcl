@@ -78,23 +78,27 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend sizes [expr {($total * ($chain + 1)) / $scan_chain_count - ($total * $chain) / $scan_chain_count}]
 }
 
-# The ring_clk flops form one segment at the head of the chain nearest to
-# them, closed by a lockup latch, so the chain changes clock once.
-set ring_x [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 0 }]] / [llength $ring_flops]}]
-set ring_y [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 1 }]] / [llength $ring_flops]}]
-set best_distance inf
-set index 0
-foreach group [cut $core_flops [lmap size $sizes { expr {$size * [llength $core_flops] / $total} }] 0] {
-  set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / [llength $group]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group]}]
-  set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
-  if {$distance < $best_distance} {
-    set best_distance $distance
-    set ring_chain $index
+# The ring_clk flops form one segment at the tail of the chain nearest to
+# them, behind a lockup latch, so the chain changes clock once.
+if {[llength $ring_flops]} {
+  set ring_x [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 0 }]] / [llength $ring_flops]}]
+  set ring_y [expr {[tcl::mathop::+ {*}[lmap flop $ring_flops { lindex $flop 1 }]] / [llength $ring_flops]}]
+  set best_distance inf
+  set index 0
+  foreach group [cut $core_flops [lmap size $sizes { expr {$size * [llength $core_flops] / $total} }] 0] {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group]}]
+    set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set ring_chain $index
+    }
+    incr index
   }
-  incr index
+  lset sizes $ring_chain [expr {[lindex $sizes $ring_chain] - [llength $ring_flops]}]
+} else {
+  set ring_chain -1
 }
-lset sizes $ring_chain [expr {[lindex $sizes $ring_chain] - [llength $ring_flops]}]
 set groups [cut $core_flops $sizes 0]
 
 # Stitch
@@ -137,6 +141,9 @@ set lockup_master_db [[ord::get_db] findMaster $lockup_master]
 set stream [open $build_dir/scan_chains.txt w]
 puts $stream "# chain index, flop count, then the chain from scan_in to scan_out"
 set lengths {}
+# A chain enters the hardened block first, where there is one, and goes on
+# from the block's scan output.
+set hardened [$block findInst u_store]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order [snake [lindex $groups $chain]]
   set ring_order {}
@@ -145,21 +152,38 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 
   # No chain ends on a synchroniser's first stage
-  set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && [string match $sync_first_stage_pattern [lindex $order $last]]} {
+  set tail [expr {[llength $ring_order] ? $ring_order : $order}]
+  set last [expr {[llength $tail] - 1}]
+  while {$last >= 0 && [string match $sync_first_stage_pattern [lindex $tail $last]]} {
     incr last -1
   }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  set tail [concat [lreplace $tail $last $last] [list [lindex $tail $last]]]
+  if {[llength $ring_order]} {
+    set ring_order $tail
+  } else {
+    set order $tail
+  }
 
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set names [concat $ring_order $order]
+  if {$hardened ne "NULL"} {
+    set head [$hardened findITerm "scan_out\[$chain\]"]
+    set net [$head getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block u_store_scan_out_$chain]
+      $head connect $net
+    }
+    set head_name "u_store/scan_out\[$chain\]"
+  } else {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head_name "scan_in\[$chain\]"
+  }
+  set names [concat $order $ring_order]
   puts $stream "chain $chain [llength $names]"
-  puts $stream "  scan_in\[$chain\]"
+  puts $stream "  $head_name"
   set position 0
   foreach name $names {
     set inst [$block findInst $name]
-    if {$position == [llength $ring_order] && $position > 0} {
-      set previous [$block findInst [lindex $ring_order end]]
+    if {$position == [llength $order] && [llength $ring_order]} {
+      set previous [$block findInst [lindex $order end]]
       set latch [odb::dbInst_create $block $lockup_master_db scan_lockup_$chain]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
@@ -191,7 +215,7 @@ global_connect
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts [format "scan: %d chains of %d to %d flops (%.1f%% apart), ring_clk segment of %d on chain %d" \
+puts [format "scan: %d segments of %d to %d flops (%.1f%% apart), ring_clk segment of %d on chain %d" \
   $scan_chain_count $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}] \
   [llength $ring_flops] $ring_chain]
 
@@ -238,7 +262,7 @@ set enable_buffer_count 0
 set gate_loads {}
 set register_loads {}
 foreach iterm $loads {
-  if {[[[$iterm getInst] getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[fast_enable_pin $iterm]} {
     lappend gate_loads $iterm
   } else {
     lappend register_loads $iterm

@@ -15,6 +15,9 @@ proc library_files {corner} {
   foreach macro $::macro_masters {
     lappend files $::lib_dir/$macro.lib
   }
+  if {[info exists ::block_views]} {
+    lappend files $::block_views/$::block_name\_[string tolower $corner].lib
+  }
   return $files
 }
 
@@ -29,7 +32,7 @@ proc define_scenes {corners} {
   foreach corner $corners {
     if {$corner eq "SS"} continue
     foreach file [library_files $corner] {
-      if {![string match *fakeram* $file]} {
+      if {![string match *fakeram* $file] && ![string match *_ss.lib $file]} {
         read_liberty $file
       }
     }

@@ -12,19 +12,15 @@ if {[info exists ::env(CAPTURE_SDC_FILE)]} {
 }
 file mkdir $build_dir/reports
 
-# Views: slow corner, all three threshold flavours, the three SRAMs
+# Views: slow corner, all three threshold flavours, the level's macros
+set level $::env(LEVEL)
 set vt_tags {R L SL}
-set macro_masters {fakeram_256x128 fakeram7_256x256 fakeram7_128x64}
+set lib_dir $platform_dir/lib/NLDM
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
-
-set lib_dir $platform_dir/lib/NLDM
 foreach vt $vt_tags {
   set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -33,54 +29,31 @@ foreach vt $vt_tags {
     }
   }
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
 
-# Floorplan
-# Frozen at RTL freeze from the synthesised netlist (25,066 um2 of cells
-# and 45,538 um2 of SRAMs at 55%). Cleared, they are computed again from
-# the netlist.
-set target_utilisation 0.55
-set utilisation_band {0.53 0.60}
-set aspect_ratio 1.4
-set core_width 425.52
-set core_height 302.94
-set core_margin 2.16
+# Die of the top, frozen at RTL freeze, and the block's place in it
+# Both levels read these, so that the block's outline, pins and straps
+# line up with the top's.
 set site_name asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+set top_core_width 425.52
+set top_core_height 302.94
+set top_core_margin 2.16
+set block_name sch_bstore
+set block_width 196.56
+set block_height 256.5
+set block_origin {102.546 26.46}
 
-set keepout_size 40.0
-set keepout_centre {0.75 0.75}
-
-# Macros
-set map_master fakeram_256x128
-set store_master fakeram7_256x256
-set table_master fakeram7_128x64
-set macro_halo 2.16
-set macro_gap 1.08
-set map_channel 20.0
-set store_channel 18.0
-set store_row_channel_share 0.15
-set table_channel 14.0
-set table_north_gap 10.8
-
-# Pins
-set side_pin_layers {M4 M6}
-set top_pin_layers {M5 M7}
-set side_pin_margin 6.0
-set top_pin_pitch 0.576
-
-# Power grid
+# Power grid of both levels
+# M9 straps of each net every 6.48 um, from the top's core edge. At 12.96 um
+# the rails between stacks dropped up to 28 mV beside pairs of clock buffers;
+# at half that pitch an own estimate on the same placement put the worst rail
+# at 11.6 mV (runs/layout.rst, run 21).
 set rail_width 0.018
 set strap_width 0.7
 set m8_width 1.6
-# Straps of each net every 6.48 um. At 12.96 um the rails between stacks
-# dropped up to 28 mV beside pairs of clock buffers, past the 2% limit; at
-# half that pitch an own estimate on the same placement put the worst rail
-# at 11.6 mV (runs/layout.rst, run 21).
 set m9_pitch 6.48
+set m9_offset [expr {$m9_pitch / 4}]
 set m8_pitch 8.64
 
 # Taps
@@ -91,10 +64,15 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
 
+# Pins
+set side_pin_layers {M4 M6}
+set top_pin_layers {M5 M7}
+
 # Scan
 set scan_chain_count 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1_ASAP7_75t_R
+set clock_gate_master ICGx1_ASAP7_75t_R
 set sync_first_stage_pattern {*stage1*}
 set scan_bin_height 4.32
 
@@ -107,6 +85,13 @@ set max_wire_length 100
 # enables 11 ps later than the flow's extraction did.
 set setup_margin 15
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*}
+
+# The level's floorplan, macros and their views
+source [file join [file dirname [info script]] $level settings.tcl]
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+  read_liberty $lib_dir/$macro.lib
+}
 
 # Wire values
 proc load_wire_values {} {

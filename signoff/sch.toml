@@ -1,8 +1,7 @@
 # SCH sign-off configuration, following the implementation
 include = "signoff/sch.limits.toml"
 design = "design.json"
-# At 164,000 synthesised cells the RTL check reads the routed netlist for over 15 minutes.
-patience = 4
+patience = 2
 
 [files]
 synth = "build/sch/synth/sch.v"
@@ -34,6 +33,13 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.sv"]
+
+# The hardened boundary store, from its own build; simulated as its RTL
+[[macro]]
+name = "sch_bstore"
+lef = "build/sch_bstore/views/sch_bstore.lef"
+gds = "build/sch_bstore/views/sch_bstore.gds"
+lib = { slow = "build/sch_bstore/views/sch_bstore_ss.lib", typical = "build/sch_bstore/views/sch_bstore_tt.lib", fast = "build/sch_bstore/views/sch_bstore_ff.lib" }
 
 # test ports, south, against clk
 [[timing.port]]

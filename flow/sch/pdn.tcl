@@ -34,35 +34,34 @@ add_pdn_connect -grid table -layers {M4 M9} -cut_pitch 0.114
 
 pdngen
 
-# M5 pads of even width
-# The deck forbids an M5 shape whose width across is an even multiple of
-# M5's minimum width (M5.W.3). A stack's M5 pad is 580 nm under a 0.7 um
-# strap, but where a strap crosses an SRAM's west edge the grid trims the
-# pad of the stack onto the SRAM's supply pin to 480 nm (two markers in the
-# DRC of run 23). Such a pad is widened by one minimum width, half on each
-# side, which stays inside the M6 pad above it.
-set m5 [[ord::get_db_tech] findLayer M5]
-set m5_width [$m5 getWidth]
-set widened 0
+# Straps over the boundary store
+# pdngen stops our M9 straps short of the block, whose own M9 straps are its
+# supply pins and lie on the same tracks. Each of those pins gets a strap of
+# ours over its whole length and past both block edges onto the ends of our
+# straps, so the two grids are one in metal.
+set store [$block findInst u_store]
+set m9 [[ord::get_db_tech] findLayer M9]
+set store_box [$store getBBox]
+set overlap [expr {round(1.5 * [$block getDefUnits])}]
+set joined 0
 foreach net_name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    set even {}
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m5} continue
-      set across [expr {[$box xMax] - [$box xMin]}]
-      if {$across % (2 * $m5_width) != 0} continue
-      lappend even $box
-    }
-    foreach box $even {
-      set corners [list [expr {[$box xMin] - $m5_width / 2}] [$box yMin] [expr {[$box xMax] + $m5_width / 2}] [$box yMax]]
-      set type [$box getWireShapeType]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $m5 {*}$corners $type
-      incr widened
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  foreach mpin [[[$store getMaster] findMTerm $net_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne $m9} continue
+      set x_low [expr {[$store_box xMin] + [$box xMin]}]
+      set x_high [expr {[$store_box xMin] + [$box xMax]}]
+      if {[$box yMax] - [$box yMin] < [$store_box dy] / 2} continue
+      odb::dbSBox_create $swire $m9 $x_low [expr {[$store_box yMin] - $overlap}] \
+        $x_high [expr {[$store_box yMax] + $overlap}] STRIPE
+      incr joined
     }
   }
 }
-puts "power grid: $widened M5 pads widened to an odd multiple of the minimum width"
+puts "power grid: $joined M9 straps laid over the boundary store's supply pins"
+
+source [file join $flow_dir pdn_pads.tcl]
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

@@ -18,6 +18,7 @@
     "rtl/sch_task_merge.sv",
     "rtl/sch_bstore.sv",
     "rtl/sch_ring_node.sv",
+    "rtl/sch_task_slice.sv",
     "rtl/sch.sv"
   ],
   "inc": [],
@@ -44,7 +45,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/sch_ref_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram7_256x256"],
+  "macros": ["fakeram7_128x64", "fakeram_256x128", "fakeram7_256x256", "sch_bstore"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["flow/constraints/sch_func.sdc"]},
   "goal": {"figure": "edge_drain_bank_cycles", "claimed": null},

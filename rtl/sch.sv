@@ -1,4 +1,4 @@
-// SCH top: eight core ports, dispatcher, macroblock map, boundary store, ring node
+// SCH top: eight core ports, dispatcher, macroblock map, boundary store, task register slice, ring node
 module sch
   import sch_pkg::*;
 #(
@@ -167,6 +167,9 @@ module sch
   logic error_duplicate;
   logic error_stale;
   logic [15:0] store_scan_out;
+  logic store_task_valid;
+  logic store_task_ready;
+  logic [TASK_W-1:0] store_task_data;
 
   // macroblock map
   logic [CORES-1:0] map_query_valid;
@@ -632,11 +635,23 @@ module sch
     .oldest_seq(oldest_seq),
     .base_seq(base_seq),
     .occupancy(occupancy),
-    .task_valid(pf_task_valid),
-    .task_ready(pf_task_ready),
-    .task_data(pf_task_data),
+    .task_valid(store_task_valid),
+    .task_ready(store_task_ready),
+    .task_data(store_task_data),
     .error_duplicate(error_duplicate),
     .error_stale(error_stale)
+  );
+
+  // post-filter register slice
+  sch_task_slice u_task_slice (
+    .clk(clk),
+    .rst_n(core_reset_n),
+    .store_valid(store_task_valid),
+    .store_ready(store_task_ready),
+    .store_data(store_task_data),
+    .task_valid(pf_task_valid),
+    .task_ready(pf_task_ready),
+    .task_data(pf_task_data)
   );
 
   // status word for the ring

@@ -223,6 +223,35 @@ module sch_tb;
   link_word_t event_log [$];
   link_word_t answer_log [$];
 
+  // Records a port holds once its queue head waits: the head, three more in
+  // the central queue, one in the check stage and two in the buffer behind
+  // the pin register
+  localparam int PORT_RECORDS = 7;
+
+  // Tasks a bank's queue holds
+  localparam int TASK_QUEUE = 4;
+
+  // Record transfers, kept while log_records is set. A transfer after at
+  // least RESUME_STALL cycles with rec_ready low is also kept as a resume.
+  localparam int RESUME_STALL = 16;
+
+  typedef struct {
+    int core;
+    int slice;
+    int kind;
+    longint cycle;
+  } resume_t;
+
+  bit log_records = 0;
+  longint record_cycles [CORES][$];
+  logic [271:0] record_words [CORES][$];
+  resume_t resume_log [$];
+  longint stall_since [CORES];
+
+  // Post-filter offer not taken at the last edge
+  bit pf_offered = 0;
+  logic [95:0] pf_offered_data;
+
   // Reset tracking, in edges seen with the reset low
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
@@ -312,12 +341,20 @@ module sch_tb;
 
   function automatic void record_taken(int n);
     outcome_e outcome;
+    longint stalled = stall_since[n] < 0 ? 0 : cycle - stall_since[n];
+    stall_since[n] = -1;
     activity_cycle = cycle;
     window_cores[n] = 1;
     if (core_reset_edges >= 2)
       fail($sformatf("core %0d: record accepted during the core reset", n));
     if (rec_first_after_reset[n] < 0) rec_first_after_reset[n] = cycle;
     if (core_in_reset()) return;
+    if (log_records) begin
+      record_cycles[n].push_back(cycle);
+      record_words[n].push_back(rec_data[n]);
+      if (stalled >= RESUME_STALL)
+        resume_log.push_back('{n, model.core_slice[n], int'(rec_data[n][257:256]), cycle});
+    end
     if (watch_upper[n] && rec_data[n][257:256] == 2'(KIND_UPPER)) begin
       upper_transfers++;
       if (upper_first < 0) upper_first = cycle;
@@ -484,6 +521,11 @@ module sch_tb;
       prs_desc_valid = 0;
     end
     if (pf_valid_seen && pf_task_ready) task_taken();
+    if (pf_offered && !core_in_reset() && (!pf_valid_seen || pf_data_seen !== pf_offered_data))
+      fail($sformatf("post-filter: task %h withdrawn or changed to %h (valid %b) before it was taken",
+                     pf_offered_data, pf_data_seen, pf_valid_seen));
+    pf_offered = pf_valid_seen && !pf_task_ready && !core_in_reset();
+    pf_offered_data = pf_data_seen;
     model.check_queries(cycle);
     core_reset_checks();
     window_update();
@@ -492,6 +534,8 @@ module sch_tb;
     for (int n = 0; n < CORES; n++) begin
       drive_records(n);
       drive_events(n);
+      if (!rec_valid[n]) stall_since[n] = -1;
+      else if (!rec_ready[n] && stall_since[n] < 0) stall_since[n] = cycle;
       if (rec_valid[n] && !rec_ready[n]) begin
         rec_stalls[n]++;
         if (watch_upper[n] && rec_data[n][257:256] == 2'(KIND_UPPER) && !core_in_reset())
@@ -611,6 +655,10 @@ module sch_tb;
     // Query offset from a completion that lands between the read and the
     // write-back of its update, per map bank, as map_pending_query finds it
     int between_offset [MAP_BANKS];
+
+    // Probes still in their lookup when the other half of their slot was
+    // granted, over the credit race trials
+    int credit_races = 0;
 
     // Ring accesses
 
@@ -1430,7 +1478,7 @@ module sch_tb;
       wait_cycles(3000);
       if (assign_slice[1] >= 0) fail("review R2: core 1 was given a slice while its records waited");
 
-      pf_mode = 0;
+      release_post_filter("review R3");
       rec_hold[0] = 0;
       wait_released(1, 30000, "review R2");
       wait_quiet(64, 3000, "review R2 end");
@@ -1578,7 +1626,7 @@ module sch_tb;
         end
       end
       wait_cycles(500);
-      pf_mode = 0;
+      release_post_filter("review R7");
       begin
         start = cycle;
         while (model.released < 3) begin
@@ -1763,15 +1811,16 @@ module sch_tb;
     endtask
 
     // The upper half of slot (0, plane 0) from core 0 and its lower half
-    // from core 2 reach bank 0 while it has no task credit. The upper record
-    // is granted as a proven write, and a probe of the lower record that
-    // missed that grant would let it pair without a credit. The lower
-    // record's port first steps its set tracker back two slices, so it
-    // reaches its queue head well after a kind 1 record released with it,
-    // and the bench cannot see either. Each trial releases the two cores
-    // with another offset (core 2 first when negative), and the 27 offsets
-    // put the lower record at its head from before the upper record's grant
-    // to after it.
+    // from core 2 reach bank 0 while it has no task credit. Whichever half
+    // reaches its queue first is granted as a proven write. A probe of the
+    // other half that is still in its lookup when that grant comes must be
+    // voided, or the half would pair without a credit. The lower record's port
+    // first steps its set tracker back two slices, so it reaches its queue
+    // head well after a kind 1 record released with it. Neither arrival shows
+    // at the pins, so credit_race_trial works both out from the link
+    // transfers. Each trial releases the two cores with another offset
+    // (core 2 first when negative), and the 27 offsets put the lower record at
+    // its head from before the upper record's grant to after it.
     task review2_credit_race(int offset);
       int first;
       plan_t plan;
@@ -1786,6 +1835,8 @@ module sch_tb;
       wait_assigned(first + 4, 3000, where);
       wait_quiet(64, 5000, {where, " before the stall"});
       pf_mode = 1;
+      clear_record_log();
+      log_records = 1;
       rec_hold[3] = 0;
       wait_cycles(300);
       @(tick);
@@ -1793,10 +1844,154 @@ module sch_tb;
       if (offset != 0) wait_cycles(offset < 0 ? -offset : offset);
       rec_hold[offset < 0 ? 0 : 2] = 0;
       wait_cycles(600);
-      pf_mode = 0;
+      log_records = 0;
+      credit_race_trial(first, where);
+      release_post_filter(where);
       wait_released(1, 20000, where);
       wait_quiet(64, 3000, {where, " end"});
       check_registers({where, " end"});
+    endtask
+
+    function void clear_record_log();
+      for (int n = 0; n < CORES; n++) begin
+        record_cycles[n].delete();
+        record_words[n].delete();
+      end
+      resume_log.delete();
+    endfunction
+
+    // Bank of the slot that a record of slice g goes to
+    function int record_bank(int g, logic [271:0] word);
+      int kind = int'(word[257:256]);
+      int x;
+      if (kind == KIND_RIGHT) return model.slices[g].tidx % boundary_banks;
+      if (kind == KIND_LEFT) return model.slices[g + 1].tidx % boundary_banks;
+      x = mb_x(model.record_mb(g, kind, int'(word[266:258])));
+      return (x + x / 60) % boundary_banks;
+    endfunction
+
+    // Probe order at bank 0 for the two halves of slot (0, plane 0), from
+    // ports 0 (upper) and 2 (lower). Each half is a probe candidate from the
+    // cycle after it reaches its queue, round robin with port 3 when core 3's
+    // waiting record is for bank 0, starting above last_pick. A half picked
+    // in cycle p is granted in p + 3 unless the other half was granted by
+    // p + 2. Returns the picks that the other half's grant met in p + 1 or
+    // p + 2, with the half granted first and its cycle.
+    function int credit_race_model(longint queued[2], bit core3_waiting, int last_pick,
+                                   output int first_half, output longint first_grant);
+      int ports[2] = '{0, 2};
+      longint picks[2][$];
+      longint granted[2] = '{-1, -1};
+      int last = last_pick;
+      int races = 0;
+      longint start = (queued[0] < queued[1] ? queued[0] : queued[1]) + 1;
+      first_half = -1;
+      first_grant = -1;
+      for (longint c = start; c < start + 64 && (first_grant < 0 || c <= first_grant); c++) begin
+        int pick = -1;
+
+        // grants from the answers of the picks three cycles back
+        for (int h = 0; h < 2; h++)
+          if (granted[h] < 0 && (c - 3) inside {picks[h]} && !(granted[1 - h] >= 0 && granted[1 - h] < c)) begin
+            granted[h] = c;
+            if (first_half < 0) begin
+              first_half = h;
+              first_grant = c;
+            end
+          end
+
+        // round robin over the candidates, ports above the last pick first
+        for (int round = 0; round < 2 && pick < 0; round++)
+          for (int port = 0; port < CORES && pick < 0; port++) begin
+            bit request = port == 3 && core3_waiting;
+            for (int h = 0; h < 2; h++)
+              if (port == ports[h] && c > queued[h] && (granted[h] < 0 || granted[h] == c)) request = 1;
+            if (request && (round == 1 || port > last)) pick = port;
+          end
+        if (pick >= 0) last = pick;
+        for (int h = 0; h < 2; h++)
+          if (pick == ports[h]) picks[h].push_back(c);
+      end
+
+      for (int h = 0; h < 2; h++)
+        foreach (picks[h][i])
+          if (granted[1 - h] >= 0 && (granted[1 - h] - picks[h][i]) inside {[1 : 2]}) races++;
+      return races;
+    endfunction
+
+    // The trial from its link transfers. The upper record enters its queue
+    // three cycles after its transfer, through the pin register, the check
+    // stage and the transport register. The lower record waits in the check
+    // stage while the tracker steps, with two records behind it in the
+    // buffer, and enters its queue in the cycle that core 2's fourth record
+    // is taken. The half granted first frees its port, whose eighth record
+    // is then taken three cycles after the grant, so the links show the
+    // model's first grant. The model is checked against that before its
+    // races count.
+    function void credit_race_trial(int first, string where);
+      localparam int UPPER_TO_QUEUE = 3;
+      localparam int GRANT_TO_TRANSFER = 3;
+      longint queued[2];
+      bit core3_waiting;
+      int lasts[$];
+      int races = -1;
+      int half;
+      longint grant;
+      longint seen_grant;
+      int seen_half;
+      if (record_cycles[0].size() < PORT_RECORDS || record_cycles[2].size() < PORT_RECORDS ||
+          (record_cycles[0].size() > PORT_RECORDS) == (record_cycles[2].size() > PORT_RECORDS) ||
+          record_cycles[2][3] - record_cycles[2][2] < 8 || record_cycles[3].size() < PORT_RECORDS) begin
+        fail($sformatf("%s: links do not show the race set-up (%0d, %0d and %0d records from cores 0, 2 and 3)",
+                       where, record_cycles[0].size(), record_cycles[2].size(), record_cycles[3].size()));
+        return;
+      end
+      queued[0] = record_cycles[0][0] + UPPER_TO_QUEUE;
+      queued[1] = record_cycles[2][3];
+      core3_waiting = rec_valid[3] && !rec_ready[3] &&
+                      record_bank(first + 3, record_words[3][record_words[3].size() - PORT_RECORDS]) == 0;
+
+      // Port 3's waiting record was the only candidate before the halves, so
+      // the order starts above it. Without it the last pick is not known,
+      // and the trial counts the fewest races among the orders that agree
+      // with the links.
+      if (core3_waiting) lasts = '{3};
+      else lasts = '{0, 2};
+      seen_half = record_cycles[0].size() > PORT_RECORDS ? 0 : 1;
+      seen_grant = (seen_half == 0 ? record_cycles[0][PORT_RECORDS] : record_cycles[2][PORT_RECORDS]) - GRANT_TO_TRANSFER;
+      foreach (lasts[i]) begin
+        int count = credit_race_model(queued, core3_waiting, lasts[i], half, grant);
+        if (half == seen_half && grant == seen_grant && (races < 0 || count < races)) races = count;
+      end
+      if (races < 0) begin
+        fail($sformatf("%s: model grants the %s half first in cycle %0d, the links show the %s half in cycle %0d",
+                       where, half == 0 ? "upper" : "lower", grant, seen_half == 0 ? "upper" : "lower", seen_grant));
+        return;
+      end
+      credit_races += races;
+    endfunction
+
+    function void report_credit_races();
+      $display("COVER credit_race %0d", credit_races);
+      if (credit_races == 0) fail("credit race: no trial put a probe in its lookup as the other half was granted");
+    endfunction
+
+    // The post-filter goes on after a stall. The tasks held for it in the
+    // bank queues, the merge and the pin slice must then leave back to back
+    // from the first edge with pf_task_ready high.
+    task release_post_filter(string where);
+      int held = min_int(model.tasks_pending(), TASK_QUEUE * boundary_banks + 4);
+      int seen = model.tasks_seen;
+      int run = 0;
+      pf_mode = 0;
+      @(tick);
+      repeat (held) begin
+        @(tick);
+        if (model.tasks_seen != seen + run + 1) break;
+        run++;
+      end
+      if (run < held)
+        fail($sformatf("%s: %0d of %0d held tasks left back to back after the post-filter stall", where, run, held));
     endtask
 
     // Repeated records: the same kind and position again, a lower position
@@ -2182,6 +2377,217 @@ module sch_tb;
       wait_quiet(64, 3000, "OLDEST end");
       check_registers("OLDEST end");
       check_oldest("OLDEST end");
+    endtask
+
+    // OLDEST as the model has it, with the oldest unfinished slice, in every
+    // cycle that it changes
+    typedef struct {
+      longint cycle;
+      int slice;
+      logic [15:0] value;
+    } oldest_note_t;
+
+    typedef struct {
+      longint sent;
+      longint answered;
+      logic [15:0] value;
+    } oldest_read_t;
+
+    // These live in the object rather than in the task, because a process
+    // forked from a task works on its own copy of the task's variables here.
+    oldest_note_t oldest_notes [$];
+    oldest_read_t oldest_reads [$];
+    bit oldest_noting = 0;
+    bit oldest_polling = 0;
+
+    function logic [15:0] oldest_word(int g, int s);
+      logic [15:0] want = '0;
+      if (g >= 0 && model.slices[g].assigned && !model.slices[g].done) begin
+        want[3] = 1;
+        want[2:0] = 3'(model.slices[g].core);
+      end
+      if (s >= 0) want[15:8] = 8'(model.slices[s].seq);
+      return want;
+    endfunction
+
+    // The dispatcher steps one seq a cycle over finished slices, and names
+    // no core on the way, so a change of slice is noted with a step first.
+    function void note_oldest();
+      int g = model.oldest_unfinished();
+      logic [15:0] value = oldest_word(g, model.oldest_open_set());
+      int last = oldest_notes.size() - 1;
+      if (last >= 0 && oldest_notes[last].slice != g)
+        oldest_notes.push_back('{cycle, -1, {value[15:4], 4'h0}});
+      if (last < 0 || oldest_notes[last].slice != g || oldest_notes[last].value !== value)
+        oldest_notes.push_back('{cycle, g, value});
+    endfunction
+
+    // A read matches when the model held its value at some point from age
+    // cycles before it was sent until its answer. The sample may be six ring
+    // cycles old, and the block trails the model by a few cycles while a
+    // finished slice's port drains and the dispatcher steps to the next seq.
+    function bit oldest_matches(oldest_read_t read, int age);
+      longint from = read.sent - age;
+      foreach (oldest_notes[i]) begin
+        bit last = i == oldest_notes.size() - 1;
+        if (oldest_notes[i].cycle > read.answered) break;
+        if (!last && oldest_notes[i + 1].cycle <= from) continue;
+        if (oldest_notes[i].value === read.value) return 1;
+      end
+      return 0;
+    endfunction
+
+    // The store admits a waiting record of the oldest unfinished slice by
+    // comparing its sender's seq with the dispatcher's oldest seq, and OLDEST
+    // names the core that holds that slice. This shows at the pins that the
+    // two agree, for a core that has just taken a new slice too. Row 0 is
+    // one slice and slices 1 to 15 share row 1, with slice 15 held, so set 0
+    // stays open and the eight admitted sets stay 0 to 7. Set 4 shares plane
+    // 0 and its columns with set 0, and the sets of slices 8 to 14 lie past
+    // the admitted eight, so the kind 1 records of those slices wait at
+    // their queue heads until their own slice is the oldest unfinished one.
+    // Core 1 holds slice 1's done. Core 2 holds slice 2's done until every
+    // core is busy, then finishes and at once takes the next slice N, whose
+    // kind 1 records must wait behind core 1's slice. Once core 1 lets go,
+    // the oldest slice steps from core to core up to N, whose done core 2
+    // then holds, and on to slice 15 when it lets go. Each waiting core must
+    // go on as its slice becomes the oldest, not before, and OLDEST is read
+    // back to back throughout.
+    task interface_oldest_handover();
+      localparam int OLDEST_LAG = 16;
+      localparam int RESUME_LIMIT = 24;
+      localparam int TAKE_LIMIT = 16;
+      string where = "OLDEST handover";
+      int counts[$];
+      int first;
+      int next;
+      int age = int'($ceil(6 * RING_PERIOD / clk_period)) + OLDEST_LAG;
+      int named[CORES];
+      int waited[$];
+      int went_on = 0;
+      plan_t plan;
+      reset_all();
+      counts.push_back(COLUMNS);
+      for (int i = 0; i < 15; i++) counts.push_back(32);
+      counts.push_back(COLUMNS);
+      counts.push_back(MACROBLOCKS - 3 * COLUMNS);
+      first = add_picture(counts, 8'h6d);
+      plan = plan_default();
+      plan.hold_done = 1;
+      plans[first + 1] = plan;
+      plans[first + 2] = plan;
+      plan = plan_default();
+      plan.hold_start = 1;
+      plans[first + 15] = plan;
+
+      // every core busy, the next slice waiting for one
+      wait_evt_held(1, 20000, where);
+      wait_evt_held(2, 20000, where);
+      wait_still(300, 20000, {where, " with slices 1 and 2 held"});
+      next = model.next_assign;
+      for (int n = 0; n < CORES; n++)
+        if (model.core_slice[n] < 0) fail($sformatf("%s: core %0d holds no slice", where, n));
+      if (core_of(first + 1) != 1 || core_of(first + 2) != 2 || model.oldest_unfinished() != first + 1 ||
+          next < first + 8 || next > first + 14)
+        abort($sformatf("%s: slices 1 and 2 on cores %0d and %0d, slice %0d the oldest, slice %0d next",
+                        where, core_of(first + 1), core_of(first + 2), model.oldest_unfinished() - first, next - first));
+      check_oldest({where, " with slices 1 and 2 held"});
+      plan = plan_default();
+      plan.hold_done = 1;
+      plans[next] = plan;
+
+      oldest_notes.delete();
+      oldest_reads.delete();
+      oldest_noting = 1;
+      oldest_polling = 1;
+      clear_record_log();
+      log_records = 1;
+      fork
+        while (oldest_noting) begin
+          note_oldest();
+          @(tick);
+        end
+        while (oldest_polling) begin
+          oldest_read_t read;
+          logic [31:0] value;
+          read.sent = cycle;
+          ring_read(REG_OLDEST, value);
+          read.answered = cycle;
+          read.value = value[15:0];
+          oldest_reads.push_back(read);
+        end
+      join_none
+
+      // core 2 finishes and takes slice N behind core 1's slice
+      evt_hold[2] = 0;
+      wait_assigned(next, 2000, where);
+      if (core_of(next) != 2 || model.slices[next].assign_cycle - model.slices[first + 2].done_cycle > TAKE_LIMIT)
+        fail($sformatf("%s: slice %0d went to core %0d %0d cycles after slice 2's done, expected core 2 within %0d",
+                       where, next - first, core_of(next), model.slices[next].assign_cycle - model.slices[first + 2].done_cycle,
+                       TAKE_LIMIT));
+      wait_still(300, 20000, {where, " with slice N waiting"});
+      if (model.oldest_unfinished() != first + 1 || model.slices[next].waiting != PORT_RECORDS ||
+          !rec_valid[2] || rec_ready[2] || model.waiting[2][0].word[257:256] != 2'(KIND_UPPER))
+        fail($sformatf("%s: %0d records of slice %0d wait at core 2 (ready %b) with slice %0d the oldest, expected %0d behind slice 1",
+                       where, model.slices[next].waiting, next - first, rec_ready[2], model.oldest_unfinished() - first,
+                       PORT_RECORDS));
+      check_oldest({where, " with slice N waiting"});
+      foreach (model.slices[g]) if (model.slices[g].waiting != 0) waited.push_back(g);
+
+      // the oldest slice steps from core to core up to N
+      evt_hold[1] = 0;
+      wait_evt_held(2, 20000, where);
+      wait_still(300, 20000, {where, " with slice N the oldest"});
+      if (model.oldest_unfinished() != next || model.slices[next].waiting != 0)
+        fail($sformatf("%s: slice %0d the oldest and %0d records of slice %0d waiting, expected slice %0d and none",
+                       where, model.oldest_unfinished() - first, model.slices[next].waiting, next - first, next - first));
+      check_oldest({where, " with slice N the oldest"});
+      foreach (model.slices[g]) if (model.slices[g].waiting != 0 && g < first + 15) waited.push_back(g);
+
+      // and on to the held slice 15
+      evt_hold[2] = 0;
+      for (int g = next; g < first + 15; g++) wait_slice_done(g, 20000, where);
+      wait_still(300, 20000, {where, " with slice 15 the oldest"});
+      check_oldest({where, " with slice 15 the oldest"});
+      log_records = 0;
+      oldest_polling = 0;
+      while (ring_completed != ring_issued) @(tick);
+      oldest_noting = 0;
+
+      // every read against the model, and every waiting head that went on
+      foreach (named[n]) named[n] = 0;
+      foreach (oldest_reads[i]) begin
+        oldest_read_t read = oldest_reads[i];
+        if (!oldest_matches(read, age))
+          fail($sformatf("%s: OLDEST read %h, sent in cycle %0d and answered in %0d, was never the model's since cycle %0d",
+                         where, read.value, read.sent, read.answered, read.sent - age));
+        if (read.value[3]) named[read.value[2:0]]++;
+      end
+      // A kind 0 record also stalls its link while the set tracker steps,
+      // so only kind 1 transfers count as a waiting head going on.
+      foreach (resume_log[i]) begin
+        longint became = -1;
+        if (resume_log[i].kind != KIND_UPPER) continue;
+        went_on++;
+        foreach (oldest_notes[j])
+          if (became < 0 && oldest_notes[j].slice == resume_log[i].slice) became = oldest_notes[j].cycle;
+        if (became < 0 || became > resume_log[i].cycle || resume_log[i].cycle - became > RESUME_LIMIT)
+          fail($sformatf("%s: core %0d went on with slice %0d in cycle %0d, which became the oldest in cycle %0d",
+                         where, resume_log[i].core, resume_log[i].slice - first, resume_log[i].cycle, became));
+      end
+      foreach (waited[i]) begin
+        bit found = 0;
+        foreach (resume_log[j]) if (resume_log[j].slice == waited[i] && resume_log[j].kind == KIND_UPPER) found = 1;
+        if (!found) fail($sformatf("%s: the waiting head of slice %0d never went on", where, waited[i] - first));
+      end
+      $display("%s: slice %0d taken by core 2 %0d cycles after slice 2's done; %0d OLDEST reads, naming cores %p; %0d waiting heads went on",
+               where, next - first, model.slices[next].assign_cycle - model.slices[first + 2].done_cycle,
+               oldest_reads.size(), named, went_on);
+
+      release_holds('1);
+      wait_released(1, 60000, where);
+      wait_quiet(64, 3000, {where, " end"});
+      check_registers({where, " end"});
     endtask
 
     // Cores that stall asg_ready keep their offer, and a core holds its
@@ -3076,6 +3482,7 @@ module sch_tb;
       assign_cycle[n] = 0;
       asg_data_seen[n] = '0;
       pace_phase[n] = 0;
+      stall_since[n] = -1;
     end
     void'($value$plusargs("test=%s", test_name));
     foreach (test_name[i]) begin
@@ -3104,6 +3511,7 @@ module sch_tb;
         runs.review2_tiny_slices();
         runs.review2_waiting_record();
         for (int offset = -24; offset <= 2; offset++) runs.review2_credit_race(offset);
+        runs.report_credit_races();
         runs.review2_repeated_records();
         runs.review2_crowded_row();
         runs.review2_young_set();
@@ -3113,6 +3521,7 @@ module sch_tb;
         runs.interface_ring();
         runs.interface_status_age();
         runs.interface_oldest();
+        runs.interface_oldest_handover();
         runs.interface_assignment_stalls();
         runs.interface_descriptor_limit();
         runs.interface_record_buffer();

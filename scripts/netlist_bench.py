@@ -1,4 +1,4 @@
-"""Every run of the bench on an sch netlist, in four states with the kit's cell models.
+"""Every run of the bench on the sch netlists, in four states with the kit's cell models.
 
 The sign-off command's own netlist simulation stands for this where it
 serves; this check stands in where its simulator does not (README, Status).
@@ -8,6 +8,7 @@ import concurrent.futures
 import glob
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -36,6 +37,10 @@ def write_cell_models(platform_dir, path):
                 stream.write("\n")
 
 
+def defined_modules(text):
+    return set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+
+
 def run_one(command, log, timeout):
     start = time.time()
     try:
@@ -59,7 +64,8 @@ def run_one(command, log, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog="Exit status 0: every run passes; "
                                      "1: a run fails; 2: a run did not run or gave no verdict.")
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", help="the top's netlist, with the block as an instance")
+    parser.add_argument("--block-netlist", required=True, help="the hardened block's netlist")
     parser.add_argument("--work", required=True, help="folder for the cell models, file list and logs")
     parser.add_argument("--simulate", required=True,
                         help="simulator command with {sources}, {cells} and {plusargs} in place of its inputs")
@@ -70,14 +76,27 @@ def main():
     parser.add_argument("--only", help="one run's plusargs, in place of all of design.json's")
     args = parser.parse_args()
 
-    if not os.path.isfile(args.netlist):
-        print("netlist bench: no file %s" % args.netlist)
-        return 2
+    for path in (args.netlist, args.block_netlist):
+        if not os.path.isfile(path):
+            print("netlist bench: no file %s" % path)
+            return 2
     design = json.load(open(os.path.join(ROOT, "design.json")))
     bench = design["bench"]
     runs = [args.only] if args.only else bench["plusargs"]
     if not runs:
         print("netlist bench: design.json lists no runs")
+        return 2
+
+    # Levels: the top places the block, which only the block's netlist defines
+    top_text = open(args.netlist, errors="replace").read()
+    top_modules = defined_modules(top_text)
+    block_modules = defined_modules(open(args.block_netlist, errors="replace").read())
+    if top_modules & block_modules:
+        print("netlist bench: %s and %s both define %s" % (args.netlist, args.block_netlist,
+                                                           " ".join(sorted(top_modules & block_modules))))
+        return 2
+    if not any(re.search(r"^\s*%s\s+\S+\s*\(" % re.escape(module), top_text, re.M) for module in block_modules):
+        print("netlist bench: %s places no module of %s" % (args.netlist, args.block_netlist))
         return 2
 
     work = os.path.abspath(args.work)
@@ -88,17 +107,27 @@ def main():
     except (OSError, FileNotFoundError) as error:
         print("netlist bench: %s" % error)
         return 2
-    # The bench's files in design.json's order, with the netlist in place of
-    # the RTL, whose package the bench and the macro models import.
+    # The bench's files in design.json's order, with the netlists in place of
+    # the RTL, whose package the bench and the macro models import. A bench
+    # file that defines a module of the netlists stays out.
+    netlist_modules = top_modules | block_modules
+    bench_files = []
+    for path in bench["files"]:
+        clash = defined_modules(open(os.path.join(ROOT, path), errors="replace").read()) & netlist_modules
+        if clash:
+            print("netlist bench: %s left out, the netlists define %s" % (path, " ".join(sorted(clash))))
+        else:
+            bench_files.append(path)
     sources = os.path.join(work, "sources.f")
     with open(sources, "w") as stream:
         for path in PACKAGES:
             stream.write(os.path.join(ROOT, path) + "\n")
-        for path in bench["files"]:
+        for path in bench_files:
             if path.startswith("tb/macros/"):
                 stream.write(os.path.join(ROOT, path) + "\n")
         stream.write(os.path.abspath(args.netlist) + "\n")
-        for path in bench["files"]:
+        stream.write(os.path.abspath(args.block_netlist) + "\n")
+        for path in bench_files:
             if not path.startswith("tb/macros/"):
                 stream.write(os.path.join(ROOT, path) + "\n")
 

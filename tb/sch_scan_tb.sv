@@ -1,4 +1,4 @@
-// Scan shift through all 16 chains of the sch netlist
+// Scan shift through all 16 chains of the sch netlist and its hardened block
 module sch_scan_tb;
 
   timeunit 1ns;
@@ -40,7 +40,7 @@ module sch_scan_tb;
     .test_mode(1'b1)
   );
 
-  // Chain lengths in flops, from the chain list
+  // Chain lengths in flops, the block's segment and the top's together
   int length [CHAINS];
   int longest = 0;
   int shortest = 0;

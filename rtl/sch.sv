@@ -209,9 +209,8 @@ module sch
 
   // The ring reset's bypass is built from kit cells (the reset crossing
   // check found the mapped multiplexer's redundant term there). The two
-  // synchronisers on rst_n keep the multiplexer: built from cells, their
-  // shared term (test_mode & rst_n) was never updated by the bench's
-  // simulator after rst_n rose, so test mode never left reset there.
+  // synchronisers on rst_n keep the multiplexer, whose mapped form passes
+  // that check.
   sch_reset_sync #(
     .BYPASS_CELLS(1'b1)
   ) u_ring_reset (

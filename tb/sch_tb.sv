@@ -58,6 +58,21 @@ module sch_tb;
   logic scan_en = 0;
   logic test_mode = 0;
 
+  // The steps set rst_n, ring_rst_n and test_mode and then trigger
+  // pins_set, which copies them onto the pins. The simulator does not see a
+  // class method's write as a change, so on a netlist, gates fed from those
+  // variables directly could keep their start values.
+  logic rst_n_pin = 0;
+  logic ring_rst_n_pin = 0;
+  logic test_mode_pin = 0;
+  event pins_set;
+
+  always @(pins_set) begin
+    rst_n_pin = rst_n;
+    ring_rst_n_pin = ring_rst_n;
+    test_mode_pin = test_mode;
+  end
+
   initial
     for (int n = 0; n < CORES; n++) begin
       rec_data[n] = '0;
@@ -67,8 +82,8 @@ module sch_tb;
   sch dut (
     .clk(clk),
     .ring_clk(ring_clk),
-    .rst_n(rst_n),
-    .ring_rst_n(ring_rst_n),
+    .rst_n(rst_n_pin),
+    .ring_rst_n(ring_rst_n_pin),
     .core0_rec_valid(rec_valid[0]), .core0_rec_ready(rec_ready[0]), .core0_rec_data(rec_data[0]),
     .core0_asg_valid(asg_valid[0]), .core0_asg_ready(asg_ready[0]), .core0_asg_data(asg_data[0]),
     .core0_evt_valid(evt_valid[0]), .core0_evt_ready(evt_ready[0]), .core0_evt_data(evt_data[0]),
@@ -105,7 +120,7 @@ module sch_tb;
     .pf_task_valid(pf_task_valid), .pf_task_ready(pf_task_ready), .pf_task_data(pf_task_data),
     .ring_in_valid(ring_in_valid), .ring_in_ready(ring_in_ready), .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid), .ring_out_ready(ring_out_ready), .ring_out_data(ring_out_data),
-    .scan_in(16'h0), .scan_out(scan_out), .scan_en(scan_en), .test_mode(test_mode)
+    .scan_in(16'h0), .scan_out(scan_out), .scan_en(scan_en), .test_mode(test_mode_pin)
   );
 
   // Traffic items and per-slice plans
@@ -868,12 +883,15 @@ module sch_tb;
       rst_n = 0;
       ring_rst_n = 0;
       test_mode = 0;
+      -> pins_set;
       clear_links();
       pf_mode = 0;
       wait_ring_cycles(4);
       ring_rst_n = 1;
+      -> pins_set;
       @(tick);
       rst_n = 1;
+      -> pins_set;
       model.reset(cycle + 1);
       wait_ring_cycles(4);
       ring_read(REG_ID, id);
@@ -1270,6 +1288,7 @@ module sch_tb;
 
       @(tick);
       rst_n = 0;
+      -> pins_set;
       clear_links();
       model.reset(cycle);
       ring_done = 0;
@@ -1311,6 +1330,7 @@ module sch_tb;
       desc_first_after_reset = -1;
       @(tick);
       rst_n = 1;
+      -> pins_set;
       release_edge = cycle + 1;
       model.reset(release_edge);
       fork
@@ -1366,10 +1386,12 @@ module sch_tb;
       @(posedge ring_clk);
       #2.0;
       rst_n = 0;
+      -> pins_set;
       clear_links();
       model.reset(cycle);
       #(5 * clk_period);
       rst_n = 1;
+      -> pins_set;
       @(tick);
       model.reset(cycle);
       while (!ring_done) @(ring_tick);
@@ -1398,12 +1420,14 @@ module sch_tb;
       wait_quiet(64, 3000, "resets before the ring reset");
       @(ring_tick);
       ring_rst_n = 0;
+      -> pins_set;
       wait_ring_cycles(2);
       held = assign_count;
       evt_hold[3] = 0;
       wait_ring_cycles(40);
       if (assign_count == held) fail("resets: no assignment while the ring domain was in reset");
       ring_rst_n = 1;
+      -> pins_set;
       ring_access(0, REG_CONFIG, 0, value, 3);
       if (value !== 32'h0) fail($sformatf("resets: CONFIG reads %h after the ring reset", value));
       wait_ring_cycles(12);
@@ -2856,6 +2880,7 @@ module sch_tb;
       int ring_delay = -1;
       rst_n = 0;
       ring_rst_n = 0;
+      -> pins_set;
       clear_links();
       wait_ring_cycles(4);
       for (int n = 0; n < CORES; n++) begin
@@ -2881,6 +2906,7 @@ module sch_tb;
       ring_in_valid = 1;
       @(ring_tick);
       ring_rst_n = 1;
+      -> pins_set;
       ring_start = ring_cycle;
       for (int i = 0; i < 8 && ring_delay < 0; i++) begin
         ready = ring_in_ready;
@@ -2897,6 +2923,7 @@ module sch_tb;
 
       @(tick);
       rst_n = 1;
+      -> pins_set;
       release_edge = cycle + 1;
       model.reset(release_edge);
       wait_cycles(10);
@@ -2917,12 +2944,12 @@ module sch_tb;
       logic [31:0] value;
       release_with_accesses(normal);
       test_mode = 1;
+      -> pins_set;
       release_with_accesses(bypass);
       $display("release to transfer, functional %p, test mode %p", normal, bypass);
 
-      // The simulator evaluates the synchroniser's output multiplexer only at
-      // the domain's clock edges, so the bypass gains one cycle here, not the
-      // two of the synchroniser. Anything later means the bypass did not act.
+      // The bypass saves both synchroniser cycles. Anything later means it
+      // did not act at once.
       foreach (normal[i]) begin
         string port = i == normal.size() - 1 ? "ring input" : i == normal.size() - 2 ? "parser" :
                       $sformatf("core %0d %s", i % CORES, i < CORES ? "record" : "event");
@@ -2930,7 +2957,7 @@ module sch_tb;
           fail($sformatf("release: %s access not taken after the reset", port));
         else if (bypass[i] < 0)
           fail($sformatf("test mode: %s access not taken after the reset pin rose", port));
-        else if (bypass[i] >= normal[i] || bypass[i] > 2)
+        else if (bypass[i] >= normal[i] || bypass[i] > 1)
           fail($sformatf("test mode: %s access taken %0d cycles after its reset pin rose, %0d in functional mode",
                          port, bypass[i], normal[i]));
       end
@@ -2949,6 +2976,7 @@ module sch_tb;
       // the ring domain sees the core reset at once
       @(tick);
       rst_n = 0;
+      -> pins_set;
       clear_links();
       model.reset(cycle);
       wait_ring_cycles(2);
@@ -2956,6 +2984,7 @@ module sch_tb;
       if (value !== 32'h1) fail($sformatf("test mode: STATUS reads %h in the core reset", value));
       @(tick);
       rst_n = 1;
+      -> pins_set;
       model.reset(cycle + 1);
       wait_ring_cycles(10);
       check_registers("test mode after a core reset");

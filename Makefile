@@ -39,10 +39,10 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 LEVEL_SCRIPTS := $(wildcard flow/$(LEVEL)/*.tcl)
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl $(LEVEL_SCRIPTS) flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl $(LEVEL_SCRIPTS)
 
 SIGNOFF_THREADS ?= 2
-.PHONY: signoff-groups views block-views level-views
+.PHONY: signoff-groups views block-views level-views bench-block check-levels scan-chains flat-timing ir-levels
 .PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
 all: place picture
 
@@ -143,12 +143,13 @@ $(STAMPS)/final: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/6_final.def: $(STAMPS)/final
 	$(call layout,flow/finish.tcl,$(LOGS)/6_final.log)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py $(LEVEL_VIEWS)
 	python3 scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_128x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(foreach vt,R L SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(if $(LEVEL_VIEWS),--lef $(LEVEL_VIEWS) --gds $(BLOCK_VIEWS)/$(BLOCK).gds) \
 	  --out $@ > $(LOGS)/6_final_gds.log || { tail -20 $(LOGS)/6_final_gds.log; exit 1; }
 
 # picture of the placement, drawn by OpenROAD from the DEF
@@ -167,6 +168,10 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/image.tcl
 # testbench under sign-off's rules
 bench:
 	signoff run signoff/sch.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/sch.bench
+
+# the same bench under the block's own configuration, which names u_store
+bench-block:
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --only design,bench --out $(SIGNOFF_OUT)/$(BLOCK).bench
 
 # mutants drawn from the RTL against the bench
 # Each of the check's Yosys proofs can reach 20 GB at SCH's size, so two run at once.
@@ -233,7 +238,7 @@ ir-estimate: $(BUILD)/6_final.def
 
 route-check: $(BUILD)/6_final.def
 	python3 scripts/check_route.py --self-test tests/cases/route
-	python3 scripts/check_route.py --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt
+	python3 scripts/check_route.py --level $(LEVEL) --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt
 
 # line and branch coverage of the bench
 coverage:
@@ -258,47 +263,59 @@ xprop:
 	  { grep -o 'XPROP.*' $(CHECKS)/xprop/rtl.log; tail -20 $(CHECKS)/xprop/rtl.log; exit 1; }
 	@grep -o 'XPROP PASS.*' $(CHECKS)/xprop/rtl.log
 
-# scan shift through all 16 chains: netlists edited by the recipes in tests/cases/scan must fail, then SCAN_NETLIST must pass
+# scan shift through all 16 chains, each through the block's segment and then
+# the top's: netlists edited by the recipes in tests/cases/scan must fail, then
+# SCAN_NETLIST with SCAN_BLOCK_NETLIST must pass
 SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/6_final.v,$(BUILD)/3_place.v)
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_BLOCK_NETLIST ?= $(if $(wildcard build/$(BLOCK)/6_final.v),build/$(BLOCK)/6_final.v,build/$(BLOCK)/3_place.v)
+SCAN_BLOCK_CHAINS ?= build/$(BLOCK)/scan_chains.txt
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulate '$(call simulate_cells,{sources},{cells},sch_scan_tb,{plusargs})'
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $(SCAN_NETLIST) $(SCAN_BLOCK_NETLIST)
 	@mkdir -p $(CHECKS)/scan
 	@for recipe in tests/cases/scan/*.links; do \
 	  name=$$(basename $$recipe .links); \
-	  python3 tests/cases/scan/swap_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) $$recipe $(CHECKS)/scan/$$name.v || exit 1; \
-	  $(SCAN_SHIFT) $(CHECKS)/scan/$$name.v $(SCAN_CHAINS) --work $(CHECKS)/scan/$$name > $(CHECKS)/scan/$$name.txt; \
-	  status=$$?; grep -v 'bits through' $(CHECKS)/scan/$$name.txt; rm -f $(CHECKS)/scan/$$name.v; \
+	  python3 tests/cases/scan/swap_links.py $(SCAN_NETLIST) $(SCAN_CHAINS) --block-netlist $(SCAN_BLOCK_NETLIST) \
+	    --block-chains $(SCAN_BLOCK_CHAINS) $$recipe $(CHECKS)/scan/$$name || exit 1; \
+	  $(SCAN_SHIFT) $(CHECKS)/scan/$$name/top.v $(SCAN_CHAINS) --block-netlist $(CHECKS)/scan/$$name/block.v \
+	    --block-chains $(SCAN_BLOCK_CHAINS) --work $(CHECKS)/scan/$$name > $(CHECKS)/scan/$$name.txt; \
+	  status=$$?; grep -v 'bits through' $(CHECKS)/scan/$$name.txt; rm -f $(CHECKS)/scan/$$name/top.v $(CHECKS)/scan/$$name/block.v; \
 	  if [ $$status -ne 1 ]; then echo "scan-shift: $$name must fail on a broken chain, ended with status $$status"; exit 1; fi; \
 	done
-	$(SCAN_SHIFT) $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(CHECKS)/scan/netlist
+	$(SCAN_SHIFT) $(SCAN_NETLIST) $(SCAN_CHAINS) --block-netlist $(SCAN_BLOCK_NETLIST) --block-chains $(SCAN_BLOCK_CHAINS) \
+	  --work $(CHECKS)/scan/netlist
 
-# every bench run on the last netlist in the project's simulator, in four
+# every bench run on the last netlists in the project's simulator, in four
 # states: the sign-off command's netlist simulation fails on its simulator
-# (README, Status), and this stands in. The netlist edited by the recipe in
-# tests/cases/netlist must fail the interface run first.
+# (README, Status), and this stands in. The top's netlist edited by the recipe
+# in tests/cases/netlist must fail the interface run first.
 NETLIST_BENCH = python3 scripts/netlist_bench.py --simulate '$(call simulate_cells,{sources},{cells},sch_tb,{plusargs} +period_ns=0.952)'
-netlist-bench: $(SCAN_NETLIST)
+netlist-bench: $(SCAN_NETLIST) $(SCAN_BLOCK_NETLIST)
 	@mkdir -p $(CHECKS)/netlist_bench
 	@sed -f tests/cases/netlist/bypass_swap.sed $(SCAN_NETLIST) > $(CHECKS)/netlist_bench/bad.v
 	@if cmp -s $(SCAN_NETLIST) $(CHECKS)/netlist_bench/bad.v; then echo "netlist-bench: the bad case changed nothing"; exit 1; fi
-	@$(NETLIST_BENCH) $(CHECKS)/netlist_bench/bad.v --only +test=interface --work $(CHECKS)/netlist_bench/bad; \
+	@$(NETLIST_BENCH) $(CHECKS)/netlist_bench/bad.v --block-netlist $(SCAN_BLOCK_NETLIST) --only +test=interface \
+	  --work $(CHECKS)/netlist_bench/bad; \
 	  status=$$?; rm -f $(CHECKS)/netlist_bench/bad.v; \
 	  if [ $$status -ne 1 ]; then echo "netlist-bench: the bad case must fail the interface run, ended with status $$status"; exit 1; fi
-	$(NETLIST_BENCH) $(SCAN_NETLIST) --work $(CHECKS)/netlist_bench/netlist
+	$(NETLIST_BENCH) $(SCAN_NETLIST) --block-netlist $(SCAN_BLOCK_NETLIST) --work $(CHECKS)/netlist_bench/netlist
 
 model:
 	$(MAKE) -C model model
 
 # Every step runs even after a failure, so one run shows all that is broken.
-# The protocol models run outside CI (make model).
-CI_STEPS := bench coverage mutants synth floorplan place picture early equiv-place cts groute route final \
-  equiv-route check route-check xprop scan-shift netlist-bench
+# The block is built first, then the top on the block's views, then the
+# checks across both levels. The protocol models run outside CI (make model).
+CI_FUNCTION := bench bench-block coverage mutants xprop
+CI_LEVEL := synth floorplan place picture early equiv-place cts groute route final equiv-route check route-check
+CI_ACROSS := check-levels scan-chains flat-timing scan-shift netlist-bench
+CI_STEPS := $(CI_FUNCTION) $(addprefix $(BLOCK):,$(CI_LEVEL) level-views) $(addprefix sch:,$(CI_LEVEL)) $(CI_ACROSS)
 ci:
 	@passed=0; failed=0; ci_start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; \
+	  case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; *) level=sch; target=$$step;; esac; \
+	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then passed=$$((passed + 1)); result=PASS; \
 	  else failed=$$((failed + 1)); result=FAIL; fi; \
 	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
@@ -306,19 +323,28 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The whole sign-off on the level built from this checkout, then the own checks.
-# The run's memory grows with the cell count, so it takes two jobs.
-signoff: $(BUILD)/6_final.gds views
-	signoff run signoff/sch.toml -j 2 --out $(SIGNOFF_OUT)/sch; status=$$?; \
-	for step in equiv-route check route-check xprop scan-shift; do $(MAKE) --no-print-directory $$step || status=1; done; \
+# The whole sign-off from this checkout: the block is built and signed off
+# first, then the top on the block's views, each run recording its figures;
+# then the own checks across both levels. One level's run at a time, since
+# each takes most of this machine's memory.
+SIGNOFF_JOBS ?= 4
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory LEVEL=$(BLOCK) level-views || exit 1; \
+	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=sch level-views || exit 1; \
+	signoff run signoff/sch.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/sch || status=1; \
+	for step in $(BLOCK):equiv-route $(BLOCK):route-check sch:equiv-route sch:route-check $(CI_ACROSS) ir-levels xprop; do \
+	  level=sch; target=$$step; case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; esac; \
+	  $(MAKE) --no-print-directory LEVEL=$$level $$target || status=1; \
+	done; \
 	exit $$status
 
-# The whole run needs more memory than this machine has at SCH's size, so
-# the same checks also run group by group, one at a time, each in its own folder.
+# The same checks of one level, group by group, one at a time, each in its own folder
 SIGNOFF_GROUPS := project function logic layout decks timing
 signoff-groups: $(BUILD)/6_final.gds
 	status=0; for group in $(SIGNOFF_GROUPS); do \
-	  signoff run signoff/sch.toml -j $(SIGNOFF_THREADS) --only $$group --out $(SIGNOFF_OUT)/sch.$$group || status=1; \
+	  signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) --only $$group --out $(SIGNOFF_OUT)/$(LEVEL).$$group || status=1; \
 	done; exit $$status
 
 # hand-off views: abstract, Liberty at each corner in a session of its own,

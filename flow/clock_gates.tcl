@@ -119,12 +119,10 @@ source [file join [file dirname [info script]] enable_tree.tcl]
 set released [hold_enable_tree scan_en_gate 0]
 set gate_enables {}
 foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [fast_enable_pin $iterm]
-        && [[$iterm getMTerm] getName] in {SE scan_en}} {
-      $iterm disconnect
-      lappend gate_enables $iterm
-    }
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    set iterm [$inst findITerm SE]
+    $iterm disconnect
+    lappend gate_enables $iterm
   }
 }
 foreach inst [$block getInsts] {

@@ -17,7 +17,10 @@ report_scene_slacks $build_dir/reports/5_3_eco_before.rpt
 # Last setup, hold and slew misses on extracted wires
 # Only new and resized cells move, and only their nets are routed again.
 global_route -start_incremental
-repair_design
+# Slew and capacitance are repaired 10% inside their limits: sign-off's
+# maximum-RC extraction found one buffer input of the block at 321 ps
+# against 320.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin 2
 detailed_placement

@@ -117,12 +117,3 @@ proc hold_subtree {root} {
   }
   return $held
 }
-
-# Pins that take scan_en through the short tree: the clock gates' test
-# enables, and the hardened block's scan_en pin, whose own tree inside the
-# block leaves it only part of the capture period.
-proc fast_enable_pin {iterm} {
-  set master [[$iterm getInst] getMaster]
-  expr {[$master getName] eq $::clock_gate_master
-        || ([$master isBlock] && [[$iterm getMTerm] getName] eq "scan_en")}
-}

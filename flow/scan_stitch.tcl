@@ -258,11 +258,16 @@ foreach inst $enable_buffers {
 # The clock gates' test enables get a tree of their own. A gate takes its
 # clock well ahead of its registers, so in capture its enable must come
 # through far fewer levels than the registers' scan enables.
+# The hardened block's scan_en pin stays on the port's net, since the tree
+# inside the block takes most of its capture budget.
 set enable_buffer_count 0
 set gate_loads {}
 set register_loads {}
+set block_loads 0
 foreach iterm $loads {
-  if {[fast_enable_pin $iterm]} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    incr block_loads
+  } elseif {[[[$iterm getInst] getMaster] getName] eq $clock_gate_master} {
     lappend gate_loads $iterm
   } else {
     lappend register_loads $iterm
@@ -273,4 +278,4 @@ build_enable_tree $gate_loads scan_en_gate "" {BUFx16f_ASAP7_75t_L BUFx8_ASAP7_7
 # The clock tree stage replaces the gates' tree, so placement repair must not
 # share its nets with the registers' tree.
 hold_enable_tree scan_en_gate
-puts "scan: scan_en reaches [llength $register_loads] register and [llength $gate_loads] clock gate pins through $enable_buffer_count buffers, [llength $enable_buffers] earlier buffers removed"
+puts "scan: scan_en reaches [llength $register_loads] register, [llength $gate_loads] clock gate and $block_loads block pins through $enable_buffer_count buffers, [llength $enable_buffers] earlier buffers removed"

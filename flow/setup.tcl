@@ -42,7 +42,10 @@ set top_core_margin 2.16
 set block_name sch_bstore
 set block_width 196.56
 set block_height 256.5
-set block_origin {102.546 26.46}
+# The origin is a multiple of 1.728 um in x and 8.64 um in y, where the
+# sites, rows and routing tracks of both levels coincide, so the block's pins
+# lie on our tracks and the placer keeps it where we put it.
+set block_origin {27.648 25.92}
 
 # Power grid of both levels
 # M9 straps of each net every 6.48 um, from the top's core edge. At 12.96 um

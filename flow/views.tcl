@@ -56,6 +56,72 @@ if {$corner eq "SS"} {
   if {$count != 1 && $level eq "sch_bstore"} {
     error "views: expected one M9 blockage in the abstract, found $count"
   }
+
+  # The routing bands that the block leaves to the top are cut out of the
+  # blockages on their layer: every blockage shape on it goes, and the die
+  # outside the bands takes its place.
+  if {$level eq "sch_bstore"} {
+    source [file join [file dirname [info script]] sch_bstore bands.tcl]
+    if {![regexp {\n\s*SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> die_width die_height]} {
+      error "views: no SIZE in the abstract"
+    }
+    # The grid's own shapes on that layer inside the bands stay blocked,
+    # grown by a spacing.
+    set dbu [[ord::get_db_block] getDefUnits]
+    set band_layer [[ord::get_db_tech] findLayer $top_band_layer]
+    set spacing [expr {2 * [$band_layer getSpacing]}]
+    set band_supply_shapes {}
+    foreach net_name {VDD VSS} {
+      foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+          foreach shape $shapes {
+            if {[$shape getTechLayer] ne $band_layer} continue
+            foreach band $top_bands {
+              if {[$shape yMax] <= [lindex $band 0] * $dbu || [$shape yMin] >= [lindex $band 1] * $dbu} continue
+              lappend band_supply_shapes [lmap value [list [expr {[$shape xMin] - $spacing}] [expr {[$shape yMin] - $spacing}] \
+                [expr {[$shape xMax] + $spacing}] [expr {[$shape yMax] + $spacing}]] { expr {double($value) / $dbu} }]
+              break
+            }
+          }
+        }
+      }
+    }
+    puts "views: [llength $band_supply_shapes] supply shapes kept blocked in the routing bands"
+
+    set lines {}
+    set layer ""
+    set in_blockage 0
+    set dropped 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_blockage 1
+      } elseif {$in_blockage && [regexp {^\s*END\s*$} $line]} {
+        lappend lines "    LAYER $top_band_layer ;"
+        set low 0
+        foreach band [lsort -real -index 0 $top_bands] {
+          lappend lines [format "     RECT 0 %g %g %g ;" $low $die_width [lindex $band 0]]
+          set low [lindex $band 1]
+        }
+        lappend lines [format "     RECT 0 %g %g %g ;" $low $die_width $die_height]
+        foreach rect $band_supply_shapes {
+          lappend lines [format "     RECT %g %g %g %g ;" {*}$rect]
+        }
+        set in_blockage 0
+      } elseif {$in_blockage && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+        if {$layer eq $top_band_layer} continue
+      } elseif {$in_blockage && $layer eq $top_band_layer} {
+        incr dropped
+        continue
+      }
+      lappend lines $line
+    }
+    if {$dropped == 0} {
+      error "views: no $top_band_layer blockage in the abstract"
+    }
+    set text [join $lines "\n"]
+  }
+
   set stream [open $lef_file w]
   puts -nonewline $stream $text
   close $stream

@@ -51,22 +51,22 @@ def read_slacks(path):
     return slacks
 
 
-def check(drc_path, slack_path, pending):
+def check(drc_path, slack_path, pending, level=""):
     faults = []
     if not os.path.exists(drc_path):
         faults.append(f"no router report {drc_path}")
     else:
         violations = count_violations(drc_path)
         print(f"router violations: {violations}")
-        if violations and "route-drc" not in pending:
-            faults.append(f"{violations} router violations, not listed as route-drc")
+        if violations and f"{level}route-drc" not in pending:
+            faults.append(f"{violations} router violations, not listed as {level}route-drc")
     if not os.path.exists(slack_path):
         faults.append(f"no slack report {slack_path}")
     else:
         for scene, check_name, slack in read_slacks(slack_path):
             print(f"{scene} {check_name} {slack:.1f} ps")
-            if slack < 0 and f"route-{check_name}" not in pending:
-                faults.append(f"{scene} {check_name} slack {slack:.1f} ps, not listed as route-{check_name}")
+            if slack < 0 and f"{level}route-{check_name}" not in pending:
+                faults.append(f"{scene} {check_name} slack {slack:.1f} ps, not listed as {level}route-{check_name}")
     return faults
 
 
@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--drc")
     parser.add_argument("--slack")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", default="", help="the level whose rows count: LEVEL-route-setup and so on")
     parser.add_argument("--self-test", metavar="CASES")
     args = parser.parse_args()
 
@@ -90,7 +91,7 @@ def main():
             print(f"bad case {drc} {slack} fails as it must: {faults[0]}")
         return
 
-    faults = check(args.drc, args.slack, read_pending(args.pending))
+    faults = check(args.drc, args.slack, read_pending(args.pending), f"{args.level}-" if args.level else "")
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:

@@ -23,9 +23,10 @@ set_output_delay {*}$core_clock -max 600 $data_outputs
 set_output_delay {*}$core_clock -min 0 $data_outputs
 
 # scan_en
-# It reaches the block through the top's buffer tree from the test pins, not
-# from a register, and the top's port budget alone is 300 ps.
-set_input_delay {*}$core_clock -max 470 [get_ports scan_en]
+# It comes from the top's test pin, 26 um south of ours, through the pin's
+# buffer alone: the top's port budget of 300 ps and 100 ps for the buffer and
+# wire. The rest of the capture period is for the tree inside the block.
+set_input_delay {*}$core_clock -max 400 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # derates

@@ -27,9 +27,10 @@ set table_w [ord::dbu_to_microns [$tech_master getWidth]]
 set table_h [ord::dbu_to_microns [$tech_master getHeight]]
 
 # Boundary store
-# The hardened block fills the middle, from the west map field to the
-# keep-out, between the north strip and the south crossing channel. Its place
-# is shared with its own floorplan, which lines its M9 straps up with ours.
+# The hardened block stands against the west port strip, between the north
+# strip and the south crossing channel, so the records of ports 0 to 3 enter
+# it straight from their pins. Its place is shared with its own floorplan,
+# which lines its M9 straps up with ours.
 lassign $block_origin store_left store_bottom
 set store_right [expr {$store_left + $block_width}]
 set store_top [expr {$store_bottom + $block_height}]
@@ -40,58 +41,68 @@ if {$store_right + $macro_halo > [lindex $keepout 0]} {
   error "macros: the boundary store reaches the keep-out"
 }
 
-# Map fields
-# Every map macro has its pins on its west edge, so R0 faces them west and MY
-# faces them east. Three columns of three slots on each side: the outer
-# columns face the port strips, the other two face each other across a
-# channel. The west inner column stands a gap off the store. The east inner
-# column stands the same gap off it, under the keep-out, so its top slot
-# stays empty, and the east middle column starts beyond the keep-out.
+# Map field
+# All 16 banks lie in one field east of the store, so each bank's arbiter, the
+# ports' hold registers and the banks meet in one place and their one-cycle
+# request and grant loop stays inside the field. Six columns of three slots,
+# in three facing pairs: every map macro has its pins on its west edge, so MY
+# faces them east and R0 west, across a channel that the map's logic fills.
+# Regions that held each bank's logic beside its macro stretched that loop
+# over the whole field (-748 ps at placement, against -112 ps without). The
+# two columns under the keep-out lose their top slot, where the slice table's
+# halves stand above the keep-out.
 set column_height [expr {3 * $map_h + 2 * $macro_gap}]
 set column_bottom [expr {$core_ly + ($core_height - $column_height) / 2}]
 set slot_y [lmap slot {0 1 2} { expr {$column_bottom + $slot * ($map_h + $macro_gap)} }]
 
-set west_inner_x [expr {$store_left - $block_gap - $map_w}]
-set west_middle_x [expr {$west_inner_x - $map_channel - $map_w}]
-set west_outer_x [expr {$west_middle_x - $macro_gap - $map_w}]
-
-set east_inner_x [expr {$store_right + $block_gap}]
-set east_middle_x [expr {max($east_inner_x + $map_w + $map_channel, [lindex $keepout 2] + $macro_halo)}]
-set east_outer_x [expr {$east_middle_x + $map_w + $macro_gap}]
-if {[lindex $slot_y 1] + $map_h + $macro_halo > [lindex $keepout 1]} {
-  error "macros: the east inner column's second slot reaches the keep-out"
+set columns {}
+set x [expr {$store_right + $block_gap}]
+foreach pair {0 1 2} {
+  lappend columns [list $x MY]
+  set x [expr {$x + $map_w + $map_channel}]
+  lappend columns [list $x R0]
+  set x [expr {$x + $map_w + $macro_gap}]
+}
+if {$x - $macro_gap > $core_ux} {
+  error "macros: the map field runs past the core"
 }
 
-set columns [list \
-  [list $west_outer_x R0 {0 1 2}] [list $west_middle_x MY {0 1 2}] [list $west_inner_x R0 {0 1}] \
-  [list $east_outer_x MY {0 1 2}] [list $east_middle_x R0 {0 1 2}] [list $east_inner_x MY {0 1}]]
 set index 0
+set table_slots {}
 foreach column $columns {
-  lassign $column x orient slots
-  foreach slot $slots {
-    put_macro [lindex $map_banks $index] $x [lindex $slot_y $slot] $orient
+  lassign $column x orient
+  foreach slot {0 1 2} {
+    set y [lindex $slot_y $slot]
+    set under_keepout [expr {$x < [lindex $keepout 2] + $macro_halo && $x + $map_w > [lindex $keepout 0] - $macro_halo
+                             && $y < [lindex $keepout 3] + $macro_halo && $y + $map_h > [lindex $keepout 1] - $macro_halo}]
+    if {$under_keepout} {
+      lappend table_slots [list $x $orient]
+      continue
+    }
+    put_macro [lindex $map_banks $index] $x $y $orient
     incr index
   }
 }
-foreach channel [list [list [expr {$west_middle_x + $map_w}] $west_inner_x] \
-                      [list [expr {$east_inner_x + $map_w}] $east_middle_x]] {
-  create_blockage -soft \
-    -region [list [lindex $channel 0] $column_bottom [lindex $channel 1] [expr {$column_bottom + $column_height}]]
+if {$index != 16 || [llength $table_slots] != 2} {
+  error "macros: $index map banks placed and [llength $table_slots] slots left for the slice table"
 }
 
 # Slice table
-# The two halves stand one above the other in the empty top slot of the west
-# inner column, pins west into the map channel, where the dispatcher sits
-# beside them. The north strip above the store is then left to the wires
-# that cross between the west and east halves.
-set table_x $west_inner_x
-set table_y [expr {[lindex $slot_y 2] + $map_h - 2 * $table_h - $macro_gap}]
-put_macro [lindex $table_halves 0] $table_x $table_y R0
-put_macro [lindex $table_halves 1] $table_x [expr {$table_y + $table_h + $macro_gap}] R0
+# One half above the keep-out in each of the two slots it takes, facing the
+# same channels as the map macros, where the dispatcher sits.
+set table_y [expr {[lindex $keepout 3] + $macro_halo}]
+foreach half $table_halves slot $table_slots {
+  lassign $slot x orient
+  put_macro $half $x $table_y $orient
+}
+if {$table_y + $table_h > [lindex $slot_y 2] + $map_h} {
+  error "macros: the slice table does not fit above the keep-out"
+}
+set dispatcher_centre [expr {([lindex $table_slots 0 0] + [lindex $table_slots 1 0] + $map_w) / 2}]
 
-puts [format "macros: store %.1f to %.1f um, west columns at %.1f %.1f %.1f, east at %.1f %.1f %.1f, port strips %.1f and %.1f um" \
-  $store_left $store_right $west_outer_x $west_middle_x $west_inner_x $east_inner_x $east_middle_x $east_outer_x \
-  [expr {$west_outer_x - $core_lx}] [expr {$core_ux - $east_outer_x - $map_w}]]
+puts [format "macros: store %.1f to %.1f um, map columns at %s, port strips %.1f and %.1f um" \
+  $store_left $store_right [join [lmap column $columns { format %.1f [lindex $column 0] }]] \
+  [expr {$store_left - $core_lx}] [expr {$core_ux - [lindex $columns end 0] - $map_w}]]
 
 # Keep-out blockages
 create_blockage -region $keepout

@@ -22,15 +22,15 @@ for {set core 0} {$core < 8} {incr core} {
 }
 
 # North edge: the ring, the clocks and resets, then the parser
-# The group is centred on the dispatcher, above the store.
+# The group is centred on the dispatcher, above the slice table.
 set north_pins [concat ring_out_ready ring_out_valid [bus ring_out_data 48] \
   ring_in_valid ring_in_ready [bus ring_in_data 48] \
   ring_clk ring_rst_n clk rst_n \
   prs_desc_valid prs_desc_ready [bus prs_desc_data 128]]
-set north_start [expr {$store_centre - [llength $north_pins] * $top_pin_pitch / 2}]
+set north_start [expr {$dispatcher_centre - [llength $north_pins] * $top_pin_pitch / 2}]
 put_pins north $north_pins $north_start $top_pin_pitch $top_pin_layers
 
-# South edge: test pins, then the post-filter under the task merge
+# South edge: test pins, then the post-filter under the store's task pins
 set test_pins [concat test_mode scan_en [bus scan_in 16] [bus scan_out 16]]
 set task_pins [concat pf_task_valid pf_task_ready [bus pf_task_data 96]]
 set south_start [expr {$store_centre - [llength $task_pins] * $top_pin_pitch / 2}]

@@ -21,7 +21,7 @@ set table_master fakeram7_128x64
 set macro_halo 2.16
 set macro_gap 1.08
 set map_channel 18.0
-set block_gap 6.0
+set block_gap 5.0
 
 # Pins
 set side_pin_margin 6.0

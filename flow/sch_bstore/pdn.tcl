@@ -15,6 +15,14 @@ set strap_offset [expr {fmod($top_core_margin + $m9_offset - [lindex $block_orig
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $strap_offset -extend_to_boundary
+# Between the top's straps each net gets one more of its own, next to the
+# other net's strap, so no rail runs more than 2.43 um from a stack of its
+# net. With the top's straps alone the rails beside clock leaf buffers
+# dropped 1.03% (VDD) and 1.29% (VSS), past the block's 1.0% share.
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$strap_offset + $m9_pitch / 4}] \
+  -nets VSS -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$strap_offset + 3 * $m9_pitch / 4}] \
+  -nets VDD -extend_to_boundary
 # A cut pitch of 0.114 keeps the V6 and V8 cuts of the stacks at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
 
@@ -34,4 +42,15 @@ source [file join $flow_dir pdn_pads.tcl]
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
+}
+
+# Routing bands for the top
+# Blocked for our own signal wires after the grid is built, since the stacks
+# from the rails and the macros' pins to M9 pass through M6 there.
+set dbu [[ord::get_db_block] getDefUnits]
+set band_layer [[ord::get_db_tech] findLayer $top_band_layer]
+foreach band $top_bands {
+  lassign $band band_low band_high
+  odb::dbObstruction_create [ord::get_db_block] $band_layer 0 [expr {round($band_low * $dbu)}] \
+    [expr {round($block_width * $dbu)}] [expr {round($band_high * $dbu)}]
 }

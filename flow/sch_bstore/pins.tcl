@@ -12,15 +12,32 @@ proc queue_pins {port} {
 }
 
 # West and east edges: the queue pins of ports 0 to 3 and 4 to 7, port 0
-# and 4 northmost, spread over most of the edge and centred on the channel
-# between the macro rows, where the queues sit. Wires from pins in front of a
-# macro row cross it on M6, which the macros leave free, and so spare the
-# channel's horizontal tracks.
-set side_step 0.176
+# and 4 northmost, spread over the edge outside the top's routing bands.
+# Wires from pins in front of a macro row cross it on M6, which the macros
+# leave free, and so spare the channel's horizontal tracks.
+set free_spans {}
+set span_low $side_pin_margin
+foreach band [lsort -real -index 0 $top_bands] {
+  lappend free_spans [list $span_low [expr {[lindex $band 0] - 1.0}]]
+  set span_low [expr {[lindex $band 1] + 1.0}]
+}
+lappend free_spans [list $span_low [expr {$block_height - $side_pin_margin}]]
+set free_length [tcl::mathop::+ {*}[lmap span $free_spans { expr {[lindex $span 1] - [lindex $span 0]} }]]
+
 foreach {edge ports} {west {0 1 2 3} east {4 5 6 7}} {
   set names [concat {*}[lmap port $ports { queue_pins $port }]]
-  set top [expr {$channel_centre + [llength $names] * $side_step / 2}]
-  put_pins $edge $names [expr {$top - $side_step / 2}] -$side_step $side_pin_layers
+  set step [expr {$free_length / ([llength $names] + [llength $free_spans])}]
+  set first 0
+  foreach span [lreverse $free_spans] {
+    lassign $span low high
+    set count [expr {int(floor(($high - $low) / $step))}]
+    set part [lrange $names $first [expr {$first + $count - 1}]]
+    put_pins $edge $part [expr {$high - $step / 2}] -$step $side_pin_layers
+    incr first [llength $part]
+  }
+  if {$first != [llength $names]} {
+    error "pins: [expr {[llength $names] - $first}] queue pins on the $edge edge found no place"
+  }
 }
 
 # North edge: clock and reset, then the set interface and status, toward

@@ -16,6 +16,8 @@ set macro_gap 1.08
 set store_channel 18.0
 set store_edge_gap 3.0
 
+source [file join [file dirname [info script]] bands.tcl]
+
 # Pins
 set side_pin_margin 4.0
 set top_pin_pitch 0.576

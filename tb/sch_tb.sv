@@ -67,6 +67,20 @@ module sch_tb;
   logic test_mode_pin = 0;
   event pins_set;
 
+  // Reset edge at start
+  // A netlist run starts the reset synchronisers in any state, and a level
+  // held low from time 0 gives them no edge, so the checks of the first clock
+  // edge could see a released reset. The pins rise and fall again within the
+  // first picoseconds, before any clock edge.
+  initial begin
+    #1ps;
+    rst_n_pin = 1'b1;
+    ring_rst_n_pin = 1'b1;
+    #1ps;
+    rst_n_pin = 1'b0;
+    ring_rst_n_pin = 1'b0;
+  end
+
   always @(pins_set) begin
     rst_n_pin = rst_n;
     ring_rst_n_pin = ring_rst_n;

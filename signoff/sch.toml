@@ -110,6 +110,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "with test_mode high the tester drives the synchronised resets directly through the bypass mux, as a static input during a test"
 
+# scan output of the ring_clk segment
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*"]
+to = ["scan_out*"]
+modes = ["func", "capture"]
+reason = "the chain that holds the ring_clk flops ends on them, so its scan_out pin takes a ring_clk register; the tester reads scan_out only while shifting, when both clocks come from its one 10 ns source and the shift mode times them together"
+
 # ring handshakes
 [[crossing]]
 scheme = "synchroniser"

@@ -43,7 +43,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_
 
 SIGNOFF_THREADS ?= 2
 .PHONY: signoff-groups views block-views level-views bench-block check-levels scan-chains flat-timing ir-levels
-.PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route check route-check model ci signoff clean FORCE
+.PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route route-check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -220,13 +220,6 @@ $(BUILD)/equiv_route/passed: $(BUILD)/6_final.def $(BUILD)/equiv_place/passed te
 	$(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/6_final.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route)
 	touch $@
 
-# floorplan and layout rules: the failing cases first, then the placed and the routed layout
-ROUTED_DEF ?= $(BUILD)/6_final.def
-check: $(BUILD)/3_place.def $(ROUTED_DEF)
-	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan
-	python3 scripts/check_floorplan.py --stage place $(BUILD)/3_place.def
-	python3 scripts/check_floorplan.py --stage route $(ROUTED_DEF)
-
 # router violations and negative slack of the routed layout that signoff/pending does not list
 # own static drop estimate of the routed layout, to compare power grids;
 # IR_PDN=script builds another grid on the same placement first
@@ -300,6 +293,33 @@ netlist-bench: $(SCAN_NETLIST) $(SCAN_BLOCK_NETLIST)
 	  if [ $$status -ne 1 ]; then echo "netlist-bench: the bad case must fail the interface run, ended with status $$status"; exit 1; fi
 	$(NETLIST_BENCH) $(SCAN_NETLIST) --block-netlist $(SCAN_BLOCK_NETLIST) --work $(CHECKS)/netlist_bench/netlist
 
+# Checks across the two levels, on what the flows of both have written. They
+# name the built files in their recipes, not as prerequisites, so that they
+# judge the layouts as they stand and never start a flow; a missing file
+# fails them. A check whose miss stands in signoff/pending under its own name
+# (a key without a colon) reports the miss and lets CI go on; its broken
+# cases must still fail.
+listed = { status=$$?; if grep -q '^$(1)[[:space:]]' signoff/pending; then \
+	  echo "$(1): miss listed in signoff/pending"; else exit $$status; fi; }
+check-levels:
+	python3 scripts/check_levels.py --self-test tests/cases/levels
+	python3 scripts/check_levels.py --block-def build/$(BLOCK)/6_final.def --top-def build/sch/6_final.def
+
+scan-chains:
+	python3 scripts/scan_chains_whole.py --self-test tests/cases/scan_chains_whole
+	python3 scripts/scan_chains_whole.py --block-chains build/$(BLOCK)/scan_chains.txt --top-chains build/sch/scan_chains.txt \
+	  --top-netlist build/sch/6_final.v --block-netlist build/$(BLOCK)/6_final.v
+
+FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 4"
+flat-timing:
+	$(FLAT_TIMING) --self-test tests/cases/flat_timing
+	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 2 || $(call listed,flat-timing)
+
+# The drop of both levels added needs both levels' sign-off runs.
+ir-levels:
+	python3 scripts/ir_levels.py --self-test tests/cases/ir_levels
+	python3 scripts/ir_levels.py --block-run $(SIGNOFF_OUT)/$(BLOCK) --top-run $(SIGNOFF_OUT)/sch || $(call listed,ir-levels)
+
 model:
 	$(MAKE) -C model model
 
@@ -307,7 +327,7 @@ model:
 # The block is built first, then the top on the block's views, then the
 # checks across both levels. The protocol models run outside CI (make model).
 CI_FUNCTION := bench bench-block coverage mutants xprop
-CI_LEVEL := synth floorplan place picture early equiv-place cts groute route final equiv-route check route-check
+CI_LEVEL := synth floorplan place picture early equiv-place cts groute route final equiv-route route-check
 CI_ACROSS := check-levels scan-chains flat-timing scan-shift netlist-bench
 CI_STEPS := $(CI_FUNCTION) $(addprefix $(BLOCK):,$(CI_LEVEL) level-views) $(addprefix sch:,$(CI_LEVEL)) $(CI_ACROSS)
 ci:

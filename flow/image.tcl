@@ -10,6 +10,9 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_128x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(LEVEL) eq "sch"} {
+  read_lef $::env(BLOCK_VIEWS)/sch_bstore.lef
+}
 read_def $build_dir/$stage.def
 
 # The supply wires would hide the cells. Only this session's copy loses them.

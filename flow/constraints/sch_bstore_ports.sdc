@@ -1,6 +1,6 @@
 # Boundary store pin budgets, drivers and loads, the same in every mode
-# Every input comes from a register of the top, across up to about 120 um of
-# its wiring, and several run through up to 500 ps of logic in the block
+# Every input comes from a register of the top, and several run through up
+# to 500 ps of logic in the block
 # (queue_push to the crossbar's admission registers), so the top's side gets
 # 250 ps. Every output leaves a register or a three-input OR in the block,
 # so the top's side, which has logic behind some of them, gets 600 ps

@@ -36,9 +36,9 @@ pdngen
 
 # Straps over the boundary store
 # pdngen stops our M9 straps short of the block, whose own M9 straps are its
-# supply pins, every other one on our tracks. Each pin on our tracks gets a
-# strap of ours over its whole length and past both block edges onto the ends
-# of our straps, so the two grids are one in metal.
+# supply pins on our tracks. Each pin on our tracks gets a strap of ours
+# over its whole length and past both block edges onto the ends of our
+# straps, so the two grids are one in metal.
 set store [$block findInst u_store]
 set m9 [[ord::get_db_tech] findLayer M9]
 set store_box [$store getBBox]
@@ -53,8 +53,7 @@ foreach net_name {VDD VSS} {
       set x_low [expr {[$store_box xMin] + [$box xMin]}]
       set x_high [expr {[$store_box xMin] + [$box xMax]}]
       if {[$box yMax] - [$box yMin] < [$store_box dy] / 2} continue
-      # Only pins on our own straps' tracks; the block's extra straps
-      # between them stay its own.
+      # Only pins on our own straps' tracks
       set centre [expr {([$store_box xMin] + ([$box xMin] + [$box xMax]) / 2) / double([$block getDefUnits])}]
       set phase [expr {$net_name eq "VDD" ? 0 : $m9_pitch / 2}]
       set offset [expr {fmod($centre - $core_lx - $m9_offset - $phase + 100 * $m9_pitch, $m9_pitch)}]

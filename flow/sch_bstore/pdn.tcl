@@ -15,14 +15,6 @@ set strap_offset [expr {fmod($top_core_margin + $m9_offset - [lindex $block_orig
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset $strap_offset -extend_to_boundary
-# Between the top's straps each net gets one more of its own, next to the
-# other net's strap, so no rail runs more than 2.43 um from a stack of its
-# net. With the top's straps alone the rails beside clock leaf buffers
-# dropped 1.03% (VDD) and 1.29% (VSS), past the block's 1.0% share.
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$strap_offset + $m9_pitch / 4}] \
-  -nets VSS -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$strap_offset + 3 * $m9_pitch / 4}] \
-  -nets VDD -extend_to_boundary
 # A cut pitch of 0.114 keeps the V6 and V8 cuts of the stacks at the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
 

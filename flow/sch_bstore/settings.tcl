@@ -3,8 +3,9 @@
 set macro_masters {fakeram7_256x256}
 
 # Floorplan
-# The outline is what the top's die leaves between the map fields, the north
-# strip and the south crossing channel (doc/floorplan.rst).
+# The outline is what the top's die leaves between the west port strip, the
+# map field, the north strip and the south crossing channel
+# (doc/floorplan.rst).
 set core_margin 1.08
 set core_width [expr {$block_width - 2 * $core_margin}]
 set core_height [expr {$block_height - 2 * $core_margin}]

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time later by reading the plan and
 the requirements. Each finding below is a concrete failing case. The fix is
-in the specification (doc/spec.rst, doc/interface.rst). The last column
-names the testbench run or model that covers it; a run name is the bench's
-``+test=`` value.
+in the specification (doc/spec.rst, doc/interface.rst, doc/floorplan.rst).
+The last column names the testbench run, model or layout check that covers
+it. A run name is the bench's ``+test=`` value.
 
 First review
 ------------
@@ -91,7 +91,8 @@ First review
      - The duplicate-completion change had no old bit to read; extracting it
        after netlist freeze would take far more than 300 cells.
      - Each map bank's update extracts the old bit and skips a redundant
-       write with it, so the change only ORs 17 existing signals.
+       write with it, so the change only ORs the 16 banks' existing
+       signals. The marker's old bit is bank 15's.
      - the change's run record (cells added)
    * - R10
      - minor
@@ -216,3 +217,109 @@ interface, so it is entered here with the same columns.
        flagged) and then the same picture in macroblock order; protocol
        model layout 3 (``make model``, and ``make early-kind1`` for the
        early order)
+
+Review of the hierarchy
+-----------------------
+
+The flat layout came to 164,911 synthesised cells, more than the sign-off
+command fits in one level on this machine, so the design was split into the
+top ``sch`` and the hardened boundary store ``sch_bstore``
+(doc/spec.rst, Levels). The split was reviewed in the same way, with the
+records of the first full layout added, for faults that the boundary brings
+in. No requirement was eased. The fix column says what each fix became in
+this implementation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - The block's grid ended at M8 straps. M8 runs east to west like the
+       M1 rails, so only the few rails under a strap were fed, and the
+       cells on all the others hung on M1 alone. The block's static drop
+       would be far above its 1.0%.
+     - The block has vertical M9 straps that cross every rail, 0.7 um wide,
+       on the top's strap positions (VDD at x = 3.78 + k x 6.48 um in the
+       die). The block drops 1.03% on VDD and 1.29% on VSS at sign-off,
+       past its 1.0% share, which stays open. All the
+       straps run to the block's edges and are its supply pins, and its
+       abstract keeps nothing else on M9. The top stops its own straps at
+       the block and lays an M9 strap over each block strap, 1.5 um past
+       both edges. The block keeps M8 straps over
+       its SRAMs only.
+     - the block's IR drop and LVS at sign-off; our own script that adds
+       the top's drop at the block's pins to the block's own drop and
+       checks 2% (``make ir-levels``)
+   * - H2
+     - serious
+     - A block in the middle of the die closes the middle to the top's
+       wiring. About 1,186 top wires must cross from west to east (map
+       event and answer links from every port to every bank, about 540,
+       assignment links to the far ports, about 520, and the parser's
+       wires), against about 1,106 tracks in the north strip. The top
+       cannot route, and the longer query route breaks the 6-cycle bound.
+     - The block moved west against the west port strip, and the map became
+       one field of 16 banks east of it, so each port's hold register, the
+       bank arbiters and the banks meet in the field and only ports 0 to 3
+       cross. The block leaves M6 to the top in two 40 um bands over its
+       SRAM rows, and keeps out of a 23.8 um south channel, which carries
+       the ``pf_task_`` register slice, and a 22.7 um north strip. Counted
+       from the RTL about 760 wires cross at the worst cut, against about
+       3,740 tracks in the strips and bands (doc/floorplan.rst, Crossing
+       wires). The query keeps its six cycles. On this layout the top
+       misses setup by 247.9 ps at SS (276.8 ps at sign-off) on the map's request and grant loop,
+       the query's first cycle, and this stays open.
+     - the top's global route (528 tracks of overflow, run 33)
+       and detailed route, with no router violation; run ``queries``; the
+       top's timing at SS, which misses by 276.8 ps at sign-off (open)
+   * - H3
+     - serious
+     - The ``pf_task_`` pins would be driven by registers inside the block.
+       The top's port-skew check then sees the block's registers at those
+       pins, and ``pf_task_ready`` has no budget on the top's side of the
+       block pin.
+     - The top has ``sch_task_slice``, an output register with a spare
+       entry between the block's task output and the ``pf_task_`` pins.
+       Its ready toward the block is a register, so ``pf_task_ready``
+       reaches the block only through a register, and a task still leaves
+       every cycle while the post-filter is ready. The block's task pins
+       stand right above the ``pf_task_`` pins, with the slice in the south
+       channel between them.
+     - the top's clock check at sign-off; runs ``review`` and ``review2``
+       with the post-filter stalled
+   * - H4
+     - judged not a fault
+     - The oldest-slice ECO compares each queue head's sender sequence with
+       ``oldest_seq`` inside the block, without knowing which core holds
+       the oldest slice. This would fail if a queue could hold the records
+       of two slices.
+     - Kept. A core gets no new slice until every record of its slice has
+       left its port queue, so a head whose sender sequence equals
+       ``oldest_seq`` marks exactly the port that holds the oldest
+       unfinished slice. The dispatcher's ``oldest_core`` stays in the top
+       and is not a block pin (doc/spec.rst, Signals of the two ECOs).
+     - run ``interface`` (``OLDEST handover``: a core that has just taken a
+       new slice waits behind the oldest one and goes on when its slice
+       becomes the oldest)
+   * - H5
+     - minor
+     - ``scan_en`` reaches the block from the top's test pin, not from a
+       register, so at-speed capture had no budget at the block pin. The
+       flat layout had already missed capture by 4.3 ps at a clock gate's
+       test enable.
+     - The block's constraints give ``scan_en`` 400 ps on the top's side
+       (the top's 300 ps port budget, and 100 ps for the port buffer and
+       26 um of wire, since the top drives the block pin straight from its
+       port's net), which leaves the block 523 ps for its own enable trees.
+       The first routed block missed capture by 16.7 ps at the registers'
+       scan enables with 470 ps. The flat timing times the whole path from
+       the top's pin to every test enable.
+     - our own flat timing in capture at SS; each level's capture timing
+       at sign-off, which the block passes (the flow's capture slack with
+       400 ps is +15.0 ps at SS)

@@ -1,25 +1,33 @@
 SCH floorplan
 =============
 
-SCH is placed as one flat block with 26 SRAM macros. The heavy traffic is
-the eight 272-bit record paths from the ports to the boundary store, so the
-store sits in the middle, the macroblock map in two fields beside it, and
-the port logic in strips along the west and east edges, next to the cores'
-pins. The scripts in ``flow/`` find every macro, pin and flop by query, so
-the layout follows the netlist. Settings are kept in ``flow/setup.tcl`` by
-stage of the flow.
+SCH is laid out in two levels. The boundary store ``sch_bstore`` is hardened
+first, with its own outline, pins and power grid, and the top ``sch`` places
+it as one macro against its west port strip. East of the block the top
+keeps all 16 macroblock map banks in one field, with the slice table and the
+dispatcher inside the field above the keep-out, and the port logic of cores
+4 to 7 in a strip along the east edge. Two strips of the top run above and
+below the block, the north strip and the south crossing channel. The
+heaviest traffic is the eight 305-bit queue paths from the ports into the
+store's central queues. Ports 0 to 3 reach the block's west edge straight
+from their strip, and ports 4 to 7 reach its east edge across the map field.
 
-Outline
--------
+The scripts in ``flow/`` find every macro, pin and flop by query, so the
+layout follows the netlist. What both levels must agree on (the die, the
+block's place in it, the power grid and the layers) is set once in
+``flow/setup.tcl``, and each level's own settings, macros, pins and grid are
+in ``flow/sch/`` and ``flow/sch_bstore/``.
 
-The core is a rectangle 1.4 times as wide as high, sized for 55%
-utilisation (standard cells and macros over the core) from the synthesised
-netlist. The floorplan stage computes it from the netlist, then rounds
-the width up to 40 sites and the height up to an even number of rows. The
-outline was sized once at the first synthesis and again at RTL freeze, and
-the RTL freeze numbers are now fixed as ``core_width`` and ``core_height``
-in ``flow/setup.tcl``, so the pins and macros stay where the top level
-expects them. Cleared, the two settings are computed again.
+Die
+---
+
+The die was sized for the flat design and frozen at RTL freeze, and the
+split into two levels kept it. The core is a rectangle 1.4 times as wide as
+high, sized for 55% utilisation (standard cells and macros over the core)
+from the synthesised netlist, with the width rounded up to 40 sites and the
+height up to an even number of rows. The RTL freeze numbers are fixed as
+``top_core_width`` and ``top_core_height`` in ``flow/setup.tcl``, so the
+pins and macros stay where the decoder's top level expects them.
 
 .. list-table::
    :header-rows: 1
@@ -52,90 +60,252 @@ expects them. Cleared, the two settings are computed again.
 The macro area is 16 x 16.72 x 84 (map), 8 x 33.25 x 84 (store) and
 2 x 16.72 x 21.6 (slice table). At RTL freeze, with two boundary-store banks,
 the cells came out at 1.67 times the planned area, so the core is 8.2%
-wider and 7.9% higher than planned. Swapping the flops for scan flops adds
-2,705 um2 and takes the floorplan from 54.7% to 56.9%.
+wider and 7.9% higher than planned. All coordinates below are in um, from
+the die's lower left corner unless they are said to be in the block.
 
-Macros
-------
+Boundary store outline
+----------------------
 
-Every macro has all its pins on its west edge, on M4, and obstructs M1 to
-M4. Placed R0 its pins face west, mirrored (MY) they face east. Every macro
-is placed so that its pins face a channel of logic, and two macros whose
-backs meet stand 1.08 um apart. In the table, x is measured from the die's
-west edge for the first synthesis.
+The block is 196.56 x 256.50 um (50,418 um2) and is placed R0 with its lower
+left corner at (27.648, 25.92). Its place follows from the strips that the
+top keeps around it:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - macros
-     - arrangement
+   * - edge
+     - position
+     - beyond it
+   * - west
+     - x 27.648
+     - west port strip, 25.49 um wide (x 2.16 to 27.648)
+   * - south
+     - y 25.92
+     - south crossing channel, 23.76 um tall (y 2.16 to 25.92, 88 rows)
+   * - north
+     - y 282.42
+     - north strip, 22.68 um tall (y 282.42 to 305.10, 84 rows)
+   * - east
+     - x 224.208
+     - a 5 um gap, then the map field (Top level)
+
+The origin must lie on a multiple of 1.728 um in x and of 8.64 um in y.
+These are the smallest steps at which the sites (0.054 um), the rows
+(0.27 um) and the routing tracks of M2 to M7 (pitches 0.036, 0.048 and
+0.064 um) of both levels coincide, so the block's pins lie on the top's
+tracks and the placer leaves the block where the floorplan puts it. The
+first floorplan asked for x 102.546, which is off this grid, and the placer
+moved the block 18 nm to the nearest site. The outline and the origin are
+``block_width``, ``block_height`` and ``block_origin`` in
+``flow/setup.tcl``, which both levels read. The block's core lies 1.08 um
+inside its outline, 194.40 x 254.34 um (49,444 um2).
+
+The block cannot have the 55% of the flat design. Its synthesised netlist
+is 92,680 cells (21,408 flops), 13,099 um2 of standard cells and 22,344 um2
+of SRAMs (8 x fakeram7_256x256, 33.25 x 84 um), 35,443 um2 together. At 55%
+that would need 64,400 um2, and the die leaves only about 50,400 um2 between
+the port strip, the map field, the north strip and the south channel. So
+the block takes what the die leaves, which is 72% of its core from
+synthesis, counting the SRAMs, and 75% once the flops are scan flops and
+the taps are in. Outside the SRAMs and their halos the rows hold
+23,190 um2, of which the synthesised cells fill 57%.
+
+The height came from routing. A first outline 237.6 um tall, with the slice
+table still in the north strip above the block, gave 12,971 tracks of
+global-route overflow at placement, all horizontal, in the channel between
+the block's SRAM rows. With the table out of the north strip the block grew
+to 256.5 um. The width comes from the SRAM rows (Inside the boundary store),
+and the east port strip takes what the block and the map field leave
+(Top level).
+
+Inside the boundary store
+-------------------------
+
+Every SRAM has all its pins on its west edge, on M4, and obstructs M1 to M4.
+Placed R0 its pins face west, mirrored (MY) they face east. The eight SRAMs
+stand in two rows of two facing pairs, MY then R0, each pair's pins facing
+an 18 um channel, where the registers that drive the SRAM inputs sit. The
+rows stand against the south and north core edges, 3 um in, and the macros
+are taken in name order, so bank 0 fills the south row and bank 1 the north
+row. In the block's own coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um, in the block)
+     - y (um, in the block)
+   * - SRAMs of each row
+     - 13.23 (MY), 64.48 (R0), 98.82 (MY), 150.07 (R0)
+     - south row 4.08 to 88.08, north row 168.48 to 252.48
+   * - SRAM pin channels
+     - 46.48 to 64.48, 132.07 to 150.07
+     - in each row
+   * - channel between the rows
+     - 1.08 to 195.48
+     - 88.08 to 168.48 (80.4 um)
+   * - routing bands of the top (M6)
+     - 0 to 196.56
+     - 26.08 to 66.08, 190.42 to 230.42
+
+The rows are 170.1 um wide and centred, with 12.15 um of rows between them
+and each side of the core. The channel between the rows holds the port
+queues, the bank arbiters and record multiplexers, the set window and the
+task merge, most of the block's cells. The queue pins of ports 0 to 3 enter
+it from the west edge and those of ports 4 to 7 from the east edge, the set
+pins come down into it from the north edge, and the task pins leave it to
+the south. Keeping both SRAM rows against the core edges gives this channel
+the whole height that the SRAMs leave, which its horizontal tracks need.
+
+Routing bands
+~~~~~~~~~~~~~
+
+The block leaves M6 to the top in two bands, 40 um each, centred on its
+SRAM rows (y 52.00 to 92.00 and 216.34 to 256.34 in the die). Over the
+SRAMs the block needs no horizontal wires of its own, so the top's
+west-east wires can cross the block there in a straight line (Crossing
+wires). In the block's layout each band is a routing obstruction on M6 for
+its signals. The obstruction is made after the power grid, so the grid's
+stacks from the rails and the SRAM pins up to M9 still pass through M6 in
+the bands. In the block's abstract M6 is blocked everywhere except in the
+bands, and inside the bands only the grid's own M6 shapes stay blocked,
+each grown by two spacings. A band holds 624 M6 tracks. The grid's shapes
+take about 3% of their length, and 121 tracks of each band run across the
+block with no shape on them. A wire on one of the others jogs around a pad.
+
+Top level
+---------
+
+All 16 map banks stand in one field east of the block, in six columns of
+three slots. A slot is 84 um tall and 1.08 um from the next, and the
+columns (254.16 um) are centred vertically, with their slots at y 26.5,
+111.6 and 196.8. Every map macro has its pins on its west edge, so the
+columns form three facing pairs, MY then R0, and the pins of each pair face
+an 18 um channel, which holds the map's logic for those banks. The field
+starts 5 um east of the block and is 156.48 um wide (six macros of
+16.72 um, three channels and two gaps of 1.08 um), so the east port strip
+keeps 41.99 um (x 385.69 to 427.68). The macros are taken in name order,
+column by column from the west and slot by slot from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
      - x (um)
-   * - west map field
-     - banks 0 to 7
-     - outer column R0 (banks 0 to 2, facing the port strip), middle
-       column MY and inner column R0 (banks 6 and 7) facing each other
-       across 20 um
-     - 27.6, 45.4, 82.1
-   * - boundary store
-     - 8 macros
-     - two rows of two facing pairs (MY then R0, 18 um apart), the
-       crossbar queues, arbiters and window in the channel between the rows
-     - 124.2 to 294.3
-   * - east map field
-     - banks 8 to 15
-     - inner column MY (banks 14 and 15) facing the middle column R0, outer
-       column MY facing the port strip
-     - 308.1, 344.8, 362.6
-   * - slice table
-     - two halves
-     - facing pair (14 um apart) above the store, 10.8 um below the north
-       edge so that the wires of the north pins pass above it, beside the
-       dispatcher and the ring node
-     - centred on the store
+     - orientation
+     - slots, south to north
+   * - 1
+     - 229.2
+     - MY
+     - banks 0, 1, 2
+   * - 2
+     - 263.9
+     - R0
+     - banks 3, 4, 5
+   * - 3
+     - 281.7
+     - MY
+     - banks 6, 7, 8
+   * - 4
+     - 316.4
+     - R0
+     - banks 9, 10, and the table's high half above the keep-out
+   * - 5
+     - 334.3
+     - MY
+     - banks 11, 12, and the table's low half above the keep-out
+   * - 6
+     - 369.0
+     - R0
+     - banks 13, 14, 15
 
-The map columns hold three slots of 84 um each, 1.08 um apart, centred
-vertically (254.16 um tall). The inner columns fill only their lower two
-slots. In the east the empty slot holds the keep-out, in the west it leaves
-room for the logic between the map and the store.
+The map channels lie at x 245.9 to 263.9, 298.4 to 316.4 and 351.0 to
+369.0. The keep-out falls over the top slots of columns 4 and 5, so those
+two columns hold only two banks each. The slice table's two halves
+(fakeram7_128x64, 16.72 x 21.6 um) take those slots above the keep-out, one
+halo over its top edge (y 251.7 to 273.3), and face the same channels as
+the banks below them. The dispatcher sits beside them, and the top's north
+pins are centred on it.
 
-The store's rows are 0.15 of the core height apart (44.7 um), and the pair
-of rows is centred vertically, which leaves 42.7 um above it for the slice
-table, dispatcher and ring node and as much below for the task merge. The
-store's macros are taken in name order, so with two banks the south row
-holds bank 0 and the north row bank 1. The store ends 2.16 um west of the
-keep-out. What is left in the west (50.8 um) is split evenly between the
-west port strip and the channel between the map and the store. The east
-port strip takes what is left in the east (41.9 um).
+The map is one field because of its request and grant loop. A query takes
+six cycles (doc/spec.rst, Macroblock map), and its first cycle is a loop.
+Each port's hold register beside the banks and the port's new query form the
+port's offer, all 16 bank arbiters look at every offer, and the grant comes
+back to the hold register and into the bank's input register. With the
+banks, the arbiters and the hold registers in one field the loop stays
+inside it (Why the block stands west).
+
+Why the block stands west
+-------------------------
+
+The first floorplan put the block in the middle of the die, between two map
+fields of eight banks, with the slice table in the west field's empty slot.
+It failed on the map's request and grant loop. The placer set the bank
+arbiters at the block's edges, halfway to every port, so even a west port
+reached a west bank around the block. The table gives the worst func setup
+slack at SS of that floorplan and of the changes that followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - floorplan
+     - worst func setup
+     - note
+   * - block in the middle, map in two fields
+     - -0.68 ns at placement, -2.0 ns at global route
+     - worst path ``u_port1.evt_pin`` to
+       ``u_map.g_bank[5].map_bank.read_entry``
+   * - two 40 um M6 bands over the block's SRAM rows, left to the top's
+       west-east wires
+     - -0.71 ns at global route
+     -
+   * - block west, one map field, with placement regions that hold each
+       bank's logic beside its macro
+     - -0.75 ns at placement
+     - the loop then spanned the whole field
+   * - block west, one map field, bands kept (layout of record)
+     - -0.11 ns at placement, -0.21 ns after routing (-0.25 ns on the block's final views)
+     - Timing of the layout
+
+With the block west and the banks in one field, the hold registers, the
+arbiters and the banks meet in the field's channels. Ports 4 to 7 reach the
+field from the east port strip, and the wires of ports 0 to 3 cross the
+block in the bands or pass it in the two strips. The layout of record still
+misses, by less than any floorplan before it.
 
 Keep-out
 --------
 
-A square of 40 x 40 um is kept free of cells and low wires, centred
-at three quarters of the core's width and height (a quarter in from the
-north and east edges). It is a placement blockage and a routing obstruction
-on M1 to M4. The rows that cross it are cut at its edges, so no rails or
-taps are drawn inside it either. It falls into the empty top slot of the
-east inner map column, and the east map channel is widened, where needed,
-so that no macro comes within 2.16 um of it.
+A square of 40 x 40 um is kept free of cells and low wires, centred at
+three quarters of the core's width and height (x 301.30 to 341.30,
+y 209.37 to 249.37). It is a placement blockage and a routing obstruction on
+M1 to M4 in the top. The rows that cross it are cut at its edges, so no
+rails or taps are drawn inside it either. It lies inside the map field,
+over the top slots of columns 4 and 5 and part of the channel west of
+column 4. The nearest bank, bank 8 in column 3, ends 2.86 um west of it,
+more than one halo (2.16 um).
 
 Channels
 --------
 
-The placer would fill the channels between facing macros with unrelated
-logic and leave no room for the macros' pin escapes. Each such channel
-carries a soft placement blockage, which keeps global placement out and
-still lets the legaliser and repair put cells there. The logic that serves
-a macro then sits at the mouths of its channel.
-Rows within 2.16 um of a macro are removed, so no row piece beside a macro
-is too short for a tap.
+In the block the placer would fill the channels between facing SRAMs with
+unrelated logic and leave no room for the macros' pin escapes. Each such
+channel carries a soft placement blockage, which keeps global placement out
+and still lets the legaliser and repair put cells there. The logic that
+serves a macro then sits at the mouths of its channel. The top's map
+channels carry no blockage, because the map's logic (the hold registers,
+the bank arbiters and the bank input registers) belongs in them. In both
+levels the rows within 2.16 um of an SRAM are removed, so no row piece
+beside a macro is too short for a tap.
 
 Pins
 ----
 
-The pins sit on the edge that faces the unit they talk to.
+Each level's pins sit on the edge that faces the unit they talk to. The top's
+pins are those of the flat design and are frozen.
 
-.. list-table::
+.. list-table:: Top pins
    :header-rows: 1
 
    * - edge
@@ -145,11 +315,11 @@ The pins sit on the edge that faces the unit they talk to.
    * - west
      - cores 0 to 3, 471 pins each
      - M4, M6 alternating
-     - 0.152 um
+     - 0.154 um
    * - east
      - cores 4 to 7, 471 pins each
      - M4, M6 alternating
-     - 0.152 um
+     - 0.154 um
    * - north
      - ``ring_out_*``, ``ring_in_*``, ``ring_clk``, ``ring_rst_n``,
        ``clk``, ``rst_n``, ``prs_desc_*``
@@ -161,27 +331,94 @@ The pins sit on the edge that faces the unit they talk to.
      - M5, M7 alternating
      - 0.576 um
 
-Each side is cut into four bands, one a core, 6 um in from the corners.
-Core 0 and core 4 are northmost. A band of 71.5 um holds 471 pins, so pins
-on one layer stand 0.304 um apart, 6.3 M4 tracks or 4.7 M6 tracks. Inside a
-band the order runs north to south: record (``valid``, ``ready``, data bits
-0 to 271), event (``valid``, ``ready``, bits 0 to 31), answer (``valid``,
-bits 0 to 31), assignment (``valid``, ``ready``, bits 0 to 127). The north
-and south groups run west to east in the order of the table, centred on the
-store, 0.576 um (12 M5 tracks) apart. The floorplan stage writes the
-result to ``build/sch/pin_order.txt`` (edge, index, layer, x, y, port) for
-the decoder's top level.
+Each side of the top is cut into four bands, one a core, 6 um in from the
+corners. A band of 72.7 um holds 471 pins, so pins on one layer stand
+0.309 um apart, 6.4 M4 tracks or 4.8 M6 tracks. Inside a band the order runs
+north to south: record (``valid``, ``ready``, data bits 0 to 271), event
+(``valid``, ``ready``, bits 0 to 31), answer (``valid``, bits 0 to 31),
+assignment (``valid``, ``ready``, bits 0 to 127). Core 0 and core 4 are
+northmost. The north group runs west to east in the order of the table,
+centred on the dispatcher above the slice table (x 266.3 to 400.5). On the
+south edge the ``pf_task_`` group stands under the block's task pins
+(x 97.7 to 153.6), and the test group eight pitches west of it (x 73.5 to
+92.5).
+
+.. list-table:: Boundary store pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - pitch
+   * - west
+     - ports 0 to 3, each ``queue_push[n]``, ``queue_credit[n]``, then
+       ``queue_entry`` bits 305n to 305n+304 (307 pins)
+     - M4, M6 alternating
+     - 0.134 um
+   * - east
+     - ports 4 to 7, in the same order
+     - M4, M6 alternating
+     - 0.134 um
+   * - north
+     - ``clk``, ``rst_n``, ``set_open_valid``, ``set_open_ready``,
+       ``set_open``, ``oldest_seq``, ``base_seq``, ``occupancy``,
+       ``error_duplicate``, ``error_stale`` (71 pins)
+     - M5, M7 alternating
+     - 0.576 um
+   * - south
+     - ``task_valid``, ``task_ready``, ``task_data`` (98 pins), and west of
+       them ``scan_en``, ``scan_in``, ``scan_out`` (33 pins)
+     - M5, M7 alternating
+     - 0.576 um
+
+The 1,228 queue pins of each side edge run north to south from port 0 or
+port 4. They keep 4 um from the corners and 1 um from each routing band, so
+they fill three spans (y 4.3 to 25.0, 67.2 to 189.3 and 231.6 to 252.4 in
+the block) and no pin stands at band height. On one layer they stand
+0.268 um apart, 5.6 M4 tracks or 4.2 M6 tracks. Spreading them over most of
+the edge, not only the channel's 80 um, keeps their wires off the channel's
+horizontal tracks, since a wire from a pin in front of an SRAM row reaches
+the channel over the SRAMs, on the layers above M4 that they leave free.
+The north group is centred on the block (x 105.5 to 145.8 in the die). On
+the south edge the task group is centred too (x 97.7 to 153.6), right above
+the top's ``pf_task_`` pins, and the test group starts at x 74.1, where
+each of the block's ``scan_en`` and ``scan_in`` pins stands right above the
+top's pin of the same name, 25.9 um higher. The block's 2,658 signal pins
+and the top's 4,134 are written by the floorplan stage of each level to
+``build/sch_bstore/pin_order.txt`` and ``build/sch/pin_order.txt`` (edge,
+index, layer, x, y, port), and copied with each level's views.
 
 Power grid
 ----------
 
-The standard cells take their supply from M1 rails along the rows. VDD and
-VSS straps on M9, 0.7 um wide, run north to south every 3.24 um, each net
-every 6.48 um, and a via stack joins each strap to every rail of its net
-that it crosses. M2 to M7 carry no straps and stay free for signals. Each
-stack still blocks about its strap's width on the lower layers, about 22%
-of the vertical tracks. The M9 straps are the block's supply pins, where the
-top level feeds it.
+Both levels take their supply through M1 rails along the rows and VDD and
+VSS straps on M9, 0.7 um wide, running north to south. The top has a strap
+every 3.24 um, each net every 6.48 um (VDD at x = 3.78 + k x 6.48 in the
+die). A via stack joins each strap to every rail of its net that it
+crosses. M2 to M7 carry no straps and stay free for signals. Each stack
+still blocks about its strap's width on the lower layers, about 22% of the
+vertical tracks.
+
+The M9 straps of the top are the supply pins of SCH, where the decoder's top
+level feeds it. The block has a strap of its own under each of the top's
+strap positions that cross its place in the die. It drops 1.03% on VDD and
+1.29% on VSS at sign-off, beside its clock leaf buffers, which is past its
+1.0% share. A second strap of each net between the top's positions would
+bring every rail within 2.43 um of a stack of its net, but the grid
+generator built no second stripe definition on M9 (30 straps of each net in
+the layout), so the miss stays open. All the block's straps run to its
+edges and are its supply pins. The block's abstract keeps only these pins
+on M9, since the view script takes out the whole-block M9 blockage that the
+abstract writer adds.
+
+The grid generator stops the top's straps short of the block. The top's
+grid script then lays an M9 strap over each of the block's supply pins that
+lies on the top's tracks, over its whole length and 1.5 um past both block
+edges onto the ends of its own straps, so the two grids are one in metal.
+The M1 rails run east to west like
+M8, so a block grid that ended on M8 straps would have reached only the
+rails under them. The vertical M9 straps cross every rail of the block
+(doc/design_review.rst, H1).
 
 The strap width follows from the stacks' pads, which are as wide as the
 strap on each layer. M7 allows at most 640 nm across: with 0.8 um straps the
@@ -195,30 +432,32 @@ The pitch follows from the static drop. With each net every 12.96 um, the
 rails between two stacks dropped up to 30 mV beside pairs of clock buffers
 (3.7% on VDD and 4.3% on VSS in the sign-off of the layout of 4195a36,
 against 2%). Halving the pitch quarters the rail's share of the drop and
-halves each stack's current; an own estimate on the same placement
+halves each stack's current. An own estimate on the same placement
 (``scripts/ir_estimate.tcl``, ``runs/layout.rst``, run 21) put the worst
-node at 11.6 mV, and the sign-off of the layout of 7ce94a5 gives 1.36% on
-VDD and 1.08% on VSS.
+node at 11.6 mV, and the sign-off of the flat layout of 7ce94a5 gives 1.36%
+on VDD and 1.08% on VSS.
 
-A macro grid joins the SRAMs' M4 supply pins to M9 through stacks and adds
-M8 straps (1.6 um, every 8.64 um) over each map and store macro. M8 straps
-over the rows did not work: a strap of one net covers the stacks of the
-other net's rails, which then stay unconnected. The slice-table macros
-(16.7 um wide) have a grid of their own with no straps: in the SRAM grid the
-stacks reached their M4 supply pins at only four and three of the 28
-crossings of each strap, and the macro dropped 6.7% on VDD and 7.5% on VSS
-in the sign-off of the layout of 9b51a8f. Their own grid stacks every
-crossing, and the table macros no longer appear among the worst nodes
-(layout of 4195a36). Where a strap crosses an SRAM's west edge, the grid trims the
-M5 pad of the stack onto the macro's pin to 480 nm, an even multiple of the
-minimum width (M5.W.3, two markers in the DRC of run 23); the grid script
-widens such pads by one minimum width. The stacks use a cut pitch of 0.114
-um, which holds V6 and V8 to the deck's spacing. M8 and M9 get the resistance of the
-extraction rules, since the platform's RC settings give them none.
+In each level a macro grid joins the SRAMs' M4 supply pins to M9 through
+stacks and adds M8 straps (1.6 um, every 8.64 um) over each map and store
+macro. M8 straps over the rows did not work: a strap of one net covers the
+stacks of the other net's rails, which then stay unconnected. The
+slice-table macros (16.7 um wide) have a grid of their own with no straps:
+in the SRAM grid the stacks reached their M4 supply pins at only four and
+three of the 28 crossings of each strap, and the macro dropped 6.7% on VDD
+and 7.5% on VSS in the sign-off of the layout of 9b51a8f. Their own grid
+stacks every crossing, and the table macros no longer appear among the worst
+nodes (layout of 4195a36). Where a strap crosses an SRAM's west edge, the
+grid trims the M5 pad of the stack onto the macro's pin to 480 nm, an even
+multiple of the minimum width (M5.W.3, two markers in the DRC of run 23),
+so the grid script of each level widens such pads by one minimum width. The
+stacks use a cut pitch of 0.114 um, which holds V6 and V8 to the deck's
+spacing. M8 and M9 get the resistance of the extraction rules, since the
+platform's RC settings give them none.
 
 The macros draw 1.2 mW (256x128), 2.0 mW (256x256) and 0.5 mW (128x64)
-each, 36.2 mW together. The drop on each rail is judged at sign-off against
-2% of the supply.
+each, 36.2 mW together, of which 16 mW in the block. The static drop on each
+rail is judged against 1.0% of the supply in each level, and the two are
+added for the block's cells (doc/spec.rst, Power across the levels).
 
 Taps
 ----
@@ -230,109 +469,252 @@ along either of its wells, inside the 30 um rule.
 Scan
 ----
 
-After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop
-of the same drive and threshold voltage. Both have only a ``QN`` output, so
-the function keeps its polarity, and ``SE`` goes to ``scan_en``. The six
-flops of the three reset synchronisers have an asynchronous reset, which no
-ASAP7 scan flop has, and they stay as they are and off the chains.
+After the floorplan of each level every ``DFFHQN`` flop is replaced by the
+``SDFH`` flop of the same drive and threshold voltage. Both have only a
+``QN`` output, so the function keeps its polarity, and ``SE`` goes to
+``scan_en``. The six flops of the three reset synchronisers, all in the top,
+have an asynchronous reset, which no ASAP7 scan flop has, and they stay as
+they are and off the chains.
 
-After global placement the scan flops are stitched into 16 chains by
-location, as a placement-aware insertion orders them ("Scan Chain Insertion
-with DFT Compiler", section Output Results, on reordering chains from a
-scan DEF). The flops are cut into 16 groups of equal count by alternate
-median cuts in x and y (four columns of four), and each group is walked in
-a snake over bins of 16 rows. ``scan_in[i]`` feeds chain i, and its last
-flop drives ``scan_out[i]`` in place of the tie that synthesis left there.
-The chains therefore differ by at most one flop. With the first synthesis
-they hold 2,319 or 2,320 flops.
+After global placement each level stitches its own flops into 16 segments
+by location, as a placement-aware insertion orders them ("Scan Chain
+Insertion with DFT Compiler", section Output Results, on reordering chains
+from a scan DEF). The flops are cut into 16 groups of equal count by
+alternate median cuts in x and y (four columns of four), and each group is
+walked in a snake over bins of 16 rows. The segments therefore differ by at
+most one flop.
 
-The flops clocked by ``ring_clk`` form one segment at the head of the chain
-nearest to them. A ``DLLx1`` lockup latch on ``ring_clk`` closes the
-segment, so the chain changes clock once and the data crossing to the
-first ``clk`` flop is held for half a cycle ("Scan Chain
-Insertion with DFT Compiler", section set_scan_configuration, on mixing
-clocks in a chain; "DFT Constraints for STA", section 12.5, part 2, on
-lockup latches and shift hold). No chain ends on the first stage of a
-synchroniser (``*stage1*``), so no metastable value reaches a scan output.
-The chain lists are written to ``build/sch/scan_chains.txt``.
+- In the block, segment k runs from the block's ``scan_in[k]`` to its
+  ``scan_out[k]``, 1,338 flops each.
+- In the top, segment k starts at ``u_store/scan_out[k]``, where the top's
+  first flop takes the block's output, and its last flop drives the top's
+  ``scan_out[k]`` in place of the tie that synthesis left there. The top's
+  ``scan_in[k]`` reaches the block's ``scan_in[k]`` straight, as the RTL
+  wires it. The top's segments hold 1,363 or 1,364 flops, so the whole
+  chains hold 2,701 or 2,702 (doc/spec.rst, Scan segments).
+
+The 160 flops clocked by ``ring_clk`` form one run at the tail of the top's
+segment nearest to them, chain 13 in the layout of record. A ``DLLx1``
+lockup latch, clocked like the last ``clk`` flop ahead of it, opens the run,
+so the chain changes clock once and the data crossing into the first
+``ring_clk`` flop is held for half a cycle ("Scan Chain Insertion with DFT
+Compiler", section set_scan_configuration, on mixing clocks in a chain; "DFT
+Constraints for STA", section 12.5, part 2, on lockup latches and shift
+hold). No chain ends on the first stage of a synchroniser (``*stage1*``), so
+no metastable value reaches a scan output. The segment lists are written to
+``build/sch_bstore/scan_chains.txt`` and ``build/sch/scan_chains.txt``.
 
 Repair during global placement buffers ``scan_en`` as one long net. The
-stitching step takes those buffers out again and builds a tree. The SE pins
+stitching step of each level takes those buffers out again and builds two
+trees from the level's ``scan_en`` pin, one to the registers' scan enables
+and one to the clock gates' test enables. For the registers, the SE pins
 are cut into columns and runs of 24 along each column, and each run gets a
 ``BUFx4`` at its centre. Above those, the buffers are split in four by
 medians in x and then in y, each driving at most six below it, with
 ``BUFx16f`` in the top three levels and ``BUFx8`` further down. Repair then
-sizes the tree and adds repeaters to its long upper nets. In capture the
-tree has about 530 ps (952 ps less 28.6 ps of uncertainty, 300 ps of input
-delay and about 93 ps of SE setup) to reach the far corner, some 500 um of
-wire from the ``scan_en`` pin.
+sizes the tree and adds repeaters to its long upper nets. In the top the
+block's ``scan_en`` pin stays on the port's net, after the port's buffer and
+ahead of both trees, because the block's own trees need most of its capture
+budget. The two pins stand one above the other, 25.9 um apart. In capture
+the top's register tree has about 530 ps (952 ps less 28.6 ps of
+uncertainty, 300 ps of input delay and about 93 ps of SE setup) to reach the
+far corner of the top, and the block's trees have 523 ps less their SE setup
+from the block's pin (doc/spec.rst, Boundary store pins).
+
+Crossing wires
+--------------
+
+The block's abstract blocks M1 to M8 over its outline, except M6 in the two
+bands. A top wire between the west port strip and the units east of the
+block therefore crosses the block in a band on M6, or passes it through the
+north strip (22.68 um) or the south channel (23.76 um) on the horizontal
+layers M2, M4 and M6. Over the map field it can also use M5 to M7, since
+the SRAMs block only M1 to M4.
+
+With the block west, the links that cross are those of ports 0 to 3. The
+parser's links, the dispatcher's and the map's own, and those of ports 4 to
+7 all stay east of the block. We count the wires from the RTL's link widths,
+leaving out bits that the receiving side never reads.
+
+.. list-table:: Top wires that cross the block's width
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - links
+     - wires
+     - of which a port
+   * - map links, with the query offer (valid, word 8, x, y, first x and
+       first y, 45 wires) and the completion (valid, x and y, 19 wires) out,
+       and the query and completion readies and the answer (valid and 26
+       data bits, since bits 31:26 are zero) back
+     - 372
+     - 93
+   * - assignment word (128) and slice information (78, without
+       ``last_mb``, which no port reads), one bus that the four ports
+       capture
+     - 206
+     -
+   * - assignment valid, idle, done, table request and index (7), table
+       valid and the three error pulses of each port
+     - 60
+     - 15
+   * - table read data (``table_first_mb``), one bus
+     - 17
+     -
+   * - set interface, ``oldest_seq``, ``base_seq``, ``occupancy`` and the
+       block's error pulses, between the block's north pins and the
+       dispatcher and ring node, east of x 146 only
+     - 69
+     -
+   * - scan links between the block's south pins and the top's segments
+     - up to 32
+     -
+   * - worst cut, near the block's east edge
+     - about 760
+     -
+
+.. list-table:: Horizontal tracks over the block's width
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - north strip (22.68 um)
+     - south channel (23.76 um)
+     - bands (2 x 40 um)
+   * - M2
+     - 7 tracks a 0.27 um row
+     - 588 (84 rows), about 390 beside the cells
+     - 616 (88 rows), about 440 beside the cells
+     -
+   * - M4
+     - 0.048 um
+     - 472
+     - 495
+     -
+   * - M6
+     - 0.064 um
+     - 354
+     - 371
+     - 1,248, about 1,210 past the grid's pads
+   * - together
+     -
+     - about 1,220
+     - about 1,310
+     - about 1,210
+
+M2 is taken down by the share of each strip that cells cover in the routed
+top, 33% of the north strip and 28% of the south channel over the block's
+width. The strips and the bands together offer about 3,740 tracks at any
+cut across the block, and about 2,800 after the quarter of each layer that
+the global router holds back. At the worst cut the demand is about 27% of
+those. At global route the top had 528 tracks of overflow (run 33), and detailed routing
+finished with no violation.
+
+The tracks are not what limits the top. Its worst path lies in the map's
+one-cycle loop, which for a west port runs from the map field out to the
+port's side of the block and back (Timing of the layout).
 
 Placement
 ---------
 
 Placement and repair are timed in two modes at once, both at the slow
-corner: the functional constraints and the capture constraints. In
-capture, ``scan_en`` is timed as data at the functional period, so the
-enable tree is sized by the same repair that serves the functional paths.
-Global placement is timing driven at a target density of 0.55. Scan
-stitching follows. Then every port is buffered, ``repair_design`` fixes
-slew, capacitance and fanout and puts repeaters on wires over 100 um, and
-``repair_timing`` repairs setup on ideal clocks. Port delays count from the
-mean clock arrival, as the constraints set them. Detailed placement and
+corner: the functional constraints and the capture constraints of the level.
+In capture, ``scan_en`` is timed as data at the functional period, so the
+enable trees are sized by the same repair that serves the functional paths.
+Global placement is timing driven at a target density of 0.55. In the block
+the rows outside the SRAMs are fuller than that, and the placer raises the
+target to what their free area needs (about 0.8). Scan stitching follows.
+Then every port is buffered, ``repair_design`` fixes slew, capacitance and
+fanout and puts repeaters on wires over 100 um, and ``repair_timing``
+repairs setup on ideal clocks. Port delays count from the mean clock
+arrival, as the constraints set them. Detailed placement and
 ``check_placement`` close the stage.
 
-The reports in ``build/sch/reports/`` give the worst setup slack by path
-group and the 20 worst paths in each mode (``3_place_func.rpt``,
-``3_place_capture.rpt``), and the cell count, area and threshold-voltage
-shares (``3_place_cells.rpt``). The target is a worst setup slack of -48 ps
-or better in both modes.
+The reports in ``build/sch_bstore/reports/`` and ``build/sch/reports/`` give
+the worst setup slack by path group and the 20 worst paths in each mode
+(``3_place_func.rpt``, ``3_place_capture.rpt``), and the cell count, area
+and threshold-voltage shares (``3_place_cells.rpt``). The target is a worst
+setup slack of -48 ps or better in both modes. In the layout of record the
+block's placement gives -12.2 ps and meets it, and the top's gives
+-112.5 ps and misses it, on the map's loop.
 
 The picture ``build/sch/3_place.png`` is drawn by OpenROAD from the DEF,
 with the supply wires left out and the placement density as a heat map
 over the macros, since single cells are too small to show at 1200 pixels.
 
+Timing of the layout
+--------------------
+
+After routing, the last repair on extracted wires keeps slew and load 10%
+inside their limits. The flow's timing of the routed levels with fillers
+gives these worst slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - func setup at SS
+     - capture setup at SS
+     - hold at FF
+     - router violations
+   * - ``sch_bstore``
+     - +15.0 ps
+     - +15.0 ps
+     - +10.9 ps
+     - 0
+   * - ``sch``
+     - -247.9 ps
+     - -247.9 ps
+     - +5.1 ps
+     - 0
+
+The top misses setup on the map's request and grant loop, the first cycle
+of the query path (doc/spec.rst, Macroblock map). The worst path starts at
+``u_map.hold_valid[0]`` in the first map channel (x 253.9, y 131.5), runs
+west through port 0's offer logic, which the placer put in the north strip
+above the block beside the port's event registers (x 82 to 132), and ends
+east again at ``u_map.g_bank[14].map_bank.sram_address``. It also carries
+108 ps of clock skew between the ungated hold register and the bank's
+register behind a copy of the bank's clock gate. This miss is open. The
+top's latest SRAM clock pin at SS is 19.8 ps after its register mean, inside
+the specification's 20 ps (doc/spec.rst, Clocks).
+
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads a floorplan, placement or routed DEF,
-the settings in ``flow/setup.tcl`` and the platform's LEF, and fails on
-any of these. Given a placement or a routed layout, it also reads
-``2_floorplan.def`` beside it for the utilisation band. The stage follows
-from the file name (``2_*`` floorplan, ``5_*`` and ``6_*`` routed, else
-placement) unless ``--stage`` names it.
+The floorplan checks hold each level's floorplan, placement and routed
+layout to these rules, and fail on any that breaks:
 
 .. list-table::
    :header-rows: 1
 
    * - rule
      - holds when
-   * - utilisation
-     - cells and macros over the core lie within 53% to 60% at the
-       floorplan (55% from synthesis plus the scan flops) and at most 70%
-       after placement and routing, taps, fillers and decaps left out
    * - keepout
-     - no cell overlaps the keep-out, and no wire or via shape on M1 to M4
-       enters it, power grid included
+     - no cell of the top overlaps the keep-out, and no wire or via shape on
+       M1 to M4 enters it, power grid included
+   * - block place
+     - ``u_store`` is placed R0 with the outline and origin above, and no
+       cell of the top overlaps it
    * - pins
-     - every signal pin lies on its edge as in the pin table
+     - every signal pin of each level lies on its edge as in the pin tables
    * - layers
      - the top signal layer is M7, no pin, signal wire or signal via
        reaches above it, and every via is defined in the LEF or the DEF
    * - routing
      - in a routed layout, signal nets have wires
    * - slvt
-     - after placement and routing, at most 25% of the standard cells are
-       SLVT, counted from the DEF's components without taps, fillers and
-       decaps
+     - after placement and routing, at most 25% of the standard cells of
+       each level are SLVT, counted without taps, fillers and decaps
    * - macros
-     - every macro is R0 or MY, and the 14 um in front of its pins hold no
-       other macro and stay inside the core
+     - every SRAM is R0 or MY, and the channel in front of its pins holds no
+       other macro and stays inside the core
    * - chains
-     - every ``scan_in[i]`` reaches ``scan_out[i]`` in the DEF through
-       buffers, scan flops and lockup latches, as ``scan_chains.txt``
-       lists. There are 16 chains, no flop appears twice, none ends on a
-       synchroniser's first stage, and the lengths lie within 5% of their
-       mean
+     - every segment runs from its head to its end in the DEF through
+       buffers, scan flops and lockup latches as the level's
+       ``scan_chains.txt`` lists it, no flop appears twice, none ends on a
+       synchroniser's first stage, and the 16 whole chains, block segment
+       and top segment together, lie within 5% of their mean
 
 Macro positions are snapped to sites, so a channel is allowed to come out
 0.11 um short. Every wire, via and patch of the nets and special nets is

@@ -105,7 +105,9 @@ Ports
 
 Each core has 471 signal pins. Inputs and outputs are timed with 380 ps
 (cores), 475 ps (parser), 430 ps (post-filter) and 4 ns (ring) of external
-delay against the mean clock arrival at the block's registers, in every mode.
+delay against the mean clock arrival at SCH's registers, those inside the
+boundary store included (doc/spec.rst, Clocking across the levels), in
+every mode.
 ``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out`` have 300 ps against
 ``clk``: in capture mode ``scan_en`` is timed as data at the functional
 period. The resets are asynchronous inputs. Every input is driven by a

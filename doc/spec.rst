@@ -2,19 +2,23 @@ SCH specification
 =================
 
 SCH is the slice-parallel decode coordinator of the 8K H.264 decoder. Eight
-decode cores outside the block decode the slices of a 7680x4320 progressive
+decode cores outside it decode the slices of a 7680x4320 progressive
 High-profile picture (480 x 270 = 129,600 macroblocks) out of order. SCH
 takes slice descriptors from the stream parser, hands slices to idle cores,
 keeps the reconstruction state of every macroblock, pairs the boundary
 records that cores send for the first and last rows of each slice, and sends
 a deblocking task to the post-filter for every slice edge whose two sides are
-reconstructed. It is one flat hardened block, ``sch``, in ASAP7 with 26 SRAM
-macros, clocked at 1.05 GHz (952 ps).
+reconstructed. It is built in ASAP7 with 26 SRAM macros, clocked at 1.05 GHz
+(952 ps), in two levels: the top ``sch``, and the boundary store
+``sch_bstore``, which is hardened on its own and placed in the top as one
+macro (instance ``u_store``).
 
 The ports, encodings, ring registers, reset behaviour and the outcome of
-requests that meet are in the interface document (doc/interface.rst). This
-document describes how the block does it: units, pipelines, memories,
-clocking and floorplan.
+requests that meet are in the interface document (doc/interface.rst), and
+the layout of both levels is in the floorplan document (doc/floorplan.rst).
+This document describes how the design does its work: units, pipelines,
+memories, clocking, the boundary between the two levels, and the signals
+that the two ECOs will use.
 
 Units
 -----
@@ -25,41 +29,106 @@ Units
    * - unit
      - job
      - clock
+     - level
    * - ``sch_port`` x 8
      - pin registers of one core's four links, record checks and slot
        address, set tracking, credits toward its central queue, event
        checks, answer and assignment output registers
      - ``clk``
+     - top
    * - ``sch_dispatch``
      - descriptor intake into the slice table (two 128x64 SRAMs), set
        opening, slice assignment, oldest unfinished slice, picture release,
        map clear
      - ``clk``
+     - top
    * - ``sch_mbmap`` with ``sch_map_bank`` x 16
      - macroblock map: completions and queries
      - ``clk``
+     - top
    * - ``sch_xbar``
      - eight port queues, one arbiter and one 8:1 record multiplexer per bank
      - ``clk``
+     - block
    * - ``sch_bstore_bank`` x ``BOUNDARY_BANKS``
      - slot state, SRAM access, pairing, boundary strength, task queue
      - ``clk``
+     - block
    * - ``sch_window``
      - set table, admission window, occupancy
      - ``clk``
+     - block
    * - ``sch_task_merge``
-     - round robin over the banks' task queues into ``pf_task_``
+     - round robin over the banks' task queues into the block's task output
      - ``clk``
+     - block
+   * - ``sch_task_slice``
+     - register slice with a spare entry between the block's task output
+       and ``pf_task_``
+     - ``clk``
+     - top
    * - ``sch_ring_node``
      - ring framing, registers, crossings to and from ``clk``
      - ``ring_clk`` and ``clk``
+     - top
    * - wrappers
      - ``sch_sram_128x64``, ``sch_sram_256x128``, ``sch_sram_256x256``,
        ``sch_clock_gate``, ``sch_sync``, ``sch_reset_sync``
      -
+     - both
 
-``BOUNDARY_BANKS`` (2, 4 or 8) is a parameter of the top. Every unit is
-written for all three values; the first synthesis picks the value.
+``BOUNDARY_BANKS`` (2, 4 or 8) is a parameter of ``sch`` and of
+``sch_bstore``, and every unit is written for all three values. The first
+synthesis picked 2, which is the default of both levels. The top sets no
+parameter on ``u_store``, so the hardened block and the top's ports, which
+work out each record's bank and word, always agree. A different value needs
+a new block.
+
+Levels
+------
+
+The flat layout came to 164,911 synthesised cells, and the sign-off
+command's own process ran out of memory on it (at 41.7 GB), while one level
+on this machine fits about 110,000 cells. The count follows the flops: a
+port holds its 272-bit record in up to nine copies, every ASAP7 scan flop
+needs an inverter for its output, and the store keeps its 2,048 slots of
+state in flops. The design is therefore split where the interface
+is already narrow, at the boundary store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - synthesised cells
+     - macros
+   * - ``sch`` (top)
+     - ports, dispatcher and slice table, macroblock map, ring node, reset
+       synchronisers, task slice, and ``u_store`` as a macro
+     - about 88,400 (21,829 flops), with ``u_store`` as a black box
+     - 16 map and 2 slice-table SRAMs, ``u_store``
+   * - ``sch_bstore`` (block)
+     - ``sch_xbar``, two ``sch_bstore_bank``, ``sch_window``,
+       ``sch_task_merge``
+     - 92,680 (21,408 flops)
+     - 8 store SRAMs
+
+The split changed the RTL in three places only: the block's bank count
+defaults to 2, the block has 16 scan segment pins (tied low in the RTL and
+stitched in the layout), and the top has the task slice, so that the
+``pf_task_`` pins leave registers of the top like every other port
+(doc/design_review.rst, H3). The block has no ``test_mode`` pin. Its only
+reset is ``rst_n`` from the top's core reset synchroniser, whose bypass the
+top's ``test_mode`` controls.
+
+In the die the block stands against the west port strip, so the records of
+ports 0 to 3 enter its west edge straight from their strip. The 16 map banks
+stand in one field east of it, with the slice table and the dispatcher
+above the keep-out inside the field, and ports 4 to 7 along the east edge.
+The top's west-east wires cross the block in two M6 bands that the block
+leaves free over its SRAM rows, or pass it in the top's north strip and
+south channel. The floorplan document gives the layout of both levels and
+why the block stands west.
 
 Slice flow
 ----------
@@ -138,7 +207,7 @@ A record passes these stages, one clock each:
      - where
      - work
    * - pin
-     - port, at the block edge
+     - port, at the die edge
      - plain register at the pins, then a two-entry buffer that fills only
        while the check stage is held, so ``core<n>_rec_ready`` is a register
    * - check
@@ -146,8 +215,10 @@ A record passes these stages, one clock each:
      - position check, edge, set, slot address; a kind 0 record may wait
        here while its set is tracked
    * - transport
-     - port to central channel
-     - register; the record is written into the port's central queue
+     - port, in the top
+     - register; the record crosses the block's west or east edge
+       (``queue_push``, ``queue_entry``) and is written into the port's
+       central queue
    * - arbitration
      - crossbar, one arbiter a bank
      - grant one admitted queue head, pop it, return its credit
@@ -174,7 +245,8 @@ A record passes these stages, one clock each:
    * - task queue
      - bank
      - four entries, strengths formed at the head, then ``sch_task_merge``
-       with its output register and a spare entry
+       with its output register and a spare entry, then the top's
+       ``sch_task_slice``, built the same way
 
 Three register stages lie between the grant and the SRAM pins. The slot
 state decides between read and write, so that decision must be registered
@@ -186,9 +258,14 @@ has not yet reached the port. The extra stages cost latency only.
 
 The merge takes a task from a bank whenever its spare entry is free, and the
 output register is loaded from the spare entry or the bank. Only the output
-register waits for ``pf_task_ready``, so task pops and the credits they return
-come from registers, and a task still leaves every cycle while the
-post-filter is ready.
+register waits for the block's ``task_ready``, so task pops and the credits
+they return come from registers. In the top, ``sch_task_slice`` does the same
+once more: it takes the block's task into its output register, or into its
+spare entry while the output register waits, and its ``task_ready`` toward
+the block is a register that is low while the spare entry is full. So
+``pf_task_ready`` reaches the block only through a register, the
+``pf_task_`` pins leave registers of the top, and a task still leaves every
+cycle while the post-filter is ready.
 
 Credits: each port holds four credits for its four-entry central queue. A
 credit is spent when the record enters the transport register and returned
@@ -323,6 +400,23 @@ then completion updates. A query that loses the arbitration moves into its
 port's one-entry hold register beside the banks and is offered from there in
 the next cycles. The port's ``query_ready`` is the hold's empty flag, a
 register, so the arbiters never lie on the path back to the port.
+
+The cycle to edge 2 is a loop. Each port's hold register and its new query
+form the port's offer, the 16 bank arbiters take every offer, and the grant
+comes back into the hold register and picks the bank's input. The 16 banks
+therefore stand in one field east of the boundary store, with the hold
+registers and arbiters in the field's channels. Ports 4 to 7 reach the
+field from the east, and the offers and answers of ports 0 to 3 cross the
+block in its M6 bands or pass it in the top's north strip and south channel
+(doc/floorplan.rst, Crossing wires).
+
+The RTL keeps the six cycles. On the layout of record the top misses setup
+by 247.9 ps at SS on this loop (276.8 ps at sign-off), the first cycle of the query path. The worst
+path runs from ``u_map.hold_valid[0]`` through port 0's offer logic, which
+the placer put in the north strip, to
+``u_map.g_bank[14].map_bank.sram_address``. This miss is open
+(doc/floorplan.rst, Timing of the layout).
+
 An update is read in one cycle and written two cycles later; a query or update
 of the same word in between takes the pending value, so nothing is lost and a
 query sees an update already in the bank.
@@ -389,15 +483,18 @@ valid bit, SRAM contents).
 ``sch_clock_gate`` wraps the kit's integrated clock gate, with ``scan_en`` on
 its test enable, and gates each bank, each map bank and each central queue.
 Scan flops, chain stitching and lockup latches are added by the flow after
-the floorplan; ``scan_out`` is tied low in the RTL.
+the floorplan, in each level (Scan segments). ``scan_out`` is tied low in
+the RTL of both levels.
 
 Outline
 -------
 
-The outline was fixed at RTL freeze from the synthesised netlist at two
-boundary-store banks: 25,066 um2 of standard cells and 45,538 um2 of SRAMs,
-at 55% utilisation and 1.4:1. The floorplan document (doc/floorplan.rst)
-derives it.
+The die was fixed at RTL freeze from the flat netlist at two boundary-store
+banks (25,066 um2 of standard cells and 45,538 um2 of SRAMs, at 55%
+utilisation and 1.4:1), and the split into two levels kept it. The boundary
+store stands against the top's west port strip, between its north strip and
+its south crossing channel, and the map field takes the die east of it. The
+floorplan document (doc/floorplan.rst) derives both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -405,31 +502,347 @@ derives it.
    * - item
      - value
    * - core
-     - 425.52 x 302.94 um (128,907 um2, 54.8%)
+     - 425.52 x 302.94 um (128,907 um2, 54.8% at RTL freeze)
    * - die, with a 2.16 um margin
      - 429.84 x 307.26 um (132,073 um2)
    * - keep-out
-     - 40 x 40 um, centred a quarter of the core in from the north and east edges
+     - 40 x 40 um, centred a quarter of the core in from the north and east
+       edges (x 301.30 to 341.30 um, y 209.37 to 249.37 um in the die)
+   * - boundary store outline
+     - 196.56 x 256.50 um, placed R0 with its lower left corner at
+       (27.648, 25.92) um in the die, a point where the sites, rows and
+       routing tracks of both levels coincide
+   * - boundary store core, 1.08 um inside its outline
+     - 194.40 x 254.34 um (49,444 um2), 72% from synthesis with its SRAMs
 
 Clocks
 ------
 
 ``clk`` (952 ps) and ``ring_clk`` (10 ns) are asynchronous, and both enter
-on the north edge. Each has one tree built by the flow. The 26 clock gates of
-the RTL are copied after placement, one copy for every group of at most 24
+on the top's north edge. ``ring_clk`` clocks only the ring node, in the top.
+Each level builds its own ``clk`` tree with the same settings, the top from
+its port and the block from its ``clk`` pin. The 26 clock gates of the RTL
+(the 16 map bank gates in the top, the 8 queue gates and 2 bank gates in the
+block) are copied after placement, one copy for every group of at most 24
 registers within 25 um, each SRAM joining the group nearest its clock pin,
 so that every copy takes its clock near the leaves of the tree and its
-enable, and in capture its test enable, keep most of the period. The tree is held to 30 ps of
-skew, so that the port registers stay within 47.6 ps (5% of the period) of
-the mean register arrival at every corner.
+enable, and in capture its test enable, keep most of the period. Each tree
+is held to 30 ps of skew, with the block's clock pin counted at its
+insertion delay in the top, so that the registers at the pins stay within
+47.6 ps (5% of the period) of the mean register arrival at every corner.
 
 The SRAM clock pins are clocked with the registers: at SS and at FF each
-SRAM clock pin must arrive within 20 ps of the mean arrival at the registers,
-early or late. The SRAMs' inputs then need no more hold cells than a
-register's, and a read has the full period to reach its registers. The SRAMs
-hang on the same tree as the registers behind their gates, and the
-flow reports the offset of every SRAM at both corners
-(``reports/*_sram_clocks.rpt``).
+SRAM clock pin must arrive within 20 ps of the mean arrival at the registers
+of its own level, early or late. The SRAMs' inputs then need no more hold
+cells than a register's, and a read has the full period to reach its
+registers. The SRAMs hang on the same tree as the registers behind their
+gates, and the flow reports the offset of every SRAM at both corners
+(``reports/*_sram_clocks.rpt`` in each level's build). On the routed layout
+of record the offsets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SRAMs
+     - SS
+     - FF
+   * - ``sch_bstore``
+     - 8 store macros
+     - -6.4 to +13.0 ps
+     - -4.1 to +7.6 ps
+   * - ``sch``
+     - 16 map and 2 slice-table macros
+     - -14.0 to +19.8 ps
+     - -13.6 to +10.3 ps
+
+The top's latest SRAM at SS is 0.2 ps inside the 20 ps limit (run 33).
+
+Clocking across the levels
+--------------------------
+
+The block's tree starts at its ``clk`` pin, so the block's registers take the
+clock one tree later than the pin. The block's Liberty views give that delay
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+``clk`` pin. For a 40 ps edge at the pin they give 293 to 355 ps at SS and
+183 to 225 ps at FF, over both edges. The flow's report of the routed block
+puts its register mean at 327 ps at SS and 198 ps at FF.
+
+The top's tree builder reads ``max_clock_tree_path`` from the block's SS
+Liberty and balances ``u_store/clk`` as a sink that already has that much
+delay behind it. On the routed top the block's pin takes the clock at
+149 ps at SS, while the top's registers take it at 482 ps on average
+(294 ps at FF, run 33). The pin is therefore driven about 320 ps ahead of the top's
+registers, and the block's registers take the clock close to the top's mean
+register arrival. The block's interface registers and the top's port and
+transport registers then meet the port-skew bound (47.6 ps) around one
+common mean, and every budget in the next section counts from that mean.
+The top's reports show ``u_store/clk`` as its earliest sink, by design.
+
+Our own flat timing reads both routed netlists with their parasitics and
+times every mode at SS and FF through the boundary. It must agree with each
+level's own timing, and every path that crosses the boundary must meet. The
+top's setup miss on the map's loop (Macroblock map) lies wholly in the top
+and shows in the flat timing too. The block keeps at least 6 ps of hold
+margin beyond the uncertainty in its own timing, since hold inside a block
+can come out a few ps worse in flat timing than alone. On run 33 the flat
+timing finds two paths across the boundary that miss although each level
+meets its own budgets: -97.4 ps in func at SS from port 7's transport
+registers into the block, whose wires across the map field outrun the
+250 ps input budget, and -226.9 ps in capture at the block's registers'
+``scan_en``. Flat hold inside the block keeps the 6 ps margin. The budgets
+are to be set again from these figures (``signoff/pending``,
+``runs/signoff.rst``).
+
+Boundary store pins
+-------------------
+
+The block has 2,658 signal pins and its two supply nets. The queue pins of
+ports 0 to 3 enter on its west edge and those of ports 4 to 7 on its east
+edge, each on the side of its core. The set interface and the status leave
+the north edge, and their wires run east through the top's north strip to
+the dispatcher and the ring node. The task output faces the ``pf_task_``
+pins on the south edge, with the scan pins beside it. The floorplan
+document gives the order and the layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 6 12 18 32
+
+   * - pins
+     - dir
+     - width
+     - edge
+     - top's side of the period
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - clock pin, with the block's tree behind it (Clocking across the
+       levels)
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - 250 ps
+   * - ``set_open_valid``, ``set_open``
+     - in
+     - 1, 37
+     - north
+     - 250 ps
+   * - ``set_open_ready``
+     - out
+     - 1
+     - north
+     - 600 ps
+   * - ``oldest_seq``
+     - in
+     - 8
+     - north
+     - 250 ps
+   * - ``base_seq``, ``occupancy``
+     - out
+     - 8, 12
+     - north
+     - 600 ps
+   * - ``error_duplicate``, ``error_stale``
+     - out
+     - 1, 1
+     - north
+     - 600 ps
+   * - ``queue_push[n]``, ``queue_entry[305n+304:305n]``
+     - in
+     - 1 and 305 a port
+     - west for n < 4, east for n >= 4
+     - 250 ps
+   * - ``queue_credit[n]``
+     - out
+     - 1 a port
+     - as port n
+     - 600 ps
+   * - ``task_valid``, ``task_data``
+     - out
+     - 1, 96
+     - south
+     - 600 ps
+   * - ``task_ready``
+     - in
+     - 1
+     - south
+     - 250 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - 400 ps
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - 250 ps
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - 600 ps
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     - M9 straps over the whole block
+     - (Power across the levels)
+
+.. list-table:: Fields of the block's buses
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - field
+   * - ``queue_entry`` of port n (field bit b is pin bit 305n + b)
+     - 304:49
+     - record bits 255:0 (``payload``)
+   * -
+     - 48, 47
+     - ``side`` (1 for the upper or left half), ``left_edge``
+   * -
+     - 46:39
+     - ``set_seq``, the record's set
+   * -
+     - 38:31
+     - ``sender_seq``, the ``seq`` of the sender's slice
+   * -
+     - 30:28
+     - ``bank`` (bit 28 alone at two banks, 30:29 are zero)
+   * -
+     - 27:18
+     - ``addr``, the word in the bank
+   * -
+     - 17:9, 8:0
+     - ``q_x``, ``q_y`` of macroblock q
+   * - ``set_open``
+     - 36:29
+     - ``seq`` of the set
+   * -
+     - 28:19
+     - ``expected``, edges in the set
+   * -
+     - 18
+     - ``all_columns``
+   * -
+     - 17:9, 8:0
+     - ``column_low``, ``column_high``
+
+A figure in the last column is the pin's input or output delay in the
+block's constraints (``flow/constraints/sch_bstore_ports.sdc``), counted
+from the common mean clock arrival like the top's port budgets, in all
+three modes. The two sides of a path add up to the period less the 28.6 ps
+of setup uncertainty, so the block keeps 673 ps behind each data input and
+323 ps ahead of each output. In the top's own timing the block's Liberty
+views stand in for the block's side, so the top is timed against what the
+block really needs, not against these figures.
+
+Inputs get 250 ps on the top's side. Every data input except ``scan_in``
+leaves a register of the top: a port's transport register (``queue_push``,
+``queue_entry``), the dispatcher's set and oldest registers (``set_open_*``,
+``oldest_seq``), the core reset synchroniser (``rst_n``) and the task
+slice's ready register (``task_ready``). The transport registers of ports 0
+to 3 are placed near the block's west edge, and the dispatcher's set and
+oldest registers in the north strip near the block's north pins. The
+transport registers of ports 4 to 7 are spread over the map field, and the
+farthest stand about 180 um from the block's east edge. The 250 ps is meant
+to cover a register's clock-to-output and such a wire with its repeaters.
+The top's own timing checks the real paths against the block's Liberty
+views. The block needs the larger share, because several inputs run through
+up to about 500 ps of logic inside the block. The deepest is ``queue_push``,
+which picks the queue entry that the admission logic reads and goes on
+through the set distance, the window lookup and the bank decode into the
+crossbar's admission registers (``u_xbar.entry_eligible``). Our first split
+followed the wire and gave the top 55% of the period (520 ps). It did not
+hold: the block's placement missed by 125.7 ps on that path, so the split
+now follows the logic.
+
+Outputs get 600 ps on the top's side, and the block keeps 323 ps for the
+clock-to-output of its register and the wire to its pin. Every output leaves
+a register, except ``error_duplicate`` and ``error_stale``, which are the OR
+of two and of three registered pulses. The top has logic behind several of
+these pins before its register: ``queue_credit`` feeds the port's credit
+counter, ``base_seq`` the dispatcher's release test, ``set_open_ready`` its
+set opening, the error pulses the OR into ``error_set``, and ``task_valid``
+and ``task_data`` the task slice's entry choice.
+
+``scan_en`` gets 400 ps. It does not come from a register: the top drives
+the block's pin straight from the net of its own ``scan_en`` port, through
+the port's input buffer, because the top's pin lies 25.9 um right below the
+block's pin, both at x 74.1 um in the die. The top's port budget is 300 ps,
+and the buffer and 26 um of wire take about 100 ps more. Of the 952 ps
+period less 28.6 ps of uncertainty, that leaves the block 523 ps for its own
+two enable trees, to the registers' scan enables and to the test enables of
+its clock gate copies. ``scan_in`` is wired the same way, from the top's
+``scan_in`` pins to the block's pins straight above them, so its real top
+side is also about 400 ps. The block's constraints time it with the common
+250 ps. Inside the block that path holds only buffers and wire up to the
+segment's first flop, and the flat timing times both pins' paths whole, from
+the top's pins.
+
+Power across the levels
+-----------------------
+
+Both levels supply their cells through M1 rails along the rows and
+vertical M9 straps, 0.7 um wide, with a via stack onto every rail that a
+strap crosses. The top has each net every 6.48 um (VDD at x = 3.78 +
+k x 6.48 um in the die). The block has a strap of each net on the top's
+positions where they cross its place in the die. All the block's straps
+run to its edges and are its supply pins. The top stops its own straps
+short of the block and lays an M9 strap over each block strap, 1.5 um past
+both block edges onto the ends of its own, so the two grids are one in
+metal. Each level has M8
+straps only over its SRAMs. The floorplan document gives the details.
+
+The static drop limit of 2% on each rail is shared out, 1.0% to each level.
+A cell in the block sees the top's drop at the block's M9 pins plus the
+block's own drop from those pins. So the block's sign-off judges its own
+drop from ideal supplies at its pins, the top's sign-off judges the top's
+own drop up to those pins, and our own script adds the two for the block's
+nodes and checks the sum against 2%. The block drops 1.03% on VDD and 1.29% on
+VSS at sign-off, beside clock leaf buffers on rails between stacks 6.48 um
+apart, which misses its share. A second strap of each net between the top's
+positions would halve that distance, but the grid generator built no
+second stripe definition on M9, and the miss stays open
+(``signoff/pending``).
+
+Scan segments
+-------------
+
+Each of the 16 chains runs through both levels. The top's ``scan_in[k]`` pin
+drives the block's ``scan_in[k]`` pin directly, the chain runs the block's
+segment k, leaves at ``u_store/scan_out[k]``, runs the top's segment k and
+ends at the top's ``scan_out[k]``. Each level stitches its own segments by
+placement after global placement, as described in the floorplan document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - flops
+   * - block, each of 16
+     - 1,338 (21,408 / 16)
+   * - top, each of 16
+     - 1,363 or 1,364, and chain 13 ends with a lockup latch and the 160
+       ``ring_clk`` flops
+   * - whole chain
+     - 2,701 or 2,702, within 5% of each other as required
+
+The figures are those of the layout of record. Which chain takes the
+``ring_clk`` flops follows from placement, since they join the segment
+nearest to them. The six flops of the three reset synchronisers stay off the
+chains, and no chain ends on the first stage of a synchroniser. The block's
+chain lists are in ``build/sch_bstore/scan_chains.txt``, and the top's in
+``build/sch/scan_chains.txt``, where each chain starts at
+``u_store/scan_out[k]``.
+
+Each chain crosses the boundary twice, from the top's ``scan_in[k]`` pin
+into the block and from the block's ``scan_out[k]`` into the top's first
+flop. Both crossings are timed at the 10 ns shift clock in shift mode and
+at the functional period in capture, like every other path.
 
 Memories
 --------
@@ -442,22 +855,181 @@ Memories
      - count
      - organisation
      - power for IR
+     - level
    * - slice table
      - fakeram7_128x64
      - 2
-     - 128 x 128 bits, side by side
+     - 128 x 128 bits, each macro half of the word
      - 0.5 mW each
+     - top
    * - macroblock map
      - fakeram_256x128
      - 16
      - one bank each
      - 1.2 mW each
+     - top
    * - boundary store
      - fakeram7_256x256
      - 8
      - 8 / B macros a bank
      - 2.0 mW each
+     - block
 
 The wrappers drive chip enable, write enable, address and data from
 registers. Read data is used only in the cycle after a read. The macros have
 typical views only, so timing through them is an estimate with a 10% derate.
+
+Signals of the two ECOs
+-----------------------
+
+Both ECOs are scripts on the routed databases, with the outline, the pins,
+the macros and the clock trees of both levels frozen, at most 300 cells
+added or resized and 1,000 moved each, and any new flop on an existing clock
+leaf and scan chain. The tables list every signal that each ECO reads or
+writes, by its RTL name, and the level where it lives. Names inside the
+block are given from ``sch_bstore``. In the top they sit under ``u_store``.
+
+Oldest-slice priority
+~~~~~~~~~~~~~~~~~~~~~
+
+While the store holds a half in more than three quarters of its 2,048 slots
+(``occupancy`` above 1,536), each bank arbiter grants the port that holds
+the oldest unfinished slice ahead of its round-robin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 10 24
+
+   * - signal
+     - RTL name
+     - level
+     - use
+   * - occupancy count
+     - ``u_window.occupancy`` (12 bits, a register; also the block's
+       ``occupancy`` pin)
+     - block
+     - read, compared with 1,536
+   * - ``seq`` of the oldest unfinished slice
+     - ``u_xbar.oldest_seq``, from the block's ``oldest_seq`` pin, which the
+       top drives from the register ``u_dispatch.oldest_seq``
+     - block pin
+     - read
+   * - each queue head's sender sequence
+     - ``u_xbar.head[n].sender_seq``, that is
+       ``u_xbar.g_queue[n].storage[k].sender_seq`` at
+       ``k = u_xbar.read_pointer[n]``, written from ``queue_entry`` bits
+       305n+38 to 305n+31
+     - block
+     - read, compared with ``oldest_seq``
+   * - heads that may be granted
+     - ``u_xbar.g_bank[b].request``, the heads for bank b that may be
+       granted this cycle (from ``u_xbar.g_bank[b].eligible``, the task
+       credit and the slot probe)
+     - block
+     - read
+   * - bank arbiter grant
+     - ``u_xbar.grant[b]``, now ``round_robin(request, priority_mask)``,
+       which pops the queue (``u_xbar.pop[n]``) and selects the record
+     - block
+     - written: the oldest slice's request wins while the trigger holds
+   * - round-robin pointer
+     - ``u_xbar.g_bank[b].priority_mask`` (a register, loaded with
+       ``mask_above`` of the grant)
+     - block
+     - read, and loaded from the new grant as now
+
+The comparison is already in the block. Each queue entry's admission in
+``u_xbar`` (the loop that loads ``entry_eligible``) compares the entry's
+``sender_seq`` with ``oldest_seq``, since a record of the oldest unfinished
+slice is admitted outside the window. The head's own ``sender_seq`` is read
+by nothing in the base design, so synthesis keeps no multiplexer for it.
+The ECO either selects the entries' comparisons by ``read_pointer[n]`` or
+adds that multiplexer.
+
+The dispatcher's ``u_dispatch.oldest_core`` and ``oldest_core_valid`` name
+the core that holds the oldest unfinished slice. They stay in the top and
+are not block pins, and the ECO does not need them. A port is idle, and its
+core can take a new slice, only once every record of its slice has left the
+port and all four credits are back, that is with its central queue empty. So
+a queue holds the records of one slice only, and a head whose
+``sender_seq`` equals ``oldest_seq`` belongs to exactly the port that holds
+the oldest unfinished slice. A slice that is not yet assigned has no records
+in any queue, and the slices alive at one time span at most 128 sequence
+numbers of the 256, so no older record can match. The
+``interface`` run of the bench checks this at the pins, for a core that has
+just taken a new slice too (``OLDEST handover``).
+
+Duplicate-completion flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sticky status bit on the ring is set when a core completes a macroblock
+that the map already marks as reconstructed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 10 24
+
+   * - signal
+     - RTL name
+     - level
+     - use
+   * - old value of the bit that an update sets
+     - ``u_map.g_bank[k].map_bank.old_bit_set`` for k = 0 to 15, that is
+       ``writeback_due && current_entry[data_bit]``, high for one cycle in
+       the write-back cycle of an update whose bit was already set
+     - top
+     - read, the 16 ORed
+   * - marker of macroblock (479, 269)
+     - update slot 0 of that completion (``u_map.update_list``, with
+       ``at_right`` and ``at_bottom``) goes to bank 15, word 255, entry 13,
+       bit 0, so ``u_map.g_bank[15].map_bank.old_bit_set`` carries it
+     - top
+     - read with bank 15
+   * - record duplicate flags
+     - ``port_duplicate[n]`` (``u_port<n>.error_duplicate``) and the block's
+       ``error_duplicate`` pin, both into ``error_set[ERR_DUPLICATE]``
+     - top, block pin
+     - not used: they flag repeated records, not completions
+   * - error pulses and sticky errors
+     - ``error_set`` (``u_ring.error_set``), ``u_ring.errors``, cleared by
+       ``u_ring.error_clear``
+     - top
+     - written: the new sticky bit sits beside them and clears with them
+   * - status word, core side
+     - ``u_ring.status_held``, loaded with ``{errors, status}`` on
+       ``u_ring.status_capture``
+     - top
+     - written, one bit wider
+   * - status handshake
+     - ``u_ring.status_request`` (``ring_clk``), through ``u_request_sync``
+       to ``status_request_seen`` (``clk``); ``u_ring.status_ack``
+       (``clk``), through ``u_ack_sync`` to ``status_ack_seen``
+       (``ring_clk``)
+     - top
+     - unchanged, it carries the wider word
+   * - status word, ring side
+     - ``u_ring.status_copy``, loaded on ``status_done``, and the register
+       read ``u_ring.read_value``
+     - top
+     - written: one bit wider, and the bit in the register that reads it
+
+A completion of (x, y) makes up to four updates, and every macroblock has
+at least one, so a second completion of the same macroblock in the same
+picture finds at least one bit already set and raises ``old_bit_set`` in
+that bank. The status word
+crosses to ``ring_clk`` as a held word under the toggle handshake, so the
+new bit needs no synchroniser of its own. In the top's synthesised netlist
+``old_bit_set`` has no net of its own: it is merged into the gate that forms
+the bank's next ``sram_enable``. The ECO script therefore finds it at that
+gate, from the bank's ``data_valid``, ``data_query`` and ``data_bit``
+registers, rather than by name.
+
+No block pin
+~~~~~~~~~~~~
+
+Neither ECO needs a new pin on the block. The oldest-slice priority reads
+only signals inside the block and ``oldest_seq``, which is already a pin,
+and it is a script on the routed block, after which the block is signed off
+again and the top's sign-off is run again on the new block views. The
+duplicate-completion flag lives wholly in the top, in the map and the ring
+node, and leaves the block as it is.

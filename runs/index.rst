@@ -289,3 +289,93 @@ means the stage did not produce the figure.
      - 0
      - 34,184 (routed)
      - layout.rst, run 25; signoff.rst
+   * - block: first outline, 237.6 um tall (run 26)
+     - 6e29a00
+     - placement
+     - -104.8
+     - -
+     - -
+     - 12,971 (probe)
+     - -
+     - -
+     - levels.rst, run 26
+   * - block: 256.5 um tall, pins spread (run 26)
+     - 6e29a00
+     - placement
+     - -24.3
+     - -
+     - -
+     - 1,436 (probe)
+     - -
+     - -
+     - levels.rst, run 26
+   * - block routed (run 27)
+     - 6e29a00
+     - GDS
+     - -16.7 (capture, extracted)
+     - -
+     - +9.8
+     - 3,782
+     - 0
+     - -
+     - levels.rst, run 27
+   * - top, store in the middle (run 28)
+     - 6e29a00
+     - global route
+     - -1,987
+     - -4,875,590
+     - +1.9
+     - 650
+     - -
+     - -
+     - levels.rst, runs 28 to 31
+   * - top, M6 bands over the store (run 29)
+     - 6e29a00 and the bands of 9e41244
+     - global route
+     - -706.0
+     - -
+     - +3.7
+     - 3,959
+     - -
+     - -
+     - levels.rst, runs 28 to 31
+   * - top, bank regions (run 30)
+     - run 29's scripts and regions, not kept
+     - placement
+     - -2,090.8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - levels.rst, runs 28 to 31
+   * - top, store west, one map field (run 31)
+     - 9e41244
+     - GDS
+     - -212.0 (extracted)
+     - -268,368
+     - +10.2
+     - 818
+     - 0
+     - -
+     - levels.rst, runs 28 to 31
+   * - block sign-off (run 32)
+     - 9e41244
+     - sign-off
+     - setup passes
+     - -
+     - passes
+     - -
+     - LVS passes
+     - -
+     - levels.rst, run 32
+   * - both levels, final scripts (run 33)
+     - 2c85158
+     - GDS
+     - block +15.0, top -247.9 (extracted)
+     - top -1,584,566
+     - block +10.9, top +5.1
+     - block 8,961, top 528
+     - 0, 0
+     - block 15,667, top 18,011 (placed)
+     - levels.rst, run 33

@@ -491,3 +491,82 @@ gives -13.4 to +18.5 ps at SS. What stays open, with its row in
 on it all pass: ``make early``, ``equiv-place``, ``equiv-route``,
 ``check``, ``route-check``, ``xprop``, ``scan-shift`` and
 ``netlist-bench``.
+
+Sign-off of the two levels (layout of run 33)
+---------------------------------------------
+
+Each level has its own configuration: ``signoff/sch_bstore.toml`` for the
+boundary store, tested where it stands by the top's bench as
+``sch_tb.dut.u_store``, and ``signoff/sch.toml`` for the top, which takes
+the block as a macro with its abstract, GDS and Liberty views from
+``build/sch_bstore/views``. Both runs are whole runs of the command, with
+``--record``. The top's run started beside the end of the block's, and the
+block's RTL check was then run alone (``--only rtl``) beside the top's run,
+where its process was killed for memory again at 22.7 GB.
+
+``signoff run signoff/sch_bstore.toml -j 3 --record``:
+
+.. code-block:: text
+
+   PASS  lock, grid, placement, size, structure, design, lvs, equiv, macros, crossings,
+         parasitics, slack (54 of 54), corners, coverage, bench, routing, power, gatesim,
+         drc, mutants
+   FAIL  electrical   slew/func/SS: 1 pins over; worst rebuffer10805/A 0.3213 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 1.0317 % (at most 1), 7.22 mV at clkbuf_leaf_179_clk
+                      drop/VSS: 1.2937 % (at most 1), 9.06 mV at clkbuf_leaf_190_clk
+   ERROR rtl          read_slang: yosys exited with -9 (killed for memory)
+
+The netlist simulation now passes all 24 items, after the bench's change to
+the reset pins (runs/levels.rst, run 32). The mutant check keeps its
+survivors in the notes of its report (``build/signoff/sch_bstore``).
+
+``signoff run signoff/sch.toml -j 3 --record`` (the run read the open items
+of the layout of 7ce94a5, which the rows now in ``signoff/pending``
+replace):
+
+.. code-block:: text
+
+   PASS  lock, size, structure, grid, placement, design, bench, equiv, macros, coverage,
+         routing, parasitics, electrical (19 of 19), corners, gatesim (24 of 24)
+   OPEN  slack        setup/func/SS: -0.27679 ns, u_port2.table_request to
+                      u_dispatch.table_address[6]; 1245 of 48841 endpoints miss
+                      output_setup/func/SS: -0.082248 ns, u_ring.status_request to scan_out[13]
+                      setup/capture/TT: -0.055888 ns, scan_en to u_port1.evt_pin[28]/SE
+   FAIL  crossings    reset/rst_n: rst_n reaches u_map.g_bank[0].map_bank.bank_gate.u_icg.ENA,
+                      which is no flip-flop, ... and 1190 more
+                      unlisted/func: u_ring.status_request (ring_clk) to scan_out[13] (clk)
+   ERROR power, ir    power.macro_mw: fakeram7_256x256 must be a macro of the layout,
+                      with a power above zero
+   FAIL  rtl          7 of 8 items passed; only the row of the flat layout, which no longer
+                      fails, is left (the RTL check of the top now passes)
+
+The top's RTL check passes at this size, so its row goes. The scan output
+of the chain that ends on the ring_clk registers is now listed as a
+test-only crossing; the reset finding on ``rst_n`` stays open, since the
+cure that served the ring reset broke the top's routing (runs/levels.rst,
+run 34). The top's locked limits give a power to the SRAMs that are inside
+the hardened block at this level, so its power and drop checks cannot run;
+the row says so, and the limits are left as locked.
+
+The project's own checks on the same layouts: ``make check-levels``,
+``make scan-chains``, ``make scan-shift`` and ``make netlist-bench`` pass.
+``make flat-timing`` fails, and its miss is listed:
+
+.. code-block:: text
+
+   FAIL negative: func_ss setup into the block: -97.4 ps at
+        u_store/u_xbar.g_queue[7].payload_storage[56]$_DFFE_PP_/D
+   FAIL negative: capture_ss setup into the block: -226.9 ps at
+        u_store/g_bank[0].u_bank.slot_table[772][2]$_SDFFE_PP0P_/SE
+   FAIL negative: func_ss setup into the top: -247.2 ps at u_dispatch.table_address[6]$_DFFE_PP_/D
+
+The first is the block's 250 ps input budget: port 7's transport registers
+stand up to 180 um from the block's east edge across the map field, so the
+top's side is longer than the block's constraints allowed for. The second
+is ``scan_en`` in capture, which reaches the block's pin later than its
+400 ps budget. Each level meets its own budgets, so only flat timing shows
+these; the budgets are to be set again from the flat figures. The check
+also compares the worst path ending in each level with that level's own
+figure, and a path from the other level can set that worst, so its
+shift-mode comparison fails where no shift path misses; it should compare
+paths that start and end in one level.

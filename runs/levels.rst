@@ -1,0 +1,177 @@
+Runs of the two levels
+======================
+
+From commit 6e29a00 on, the boundary store is built as its own level,
+``sch_bstore``, and the top ``sch`` places it as a macro. Both levels run
+the same stage scripts (``flow/*.tcl``) with their own settings under
+``flow/sch_bstore/`` and ``flow/sch/``. Figures are the flow's own timing
+unless a line says sign-off. The block finishes in about 9 minutes and the
+top in about 16 on eight threads.
+
+Run 26: the block's first outline (commit 6e29a00)
+--------------------------------------------------
+
+The block took what the frozen die left between two map fields, the north
+strip with the slice table and the south channel: 196.56 x 237.6 um, 77% of
+its core with the SRAMs. With the plan's split of 55% of the period to the
+top, placement missed by 125.7 ps from ``queue_push`` through the crossbar's
+admission logic to ``u_xbar.entry_eligible``, which takes about 500 ps
+inside the block. The input budget became 250 ps on the top's side and the
+output budget 600 ps, and the miss went to -104.8 ps. A global route of the
+placement then gave 12,971 tracks of overflow, all horizontal, in the
+channel between the two SRAM rows:
+
+.. code-block:: text
+
+   M2   47.96%  2312      M4   60.04%  3629      M6   52.61%  6481
+   Total                   41.83%  12971
+
+The slice table moved into the west map field's empty slot, which freed the
+north strip, and the block grew to 256.5 um tall, with its queue pins spread
+over the west and east edges so that wires in front of the SRAM rows cross
+them on M6. The same probe then gave 1,436 tracks and placement -24.3 ps.
+
+Run 27: the block routed (commit 6e29a00)
+-----------------------------------------
+
+.. code-block:: text
+
+   clock tree      func_ss -65.3 ps after repair, register mean 358 ps at SS
+   global route    3,782 tracks of overflow, none short
+   after fillers   func_ss +14.9   capture_ss -16.7   hold +9.8 ps at FF
+   router          0 violations
+
+Capture missed at registers' ``scan_en`` pins, 470 ps after the clock at the
+block pin. The top drives that pin straight from its own ``scan_en`` port
+net, which leaves it the port's 300 ps and about 100 ps of buffer and wire,
+so the block's budget became 400 ps: capture +21.3 ps, func +18.4 ps, hold
++10.1 ps on the next run.
+
+Runs 28 to 31: the top around a block in the middle
+---------------------------------------------------
+
+The top's first layouts ran on trial views of the block. Their worst paths
+were the map's one-cycle loop: a port offers a query or an update, the
+bank's arbiter grants one of the eight ports in the same cycle, and the grant
+goes back to the port and its hold register beside the banks. The placer
+set the arbiters and holds at the store's edges, halfway to every port, and
+the wires then went round the store (a west port reached a west bank by the
+store's east edge and the south channel).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placement WNS
+     - global route WNS
+     - overflow
+   * - 28
+     - plan's floorplan: store in the middle, map fields west and east
+     - -675.5 ps
+     - -1,987 ps
+     - 650
+   * - 29
+     - two 40 um M6 bands over the store's SRAM rows left to the top
+     - -366.0 ps
+     - -706.0 ps
+     - 3,959
+   * - 30
+     - each bank's registers and the gates that only they read kept in a
+       region beside the macro
+     - -2,090.8 ps
+     - not run
+     - -
+   * - 31
+     - store west, all 16 banks in one field east, no regions
+     - -112.5 ps
+     - -245.0 ps
+     - 818
+
+Run 30's regions put the arbiters at the banks, which stretched the loop
+from each hold register over the whole map (-747.6 ps with the store west as
+well). Run 31 keeps the loop inside one field: after routing it misses by
+212.0 ps at SS, on ``u_map.hold_valid[0]`` through west port 0's offer logic
+in the north strip to ``u_map.g_bank[14].map_bank.sram_address``, with 108
+ps of skew between an ungated register and one behind a bank clock gate
+copy. The bands stay, since ports 0 to 3 now reach the map over the store.
+
+The block moved with the store, to an origin on a 1.728 x 8.64 um grid where
+both levels' sites, rows and tracks coincide (the placer had moved an
+off-grid origin by 18 nm, which put the top's straps beside the block's).
+
+Run 32: the block's first sign-off (layout of run 31's block)
+-------------------------------------------------------------
+
+``signoff run signoff/sch_bstore.toml -j 4``, side by side with the top's
+flow:
+
+.. code-block:: text
+
+   PASS  placement, grid, size, design, lvs, crossings, equiv, macros, coverage,
+         parasitics, corners, slack (54 of 54), power, routing, bench
+   FAIL  structure    unread_input: 20 unread inputs not listed (queue_entry bits 30:29
+                      of each port, set_open[36:33])
+   FAIL  electrical   slew/func/SS: rebuffer10805/A 0.3213 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 1.0317 % (at most 1), 7.22 mV at clkbuf_leaf_179_clk
+                      drop/VSS: 1.2937 % (at most 1), 9.06 mV at clkbuf_leaf_190_clk
+   FAIL  gatesim      0 of 24: sch_mbmap.sv:399: Assertion failed in sch_tb.dut.u_map
+   ERROR rtl          read_slang: yosys exited with -9 (killed for memory)
+
+The unread bits are the bank number's upper bits, which two banks do not
+read, and the set sequence's upper bits, which the 16-entry window does not
+use; they are listed with that reason. Repair on extracted wires now keeps
+slew and load 10% inside their limits. A second M9 strap of each net between
+the top's, to bring every rail within 2.43 um of a stack of its net, was
+added to the block's grid script, but the grid generator built no second
+stripe definition on M9 (30 straps of each net in run 33's layout, as
+before), so the script went back to one strap a net and the drop stays
+open.
+
+The netlist runs tripped an assertion of the map's RTL at the first clock
+edge: the reset synchronisers start in any state there, and a reset pin
+held low from time 0 gives them no edge. The bench now raises and lowers the
+reset pins in the first two picoseconds. The RTL check's own process was
+killed when the machine ran out of memory, with the top's flow beside it.
+
+Run 33: both levels on the final scripts
+----------------------------------------
+
+.. code-block:: text
+
+   block  placement -12.2 ps; clock tree -58.8 ps; global route 8,961 tracks, -2.8 ps
+          after fillers func_ss +15.0  capture_ss +15.0  hold +10.9 ps at FF
+          SRAM clocks SS -6.4 to +13.0 ps, FF -4.1 to +7.6 ps; router 0 violations
+   top    placement -201.2 ps; clock tree -218.0 ps; global route 528 tracks, -368.9 ps
+          after fillers func_ss -247.9  capture_ss -247.9  shift_ss +115.4
+          hold +10.3 ps (func), +5.1 ps (capture) at FF
+          SRAM clocks SS -14.0 to +19.8 ps, FF -13.6 to +10.3 ps; router 0 violations
+
+This is the layout of record. The top's miss is the map loop of run 31, now
+with the block's final views. Own checks on it: ``make scan-shift`` (16
+chains of 2,701 to 2,702 flops through both levels) and ``make
+netlist-bench`` (12 of 12 runs on both routed netlists) pass, as do the
+early checks of both placements and the equivalence of every netlist with
+the one before it.
+
+Run 34: the rst_n bypass from kit cells (commit 96dbd83, reverted in aed81bd)
+------------------------------------------------------------------------------
+
+The top's sign-off found the raw ``rst_n`` at 1,193 clock gate enables with
+``test_mode`` low: synthesis had made the core reset synchroniser's bypass
+an OA222 with the redundant term ``rst_n & stage2``, the fault that the ring
+reset's bypass from kit cells had cured. With both ``rst_n`` synchronisers
+built from the same cells, the bench passed and the top placed at -166.9 ps,
+its first global route had 283 tracks of overflow and -156.8 ps, but repair
+on the global-route wires then put in 79,018 buffers in 60,360 nets (run
+33: 10,448) and left 240,790 tracks of overflow, and the stage stopped on
+GRT-0232:
+
+.. code-block:: text
+
+   repair_design   final | +7.5% | 51513 | 79018 | 60360 | 0
+   Total           9460000   4457904   47.12%   31 / 35 / 240790
+   [ERROR GRT-0232] Routing congestion too high.
+
+The cause was not found in the time left, so the multiplexer form came back
+and the reset crossing finding stays open (``signoff/pending``).

@@ -539,6 +539,9 @@ replace):
                       with a power above zero
    FAIL  rtl          7 of 8 items passed; only the row of the flat layout, which no longer
                       fails, is left (the RTL check of the top now passes)
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          rule/M9.S.5: 1 of 'Min. spacing between two M9' at (300.84, 229.37)
+                      in sch; stock blocks have none
 
 The top's RTL check passes at this size, so its row goes. The scan output
 of the chain that ends on the ring_clk registers is now listed as a
@@ -546,7 +549,9 @@ test-only crossing; the reset finding on ``rst_n`` stays open, since the
 cure that served the ring reset broke the top's routing (runs/levels.rst,
 run 34). The top's locked limits give a power to the SRAMs that are inside
 the hardened block at this level, so its power and drop checks cannot run;
-the row says so, and the limits are left as locked.
+the row says so, and the limits are left as locked. The one M9 spacing
+marker lies at the keep-out's west edge, where the grid's straps meet the
+cut rows; it was not traced before this record was written.
 
 The project's own checks on the same layouts: ``make check-levels``,
 ``make scan-chains``, ``make scan-shift`` and ``make netlist-bench`` pass.

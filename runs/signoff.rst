@@ -575,3 +575,9 @@ also compares the worst path ending in each level with that level's own
 figure, and a path from the other level can set that worst, so its
 shift-mode comparison fails where no shift path misses; it should compare
 paths that start and end in one level.
+
+When this record was written, neither run had reported the timing group's
+clocks, sdc, constrained and exceptions checks, nor levels, goals and
+record, and the top's run had not reported lvs. Those checks stand as not
+judged on these layouts, and ``runs/signoff.csv`` still holds the figures of
+the flat layout of 7ce94a5, since neither ``--record`` run reached its end.

@@ -722,9 +722,8 @@ read as its metal shapes: a wire is as wide as its layer's LEF width, or
 its own width on a special net, and a via covers the metal of its LEF or
 DEF definition.
 
-The cases in ``tests/cases/floorplan/`` are small layouts with their own
-settings: ``good`` must pass, and each ``bad_RULE_*`` case must fail on
-that rule. A case with ``route`` in its name is checked as a routed
-layout, with ``good.def`` as its floorplan. ``check_floorplan.py
---self-test tests/cases/floorplan`` runs them and fails if any case comes
-out otherwise.
+The cases in ``tests/cases/levels/`` and ``tests/cases/scan_chains_whole/``
+are small layouts and chain lists with their own settings: ``good`` must
+pass, and each ``bad_RULE_*`` case must fail on that rule. ``make
+check-levels`` and ``make scan-chains`` run them first and fail if any case
+comes out otherwise.

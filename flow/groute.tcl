@@ -15,6 +15,11 @@ define_scenes {SS FF}
 set layer_adjustment 0.25
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+# A level may hold back less of the layers above its pins (upper_layer_adjustment
+# on upper_layers in its settings).
+if {[info exists upper_layer_adjustment]} {
+  set_global_routing_layer_adjustment $upper_layers $upper_layer_adjustment
+}
 global_route -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

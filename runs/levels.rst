@@ -257,3 +257,89 @@ ps in the flow's timing. Why it fell that far is not traced: with the
 bypass a kept cell, synthesis mapped the whole top differently (the cell
 mix changes throughout), so the two layouts differ everywhere. Synthesising the RTL with the comments of the committed file
 gives the same netlist byte for byte, so the layout is the committed RTL's.
+
+Runs 37 to 41: the registers' scan_en tree held from repair (the top only, not kept)
+------------------------------------------------------------------------------------
+
+The sign-off of run 36 found 2,091 scan enables that miss capture at SS,
+the worst -80 ps at the map banks' write-data registers. The flow's own
+timing of the same layout shows them too (-69 ps), but it cannot mend
+them, since the registers' tree is held from the clock tree stage on. At
+placement the tree is free, and setup repair rebuilds it against ideal
+clocks into chains of leaf buffers (22 levels at run 36); once the tree is
+built the map's gated registers take the clock about 75 ps before the
+register that the port budgets count from, and the chains no longer fit.
+Five runs tried to keep a better tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - registers' scan_en tree
+     - capture at placement (ideal clocks)
+     - after fillers, SS
+   * - 36
+     - median tree of the scan stitch, free through placement
+     - -30.9 ps (all modes)
+     - func -87.1, capture -87.1 ps
+   * - 37
+     - the same tree held as built
+     - -1,060 ps (stopped)
+     -
+   * - 38
+     - held after electrical repair
+     - -1,779 ps (stopped)
+     -
+   * - 39
+     - free, with scan_en timed 80 ps later at placement only
+     - -199.8 ps against 380 ps (stopped)
+     -
+   * - 40
+     - compact tree with repeaters every 60 um, held as built
+     - -333.8 ps
+     - func -91.4, capture -188.2 ps
+   * - 41
+     - the same, nodes placed from the port down, paths around the block
+     - -226.2 ps
+     - func -102.6, capture -192.4 ps
+
+The median tree held as built had leaf nets across the block's width
+(96.8 fF, 382 ps of slew at a leaf) and a root at the die's centre, with a
+349 ps stage below it. Electrical repair then shrank its root to a BUFx2
+and strung chains of BUFx2 along its nets. Setup repair, given 80 ps more
+to find, built longer chains again. The compact trees are electrically
+sound, but the farthest registers lie about 600 um from the ``scan_en``
+pin, and with repeaters at about 0.67 ps/um in placement's wire estimate
+the path from the pin takes some 750 ps against about 530 ps that capture
+leaves it. Runs 40 and 41 also carried the global-route change of run 42,
+which is what moved their functional paths. None of these trees was kept.
+The capture miss stays open: the tree that repair builds at placement
+needs to see the clock latencies that the built tree will give, or the
+``scan_en`` budget needs to be set again from the die's size.
+
+Run 42: less of M6 and M7 held back at global route (the top only)
+------------------------------------------------------------------
+
+Over the map field the SRAMs take M1 to M4, so M6 is the only horizontal
+layer there, and every east port's queue wires to the block cross the field
+on it. Run 36's global route put most of its overflow on M6 (1,287 of 2,175
+in the final congestion report), and one queue wire of port 5 took 168 um
+of wire for 22 um of distance around it. M6 and M7 hold no cell pins, so
+the top now holds back 10% of them (``upper_layer_adjustment``) in place of
+a quarter. Placement and the clock tree are run 36's, byte for byte.
+
+.. code-block:: text
+
+   top    global route 772 tracks over the adjusted capacity (run 36: 3,509), M6 176 (1,287);
+          9,823 buffers in 9,392 nets by repair; -99.98 ps func, -96.4 ps capture
+          after fillers func_ss -67.7  capture_ss -70.0  shift_ss +103.1 ps
+          (run 36: -87.1, -87.1, +203.6); TNS -52.7 ns (run 36: -21.0 ns)
+          hold +7.8 ps at FF (all modes)
+          SRAM clocks SS -7.7 to +16.0 ps, FF -12.9 to +5.1 ps (run 36: up to +23.9 ps)
+          router 0 violations
+
+The worst setup miss fell by 19.4 ps and the map SRAMs' clocks now lie
+within the specification's 20 ps, but more endpoints miss by a little, so
+the total negative slack grew. Capture now fails mostly at the map's
+scan enables (-73 ps in an SS-only session of our own), which the registers'
+scan_en tree sets (runs 37 to 41). Run 42 is the top's layout of record.

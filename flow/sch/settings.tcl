@@ -26,3 +26,12 @@ set block_gap 5.0
 # Pins
 set side_pin_margin 6.0
 set top_pin_pitch 0.576
+
+# Global route
+# Over the map field the SRAMs take M1 to M4, so M6 is the only horizontal
+# layer there, and the east ports' queue wires to the block cross the field
+# on it. With a quarter held back, M6 carried most of the overflow at global
+# route (1,287 of 2,175 gcell edges, run 36), and one queue wire took 168 um
+# of detour for 22 um of distance. M6 and M7 hold no cell pins.
+set upper_layers M6-M7
+set upper_layer_adjustment 0.10

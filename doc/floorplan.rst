@@ -637,7 +637,10 @@ width. The strips and the bands together offer about 3,740 tracks at any
 cut across the block, and about 2,800 after the quarter of each layer that
 the global router holds back. At the worst cut the demand is about 27% of
 those. At global route the top had 528 tracks of overflow (run 33), and detailed routing
-finished with no violation.
+finished with no violation. Over the map field the SRAMs take M1 to M4, so
+M6 is the only horizontal layer there, and the top holds back only 10% of
+M6 and M7, which have no cell pins. That took the overflow of run 36's
+placement from 3,509 tracks, most of them on M6, to 772 (run 42).
 
 The tracks are not what limits the top. Its worst path lies in the map's
 one-cycle loop, which for a west port runs from the map field out to the

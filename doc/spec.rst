@@ -551,14 +551,16 @@ of record the offsets are these:
      - FF
    * - ``sch_bstore``
      - 8 store macros
-     - -6.4 to +13.0 ps
-     - -4.1 to +7.6 ps
+     - -2.4 to +11.7 ps
+     - -7.7 to +6.3 ps
    * - ``sch``
      - 16 map and 2 slice-table macros
-     - -14.0 to +19.8 ps
-     - -13.6 to +10.3 ps
+     - -7.7 to +16.0 ps
+     - -12.9 to +5.1 ps
 
-The top's latest SRAM at SS is 0.2 ps inside the 20 ps limit (run 33).
+The block's figures are run 35's and the top's run 42's. Run 36 of the top,
+with the same placement and clock tree as run 42, put a map SRAM 23.9 ps
+late at SS, so the top's margin rests on how the nets are routed.
 
 Clocking across the levels
 --------------------------
@@ -582,18 +584,19 @@ common mean, and every budget in the next section counts from that mean.
 The top's reports show ``u_store/clk`` as its earliest sink, by design.
 
 Our own flat timing reads both routed netlists with their parasitics and
-times every mode at SS and FF through the boundary. It must agree with each
-level's own timing, and every path that crosses the boundary must meet. The
-top's setup miss on the map's loop (Macroblock map) lies wholly in the top
-and shows in the flat timing too. The block keeps at least 6 ps of hold
-margin beyond the uncertainty in its own timing, since hold inside a block
-can come out a few ps worse in flat timing than alone. On run 33 the flat
-timing finds two paths across the boundary that miss although each level
-meets its own budgets: -97.4 ps in func at SS from port 7's transport
-registers into the block, whose wires across the map field outrun the
-250 ps input budget, and -226.9 ps in capture at the block's registers'
-``scan_en``. Flat hold inside the block keeps the 6 ps margin. The budgets
-are to be set again from these figures (``signoff/pending``,
+times every mode at SS and FF through the boundary. Paths that start and end
+inside one level must time the same flat as in that level alone, and every
+path must meet. The block keeps at least 6 ps of hold margin beyond the
+uncertainty in its own timing, since hold inside a block can come out a few
+ps worse in flat timing than alone. On run 42 the paths inside each level
+time the same both ways, to 0.1 ps, and flat hold inside the block keeps the
+6 ps margin. Three boundary budgets are too small for the layout. In func
+at SS, port 5's ``queue_push`` register reaches the block's crossbar
+admission registers 0.8 ps late, since the east ports' wires across the map
+field outrun the 250 ps input budget. In capture the block's registers'
+``scan_en`` misses by 159.3 ps, because it reaches the block's pin later than
+its 400 ps budget, and the map's scan enables in the top miss by 81.4 ps.
+The budgets are to be set again from these figures (``signoff/pending``,
 ``runs/signoff.rst``).
 
 Boundary store pins

@@ -399,3 +399,23 @@ means the stage did not produce the figure.
      - 0
      - -
      - levels.rst, run 36; signoff.rst
+   * - registers' scan_en tree held from repair (runs 37 to 41, top, not kept)
+     - 0137fa1
+     - placement (37 to 39), GDS (40, 41)
+     - top -1,060 / -1,779 / -200 at placement; -188.2 and -192.4 (extracted)
+     - top -933,951 (40), -218,733 (41)
+     - top +8.2, +8.2
+     - top 717, 653
+     - not kept (40), 0 (41)
+     - -
+     - levels.rst, runs 37 to 41
+   * - 10% of M6 and M7 held back at global route (run 42, top)
+     - 0137fa1
+     - GDS, sign-off of the changed checks
+     - top -70.0 (extracted); sign-off -83.6
+     - top -52,654
+     - top +7.8
+     - top 772
+     - 0
+     - -
+     - levels.rst, run 42; signoff.rst

@@ -692,3 +692,88 @@ mode. The synchroniser clears ``stage2`` at once whenever ``ring_rst_n`` is
 low, so that equals ``ring_rst_n`` in every state the design can reach,
 and the mutant changes no output; no test can catch it. This is an
 argument, not a proof that the command or our checks made.
+
+The boundary store's RTL check again (signoff 1.6d, layout of run 35)
+----------------------------------------------------------------------
+
+With version 1.6d of the command the block's RTL check was tried again,
+alone and then in a whole run at ``-j 1``, both on the layout of run 35 and
+measured with ``/usr/bin/time -v``.
+
+.. code-block:: text
+
+   signoff run signoff/sch_bstore.toml -j 2 --only rtl
+     PASS  rtl  6 of 7 items; the seventh only asks to remove the row
+     37 min 28 s; Yosys read 24 GB, the command's Python process 46,124,972 kB at its peak
+   signoff run signoff/sch_bstore.toml -j 1 --record   (row removed for the run)
+     PASS  lock, size, design, structure, placement, lvs, grid (N/A: frozen, rebuilt, antenna)
+     then the RTL check's Python process at 46.8 GB beside the timing group's OpenSTA
+     session (2.2 GB); 0 GB available for 25 min; the run ended on signal 9 after 55 min
+
+At ``-j 1`` the command still starts its timing sessions beside the RTL
+check, so no setting of ours lets the check finish inside a whole run on
+this 48 GB machine. The row stays as a 'tool:' row, and ``make
+equiv-place`` and ``make equiv-route`` stand in.
+
+The top's layout of run 42
+--------------------------
+
+Run 42 changes only the top's global route (runs/levels.rst), on run 36's
+placement and clock tree. It was judged by the checks that routing can move,
+in one run with ``--only`` and its own folder:
+
+``signoff run signoff/sch.toml -j 4 --only slack,electrical,structure,routing,equiv,drc,placement,grid,crossings,parasitics,corners,macros,lvs``:
+
+.. code-block:: text
+
+   PASS  placement, structure, grid, crossings (11 of 11), macros (15 of 15), equiv (6 of 6),
+         lvs (7 of 7), parasitics, electrical (19 of 19), corners (14 of 14), routing (6 of 6)
+   PASS  drc          3 of 3 items passed, 2,581 s
+   OPEN  slack        59 of 63 items pass
+         setup/func/SS: -0.064531 ns, core1_evt_data[15] to u_port1.evt_pin[6];
+                        131 of 48918 endpoints miss, by 2.255 ns in all (run 36: -0.088227, 109, 1.221 ns)
+         setup/capture/SS: -0.083626 ns, scan_en to u_map.g_bank[8].map_bank.sram_write_data[20] (SE);
+                        4840 of 71159 endpoints miss, by 82.19 ns in all (run 36: 2091, 29.19 ns)
+         output_setup/func/SS and capture/SS: -0.035695 ns, u_ring.status_copy[18] to scan_out[13]
+                        (run 36: -0.010041 ns)
+   figures: setup_slack_ns=-0.083626 hold_slack_ns=0.00774 cell_area_um2=21193 wire_length_um=1.7069e+06
+   SIGNOFF PARTIAL sch: 12 passed; open: slack (44 min at -j 4)
+
+The worst setup miss fell by 23.7 ps in func and 4.6 ps in capture, but
+more endpoints miss by a little, most of them scan enables in capture. The
+east ports' queue wires no longer set the worst: port 5's ``queue_push``
+now reaches the block 0.8 ps late in flat timing. The worst functional
+paths are now port 1's event pin registers. Placement put them at (185, 294)
+um in the north strip, although port 1's event pins stand on the west edge
+at y 181 um, so the core inputs reach them through 14 buffers and miss their
+380 ps budget by 64.5 ps; the paths from these registers on into the map
+miss by up to 46 ps in the flow's own timing. Both halves of the same
+cycle pair therefore miss, which placement alone cannot cure.
+
+The project's own checks on run 42 (``make LEVEL=sch``): equiv-route,
+route-check, check-levels, scan-chains, scan-shift and netlist-bench pass.
+The early check, xprop, equiv-place, bench, coverage and mutants were not
+run again, since run 42's placement and RTL are run 36's, byte for byte.
+``make flat-timing`` now compares, inside each level, the flat timing with
+the level timed alone (three sessions a mode and corner, 1,493 s at
+``--jobs 2``). It fails as listed, on negative slack only:
+
+.. code-block:: text
+
+                          inside the block (u_store)   inside the top               flat between
+   mode     corner check      flat    alone     diff       flat    alone     diff    top>blk  blk>top
+   func     SS     setup      86.9     86.9      0.0      -46.1    -46.1      0.0       -0.8     82.6
+   func     SS     hold       33.8     33.8      0.0       31.0     31.0      0.0      152.3     94.8
+   capture  SS     setup      86.9     86.9      0.0      -46.1    -46.1      0.0       -0.8     82.6
+   FAIL negative: func_ss setup into the block: -0.8 ps at u_store/u_xbar.entry_eligible[5][0][0]/D
+   FAIL negative: func_ss setup into the top: -67.4 ps at u_port1.evt_pin[6]/D
+   FAIL negative: capture_ss setup into the block: -159.3 ps at u_store/g_bank[1].u_bank.slot_table[332][1]/SE
+   FAIL negative: capture_ss setup into the top: -81.4 ps at u_map.g_bank[8].map_bank.sram_write_data[20]/SE
+
+The columns inside the levels time register-to-register paths only, so the
+port paths and ``scan_en`` show in the endpoint lines below the table. Not
+run on run 42: lock, design, bench, coverage, mutants, gatesim, size, rtl,
+power, ir, clocks, sdc, constrained, exceptions, levels, goals and record.
+The top's rows of ``runs/signoff.csv`` are still those of the flat layout of
+7ce94a5, since no whole run of the top has reached its end on the two-level
+layouts.

@@ -419,3 +419,13 @@ means the stage did not produce the figure.
      - 0
      - -
      - levels.rst, run 42; signoff.rst
+   * - enable trees left to repair after the clock tree (runs 43 and 44, top, not kept)
+     - fc80a2c
+     - GDS
+     - top -70.3 and -145.6 (extracted)
+     - top -71,770 (43), -563,561 (44)
+     - top +7.5, +7.6
+     - -
+     - 0, 0
+     - -
+     - levels.rst, runs 43 and 44

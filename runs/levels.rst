@@ -314,8 +314,9 @@ the path from the pin takes some 750 ps against about 530 ps that capture
 leaves it. Runs 40 and 41 also carried the global-route change of run 42,
 which is what moved their functional paths. None of these trees was kept.
 The capture miss stays open: the tree that repair builds at placement
-needs to see the clock latencies that the built tree will give, or the
-``scan_en`` budget needs to be set again from the die's size.
+needs to see the clock latencies that the built tree will give (runs 43
+and 44 tried that after the clock tree), or the ``scan_en`` budget needs
+to be set again from the die's size.
 
 Run 42: less of M6 and M7 held back at global route (the top only)
 ------------------------------------------------------------------
@@ -343,3 +344,27 @@ within the specification's 20 ps, but more endpoints miss by a little, so
 the total negative slack grew. Capture now fails mostly at the map's
 scan enables (-73 ps in an SS-only session of our own), which the registers'
 scan_en tree sets (runs 37 to 41). Run 42 is the top's layout of record.
+
+Runs 43 and 44: the enable trees left to repair after the clock tree (the top only, not kept)
+---------------------------------------------------------------------------------------------
+
+Two more trials on run 42's placement and global route changed only what the
+clock tree stage holds of ``scan_en``. Run 43 held the port buffer, its net
+and the gates' test enable tree, and left the registers' tree to repair.
+Run 44 held only ``scan_en``'s net, the port buffer and its net, and left
+both trees to repair.
+
+.. code-block:: text
+
+          after fillers, SS           func     capture   TNS       SRAM clocks SS
+   run 42 (registers' tree held)      -67.7    -70.0     -52.7 ns  -7.7 to +16.0 ps
+   run 43 (gates' tree held)          -58.5    -70.3     -71.8 ns  -4.0 to +19.3 ps
+   run 44 (neither held)              -96.1    -145.6    -563.6 ns -3.9 to +20.4 ps
+
+In run 43 the registers' scan enables improved (worst -62.5 ps in an SS
+session of our own, against -73.1 ps on run 42), but the gates' test
+enables, which no repair now reached, missed by 74.2 ps. In run 44 the
+clock tree stage left capture at -445 ps before repair, and repair did not
+recover it. Neither was kept: run 42's tree, built by placement's repair
+and held from the clock tree on, is still the best of the eight trees tried
+(runs 36 to 44).

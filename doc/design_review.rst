@@ -324,4 +324,5 @@ this implementation.
        the top's pin to every test enable.
      - our own flat timing in capture at SS; each level's capture timing
        at sign-off, which the block passes (the flow's capture slack with
-       400 ps is +15.0 ps at SS)
+       400 ps is +15.0 ps at SS); open in the flat timing, where the block's
+       scan enables miss by 159.3 ps in capture at SS (run 42, listed)

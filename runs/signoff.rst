@@ -777,3 +777,13 @@ power, ir, clocks, sdc, constrained, exceptions, levels, goals and record.
 The top's rows of ``runs/signoff.csv`` are still those of the flat layout of
 7ce94a5, since no whole run of the top has reached its end on the two-level
 layouts.
+
+The top's timing group on run 42 (not reported)
+-----------------------------------------------
+
+``signoff run signoff/sch.toml -j 4 --only clocks,sdc,constrained,exceptions``
+was started on run 42 at 08:51 and stopped at 10:04 without a verdict: its
+two OpenSTA audit sessions (func and shift at SS, one thread each) had run
+for 61 minutes. The clocks, sdc, constrained and exceptions checks of the top
+therefore stand as not judged on any two-level layout; the early check of
+the placement passes sdc, constrained and exceptions (292 s in CI).

@@ -12,8 +12,9 @@ top_supply_layer = "M9"        # M8 and M9 carry the grid
 
 [power]
 macro_mw.fakeram_256x128 = 1.2
-macro_mw.fakeram7_256x256 = 2.0
 macro_mw.fakeram7_128x64 = 0.5
+# The eight fakeram7_256x256 (2.0 mW each) are inside the hardened boundary store: its own limits carry them,
+# and the top counts the block by its own run's power.
 
 # Core clock: 1.05 GHz at SS 0.63 V 100 C, setup uncertainty 3% of the period, hold 8 ps
 [[timing.clock]]

@@ -1,6 +1,6 @@
 # Synthesis of one level at the slow corner
 # Arguments: RTL files in design.json order. Environment: PLATFORM_DIR, SYNTH_DIR, SYNTH_TOP, SYNTH_SDC, SYNTH_VT,
-# and for the top SYNTH_BLOCK (the hardened block's module) with SYNTH_BLOCK_LIB (its slow view, if built).
+# and for the top SYNTH_BLOCK (the hardened block's module) with SYNTH_BLOCK_LIB (its slow view).
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(SYNTH_DIR)
@@ -23,13 +23,16 @@ read_liberty [list \
   $lib_dir/fakeram_256x128.lib \
   $lib_dir/fakeram7_256x256.lib]
 
-# the hardened block, a black box timed by its slow view once that exists
+# the hardened block, a black box timed by its slow view
+# Without the view every path to and from the block is mapped untimed, so a missing view stops the run.
 set blackbox {}
 if {[info exists ::env(SYNTH_BLOCK)] && $::env(SYNTH_BLOCK) ne ""} {
   set blackbox [list -blackbox $::env(SYNTH_BLOCK)]
-  if {[info exists ::env(SYNTH_BLOCK_LIB)] && [file exists $::env(SYNTH_BLOCK_LIB)]} {
-    read_liberty $::env(SYNTH_BLOCK_LIB)
+  if {![info exists ::env(SYNTH_BLOCK_LIB)] || ![file exists $::env(SYNTH_BLOCK_LIB)]} {
+    error "synthesis: no slow view of $::env(SYNTH_BLOCK) (SYNTH_BLOCK_LIB)"
   }
+  read_liberty $::env(SYNTH_BLOCK_LIB)
+  puts "synthesis: block $::env(SYNTH_BLOCK) timed by $::env(SYNTH_BLOCK_LIB)"
 }
 
 # barred cells

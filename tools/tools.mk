@@ -3,8 +3,8 @@
 THREADS := 8
 SYNTH_VT ?= LVT RVT
 
-# synthesis: $(call synthesize,OUT_DIR,RTL_FILES,TOP,SDC,BLACK_BOX)
-synthesize = SYNTH_DIR=$(1) SYNTH_VT="$(SYNTH_VT)" SYNTH_TOP=$(3) SYNTH_SDC=$(4) SYNTH_BLOCK=$(5) \
+# synthesis: $(call synthesize,OUT_DIR,RTL_FILES,TOP,SDC,BLACK_BOX,BLACK_BOX_SLOW_VIEW)
+synthesize = SYNTH_DIR=$(1) SYNTH_VT="$(SYNTH_VT)" SYNTH_TOP=$(3) SYNTH_SDC=$(4) SYNTH_BLOCK=$(5) SYNTH_BLOCK_LIB=$(6) \
 	gatesyn tools/synth.tcl $(2) > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
 
 # place and route stage: $(call layout,SCRIPT,LOG)

@@ -22,6 +22,7 @@ ifeq ($(LEVEL),$(BLOCK))
 DESIGN_JSON := designs/$(BLOCK).json
 SDC := flow/constraints/$(BLOCK)_func.sdc flow/constraints/$(BLOCK)_ports.sdc
 SYNTH_BLOCK :=
+SYNTH_BLOCK_LIB :=
 LEVEL_VIEWS :=
 LEVEL_CLOCKS := clk
 else
@@ -32,6 +33,7 @@ LEVEL_CLOCKS := clk ring_clk
 # The block's abstract, timing views and GDS, from its own build
 export BLOCK_VIEWS ?= build/$(BLOCK)/views
 LEVEL_VIEWS := $(BLOCK_VIEWS)/$(BLOCK).lef
+SYNTH_BLOCK_LIB := $(BLOCK_VIEWS)/$(BLOCK)_ss.lib
 endif
 SDC_MODES := $(SDC) flow/constraints/$(LEVEL)_capture.sdc flow/constraints/$(LEVEL)_shift.sdc
 
@@ -56,13 +58,13 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } | sha256sum | cut -c1-
 NETLIST := $(BUILD)/synth/$(LEVEL).v
 synth: $(NETLIST)
 
-$(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl $(SDC),$(LEVEL) $(SYNTH_VT))
+$(STAMPS)/synth: $(SYNTH_BLOCK_LIB) FORCE
+	$(call stamp,$(RTL) tools/synth.tcl tools/tools.mk $(SDC) $(SYNTH_BLOCK_LIB),$(LEVEL) $(SYNTH_VT))
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	$(call synthesize,$(BUILD)/synth,$(RTL),$(LEVEL),$(SDC_FILE),$(SYNTH_BLOCK))
+	$(call synthesize,$(BUILD)/synth,$(RTL),$(LEVEL),$(SDC_FILE),$(SYNTH_BLOCK),$(SYNTH_BLOCK_LIB))
 	python3 scripts/count_cells.py $@ | tee $(BUILD)/synth/counts.txt
 
 # OpenSTA on the synthesised netlist: ideal clocks, no wires
@@ -369,13 +371,27 @@ signoff-groups: $(BUILD)/6_final.gds
 
 # hand-off views: abstract, Liberty at each corner in a session of its own,
 # netlist, parasitics, constraints and GDS
+# Each Liberty set is MODE:NAME, written under that mode's constraints as
+# NAME_CORNER.lib. The block has one set, from the capture constraints, since
+# with scan_en free it holds the functional arcs and those of scan_en and
+# scan_in; the top's func mode holds scan_en at 0 by case analysis, so the
+# same model serves the top in every mode. The top hands off a functional set
+# and a test set (test_mode high, scan_en free) for capture and shift.
 VIEWS := $(BUILD)/views
+VIEW_SETS := $(if $(filter $(BLOCK),$(LEVEL)),capture:$(BLOCK),func:sch capture:sch_test)
 level-views: $(VIEWS)/$(LEVEL).lef
 
-$(VIEWS)/$(LEVEL).lef: $(BUILD)/6_final.gds flow/views.tcl
+$(STAMPS)/views: $(BUILD)/6_final.gds FORCE
+	$(call stamp,$(BUILD)/6_final.def flow/views.tcl $(wildcard flow/$(LEVEL)/bands.tcl) $(SDC_MODES),$(VIEW_SETS))
+
+$(VIEWS)/$(LEVEL).lef: $(STAMPS)/views
 	rm -rf $(VIEWS)
-	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+	for set in $(VIEW_SETS); do \
+	  mode=$${set%%:*}; name=$${set#*:}; \
+	  for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_SDC=flow/constraints/$(LEVEL)_$$mode.sdc VIEW_NAME=$$name \
+	      $(call layout,flow/views.tcl,$(LOGS)/views_$${name}_$$corner.log); \
+	  done; \
 	done
 	cp $(BUILD)/6_final.v $(VIEWS)/$(LEVEL).v
 	cp $(BUILD)/6_final.spef $(VIEWS)/$(LEVEL).spef

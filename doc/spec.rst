@@ -743,7 +743,13 @@ three modes. The two sides of a path add up to the period less the 28.6 ps
 of setup uncertainty, so the block keeps 673 ps behind each data input and
 323 ps ahead of each output. In the top's own timing the block's Liberty
 views stand in for the block's side, so the top is timed against what the
-block really needs, not against these figures.
+block really needs, not against these figures. The views are written under
+the block's capture constraints, where ``scan_en`` is free, so each corner's
+model holds the arcs of ``scan_en`` and ``scan_in`` beside the functional
+ones. The top holds ``scan_en`` at 0 in func mode and at 1 in shift, so the
+one model serves every mode. The top's own hand-off has a functional set of
+views and a test set, written with ``test_mode`` high and ``scan_en`` free,
+for capture and shift.
 
 Inputs get 250 ps on the top's side. Every data input except ``scan_in``
 leaves a register of the top: a port's transport register (``queue_push``,

@@ -5,8 +5,10 @@
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set sdc_file $::env(SDC_FILE)
+set view_sdc_file $::env(VIEW_SDC)
 set corner $::env(VIEW_CORNER)
 set level $::env(LEVEL)
+set view_name $::env(VIEW_NAME)
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set vt_tags {R L SL}
 set lib_dir $platform_dir/lib/NLDM
@@ -29,7 +31,7 @@ foreach file [library_files $corner] {
 rename set_driving_cell constraints_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $view_sdc_file
 rename set_driving_cell {}
 rename constraints_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
@@ -41,8 +43,8 @@ if {[file exists $build_dir/$stage.spef]} {
 }
 
 file mkdir $build_dir/views
-write_timing_model -library_name ${level}_[string tolower $corner] $build_dir/views/${level}_[string tolower $corner].lib
-if {$corner eq "SS"} {
+write_timing_model -library_name ${view_name}_[string tolower $corner] $build_dir/views/${view_name}_[string tolower $corner].lib
+if {$corner eq "SS" && $view_name eq $level} {
   set lef_file $build_dir/views/$level.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 

@@ -135,7 +135,9 @@ Slice flow
 
 The dispatcher writes each descriptor into the slice table at
 ``{picture slot, slice number}``. A picture takes the slot after the one
-before it. The table is two 128x64 macros side by side, read and written as
+before it. The first picture after a reset takes slot 0, and a slot is in use
+from its picture's first stored descriptor until its release.
+The table is two 128x64 macros side by side, read and written as
 one 128-bit word. Each descriptor gets the next sequence number (``seq``,
 8 bits), and the dispatcher keeps each picture slot's first ``seq``, so the
 ``seq`` of any table entry follows from its slice number.
@@ -143,8 +145,9 @@ one 128-bit word. Each descriptor gets the next sequence number (``seq``,
 The dispatcher converts the first and last linear addresses of a slice to
 (x, y) when it takes the descriptor in, with a sequential divider (nine
 steps of subtracting 480 times a power of two), and stores them in the
-table in place of the linear address. This costs about 24 cycles a
-descriptor, and ``prs_desc_ready`` drops for a cycle after each one. An
+table in place of the linear address. This costs about 23 cycles a
+descriptor, because ``prs_desc_ready`` stays low for about 22 cycles after
+each one, until both divisions and the table write are done. An
 assignment then needs only a table read, so back-to-back assignments are
 about five cycles apart and even one-macroblock slices reach the lowest idle
 cores. Only stored descriptors get a ``seq``. Error bit 4 is set when a
@@ -645,7 +648,7 @@ document gives the order and the layers.
      - 8
      - north
      - 250 ps
-   * - ``base_seq``, ``occupancy``
+   * - ``base_seq`` (0 after reset), ``occupancy``
      - out
      - 8, 12
      - north
@@ -704,7 +707,9 @@ document gives the order and the layers.
      - field
    * - ``queue_entry`` of port n (field bit b is pin bit 305n + b)
      - 304:49
-     - record bits 255:0 (``payload``)
+     - record bits 255:0 (``payload``), except bits 17:11 (field bits
+       66:60), into which the port writes the sender's slice-table index that
+       the block puts into its tasks
    * -
      - 48, 47
      - ``side`` (1 for the upper or left half), ``left_edge``
@@ -768,7 +773,10 @@ now follows the logic.
 Outputs get 600 ps on the top's side, and the block keeps 323 ps for the
 clock-to-output of its register and the wire to its pin. Every output leaves
 a register, except ``error_duplicate`` and ``error_stale``, which are the OR
-of two and of three registered pulses. The top has logic behind several of
+of two and of three registered pulses. A record's error pulse comes two
+cycles after its ``queue_credit`` pulse, and the ``error_stale`` pulse of a
+set that closes with halves still held comes in the cycle after it closes.
+The top has logic behind several of
 these pins before its register: ``queue_credit`` feeds the port's credit
 counter, ``base_seq`` the dispatcher's release test, ``set_open_ready`` its
 set opening, the error pulses the OR into ``error_set``, and ``task_valid``

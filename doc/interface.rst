@@ -13,7 +13,8 @@ or by the linear address ``m = 480 y + x`` (0 to 129,599). Slices are numbered
 inside their picture (0 to 63). The block holds two pictures, so a slice has a
 7-bit slice-table index ``{picture slot, slice number}``. Every descriptor
 also gets an 8-bit sequence number ``seq``, counted over all descriptors since
-reset. Sequence order is picture order, then slice order.
+reset, from ``seq`` 0 for the first descriptor after a reset. Sequence order
+is picture order, then slice order.
 
 Ports
 -----
@@ -183,7 +184,10 @@ Slice assignment (``core<n>_asg_data``)
 A core holds one slice at a time. It is given its next slice only after its
 slice-done event has been accepted and every record that it sent for the
 slice has left its port for a bank. Slices go to idle cores in sequence order;
-when several cores are idle, the lowest-numbered one gets the slice. The
+when several cores are idle, the lowest-numbered one gets the slice.
+An offer that waits for its core's ``asg_ready`` does not hold back later
+slices, which go on to other idle cores, so assignment handshakes can
+complete out of sequence order. The
 slices of picture p+1 are assigned only after every slice of picture p is
 finished and the macroblock map has been cleared for p+1. The configuration
 bit ``dispatch_enable`` must be set for any assignment to start.
@@ -249,19 +253,21 @@ its own. Macroblock order and kind-major order (every kind 0 record, then
 every kind 1 record) both keep these rules. A slice of two rows or more that
 sends a kind 1 record ahead of its kind 0 records does not.
 
-A record whose position is not above the last accepted record of its kind
-from the same slice, or a second kind 2 or kind 3 record, is a duplicate: it
+A record whose position is not above the last record of its kind that the
+port took for the store from the same slice, or a kind 2 or kind 3 record
+after one of its kind was taken, is a duplicate: it
 is accepted and dropped, and sets error bit 1. So a repeated record never
-reaches the store.
+reaches the store. Dropped records do not count for this rule.
 
 A kind 1 record at position ``pos`` must follow the slice's kind 0 record at
 position ``j = min(len - k + pos, k - 1)``, the last kind 0 record whose
 macroblock is not above its own, unless ``first + j < 480`` (that macroblock
 is on row 0 and has no kind 0 record). If no kind 0 record at ``j`` or above
 has been accepted from the slice, the kind 1 record is out of order: it is
-accepted and dropped, and sets error bit 0. Its edge then never pairs, so its
-set stays open and the picture is not released until the core domain is
-reset. For example, a slice of 960 macroblocks starting at column 0 of row 1
+accepted and dropped, and sets error bit 0. Its edge pairs only if the core
+sends the record again in order. Otherwise its set stays open and the picture
+is not released until the core domain is reset.
+For example, a slice of 960 macroblocks starting at column 0 of row 1
 has ``j = 479`` for every kind 1 record, so all 480 of its kind 0 records
 must go first.
 
@@ -392,8 +398,10 @@ either block has nonzero coefficients, else 1 if the two partitions use
 different reference pictures in either list, or the motion vectors of a used
 list differ by 4 or more quarter samples in either component, else 0. Lists
 are compared in order (list 0 with list 0); the core sends its reference
-pictures in that order. Tasks leave in the order the banks produced them,
-round robin over the banks, at most one a cycle.
+pictures in that order.
+Each bank's tasks leave in the order that the bank produced them, round robin
+over the banks and at most one a cycle, so tasks of different banks may leave
+out of production order.
 
 Macroblock event (``core<n>_evt_data``)
 ---------------------------------------
@@ -496,12 +504,14 @@ Ring registers
      - ``CONFIG``
      - read, write
      - 0 ``dispatch_enable`` (reset 0); 8 ``error_clear`` (write 1 to clear
-       ``ERRORS``, reads 0)
+       ``ERRORS``, reads 0); other bits read 0 and ignore writes
    * - 0x02
      - ``STATUS``
      - read
      - 0 core domain in reset; 1 dispatcher idle (no slice held by a core);
-       2 picture slot 0 in use; 3 picture slot 1 in use
+       2 picture slot 0 in use; 3 picture slot 1 in use (a slot is in use
+       from its picture's first stored descriptor until its release, and the
+       first picture after a reset takes slot 0)
    * - 0x03
      - ``OCCUPANCY``
      - read
@@ -514,8 +524,9 @@ Ring registers
    * - 0x05
      - ``OLDEST``
      - read
-     - 2:0 core that holds the oldest open slice, 3 that core is valid,
-       15:8 ``seq`` of the oldest open set
+     - 2:0 core that holds the oldest unfinished slice, 3 set while that
+       slice is assigned to a core, 15:8 ``seq`` of the oldest open set, or
+       of the next set to open when none is open
    * - 0x06
      - ``PICTURES``
      - read
@@ -587,6 +598,6 @@ are low. ``CONFIG`` returns to its reset value, and that value is sent to the
 core domain after the reset ends. The core domain keeps working with the
 configuration it has until then.
 
-Every input port of a domain is ready within three cycles of its domain's
-reset ending, and an access presented from the first cycle after the reset
-ends is accepted then. Assignments start only after the map clear.
+Every input port of a domain is ready by the third rising edge of its clock
+after its reset pin rises, and an access presented from the first cycle after
+the reset ends is accepted then. Assignments start only after the map clear.

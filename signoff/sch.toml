@@ -61,7 +61,7 @@ load_ff = 4.0
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from its ring_clk flops to clk flops, added by scan stitching"
+reason = "lockup latch where a scan chain passes from its clk flops to the ring_clk flops at its tail, added by scan stitching"
 
 [[allow]]
 what = "constant_output"

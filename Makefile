@@ -220,7 +220,6 @@ $(BUILD)/equiv_route/passed: $(BUILD)/6_final.def $(BUILD)/equiv_place/passed te
 	$(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/6_final.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route)
 	touch $@
 
-# router violations and negative slack of the routed layout that signoff/pending does not list
 # own static drop estimate of the routed layout, to compare power grids;
 # IR_PDN=script builds another grid on the same placement first
 IR_ESTIMATE := $(BUILD)/ir_estimate
@@ -229,9 +228,12 @@ ir-estimate: $(BUILD)/6_final.def
 	  $(call layout,scripts/ir_estimate.tcl,$(LOGS)/ir_estimate.log)
 	python3 scripts/ir_worst.py $(IR_ESTIMATE)
 
+# router violations and negative slack of the routed layout, each within the
+# figure that its row in signoff/pending gives
 route-check: $(BUILD)/6_final.def
 	python3 scripts/check_route.py --self-test tests/cases/route
-	python3 scripts/check_route.py --level $(LEVEL) --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt
+	python3 scripts/check_route.py --level $(LEVEL) --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt \
+	  --pending signoff/pending
 
 # line and branch coverage of the bench
 coverage:

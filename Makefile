@@ -315,7 +315,7 @@ scan-chains:
 FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 4"
 flat-timing:
 	$(FLAT_TIMING) --self-test tests/cases/flat_timing
-	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 2 || $(call listed,flat-timing)
+	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 2 --pending signoff/pending
 
 # The drop of both levels added needs both levels' sign-off runs.
 ir-levels:

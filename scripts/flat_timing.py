@@ -7,7 +7,10 @@ import os
 import shlex
 import subprocess
 import sys
+import tempfile
 import time
+
+from pending_rows import Unreadable, compare, listed, read_rows
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 MODES = ("func", "capture", "shift")
@@ -29,6 +32,11 @@ UNCONSTRAINED = 1e20
 # Rounding between a path's slack and its endpoint's, in ps
 ROUNDING = 0.01
 READ_KINDS = ("netlist", "parasitics", "constraints", "model")
+ROW = "flat-timing"
+ROW_FIGURE = r"(?P<scene>\w+) (?P<check>setup|hold) (?P<group>block|top) (?P<figure>-?\d+(\.\d+)?) ps"
+PASS, MISS, BROKEN = 0, 1, 2
+# Failures of these rules leave the figures unknown, so no row covers them.
+BROKEN_RULES = ("run", "rows")
 
 
 class Broken(Exception):
@@ -185,10 +193,15 @@ def read_session(path, view, mode, corner):
 
 
 def judge(files, tolerance):
-    """files: {(mode, corner): {view: path}}."""
+    """files: {(mode, corner): {view: path}}.
+
+    Also gives the worst flat slack of each scene, check and level of the
+    endpoint, as {"func_ss setup top": (slack, missed)}.
+    """
     failures = []
     rows = []
     notes = []
+    measured = {}
 
     def fail(rule, message):
         failures.append((rule, message))
@@ -250,6 +263,7 @@ def judge(files, tolerance):
         for level in LEVELS:
             for check in CHECKS:
                 worst = flat["worst"].get((level, check))
+                measured["%s %s %s" % (scene, check, level)] = (None, False) if worst is None else (worst[0], worst[0] < 0)
                 if worst is not None and worst[0] < 0:
                     fail("negative", "%s %s into the %s: %.1f ps at %s" % (scene, check, level, worst[0], worst[1]))
 
@@ -257,7 +271,23 @@ def judge(files, tolerance):
         if flat["short"]:
             fail("margin", "%s: %d endpoints in the block hold by under %.0f ps, worst %.1f ps at %s" % (
                 scene, len(flat["short"]), HOLD_MARGIN, flat["short"][0][0], flat["short"][0][1]))
-    return failures, rows, notes
+    return failures, rows, notes, measured
+
+
+def cover(failures, measured, pending):
+    """The failures once each negative slack is judged against the figures of the row."""
+    kept = [(rule, message) for rule, message in failures if rule != "negative"]
+    try:
+        figures = listed(read_rows(pending), ROW, ROW_FIGURE)
+    except Unreadable as error:
+        return kept + [("rows", str(error))], []
+    misses, unjudged, covered = compare(ROW, measured, figures, False, lambda slack: "%.1f ps" % slack)
+    return kept + [("negative", message) for message in misses] + [("rows", message) for message in unjudged], covered
+
+
+def status_of(failures):
+    rules = {rule for rule, _ in failures}
+    return BROKEN if rules & set(BROKEN_RULES) else MISS if rules else PASS
 
 
 def print_table(rows, notes):
@@ -307,30 +337,58 @@ def run_session(timer, mode, corner, view, paths, work, timeout):
     return None, time.time() - start
 
 
-def self_test(case_root):
+def self_test(case_root, parser):
+    # Each case folder holds the session files it changes from the good
+    # case's, and its expected exit status in 'expected'. Its name gives the
+    # rule it must fail on. A case with an 'arguments' file runs the whole
+    # check with them instead, {case} and {work} standing for its folder and
+    # an empty work folder.
     good = os.path.join(case_root, "good")
     results = []
     for case_dir in sorted(glob.glob(os.path.join(case_root, "*/"))):
         name = os.path.basename(case_dir.rstrip("/"))
 
-        def pick(view):
-            path = session_file(case_dir, "func", "SS", view)
-            return path if os.path.exists(path) else session_file(good, "func", "SS", view)
+        def pick(file_name):
+            path = os.path.join(case_dir, file_name)
+            return path if os.path.exists(path) else os.path.join(good, file_name)
 
-        failures, _, _ = judge({("func", "SS"): {view: pick(view) for view in VIEWS}}, TOLERANCE)
-        rules = sorted({rule for rule, _ in failures})
-        if name == "good":
-            expected, ok = "pass", not failures
+        try:
+            expected = int(open(os.path.join(case_dir, "expected")).read())
+        except (OSError, ValueError) as error:
+            print("%s: no expected status: %s" % (name, error))
+            results.append(False)
+            continue
+        if os.path.exists(os.path.join(case_dir, "arguments")):
+            with tempfile.TemporaryDirectory() as work:
+                words = shlex.split(open(os.path.join(case_dir, "arguments")).read().format(
+                    case=case_dir.rstrip("/"), work=work))
+                failures, _ = check(parser.parse_args(words + ["--pending", pick("pending")]), quiet=True)
         else:
-            expected, ok = "fail on " + name.split("_")[1], name.split("_")[1] in rules
+            # func at SS from the good case, and every other scene whose sessions the case holds
+            scenes = {("func", "SS")}
+            for path in glob.glob(os.path.join(case_dir, "*.endpoints")):
+                mode, corner = os.path.basename(path)[:-len(".endpoints")].split("_")
+                scenes.add((mode, corner.upper()))
+            files = {(mode, corner): {view: pick(os.path.basename(session_file(case_dir, mode, corner, view)))
+                                      for view in VIEWS} for mode, corner in sorted(scenes)}
+            failures, _, _, measured = judge(files, TOLERANCE)
+            failures, _ = cover(failures, measured, pick("pending"))
+        rules = sorted({rule for rule, _ in failures})
+        status = status_of(failures)
+        if name.startswith("good"):
+            wanted, ok = "pass", not failures
+        else:
+            wanted, ok = "fail on " + name.split("_")[1], name.split("_")[1] in rules
+        ok = ok and status == expected
         results.append(ok)
-        print("%-28s expected %-20s got %-22s %s" % (name, expected, ",".join(rules) or "pass", "ok" if ok else "WRONG"))
+        print("%-28s expected %-20s %d got %-22s %d %s" % (
+            name, wanted, expected, ",".join(rules) or "pass", status, "ok" if ok else "WRONG"))
         for rule, message in failures[:2]:
             print("    %s: %s" % (rule, message))
     if not results:
         print("no cases in %s" % case_root)
-        return 1
-    return 0 if all(results) else 1
+        return BROKEN
+    return PASS if all(results) else MISS
 
 
 def stamp(path):
@@ -338,7 +396,7 @@ def stamp(path):
     return status.st_size, status.st_mtime_ns
 
 
-def main():
+def make_parser():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timer", default=os.environ.get("FLAT_TIMER"),
                         help="timer command that runs a Tcl file, such as 'sta -no_splash -exit'; default $FLAT_TIMER")
@@ -354,11 +412,14 @@ def main():
     parser.add_argument("--judge-only", action="store_true", help="judge the sessions already in the work folder")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
+    parser.add_argument("--pending", default="signoff/pending", help="open items, whose flat-timing row lists figures")
     parser.add_argument("--self-test", metavar="CASE_DIR")
-    args = parser.parse_args()
+    return parser
 
-    if args.self_test:
-        return self_test(args.self_test)
+
+def check(args, quiet=False):
+    """Failures of the whole check, as (rule, message), and the misses that the row covers."""
+    say = (lambda *_: None) if quiet else print
     modes = args.modes.split(",")
     corners = args.corners.split(",")
     paths = {"BLOCK_NETLIST": os.path.join(args.block, "6_final.v"), "BLOCK_SPEF": os.path.join(args.block, "6_final.spef"),
@@ -392,7 +453,7 @@ def main():
             for future in concurrent.futures.as_completed(futures):
                 problem, seconds = future.result()
                 view, mode, corner = futures[future]
-                print("session %s %s %s: %.0f s%s" % (view, mode, corner, seconds, ", " + problem if problem else ""))
+                say("session %s %s %s: %.0f s%s" % (view, mode, corner, seconds, ", " + problem if problem else ""))
                 sys.stdout.flush()
                 if problem:
                     failures.append(("run", problem))
@@ -402,16 +463,33 @@ def main():
             if not os.path.exists(path) or stamp(path) != old:
                 failures.append(("run", "%s changed while the sessions ran" % path))
 
+    covered = []
     if args.judge_only or not problems:
-        found, rows, notes = judge(files, args.tolerance)
-        failures += found
-        print_table(rows, notes)
-    print("inside each level flat against alone within %.0f ps, every flat path at least 0 ps, "
-          "hold inside the block %.0f ps beyond the SDC's" % (args.tolerance, HOLD_MARGIN))
+        found, rows, notes, measured = judge(files, args.tolerance)
+        if not quiet:
+            print_table(rows, notes)
+            for rule, message in found:
+                if rule == "negative":
+                    print("%s: %s" % (rule, message))
+        failures, covered = cover(failures + found, measured, args.pending)
+    return failures, covered
+
+
+def main():
+    parser = make_parser()
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test(args.self_test, parser)
+    failures, covered = check(args)
+    print("inside each level flat against alone within %.0f ps, every flat path at least 0 ps or within the "
+          "figure that %s lists, hold inside the block %.0f ps beyond the SDC's" % (args.tolerance, ROW, HOLD_MARGIN))
+    for line in covered:
+        print("covered %s" % line)
     for rule, message in failures:
         print("FAIL %s: %s" % (rule, message))
-    print("flat timing: %s" % ("FAIL" if failures else "PASS"))
-    return 1 if failures else 0
+    status = status_of(failures)
+    print("flat timing: %s" % {PASS: "PASS", MISS: "FAIL", BROKEN: "FAIL, not judged"}[status])
+    return status
 
 
 if __name__ == "__main__":

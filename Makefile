@@ -298,11 +298,8 @@ netlist-bench: $(SCAN_NETLIST) $(SCAN_BLOCK_NETLIST)
 # Checks across the two levels, on what the flows of both have written. They
 # name the built files in their recipes, not as prerequisites, so that they
 # judge the layouts as they stand and never start a flow; a missing file
-# fails them. A check whose miss stands in signoff/pending under its own name
-# (a key without a colon) reports the miss and lets CI go on; its broken
-# cases must still fail.
-listed = { status=$$?; if grep -q '^$(1)[[:space:]]' signoff/pending; then \
-	  echo "$(1): miss listed in signoff/pending"; else exit $$status; fi; }
+# fails them. Flat timing and the drop sum read their own rows of
+# signoff/pending and pass a miss only within the figure listed for it.
 check-levels:
 	python3 scripts/check_levels.py --self-test tests/cases/levels
 	python3 scripts/check_levels.py --block-def build/$(BLOCK)/6_final.def --top-def build/sch/6_final.def
@@ -320,7 +317,7 @@ flat-timing:
 # The drop of both levels added needs both levels' sign-off runs.
 ir-levels:
 	python3 scripts/ir_levels.py --self-test tests/cases/ir_levels
-	python3 scripts/ir_levels.py --block-run $(SIGNOFF_OUT)/$(BLOCK) --top-run $(SIGNOFF_OUT)/sch || $(call listed,ir-levels)
+	python3 scripts/ir_levels.py --block-run $(SIGNOFF_OUT)/$(BLOCK) --top-run $(SIGNOFF_OUT)/sch --pending signoff/pending
 
 model:
 	$(MAKE) -C model model

@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from pending_rows import Unreadable, compare, listed, read_rows
+
 SUPPLY = 0.7
 SUM_LIMIT = 2.0
 LEVEL_LIMIT = 1.0
@@ -15,6 +17,11 @@ NETS = ("VDD", "VSS")
 BLOCK_INSTANCE = "u_store"
 PIN_LAYER = "M9"
 ITEM = re.compile(r"(\S+) % \(at most (\S+)\), (\S+) mV at (.+)$")
+ROW = "ir-levels"
+ROW_FIGURE = r"(?P<rail>VDD|VSS) (?P<part>block|top|sum) (?P<figure>\d+(\.\d+)?) %"
+PASS, MISS, BROKEN = 0, 1, 2
+# Without both levels' drops nothing is judged, so no row covers these.
+BROKEN_RULES = ("missing", "rows")
 
 
 class Missing(Exception):
@@ -88,63 +95,94 @@ def pin_drops(folder, top_drops):
     return drops, notes
 
 
-def check(block_folder, top_folder):
-    failures = []
+def check(block_folder, top_folder, pending):
+    """Failures as (rule, message), the table's rows, notes, and the misses that the row covers."""
     rows = []
     try:
         block = read_run(block_folder, "sch_bstore")
         top = read_run(top_folder, "sch")
         pins, notes = pin_drops(top_folder, top)
     except Missing as error:
-        return [("missing", str(error))], [], []
+        return [("missing", str(error))], [], [], []
+
+    # Each level's share and their sum, on each rail
+    measured = {}
     for net in NETS:
         total = block[net][0] + pins[net][0]
         rows.append((net, block[net], top[net], pins[net], total))
-        if block[net][0] > LEVEL_LIMIT:
-            failures.append(("share", "%s: the block drops %.3f%%, above its %.1f%%" % (net, block[net][0], LEVEL_LIMIT)))
-        if pins[net][0] > LEVEL_LIMIT:
-            failures.append(("share", "%s: the top drops %.3f%% at the block's pins, above its %.1f%%" % (net, pins[net][0], LEVEL_LIMIT)))
-        if total > SUM_LIMIT:
-            failures.append(("sum", "%s: %.3f%% + %.3f%% = %.3f%% of %g V, above %.1f%%"
-                             % (net, block[net][0], pins[net][0], total, SUPPLY, SUM_LIMIT)))
-    return failures, rows, notes
+        for part, percent, limit in (("block", block[net][0], LEVEL_LIMIT), ("top", pins[net][0], LEVEL_LIMIT),
+                                     ("sum", total, SUM_LIMIT)):
+            measured["%s %s" % (net, part)] = (percent, percent > limit)
+
+    # Misses against the row's figures
+    try:
+        figures = listed(read_rows(pending), ROW, ROW_FIGURE)
+    except Unreadable as error:
+        return [("rows", str(error))], rows, notes, []
+    failures, covered = [], []
+    for rule, parts in (("share", ("block", "top")), ("sum", ("sum",))):
+        misses, unjudged, found = compare(
+            ROW, {name: value for name, value in measured.items() if name.split()[1] in parts},
+            {name: value for name, value in figures.items() if name.split()[1] in parts},
+            True, lambda percent: "%.3f %%" % percent)
+        failures += [(rule, message) for message in misses] + [("rows", message) for message in unjudged]
+        covered += found
+    return failures, rows, notes, covered
+
+
+def status_of(failures):
+    rules = {rule for rule, _ in failures}
+    return BROKEN if rules & set(BROKEN_RULES) else MISS if rules else PASS
 
 
 def self_test(case_root):
+    # Each case folder holds the level folders and the open items it changes
+    # from the good case's, and its expected exit status in 'expected'. Its
+    # name gives the rule it must fail on.
     results = []
     for case_dir in sorted(glob.glob(os.path.join(case_root, "*/"))):
         name = os.path.basename(case_dir.rstrip("/"))
 
-        def pick(level):
-            folder = os.path.join(case_dir, level)
-            return folder if os.path.isdir(folder) else os.path.join(case_root, "good", level)
+        def pick(entry):
+            path = os.path.join(case_dir, entry)
+            return path if os.path.exists(path) else os.path.join(case_root, "good", entry)
 
-        failures, _, _ = check(pick("block"), pick("top"))
+        try:
+            expected = int(open(os.path.join(case_dir, "expected")).read())
+        except (OSError, ValueError) as error:
+            print("%s: no expected status: %s" % (name, error))
+            results.append(False)
+            continue
+        failures, _, _, _ = check(pick("block"), pick("top"), pick("pending"))
         rules = sorted({rule for rule, _ in failures})
+        status = status_of(failures)
         if name.startswith("good"):
-            expected, ok = "pass", not failures
+            wanted, ok = "pass", not failures
         else:
-            expected, ok = "fail on " + name.split("_")[1], name.split("_")[1] in rules
+            wanted, ok = "fail on " + name.split("_")[1], name.split("_")[1] in rules
+        ok = ok and status == expected
         results.append(ok)
-        print("%-22s expected %-16s got %-16s %s" % (name, expected, ",".join(rules) or "pass", "ok" if ok else "WRONG"))
+        print("%-22s expected %-16s %d got %-16s %d %s" % (
+            name, wanted, expected, ",".join(rules) or "pass", status, "ok" if ok else "WRONG"))
         for rule, message in failures[:2]:
             print("    %s: %s" % (rule, message))
     if not results:
         print("no cases in %s" % case_root)
-        return 1
-    return 0 if all(results) else 1
+        return BROKEN
+    return PASS if all(results) else MISS
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block-run", default="build/signoff/sch_bstore", help="the block's sign-off folder")
     parser.add_argument("--top-run", default="build/signoff/sch", help="the top's sign-off folder")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, whose ir-levels row lists figures")
     parser.add_argument("--self-test", metavar="CASE_DIR")
     args = parser.parse_args()
 
     if args.self_test:
         return self_test(args.self_test)
-    failures, rows, notes = check(args.block_run, args.top_run)
+    failures, rows, notes, covered = check(args.block_run, args.top_run, args.pending)
     if rows:
         print("%-4s %18s %18s %18s %9s" % ("rail", "block's own", "top's worst", "top at u_store", "sum"))
         for net, block, top, pins, total in rows:
@@ -154,11 +192,15 @@ def main():
             print("%s: block's worst at %s; at u_store from %s" % (net, block[2], pins[3]))
     for note in notes:
         print("note %s" % note)
-    print("limits: %.1f%% of %g V for the two levels together, %.1f%% for each" % (SUM_LIMIT, SUPPLY, LEVEL_LIMIT))
+    print("limits: %.1f%% of %g V for the two levels together, %.1f%% for each, or the figure that %s lists"
+          % (SUM_LIMIT, SUPPLY, LEVEL_LIMIT, ROW))
+    for line in covered:
+        print("covered %s" % line)
     for rule, message in failures:
         print("FAIL %s: %s" % (rule, message))
-    print("ir levels: %s" % ("FAIL" if failures else "PASS"))
-    return 1 if failures else 0
+    status = status_of(failures)
+    print("ir levels: %s" % {PASS: "PASS", MISS: "FAIL", BROKEN: "FAIL, not judged"}[status])
+    return status
 
 
 if __name__ == "__main__":

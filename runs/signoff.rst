@@ -787,3 +787,58 @@ two OpenSTA audit sessions (func and shift at SS, one thread each) had run
 for 61 minutes. The clocks, sdc, constrained and exceptions checks of the top
 therefore stand as not judged on any two-level layout; the early check of
 the placement passes sdc, constrained and exceptions (292 s in CI).
+
+The own checks against their rows' figures
+------------------------------------------
+
+Until now ``route-check`` passed any negative slack once a
+``LEVEL-route-setup`` or ``-hold`` row existed, and any router violation
+under a ``LEVEL-route-drc`` row. ``flat-timing`` and ``ir-levels`` passed
+on any failure at all while their row existed, including a run that never
+timed or a sum that was never formed. The three checks now read their rows
+themselves and pass a miss only within the figure that its row lists for
+its scene (SCH, slice-parallel decode coordinator, Listed misses). The
+rows of ``sch-route-setup`` and ``flat-timing`` carry run 42's figures
+from the run records. ``ir-levels``
+keeps a row without figures, since the top gives no drop to list.
+
+This build holds no routed layout, so the checks were run on hand-made
+reports with run 42's figures and on the sign-off folders as they stand
+(none):
+
+.. code-block:: text
+
+   route-check   covered capture_ss setup -70.0 ps, listed under sch-route-setup at -70.0 ps
+                 covered func_ss setup -67.7 ps, listed under sch-route-setup at -67.7 ps
+   flat-timing   covered capture_ss setup block -159.3 ps, listed under flat-timing at -159.3 ps
+                 covered func_ss setup top -67.4 ps, listed under flat-timing at -67.4 ps
+   flat-timing   FAIL run: no file .../build/sch/6_final.spef
+                 flat timing: FAIL, not judged
+   ir-levels     FAIL missing: build/signoff/sch_bstore/report.json: [Errno 2] No such file ...
+                 ir levels: FAIL, not judged
+
+.. list-table:: The three checks on run 42's figures
+   :header-rows: 1
+
+   * - case
+     - before
+     - now
+   * - the top's routed slack, -67.7 ps func and -70.0 ps capture at SS
+     - pass
+     - pass (status 0)
+   * - the same with -400 ps in func, or a miss in shift or at FF
+     - pass
+     - fail (status 1)
+   * - flat timing of run 42, four setup misses at SS
+     - pass, listed
+     - pass (status 0)
+   * - flat timing without netlists, parasitics or block views
+     - pass, listed
+     - fail, not judged (status 2)
+   * - the drop sum, with no drop from the top
+     - pass, listed
+     - fail, not judged (status 2)
+
+Not checked: none of the three was run on run 42's routed layout or on a
+sign-off folder of either level. ``make ir-levels`` will fail as not judged
+until the top's sign-off gives a drop, and ``make signoff`` fails with it.

@@ -222,7 +222,6 @@ $(BUILD)/equiv_route/passed: $(BUILD)/6_final.def $(BUILD)/equiv_place/passed te
 	$(call equivalence_layout,$(BUILD)/3_place.v,$(BUILD)/6_final.v,$(BUILD)/equiv_place,$(BUILD)/equiv_route)
 	touch $@
 
-# router violations and negative slack of the routed layout that signoff/pending does not list
 # own static drop estimate of the routed layout, to compare power grids;
 # IR_PDN=script builds another grid on the same placement first
 IR_ESTIMATE := $(BUILD)/ir_estimate
@@ -231,9 +230,12 @@ ir-estimate: $(BUILD)/6_final.def
 	  $(call layout,scripts/ir_estimate.tcl,$(LOGS)/ir_estimate.log)
 	python3 scripts/ir_worst.py $(IR_ESTIMATE)
 
+# router violations and negative slack of the routed layout, each within the
+# figure that its row in signoff/pending gives
 route-check: $(BUILD)/6_final.def
 	python3 scripts/check_route.py --self-test tests/cases/route
-	python3 scripts/check_route.py --level $(LEVEL) --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt
+	python3 scripts/check_route.py --level $(LEVEL) --drc $(BUILD)/reports/5_3_eco_drc.rpt --slack $(BUILD)/reports/6_final_slack.rpt \
+	  --pending signoff/pending
 
 # line and branch coverage of the bench
 coverage:
@@ -298,11 +300,8 @@ netlist-bench: $(SCAN_NETLIST) $(SCAN_BLOCK_NETLIST)
 # Checks across the two levels, on what the flows of both have written. They
 # name the built files in their recipes, not as prerequisites, so that they
 # judge the layouts as they stand and never start a flow; a missing file
-# fails them. A check whose miss stands in signoff/pending under its own name
-# (a key without a colon) reports the miss and lets CI go on; its broken
-# cases must still fail.
-listed = { status=$$?; if grep -q '^$(1)[[:space:]]' signoff/pending; then \
-	  echo "$(1): miss listed in signoff/pending"; else exit $$status; fi; }
+# fails them. Flat timing and the drop sum read their own rows of
+# signoff/pending and pass a miss only within the figure listed for it.
 check-levels:
 	python3 scripts/check_levels.py --self-test tests/cases/levels
 	python3 scripts/check_levels.py --block-def build/$(BLOCK)/6_final.def --top-def build/sch/6_final.def
@@ -315,12 +314,12 @@ scan-chains:
 FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 4"
 flat-timing:
 	$(FLAT_TIMING) --self-test tests/cases/flat_timing
-	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 2 || $(call listed,flat-timing)
+	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 2 --pending signoff/pending
 
 # The drop of both levels added needs both levels' sign-off runs.
 ir-levels:
 	python3 scripts/ir_levels.py --self-test tests/cases/ir_levels
-	python3 scripts/ir_levels.py --block-run $(SIGNOFF_OUT)/$(BLOCK) --top-run $(SIGNOFF_OUT)/sch || $(call listed,ir-levels)
+	python3 scripts/ir_levels.py --block-run $(SIGNOFF_OUT)/$(BLOCK) --top-run $(SIGNOFF_OUT)/sch --pending signoff/pending
 
 model:
 	$(MAKE) -C model model

@@ -22,12 +22,23 @@ package sch_ref_pkg;
   // Map bank timing. Another query captured this close before a query can
   // meet it at the bank. A completion's updates are taken as written after
   // UPDATE_SETTLE_CYCLES, plus QUERY_HOLD_CYCLES for every query at their
-  // banks or at those of the same port's completions just before, because
-  // queries go first and hold updates back for as long as they keep coming.
+  // banks or at those of the same port's completions just before, since a
+  // query can take a bank's cycle ahead of an update. That estimate is cut
+  // at UPDATE_SEEN_LIMIT, the interface's bound.
   localparam int QUERY_MEET_CYCLES = 8;
   localparam int UPDATE_SETTLE_CYCLES = 16;
   localparam int QUERY_HOLD_CYCLES = 2;
   localparam int MAP_BANKS = 16;
+
+  // Offsets from a completion's transfer to the first query transfer that
+  // must see it: its first update and all four without contention, all four
+  // at worst with nothing of its own core waiting ahead of it, and what each
+  // earlier completion of the core still waiting in the port adds
+  localparam int UPDATE_SEEN_FIRST = 3;
+  localparam int UPDATE_SEEN_ALONE = 6;
+  localparam int UPDATE_SEEN_WORST = 102;
+  localparam int UPDATE_SEEN_EARLIER = 100;
+  localparam int UPDATE_SEEN_LIMIT = UPDATE_SEEN_WORST + 3 * UPDATE_SEEN_EARLIER;
 
   // Sets the store tracks from the oldest open one, and the first of them
   // that a record of any slice may enter
@@ -994,6 +1005,7 @@ package sch_ref_pkg;
     // written its updates by cycle now
     function bit update_settled(int n, logic [MAP_BANKS-1:0] banks, longint captured, longint now);
       longint needed = UPDATE_SETTLE_CYCLES;
+      if (now - captured >= UPDATE_SEEN_LIMIT) return 1;
       if (now - captured < needed) return 0;
       foreach (update_log[i])
         if (update_core_log[i] == n && update_log[i] < captured && update_log[i] + UPDATE_SETTLE_CYCLES >= captured)

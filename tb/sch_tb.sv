@@ -264,6 +264,9 @@ module sch_tb;
   // least RESUME_STALL cycles with rec_ready low is also kept as a resume.
   localparam int RESUME_STALL = 16;
 
+  // Queries a core sends in the map update run
+  localparam int UPDATE_QUERIES = 400;
+
   typedef struct {
     int core;
     int slice;
@@ -3421,6 +3424,220 @@ module sch_tb;
       check_registers("map words end");
     endtask
 
+    // Completions seen by later queries
+
+    // Queries paired with their answers, in transfer order per core
+    typedef struct {
+      int x;
+      int y;
+      longint cycle;
+      logic [3:0] bits;
+    } answered_t;
+
+    answered_t answered [$];
+
+    // Neighbours that a completion of (x, y) marks, in the order of its
+    // updates, and the answer bit that shows each
+    int target_dx [4] = '{1, -1, 0, 1};
+    int target_dy [4] = '{0, 1, 1, 1};
+    int target_bit [4] = '{0, 3, 2, 1};
+
+    function void pair_answers(string where);
+      link_word_t asked [CORES][$];
+      int taken [CORES];
+      answered.delete();
+      foreach (event_log[i])
+        if (event_log[i].data[1:0] == 2'(EVT_QUERY)) asked[event_log[i].core].push_back(event_log[i]);
+      for (int n = 0; n < CORES; n++) taken[n] = 0;
+      foreach (answer_log[i]) begin
+        int n = answer_log[i].core;
+        link_word_t query;
+        if (taken[n] >= asked[n].size()) begin
+          fail($sformatf("%s: core %0d has an answer %h with no query", where, n, answer_log[i].data));
+          continue;
+        end
+        query = asked[n][taken[n]];
+        taken[n]++;
+        if (answer_log[i].data[17:0] !== query.data[19:2])
+          fail($sformatf("%s: core %0d query %h answered out of order by %h", where, n, query.data, answer_log[i].data));
+        answered.push_back('{int'(query.data[10:2]), int'(query.data[19:11]), query.cycle, answer_log[i].data[21:18]});
+      end
+      for (int n = 0; n < CORES; n++)
+        if (taken[n] != asked[n].size())
+          fail($sformatf("%s: core %0d has %0d queries unanswered", where, n, asked[n].size() - taken[n]));
+    endfunction
+
+    function longint completion_cycle(int n, int x, int y);
+      foreach (event_log[i])
+        if (event_log[i].core == n && event_log[i].data == make_event(EVT_COMPLETE, x, y)) return event_log[i].cycle;
+      return -1;
+    endfunction
+
+    // Offsets from a completion to the last query of (x, y) that missed the
+    // bit (-1 for none) and to the first one after it that shows the bit
+    // (-1 for none)
+    function void seen_offsets(int x, int y, int bit_index, longint completed, output int missed, output int shown);
+      missed = -1;
+      shown = -1;
+      foreach (answered[i])
+        if (answered[i].x == x && answered[i].y == y && !answered[i].bits[bit_index] && answered[i].cycle - completed > missed)
+          missed = int'(answered[i].cycle - completed);
+      foreach (answered[i])
+        if (answered[i].x == x && answered[i].y == y && answered[i].bits[bit_index] && answered[i].cycle - completed > missed)
+          if (shown < 0 || answered[i].cycle - completed < shown) shown = int'(answered[i].cycle - completed);
+    endfunction
+
+    // A query of neighbour k of core n's completion of (x, y) transferred
+    // bound cycles after it or later must show it, and a later one must show
+    // it at all. Returns the offset of the last query that missed it.
+    function int check_seen(int n, int x, int y, int k, int bound, string where);
+      longint completed = completion_cycle(n, x, y);
+      int tx = x + target_dx[k];
+      int ty = y + target_dy[k];
+      int missed;
+      int shown;
+      if (completed < 0) begin
+        fail($sformatf("%s: core %0d's completion of (%0d,%0d) was not logged", where, n, x, y));
+        return -1;
+      end
+      seen_offsets(tx, ty, target_bit[k], completed, missed, shown);
+      if (shown < 0)
+        fail($sformatf("%s: no answer for (%0d,%0d) after the last that missed it shows core %0d's completion of (%0d,%0d)",
+                       where, tx, ty, n, x, y));
+      if (missed >= bound)
+        fail($sformatf("%s: a query of (%0d,%0d) %0d cycles after core %0d's completion of (%0d,%0d) missed it, the bound is %0d",
+                       where, tx, ty, missed, n, x, y, bound));
+      return missed;
+    endfunction
+
+    // Core 0 completes (x, 0) and core 1 asks for one neighbour 0 to 7
+    // cycles later, one trial each with nothing else in flight. Neighbour k
+    // must be missed at offset k + 2 and seen from k + 3 on.
+    task update_seen_alone();
+      string where = "map updates alone";
+      int figure = 0;
+      for (int k = 0; k < 4; k++) begin
+        int missed = -1;
+        for (int d = 0; d <= 7; d++) begin
+          int x = 2 + 4 * (8 * k + d);
+          longint completed;
+          event_log.delete();
+          answer_log.delete();
+          log_links = 1;
+          push_event(0, EVT_COMPLETE, x, 0, 0, 1);
+          push_event(1, EVT_QUERY, x + target_dx[k], target_dy[k], d, 1);
+          release_together(8'h03, where);
+          wait_quiet(24, 2000, where);
+          log_links = 0;
+          pair_answers(where);
+          completed = completion_cycle(0, x, 0);
+          if (completed < 0 || answered.size() != 1 || answered[0].cycle - completed != d) begin
+            fail($sformatf("%s: trial at (%0d,0), offset %0d, lost its completion or query", where, x, d));
+            continue;
+          end
+          if (!answered[0].bits[target_bit[k]]) missed = d;
+        end
+        if (missed != UPDATE_SEEN_FIRST + k - 1)
+          fail($sformatf("%s: neighbour %0d missed up to %0d cycles after the completion, expected %0d",
+                         where, k, missed, UPDATE_SEEN_FIRST + k - 1));
+        if (missed + 1 > figure) figure = missed + 1;
+      end
+      $display("FIGURE update_seen_alone %0d", figure);
+      if (figure != UPDATE_SEEN_ALONE)
+        fail($sformatf("%s: a completion seen by every query from %0d cycles after it, expected %0d",
+                       where, figure, UPDATE_SEEN_ALONE));
+    endtask
+
+    // Core 0 completes (200, 0), and from the next cycle core 1 asks bank 8
+    // for a word as often as its ready allows, every fourth time for (200, 1)
+    task update_seen_queries();
+      string where = "map updates under one core's queries";
+      int missed;
+      event_log.delete();
+      answer_log.delete();
+      log_links = 1;
+      push_event(0, EVT_COMPLETE, 200, 0, 0, 1);
+      for (int i = 0; i < UPDATE_QUERIES; i++)
+        if (i % 4 == 0) push_event(1, EVT_QUERY, 200, 1, i == 0, i == 0);
+        else push_event(1, EVT_QUERY, 8 + 16 * (i % 30), 40 + i % 5);
+      release_together(8'h03, where);
+      wait_quiet(32, 10000, where);
+      log_links = 0;
+      pair_answers(where);
+      missed = check_seen(0, 200, 0, 2, UPDATE_SEEN_WORST, where);
+      $display("FIGURE update_missed_queries %0d", missed);
+    endtask
+
+    // Cores 0 to 3 complete four macroblocks of their slices in bank 5 and
+    // cores 4 to 7 one each, back to back, so that the updates of
+    // all eight cores wait at banks 4 to 6 together. Every core then asks
+    // one of these banks for the completions' neighbours there as often as
+    // its ready allows. A completion behind c earlier ones of its core must
+    // be seen within the bound plus c times what each adds. The neighbour
+    // (x + 1, y) is not asked for, because its update goes to bank 6 ahead
+    // of the one for (x + 1, y + 1).
+    task update_seen_crowded();
+      string where = "map updates at crowded banks";
+      int query_bank [4] = '{4, 5, 6, 6};
+      int target_x [int][$];
+      int target_y [int][$];
+      int worst [4] = '{-1, -1, -1, -1};
+      event_log.delete();
+      answer_log.delete();
+      log_links = 1;
+      for (int n = 0; n < CORES; n++)
+        for (int c = 0; c < (n < 4 ? 4 : 1); c++) begin
+          int x = 325 + 16 * c;
+          int y = 2 * n;
+          push_event(n, EVT_COMPLETE, x, y, 0, c == 0);
+          for (int k = 1; k < 4; k++) begin
+            int b = (x + target_dx[k]) % MAP_BANKS;
+            target_x[b].push_back(x + target_dx[k]);
+            target_y[b].push_back(y + target_dy[k]);
+          end
+        end
+      for (int n = 0; n < CORES; n++) begin
+        int b = query_bank[n % 4];
+        for (int i = 0; i < UPDATE_QUERIES / 2; i++) begin
+          int t = (n + i) % target_x[b].size();
+          push_event(n, EVT_QUERY, target_x[b][t], target_y[b][t]);
+        end
+      end
+      release_together('1, where);
+      wait_quiet(32, 20000, where);
+      log_links = 0;
+      pair_answers(where);
+      for (int n = 0; n < CORES; n++)
+        for (int c = 0; c < (n < 4 ? 4 : 1); c++)
+          for (int k = 1; k < 4; k++) begin
+            int missed = check_seen(n, 325 + 16 * c, 2 * n, k, UPDATE_SEEN_WORST + c * UPDATE_SEEN_EARLIER, where);
+            if (missed > worst[c]) worst[c] = missed;
+          end
+      for (int c = 0; c < 4; c++) $display("FIGURE update_missed_crowded_behind%0d %0d", c, worst[c]);
+    endtask
+
+    task test_map_updates();
+      int counts[$];
+      int first;
+      plan_t plan;
+      reset_all();
+      for (int n = 0; n < CORES - 1; n++) counts.push_back(2 * COLUMNS);
+      counts.push_back(MACROBLOCKS - (CORES - 1) * 2 * COLUMNS);
+      first = add_picture(counts, 8'hc1);
+      plan = plan_default();
+      plan.skip_records = 1;
+      plan.skip_done = 1;
+      foreach (counts[i]) plans[first + i] = plan;
+      wait_assigned(first + CORES - 1, 3000, "map updates");
+      for (int n = 0; n < CORES; n++)
+        if (core_of(first + n) != n) fail($sformatf("map updates: slice %0d went to core %0d", n, core_of(first + n)));
+      wait_quiet(64, 3000, "map updates before the trials");
+      update_seen_alone();
+      update_seen_queries();
+      update_seen_crowded();
+      check_registers("map updates end");
+    endtask
+
     // Closed sets
 
     // Slices 1 and 2 both claim row 2, slice 2 by a descriptor that breaks
@@ -3575,6 +3792,7 @@ module sch_tb;
       "late_repeats": runs.test_late_repeats();
       "set_tracking": runs.test_set_tracking();
       "map_words": runs.test_map_words();
+      "map_updates": runs.test_map_updates();
       "closed_sets": begin
         runs.closed_set_drops();
         runs.closed_set_stale();

@@ -446,10 +446,39 @@ contention. A core's own completions count as contention in one case: the
 port holds one waiting completion aside and lets a later query pass it, but
 a second completion that must wait stays in the event buffer, and the events
 behind it wait with it. A query always sees every completion whose event was captured
-before it on any port and has reached the bank first; a query and a
+before it on any port and has reached the bank first. A query and a
 completion that reach one map word in the same cycle are served query first,
-and the query does not see that completion. A neighbour outside the picture
-is never reconstructed.
+unless an update that a query has already passed waits at that bank, and a
+query served first does not see that completion. A neighbour outside the
+picture is never reconstructed.
+
+A completion of (x, y) sends its updates to their banks one a cycle, for
+(x+1, y), (x-1, y+1), (x, y+1) and (x+1, y+1) in that order. Without
+contention a query transferred 3 cycles after the completion sees the first
+of them, and one transferred a cycle later sees each further one, so every
+query transferred 6 cycles or more after a completion sees all of it. Under
+contention a map bank lets a waiting update go ahead of the queries in the
+cycle after a query has passed it, and takes the ports' updates in round
+robin, so an update waits at most 24 cycles at its bank. A completion is
+then seen by every query transferred this many cycles after it, or later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - cycles
+   * - no contention
+     - 6
+   * - contention, with no earlier event of the same core waiting in its
+       port
+     - 102
+   * - each earlier completion of the core still waiting
+     - 100 more
+   * - an earlier query of the core that cannot yet leave its port
+     - 24 more
+   * - worst case, three earlier completions waiting (the most a core can
+       have)
+     - 402
 
 Ring frame (``ring_in_data``, ``ring_out_data``)
 ------------------------------------------------
@@ -556,8 +585,9 @@ Requests that meet
        bank they are granted in round-robin order, and the second pairs with
        the first
    * - a query and a completion update on one map word
-     - the query is served first; an update already in the bank is seen by
-       the query
+     - the query is served first, unless an update that a query has
+       already passed waits at the bank; an update already in the bank is
+       seen by the query
    * - two completions on one map word
      - both bits are set; order free
    * - a ring write and a hardware update of one register

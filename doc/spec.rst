@@ -396,8 +396,10 @@ of its pin register, so the cycle to edge 2 holds only the die crossing, the
 grant and the address multiplexer. Which neighbours lie in the querying
 slice is worked out beside the banks in the cycle after the grant. The bank
 arbiter takes at most one new request a cycle, queries first in round robin,
-then completion updates. A query that loses the arbitration moves into its
-port's one-entry hold register beside the banks and is offered from there in
+then completion updates in round robin. An update that a query has passed
+goes first in the next cycle, and keeps that turn through a write-back
+cycle. A query that loses the arbitration moves into its port's one-entry
+hold register beside the banks and is offered from there in
 the next cycles. The port's ``query_ready`` is the hold's empty flag, a
 register, so the arbiters never lie on the path back to the port.
 
@@ -430,8 +432,27 @@ the bank takes no new request in the write-back cycle, even when the write is
 skipped. The only stale data is the write-back waiting in the SRAM input
 register, and a read of the same word takes its value.
 
-Queries go strictly first at a bank, so updates wait as long as queries keep
-arriving there. A port's own completion followed at once by its own query
+Queries and waiting updates take turns at a bank. An update waits at most 3
+cycles for the bank's next update grant (two write-backs, then a query) and
+3 more (a query, a write-back, the update) for each of the up to seven other
+ports' updates that the round robin puts ahead of it, 24 cycles in all. A
+query likewise waits at most 2 cycles and then 3 for each of seven other
+queries, 23 in all. The four updates of a completion leave the queue one
+after another, so contention adds at most 96 cycles to the 6 of the
+uncontended case, and every query transferred 102 cycles after the
+completion sees it when nothing of its port waits ahead of it. The next
+completion of the port enters the queue in the cycle after the last grant of
+the one before and requests a cycle later, so its last grant comes at most
+101 cycles after that one's. It was transferred at least a cycle later, so
+each earlier completion still waiting adds at most 100 cycles. When the port
+accepts an event, at most one other waits in its pin register and buffer, so
+at most three earlier completions wait (there, in the completion register
+and in the queue), and a completion is seen by every query transferred 402
+cycles after it. A query that waits in the buffer behind the held query
+keeps the completion behind it for up to 24 cycles, which stays within that
+bound.
+
+A port's own completion followed at once by its own query
 has no order between them: the query may not see the completion. The
 interface allows this (a completion is seen once it has reached the bank).
 Each port reaches the map on two channels, one for queries and one for

@@ -1,9 +1,11 @@
 // One bank of the macroblock map, 256 words of 32 four-bit entries in one
 // SRAM. Each cycle the bank takes one request, a query by round robin over the
 // ports or, when no query waits, the head update of one port's queue. An
-// update sets its bit in the word it read and writes the word back through the
-// same SRAM input register two edges later, skipping the write when the bit was
-// already set. The bank takes no request in that cycle.
+// update that a query has passed goes first in the next cycle, so queries
+// and updates take turns. An update sets its bit in the word it read and
+// writes the word back through the same SRAM input register two edges later,
+// skipping the write when the bit was already set. The bank takes no request
+// in that cycle.
 module sch_map_bank
   import sch_pkg::*;
 (
@@ -96,6 +98,9 @@ module sch_map_bank
   // arbitration
   logic [CORES-1:0] query_after;
   logic [CORES-1:0] update_after;
+  logic update_first;
+  logic update_first_next;
+  logic query_block;
   logic request_valid;
   logic request_query;
   logic [7:0] request_word;
@@ -117,13 +122,31 @@ module sch_map_bank
   // it; the gate and the busy flag use the pending flags instead.
   assign busy = read_pending || writeback_pending || clear_pending || data_valid || result_valid;
 
-  // Arbitration, queries first
+  // Arbitration
+  // Queries go first, but an update that a query has passed goes first in
+  // the next cycle and keeps that turn through a write-back. The query grant
+  // is gated by query_block, a flop copy of the OR of the write-back and
+  // update_first flags, so the path to query_ready still starts at one flop.
   assign writeback_due = data_valid && !data_query;
-  assign query_grant = writeback_due ? '0 : round_robin(query_request, query_after);
-  assign update_grant = (writeback_due || (|query_request)) ? '0 : round_robin(update_request, update_after);
+  assign query_grant = query_block ? '0 : round_robin(query_request, query_after);
+  assign update_grant = (writeback_due || (!update_first && (|query_request))) ? '0 : round_robin(update_request, update_after);
   assign request_valid = !writeback_due && ((|query_request) || (|update_request));
-  assign request_query = |query_request;
+  assign request_query = !update_first && (|query_request);
   assign request_port = port_index(query_grant);
+
+  // Update turn
+  assign update_first_next = (|update_request) && !(|update_grant)
+                             && (update_first || (!writeback_due && (|query_request)));
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      update_first <= 1'b0;
+      query_block <= 1'b0;
+    end else begin
+      update_first <= update_first_next;
+      query_block <= update_first_next || (read_pending && !read_query);
+    end
+  end
 
   always_comb begin
     request_word = '0;

@@ -142,6 +142,23 @@ package sch_ref_pkg;
 
   // Record payloads
 
+  localparam int REFERENCE_LOW = 18;
+  localparam int REFERENCE_W = 7;
+  localparam int REFERENCE_UNUSED = 127;
+  localparam int VECTOR_LOW = 48;
+  localparam int VECTOR_W = 13;
+
+  function automatic logic [255:0] set_reference(logic [255:0] word, int partition, int list, int picture);
+    word[REFERENCE_LOW + REFERENCE_W*(2*partition + list) +: REFERENCE_W] = REFERENCE_W'(picture);
+    return word;
+  endfunction
+
+  function automatic logic [255:0] set_vector(logic [255:0] word, int block, int list, int horizontal, int vertical);
+    word[VECTOR_LOW + VECTOR_W*(4*block + 2*list) +: VECTOR_W] = VECTOR_W'(horizontal);
+    word[VECTOR_LOW + VECTOR_W*(4*block + 2*list + 1) +: VECTOR_W] = VECTOR_W'(vertical);
+    return word;
+  endfunction
+
   // References come from a small set and vectors from a narrow range, so
   // that both sides of every strength rule are met often; now and then a
   // vector takes an extreme value to catch a 13-bit wrap in the difference.

@@ -277,6 +277,12 @@ module sch_tb;
   resume_t resume_log [$];
   longint stall_since [CORES];
 
+  // Payloads that a run fixes, by kind * 512 + position, and the strengths
+  // it expects, by the linear address of a top edge's q. Other records take
+  // random payloads, and other tasks are checked against the model alone.
+  logic [255:0] fixed_payloads [int];
+  logic [11:0] strength_expected [int];
+
   // Post-filter offer not taken at the last edge
   bit pf_offered = 0;
   logic [95:0] pf_offered_data;
@@ -305,7 +311,8 @@ module sch_tb;
 
   function automatic void queue_record(int n, int kind, int pos, int gap, bit pause);
     rec_item_t item;
-    item.data = make_record(kind, pos, random_payload());
+    int key = kind * 512 + pos;
+    item.data = make_record(kind, pos, fixed_payloads.exists(key) ? fixed_payloads[key] : random_payload());
     item.gap = gap;
     item.pause = pause;
     rec_items[n].push_back(item);
@@ -440,8 +447,14 @@ module sch_tb;
   endfunction
 
   function automatic void task_taken();
+    int q_mb = int'(pf_data_seen[17:9]) * COLUMNS + int'(pf_data_seen[8:0]);
     activity_cycle = cycle;
     if (core_in_reset()) return;
+    if (!pf_data_seen[18] && strength_expected.exists(q_mb)) begin
+      if (pf_data_seen[30:19] != strength_expected[q_mb])
+        fail($sformatf("task %s, strengths %h expected", task_text(pf_data_seen), strength_expected[q_mb]));
+      strength_expected.delete(q_mb);
+    end
     if (pf_data_seen[17:9] == 9'd269 && !pf_data_seen[18]) begin
       pairing_tasks++;
       if (pairing_first < 0) pairing_first = cycle;
@@ -871,6 +884,8 @@ module sch_tb;
       watch_upper = '0;
       pace_period = 1;
       plans.delete();
+      fixed_payloads.delete();
+      strength_expected.delete();
       descriptors_sent = 0;
     endfunction
 
@@ -3499,6 +3514,90 @@ module sch_tb;
       check_oldest({where, " end"});
     endtask
 
+    // Boundary strength
+
+    // An inter half with no coefficients, the same pictures in both
+    // partitions and the list 0 and list 1 vectors (x0, y0, x1, y1) in
+    // quarter samples, moved by (8 b, -b) in block b so that blocks differ
+    function logic [255:0] inter_half(int picture0, int picture1, int vectors[4]);
+      logic [255:0] word = '0;
+      word[10:5] = 6'd30;
+      for (int partition = 0; partition < 2; partition++) begin
+        word = set_reference(word, partition, 0, picture0);
+        word = set_reference(word, partition, 1, picture1);
+      end
+      for (int b = 0; b < 4; b++) begin
+        word = set_vector(word, b, 0, vectors[0] + 8 * b, vectors[1] - b);
+        word = set_vector(word, b, 1, vectors[2] + 8 * b, vectors[3] - b);
+      end
+      return word;
+    endfunction
+
+    // One picture of two slices, the second from row 100, so that the 480
+    // edges above row 100 pair the fixed payloads
+    task strength_picture(logic [7:0] picture_id, string where);
+      void'(add_picture('{48000, 81600}, picture_id));
+      wait_released(1, 20000, where);
+      wait_quiet(64, 5000, {where, " end"});
+      check_registers({where, " end"});
+      if (strength_expected.size() != 0)
+        fail($sformatf("%s: %0d tasks above row 100 never checked", where, strength_expected.size()));
+    endtask
+
+    // Reference pictures are compared as pictures, whichever list names
+    // them, and with one picture in both lists the vectors pass if either
+    // the straight or the crossed comparison matches
+    task strength_pictures();
+      string where = "strength pictures";
+      logic [255:0] upper;
+      logic [255:0] lower;
+      logic [11:0] strength;
+      reset_all();
+      for (int x = 0; x < COLUMNS; x++) begin
+        strength = 12'h000;
+        case (x % 6)
+          // pictures 5 and 2 in crossed lists
+          0: begin
+            upper = inter_half(5, 2, '{12, -8, -36, 20});
+            lower = inter_half(2, 5, '{-36, 20, 12, -8});
+          end
+          // picture 5 in list 0 above and list 1 below, the unused vectors far apart
+          1: begin
+            upper = inter_half(5, REFERENCE_UNUSED, '{12, -8, 100, 100});
+            lower = inter_half(REFERENCE_UNUSED, 5, '{-100, -100, 12, -8});
+          end
+          // picture 5 in both lists, the crossed comparison matching
+          2: begin
+            upper = inter_half(5, 5, '{0, 0, 40, 40});
+            lower = inter_half(5, 5, '{40, 40, 0, 0});
+          end
+          // picture 5 in both lists, both comparisons apart
+          3: begin
+            upper = inter_half(5, 5, '{0, 0, 40, 40});
+            lower = inter_half(5, 5, '{40, 40, 8, 0});
+            strength = 12'h249;
+          end
+          // crossed lists, block 2's vector of picture 5 four quarter samples apart
+          4: begin
+            upper = inter_half(5, 2, '{12, -8, -36, 20});
+            lower = inter_half(2, 5, '{-36, 20, 12, -8});
+            lower = set_vector(lower, 2, 1, 12 + 16 + 4, -8 - 2);
+            strength = 12'h040;
+          end
+          // pictures 5 and 2 above, picture 2 twice below
+          default: begin
+            upper = inter_half(5, 2, '{12, -8, -36, 20});
+            lower = inter_half(2, 2, '{-36, 20, 12, -8});
+            strength = 12'h249;
+          end
+        endcase
+        fixed_payloads[KIND_UPPER * 512 + x] = upper;
+        fixed_payloads[KIND_LOWER * 512 + x] = lower;
+        strength_expected[100 * COLUMNS + x] = strength;
+      end
+      strength_picture(8'h51, where);
+    endtask
+
   endclass
 
   // Watchdog and run selection
@@ -3570,6 +3669,7 @@ module sch_tb;
         runs.interface_record_buffer();
         runs.interface_record_order();
       end
+      "strength_pictures": runs.strength_pictures();
       "plane_share": runs.plane_share();
       "plane_order": runs.plane_order();
       "late_repeats": runs.test_late_repeats();

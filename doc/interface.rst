@@ -389,11 +389,18 @@ Deblocking task (``pf_task_data``)
 
 The strength of block pair b is 4 if either macroblock is intra, else 2 if
 either block has nonzero coefficients, else 1 if the two partitions use
-different reference pictures in either list, or the motion vectors of a used
-list differ by 4 or more quarter samples in either component, else 0. Lists
-are compared in order (list 0 with list 0); the core sends its reference
-pictures in that order. Tasks leave in the order the banks produced them,
-round robin over the banks, at most one a cycle.
+different reference pictures or a different number of motion vectors, or if
+a vector differs from the other side's vector of the same picture by 4 or
+more quarter samples in either component, else 0 (ITU-T H.264, clause
+8.7.2.1). Pictures are compared without regard to the list that names them,
+so a core must give a picture the same number in both lists. For example, an
+upper half with picture 5 in list 0 and picture 2 in list 1 uses the same
+pictures as a lower half with picture 2 in list 0 and picture 5 in list 1,
+and each upper list 0 vector is compared with the lower list 1 vector. When
+both halves use one picture for both vectors, the strength is 1 only if the
+vectors are apart both when compared list for list and when compared crossed
+(list 0 with list 1 and list 1 with list 0). Tasks leave in the order the
+banks produced them, round robin over the banks, at most one a cycle.
 
 Macroblock event (``core<n>_evt_data``)
 ---------------------------------------

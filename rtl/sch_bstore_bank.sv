@@ -141,7 +141,8 @@ module sch_bstore_bank
   logic compare_valid;
   logic compare_intra;
   logic [3:0] compare_coded;
-  logic [3:0] compare_reference;
+  logic [1:0] compare_straight;
+  logic [1:0] compare_crossed;
   logic [3:0] compare_used;
   logic [MOTION_W-1:0] compare_kept;
   logic [MOTION_W-1:0] compare_stored;
@@ -407,20 +408,27 @@ module sch_bstore_bank
   logic [REC_W-1:0] stored_record;
   logic [17:5] upper_fields;
   logic [17:5] lower_fields;
-  logic [3:0] reference_differs;
+  logic [1:0] straight_match;
+  logic [1:0] crossed_match;
   logic [3:0] reference_used;
 
   assign stored_record = read_data[MACROS > 1 ? read_macro : 0];
   assign upper_fields = read_side ? kept_record[17:5] : stored_record[17:5];
   assign lower_fields = read_side ? stored_record[17:5] : kept_record[17:5];
 
-  // Reference r is partition r / 2, list r % 2. The motion test is symmetric in p and q, so it takes
-  // the two records before the swap. Where the references match, the kept one tells whether the list is used.
+  // A partition's pictures match list for list (straight) or with the lists swapped (crossed), and an
+  // unused list matches only an unused one, so a match also means the same number of vectors. The motion
+  // test is symmetric in p and q, so it takes the two records before the swap. Reference r is partition
+  // r / 2, list r % 2, and the kept record tells whether it is used.
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      reference_differs[r] = reference(kept_record, r / 2, r % 2) != reference(stored_record, r / 2, r % 2);
-      reference_used[r] = reference(kept_record, r / 2, r % 2) != 7'd127;
+    for (int partition = 0; partition < 2; partition++) begin
+      straight_match[partition] = reference(kept_record, partition, 0) == reference(stored_record, partition, 0) &&
+                                  reference(kept_record, partition, 1) == reference(stored_record, partition, 1);
+      crossed_match[partition] = reference(kept_record, partition, 0) == reference(stored_record, partition, 1) &&
+                                 reference(kept_record, partition, 1) == reference(stored_record, partition, 0);
     end
+    for (int r = 0; r < 4; r++)
+      reference_used[r] = reference(kept_record, r / 2, r % 2) != 7'd127;
   end
 
   always_ff @(posedge bank_clk) begin
@@ -433,7 +441,8 @@ module sch_bstore_bank
   always_ff @(posedge bank_clk) begin
     compare_intra <= kept_record[4] || stored_record[4];
     compare_coded <= kept_record[3:0] | stored_record[3:0];
-    compare_reference <= reference_differs;
+    compare_straight <= straight_match;
+    compare_crossed <= crossed_match;
     compare_used <= reference_used;
     compare_kept <= kept_record[REC_W-1:MOTION_LOW];
     compare_stored <= stored_record[REC_W-1:MOTION_LOW];
@@ -477,19 +486,31 @@ module sch_bstore_bank
     return !near;
   endfunction
 
+  // Vectors of the same picture are compared, the kept list l against the stored list l (straight)
+  // or the stored other list (crossed). A block is flagged unless a matching order finds its vectors
+  // close. With no match the pictures differ, and with one picture in both lists both orders match
+  // and both comparisons must find a vector apart.
+  logic [3:0] straight_apart;
+  logic [3:0] crossed_apart;
   logic [3:0] motion_flags;
   queued_task_t new_task;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      motion_flags[b] = 1'b0;
+      straight_apart[b] = 1'b0;
+      crossed_apart[b] = 1'b0;
       for (int l = 0; l < 2; l++) begin
-        if (compare_reference[2 * (b / 2) + l])
-          motion_flags[b] = 1'b1;
         if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, l, 1))))
-          motion_flags[b] = 1'b1;
+          straight_apart[b] = 1'b1;
+        if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, 1 - l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, 1 - l, 1))))
+          crossed_apart[b] = 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      motion_flags[b] = (!compare_straight[b / 2] || straight_apart[b]) && (!compare_crossed[b / 2] || crossed_apart[b]);
   end
 
   always_comb begin

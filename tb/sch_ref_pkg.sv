@@ -153,6 +153,14 @@ package sch_ref_pkg;
     return word;
   endfunction
 
+  function automatic int reference_of(logic [255:0] word, int partition, int list);
+    return int'(word[REFERENCE_LOW + REFERENCE_W*(2*partition + list) +: REFERENCE_W]);
+  endfunction
+
+  function automatic int vector_of(logic [255:0] word, int block, int list, int component);
+    return int'($signed(word[VECTOR_LOW + VECTOR_W*(4*block + 2*list + component) +: VECTOR_W]));
+  endfunction
+
   function automatic logic [255:0] set_vector(logic [255:0] word, int block, int list, int horizontal, int vertical);
     word[VECTOR_LOW + VECTOR_W*(4*block + 2*list) +: VECTOR_W] = VECTOR_W'(horizontal);
     word[VECTOR_LOW + VECTOR_W*(4*block + 2*list + 1) +: VECTOR_W] = VECTOR_W'(vertical);
@@ -193,34 +201,50 @@ package sch_ref_pkg;
 
   // Boundary strength and task word
 
+  // Block b's vectors of list list_p in p and list_q in q, 4 quarter samples or more apart
+  function automatic bit vectors_apart(logic [255:0] p, logic [255:0] q, int b, int list_p, int list_q);
+    for (int c = 0; c < 2; c++) begin
+      int vp = vector_of(p, b, list_p, c);
+      int vq = vector_of(q, b, list_q, c);
+      if (vp - vq >= 4 || vq - vp >= 4) return 1;
+    end
+    return 0;
+  endfunction
+
+  // ITU-T H.264, clause 8.7.2.1, for frame macroblocks: pictures are the
+  // same whichever list names them, and the vectors of the same picture are
+  // compared
   function automatic logic [2:0] block_strength(logic [255:0] p, logic [255:0] q, int b);
-    int partition;
-    int vp;
-    int vq;
-    bit differ;
-    logic [6:0] ref_p;
-    logic [6:0] ref_q;
+    int partition = b / 2;
+    int p0 = reference_of(p, partition, 0);
+    int p1 = reference_of(p, partition, 1);
+    int q0 = reference_of(q, partition, 0);
+    int q1 = reference_of(q, partition, 1);
+    int vectors_p = int'(p0 != REFERENCE_UNUSED) + int'(p1 != REFERENCE_UNUSED);
+    int vectors_q = int'(q0 != REFERENCE_UNUSED) + int'(q1 != REFERENCE_UNUSED);
+    int list_p;
+    int list_q;
     if (p[4] || q[4]) return 3'd4;
     if (p[b] || q[b]) return 3'd2;
-    partition = b / 2;
-    differ = 0;
-    for (int l = 0; l < 2; l++) begin
-      ref_p = p[18 + 7*(2*partition + l) +: 7];
-      ref_q = q[18 + 7*(2*partition + l) +: 7];
-      if (ref_p != ref_q) differ = 1;
+    if (vectors_p != vectors_q) return 3'd1;
+    if (vectors_p == 0) return 3'd0;
+
+    // one vector each
+    if (vectors_p == 1) begin
+      list_p = p0 != REFERENCE_UNUSED ? 0 : 1;
+      list_q = q0 != REFERENCE_UNUSED ? 0 : 1;
+      if (reference_of(p, partition, list_p) != reference_of(q, partition, list_q)) return 3'd1;
+      return 3'(vectors_apart(p, q, b, list_p, list_q));
     end
-    if (!differ) begin
-      for (int l = 0; l < 2; l++) begin
-        if (p[18 + 7*(2*partition + l) +: 7] != 7'd127) begin
-          for (int c = 0; c < 2; c++) begin
-            vp = int'($signed(p[48 + 13*(4*b + 2*l + c) +: 13]));
-            vq = int'($signed(q[48 + 13*(4*b + 2*l + c) +: 13]));
-            if (vp - vq >= 4 || vq - vp >= 4) differ = 1;
-          end
-        end
-      end
+
+    // two vectors each
+    if (!((p0 == q0 && p1 == q1) || (p0 == q1 && p1 == q0))) return 3'd1;
+    if (p0 != p1) begin
+      if (p0 == q0) return 3'(vectors_apart(p, q, b, 0, 0) || vectors_apart(p, q, b, 1, 1));
+      return 3'(vectors_apart(p, q, b, 0, 1) || vectors_apart(p, q, b, 1, 0));
     end
-    return differ ? 3'd1 : 3'd0;
+    return 3'((vectors_apart(p, q, b, 0, 0) || vectors_apart(p, q, b, 1, 1)) &&
+              (vectors_apart(p, q, b, 0, 1) || vectors_apart(p, q, b, 1, 0)));
   endfunction
 
   function automatic logic [95:0] task_word(int q_mb, bit left_edge, logic [255:0] p, logic [255:0] q,

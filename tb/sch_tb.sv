@@ -3598,6 +3598,36 @@ module sch_tb;
       strength_picture(8'h51, where);
     endtask
 
+    // An inter half on picture 3 in list 0 alone, every block's list 0
+    // vector (horizontal, 0), in the record with 14-bit vectors: references
+    // of 3 bits from bit 18 (7 for an unused list), vectors from bit 32
+    function logic [255:0] range_half(int horizontal);
+      logic [255:0] word = '0;
+      word[10:5] = 6'd30;
+      for (int partition = 0; partition < 2; partition++) begin
+        word[18 + 3 * (2 * partition) +: 3] = 3'd3;
+        word[18 + 3 * (2 * partition + 1) +: 3] = 3'd7;
+      end
+      for (int b = 0; b < 4; b++)
+        word[32 + 14 * (4 * b) +: 14] = 14'(horizontal);
+      return word;
+    endfunction
+
+    // Vectors far apart beyond 13 bits, and close at both ends of 14 bits
+    task vector_range();
+      string where = "vector range";
+      int upper[4] = '{-4096, 5000, -8192, 8191};
+      int lower[4] = '{4096, 4200, -8189, 8188};
+      logic [11:0] strength[4] = '{12'h249, 12'h249, 12'h000, 12'h000};
+      reset_all();
+      for (int x = 0; x < COLUMNS; x++) begin
+        fixed_payloads[KIND_UPPER * 512 + x] = range_half(upper[x % 4]);
+        fixed_payloads[KIND_LOWER * 512 + x] = range_half(lower[x % 4]);
+        strength_expected[100 * COLUMNS + x] = strength[x % 4];
+      end
+      strength_picture(8'h52, where);
+    endtask
+
   endclass
 
   // Watchdog and run selection
@@ -3670,6 +3700,7 @@ module sch_tb;
         runs.interface_record_order();
       end
       "strength_pictures": runs.strength_pictures();
+      "vector_range": runs.vector_range();
       "plane_share": runs.plane_share();
       "plane_order": runs.plane_order();
       "late_repeats": runs.test_late_repeats();

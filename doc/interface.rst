@@ -282,16 +282,28 @@ right for a top edge, top to bottom for a left edge):
    * - 17:11
      - ignored on input; the store writes the sender's slice-table index
        here
-   * - 45:18
-     - reference picture of the two 8x8 partitions along the edge, 7 bits
+   * - 29:18
+     - reference picture of the two 8x8 partitions along the edge, 3 bits
        each: partition 0 list 0, partition 0 list 1, partition 1 list 0,
-       partition 1 list 1; 127 means that list is not used
-   * - 47:46
+       partition 1 list 1; 0 to 6 name a picture, 7 means that list is not
+       used
+   * - 31:30
      - ignored
-   * - 255:48
-     - motion vectors, 13-bit two's complement in quarter samples: block b,
+   * - 255:32
+     - motion vectors, 14-bit two's complement in quarter samples: block b,
        list l, component c (0 horizontal, 1 vertical) at
-       ``48 + 13 (4 b + 2 l + c)``
+       ``32 + 14 (4 b + 2 l + c)``
+
+Seven picture numbers are enough because a level 6 stream of 7680x4320
+pictures has at most five frames to reference (MaxDpbMbs 696,320 over
+129,600 macroblocks, ITU-T H.264, Annex A).
+
+The record carries vector components from -8192 to 8191 quarter samples
+(-2048 to 2047.75 luma samples). H.264 allows components up to four times
+that from level 6 (Annex A), and a core must saturate a component outside
+the carried range to the nearest end (-8192 or 8191) before it sends the
+record. Two components beyond the same end are then sent equal, so their
+blocks can get strength 0 where H.264 gives 1.
 
 Edges and sets
 --------------

@@ -50,7 +50,7 @@ module sch_bstore_bank
   localparam int LANE_W = 5;
   localparam int LANES = SLOTS >> LANE_W;
   localparam int LANE_INDEX_W = ADDR_W - LANE_W;
-  localparam int MOTION_LOW = 48;
+  localparam int MOTION_LOW = 32;
   localparam int MOTION_W = REC_W - MOTION_LOW;
 
   // Slot state: one bit per half (bit 0 lower or right, bit 1 upper or left) and a generation bit
@@ -401,8 +401,8 @@ module sch_bstore_bank
   end
 
   // Strength stage 1: macro select, reference compare, fields of p and q
-  function automatic logic [6:0] reference(input logic [REC_W-1:0] record, input int partition, input int list);
-    return record[18 + 7 * (2 * partition + list) +: 7];
+  function automatic logic [2:0] reference(input logic [REC_W-1:0] record, input int partition, input int list);
+    return record[18 + 3 * (2 * partition + list) +: 3];
   endfunction
 
   logic [REC_W-1:0] stored_record;
@@ -428,7 +428,7 @@ module sch_bstore_bank
                                  reference(kept_record, partition, 1) == reference(stored_record, partition, 0);
     end
     for (int r = 0; r < 4; r++)
-      reference_used[r] = reference(kept_record, r / 2, r % 2) != 7'd127;
+      reference_used[r] = reference(kept_record, r / 2, r % 2) != 3'd7;
   end
 
   always_ff @(posedge bank_clk) begin
@@ -456,14 +456,14 @@ module sch_bstore_bank
   end
 
   // Strength stage 2: motion compare
-  function automatic logic [12:0] motion(input logic [MOTION_W-1:0] vectors, input int block, input int list, input int component);
-    return vectors[13 * (4 * block + 2 * list + component) +: 13];
+  function automatic logic [13:0] motion(input logic [MOTION_W-1:0] vectors, input int block, input int list, input int component);
+    return vectors[14 * (4 * block + 2 * list + component) +: 14];
   endfunction
 
   // x equals y + 1, that is x + ~y is zero, which needs no carry chain to test
-  function automatic logic one_above(input logic [11:0] x, input logic [11:0] y);
-    logic [11:0] sum_bits;
-    logic [11:0] carry_bits;
+  function automatic logic one_above(input logic [12:0] x, input logic [12:0] y);
+    logic [12:0] sum_bits;
+    logic [12:0] carry_bits;
     sum_bits = x ^ ~y;
     carry_bits = (x | ~y) << 1;
     return sum_bits == carry_bits;
@@ -472,12 +472,12 @@ module sch_bstore_bank
   // Four quarter samples or more apart. With each component split as 4 h + l, the two are closer
   // only when the h parts match, or differ by one with the l parts in the opposite order. That
   // keeps the subtraction and its carry chain out of the stage.
-  function automatic logic far_apart(input logic [12:0] a, input logic [12:0] b);
-    logic [11:0] a_high;
-    logic [11:0] b_high;
+  function automatic logic far_apart(input logic [13:0] a, input logic [13:0] b);
+    logic [12:0] a_high;
+    logic [12:0] b_high;
     logic near;
-    a_high = {a[12], a[12:2]};
-    b_high = {b[12], b[12:2]};
+    a_high = {a[13], a[13:2]};
+    b_high = {b[13], b[13:2]};
     near = a_high == b_high;
     if (one_above(a_high, b_high) && a[1:0] < b[1:0])
       near = 1'b1;

@@ -143,10 +143,10 @@ package sch_ref_pkg;
   // Record payloads
 
   localparam int REFERENCE_LOW = 18;
-  localparam int REFERENCE_W = 7;
-  localparam int REFERENCE_UNUSED = 127;
-  localparam int VECTOR_LOW = 48;
-  localparam int VECTOR_W = 13;
+  localparam int REFERENCE_W = 3;
+  localparam int REFERENCE_UNUSED = 7;
+  localparam int VECTOR_LOW = 32;
+  localparam int VECTOR_W = 14;
 
   function automatic logic [255:0] set_reference(logic [255:0] word, int partition, int list, int picture);
     word[REFERENCE_LOW + REFERENCE_W*(2*partition + list) +: REFERENCE_W] = REFERENCE_W'(picture);
@@ -169,21 +169,21 @@ package sch_ref_pkg;
 
   // References come from a small set and vectors from a narrow range, so
   // that both sides of every strength rule are met often; now and then a
-  // vector takes an extreme value to catch a 13-bit wrap in the difference.
-  function automatic logic [12:0] random_vector();
+  // vector takes an extreme value to catch a 14-bit wrap in the difference.
+  function automatic int random_vector();
     int pick;
     pick = $urandom_range(0, 31);
-    if (pick == 0) return 13'h0fff;
-    if (pick == 1) return 13'h1000;
-    return 13'($signed($urandom_range(0, 12)) - 6);
+    if (pick == 0) return 8191;
+    if (pick == 1) return -8192;
+    return $signed($urandom_range(0, 12)) - 6;
   endfunction
 
-  function automatic logic [6:0] random_reference();
+  function automatic int random_reference();
     int pick;
     pick = $urandom_range(0, 7);
-    if (pick < 3) return 7'd127;
-    if (pick < 6) return 7'd0;
-    return 7'($urandom_range(1, 3));
+    if (pick < 3) return REFERENCE_UNUSED;
+    if (pick < 6) return 0;
+    return $urandom_range(1, 3);
   endfunction
 
   function automatic logic [255:0] random_payload();
@@ -193,9 +193,9 @@ package sch_ref_pkg;
     word[3:0] = ($urandom_range(0, 3) == 0) ? 4'($urandom) : 4'h0;
     word[4] = $urandom_range(0, 9) == 0;
     for (int r = 0; r < 4; r++)
-      word[18 + 7*r +: 7] = random_reference();
-    for (int v = 0; v < 16; v++)
-      word[48 + 13*v +: 13] = random_vector();
+      word = set_reference(word, r / 2, r % 2, random_reference());
+    for (int v = 0; v < 8; v++)
+      word = set_vector(word, v / 2, v % 2, random_vector(), random_vector());
     return word;
   endfunction
 

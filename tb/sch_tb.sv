@@ -3599,17 +3599,18 @@ module sch_tb;
     endtask
 
     // An inter half on picture 3 in list 0 alone, every block's list 0
-    // vector (horizontal, 0), in the record with 14-bit vectors: references
-    // of 3 bits from bit 18 (7 for an unused list), vectors from bit 32
+    // vector (horizontal, 0)
     function logic [255:0] range_half(int horizontal);
       logic [255:0] word = '0;
       word[10:5] = 6'd30;
       for (int partition = 0; partition < 2; partition++) begin
-        word[18 + 3 * (2 * partition) +: 3] = 3'd3;
-        word[18 + 3 * (2 * partition + 1) +: 3] = 3'd7;
+        word = set_reference(word, partition, 0, 3);
+        word = set_reference(word, partition, 1, REFERENCE_UNUSED);
       end
-      for (int b = 0; b < 4; b++)
-        word[32 + 14 * (4 * b) +: 14] = 14'(horizontal);
+      for (int b = 0; b < 4; b++) begin
+        word = set_vector(word, b, 0, horizontal, 0);
+        word = set_vector(word, b, 1, 0, 0);
+      end
       return word;
     endfunction
 

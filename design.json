@@ -40,8 +40,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=slices64", "+test=queries", "+test=resets", "+test=review", "+test=review2", "+test=interface", "+test=late_repeats", "+test=set_tracking", "+test=map_words", "+test=closed_sets",
-            "+test=plane_share,plane_order", "+test=strength_pictures", "+test=vector_range"]
+    "plusargs": ["+test=workload", "+test=slices64", "+test=queries", "+test=resets", "+test=review", "+test=review2", "+test=interface", "+test=late_repeats", "+test=set_tracking", "+test=map_words", "+test=closed_sets,strength_pictures,vector_range",
+            "+test=plane_share,plane_order"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/sch_ref_pkg.sv",

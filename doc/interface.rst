@@ -288,16 +288,28 @@ right for a top edge, top to bottom for a left edge):
    * - 17:11
      - ignored on input; the store writes the sender's slice-table index
        here
-   * - 45:18
-     - reference picture of the two 8x8 partitions along the edge, 7 bits
+   * - 29:18
+     - reference picture of the two 8x8 partitions along the edge, 3 bits
        each: partition 0 list 0, partition 0 list 1, partition 1 list 0,
-       partition 1 list 1; 127 means that list is not used
-   * - 47:46
+       partition 1 list 1; 0 to 6 name a picture, 7 means that list is not
+       used
+   * - 31:30
      - ignored
-   * - 255:48
-     - motion vectors, 13-bit two's complement in quarter samples: block b,
+   * - 255:32
+     - motion vectors, 14-bit two's complement in quarter samples: block b,
        list l, component c (0 horizontal, 1 vertical) at
-       ``48 + 13 (4 b + 2 l + c)``
+       ``32 + 14 (4 b + 2 l + c)``
+
+Seven picture numbers are enough because a level 6 stream of 7680x4320
+pictures has at most five frames to reference (MaxDpbMbs 696,320 over
+129,600 macroblocks, ITU-T H.264, Annex A).
+
+The record carries vector components from -8192 to 8191 quarter samples
+(-2048 to 2047.75 luma samples). H.264 allows components up to four times
+that from level 6 (Annex A), and a core must saturate a component outside
+the carried range to the nearest end (-8192 or 8191) before it sends the
+record. Two components beyond the same end are then sent equal, so their
+blocks can get strength 0 where H.264 gives 1.
 
 Edges and sets
 --------------
@@ -395,10 +407,17 @@ Deblocking task (``pf_task_data``)
 
 The strength of block pair b is 4 if either macroblock is intra, else 2 if
 either block has nonzero coefficients, else 1 if the two partitions use
-different reference pictures in either list, or the motion vectors of a used
-list differ by 4 or more quarter samples in either component, else 0. Lists
-are compared in order (list 0 with list 0); the core sends its reference
-pictures in that order.
+different reference pictures or a different number of motion vectors, or if
+a vector differs from the other side's vector of the same picture by 4 or
+more quarter samples in either component, else 0 (ITU-T H.264, clause
+8.7.2.1). Pictures are compared without regard to the list that names them,
+so a core must give a picture the same number in both lists. For example, an
+upper half with picture 5 in list 0 and picture 2 in list 1 uses the same
+pictures as a lower half with picture 2 in list 0 and picture 5 in list 1,
+and each upper list 0 vector is compared with the lower list 1 vector. When
+both halves use one picture for both vectors, the strength is 1 only if the
+vectors are apart both when compared list for list and when compared crossed
+(list 0 with list 1 and list 1 with list 0).
 Each bank's tasks leave in the order that the bank produced them, round robin
 over the banks and at most one a cycle, so tasks of different banks may leave
 out of production order.

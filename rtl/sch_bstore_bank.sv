@@ -50,7 +50,7 @@ module sch_bstore_bank
   localparam int LANE_W = 5;
   localparam int LANES = SLOTS >> LANE_W;
   localparam int LANE_INDEX_W = ADDR_W - LANE_W;
-  localparam int MOTION_LOW = 48;
+  localparam int MOTION_LOW = 32;
   localparam int MOTION_W = REC_W - MOTION_LOW;
 
   // Slot state: one bit per half (bit 0 lower or right, bit 1 upper or left) and a generation bit
@@ -141,7 +141,8 @@ module sch_bstore_bank
   logic compare_valid;
   logic compare_intra;
   logic [3:0] compare_coded;
-  logic [3:0] compare_reference;
+  logic [1:0] compare_straight;
+  logic [1:0] compare_crossed;
   logic [3:0] compare_used;
   logic [MOTION_W-1:0] compare_kept;
   logic [MOTION_W-1:0] compare_stored;
@@ -400,27 +401,34 @@ module sch_bstore_bank
   end
 
   // Strength stage 1: macro select, reference compare, fields of p and q
-  function automatic logic [6:0] reference(input logic [REC_W-1:0] record, input int partition, input int list);
-    return record[18 + 7 * (2 * partition + list) +: 7];
+  function automatic logic [2:0] reference(input logic [REC_W-1:0] record, input int partition, input int list);
+    return record[18 + 3 * (2 * partition + list) +: 3];
   endfunction
 
   logic [REC_W-1:0] stored_record;
   logic [17:5] upper_fields;
   logic [17:5] lower_fields;
-  logic [3:0] reference_differs;
+  logic [1:0] straight_match;
+  logic [1:0] crossed_match;
   logic [3:0] reference_used;
 
   assign stored_record = read_data[MACROS > 1 ? read_macro : 0];
   assign upper_fields = read_side ? kept_record[17:5] : stored_record[17:5];
   assign lower_fields = read_side ? stored_record[17:5] : kept_record[17:5];
 
-  // Reference r is partition r / 2, list r % 2. The motion test is symmetric in p and q, so it takes
-  // the two records before the swap. Where the references match, the kept one tells whether the list is used.
+  // A partition's pictures match list for list (straight) or with the lists swapped (crossed), and an
+  // unused list matches only an unused one, so a match also means the same number of vectors. The motion
+  // test is symmetric in p and q, so it takes the two records before the swap. Reference r is partition
+  // r / 2, list r % 2, and the kept record tells whether it is used.
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      reference_differs[r] = reference(kept_record, r / 2, r % 2) != reference(stored_record, r / 2, r % 2);
-      reference_used[r] = reference(kept_record, r / 2, r % 2) != 7'd127;
+    for (int partition = 0; partition < 2; partition++) begin
+      straight_match[partition] = reference(kept_record, partition, 0) == reference(stored_record, partition, 0) &&
+                                  reference(kept_record, partition, 1) == reference(stored_record, partition, 1);
+      crossed_match[partition] = reference(kept_record, partition, 0) == reference(stored_record, partition, 1) &&
+                                 reference(kept_record, partition, 1) == reference(stored_record, partition, 0);
     end
+    for (int r = 0; r < 4; r++)
+      reference_used[r] = reference(kept_record, r / 2, r % 2) != 3'd7;
   end
 
   always_ff @(posedge bank_clk) begin
@@ -433,7 +441,8 @@ module sch_bstore_bank
   always_ff @(posedge bank_clk) begin
     compare_intra <= kept_record[4] || stored_record[4];
     compare_coded <= kept_record[3:0] | stored_record[3:0];
-    compare_reference <= reference_differs;
+    compare_straight <= straight_match;
+    compare_crossed <= crossed_match;
     compare_used <= reference_used;
     compare_kept <= kept_record[REC_W-1:MOTION_LOW];
     compare_stored <= stored_record[REC_W-1:MOTION_LOW];
@@ -447,14 +456,14 @@ module sch_bstore_bank
   end
 
   // Strength stage 2: motion compare
-  function automatic logic [12:0] motion(input logic [MOTION_W-1:0] vectors, input int block, input int list, input int component);
-    return vectors[13 * (4 * block + 2 * list + component) +: 13];
+  function automatic logic [13:0] motion(input logic [MOTION_W-1:0] vectors, input int block, input int list, input int component);
+    return vectors[14 * (4 * block + 2 * list + component) +: 14];
   endfunction
 
   // x equals y + 1, that is x + ~y is zero, which needs no carry chain to test
-  function automatic logic one_above(input logic [11:0] x, input logic [11:0] y);
-    logic [11:0] sum_bits;
-    logic [11:0] carry_bits;
+  function automatic logic one_above(input logic [12:0] x, input logic [12:0] y);
+    logic [12:0] sum_bits;
+    logic [12:0] carry_bits;
     sum_bits = x ^ ~y;
     carry_bits = (x | ~y) << 1;
     return sum_bits == carry_bits;
@@ -463,12 +472,12 @@ module sch_bstore_bank
   // Four quarter samples or more apart. With each component split as 4 h + l, the two are closer
   // only when the h parts match, or differ by one with the l parts in the opposite order. That
   // keeps the subtraction and its carry chain out of the stage.
-  function automatic logic far_apart(input logic [12:0] a, input logic [12:0] b);
-    logic [11:0] a_high;
-    logic [11:0] b_high;
+  function automatic logic far_apart(input logic [13:0] a, input logic [13:0] b);
+    logic [12:0] a_high;
+    logic [12:0] b_high;
     logic near;
-    a_high = {a[12], a[12:2]};
-    b_high = {b[12], b[12:2]};
+    a_high = {a[13], a[13:2]};
+    b_high = {b[13], b[13:2]};
     near = a_high == b_high;
     if (one_above(a_high, b_high) && a[1:0] < b[1:0])
       near = 1'b1;
@@ -477,19 +486,31 @@ module sch_bstore_bank
     return !near;
   endfunction
 
+  // Vectors of the same picture are compared, the kept list l against the stored list l (straight)
+  // or the stored other list (crossed). A block is flagged unless a matching order finds its vectors
+  // close. With no match the pictures differ, and with one picture in both lists both orders match
+  // and both comparisons must find a vector apart.
+  logic [3:0] straight_apart;
+  logic [3:0] crossed_apart;
   logic [3:0] motion_flags;
   queued_task_t new_task;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      motion_flags[b] = 1'b0;
+      straight_apart[b] = 1'b0;
+      crossed_apart[b] = 1'b0;
       for (int l = 0; l < 2; l++) begin
-        if (compare_reference[2 * (b / 2) + l])
-          motion_flags[b] = 1'b1;
         if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, l, 1))))
-          motion_flags[b] = 1'b1;
+          straight_apart[b] = 1'b1;
+        if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, 1 - l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, 1 - l, 1))))
+          crossed_apart[b] = 1'b1;
       end
     end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      motion_flags[b] = (!compare_straight[b / 2] || straight_apart[b]) && (!compare_crossed[b / 2] || crossed_apart[b]);
   end
 
   always_comb begin

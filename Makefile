@@ -70,9 +70,9 @@ $(NETLIST): $(STAMPS)/synth
 # OpenSTA on the synthesised netlist: ideal clocks, no wires
 synth-timing: $(BUILD)/reports/synth_timing.txt
 
-$(BUILD)/reports/synth_timing.txt: $(NETLIST) scripts/time_netlist.tcl $(SDC)
+$(BUILD)/reports/synth_timing.txt: $(NETLIST) scripts/time_netlist.tcl $(SDC) $(SYNTH_BLOCK_LIB)
 	mkdir -p $(BUILD)/reports $(LOGS)
-	NETLIST=$(NETLIST) REPORT=$@ sta -no_splash -threads $(THREADS) -exit scripts/time_netlist.tcl > $(LOGS)/synth_timing.log
+	NETLIST=$(NETLIST) BLOCK_LIB=$(SYNTH_BLOCK_LIB) REPORT=$@ sta -no_splash -threads $(THREADS) -exit scripts/time_netlist.tcl > $(LOGS)/synth_timing.log
 
 # floorplan, macros, pins, grid, taps, scan flops
 floorplan: $(BUILD)/2_floorplan.odb

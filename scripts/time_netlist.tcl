@@ -1,5 +1,5 @@
 # Timing of the synthesised netlist at SS, ideal clocks, no wires
-# Environment: PLATFORM_DIR, NETLIST, SDC_FILE, REPORT
+# Environment: PLATFORM_DIR, LEVEL, NETLIST, SDC_FILE, REPORT, and BLOCK_LIB for the top
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -13,8 +13,12 @@ foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x256} {
   read_liberty $lib_dir/$macro.lib
 }
 
+if {[info exists ::env(BLOCK_LIB)] && $::env(BLOCK_LIB) ne ""} {
+  read_liberty $::env(BLOCK_LIB)
+}
+
 read_verilog $::env(NETLIST)
-link_design sch
+link_design $::env(LEVEL)
 read_sdc $::env(SDC_FILE)
 
 set report $::env(REPORT)

@@ -60,6 +60,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 puts "place: the nets of $held_ports input ports and $held_buffers port buffers held from repair"
+
+# Scan enable of a hardened block
+# The block's own tree takes most of the capture period behind its scan_en
+# pin, so the pin stays on the port buffer's net, beside the two tree roots.
+# Left free, repair hung the pin under six buffers of the registers' tree
+# (-164 ps in capture). That net and its buffer are held, and the buffer is
+# sized for the wire to the roots.
+set enable_buffer_net ""
+foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    set enable_buffer_net [[$inst findITerm Y] getNet]
+    set enable_port_buffer $inst
+  }
+}
+set block_enables {}
+if {$enable_buffer_net ne ""} {
+  foreach iterm [$enable_buffer_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend block_enables $iterm
+    }
+  }
+}
+if {[llength $block_enables]} {
+  $enable_port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  $enable_port_buffer setDoNotTouch 1
+  $enable_buffer_net setDoNotTouch 1
+  puts "place: scan_en port buffer drives [llength [$enable_buffer_net getITerms]] pins, [llength $block_enables] of them block pins, held from repair"
+}
 repair_design -max_wire_length $max_wire_length
 stage_time repair_design
 
@@ -72,6 +101,13 @@ detailed_placement
 file delete -force $build_dir/reports/3_place_check.rpt
 check_placement -verbose -report_file_name $build_dir/reports/3_place_check.rpt
 stage_time detailed_placement
+
+# The clock tree stage takes the gates' tree off that net and holds the
+# registers' tree from the port buffer down, the block pin with it.
+if {[llength $block_enables]} {
+  $enable_port_buffer setDoNotTouch 0
+  $enable_buffer_net setDoNotTouch 0
+}
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

@@ -63,31 +63,48 @@ puts "place: the nets of $held_ports input ports and $held_buffers port buffers 
 
 # Scan enable of a hardened block
 # The block's own tree takes most of the capture period behind its scan_en
-# pin, so the pin stays on the port buffer's net, beside the two tree roots.
-# Left free, repair hung the pin under six buffers of the registers' tree
-# (-164 ps in capture). That net and its buffer are held, and the buffer is
-# sized for the wire to the roots.
-set enable_buffer_net ""
+# pin, so the pin stays next to the port, which lies 26 um below it. Left
+# free, repair hung the pin under six buffers of the registers' tree (-164 ps
+# in capture). The port buffer now drives only the block's pin and one
+# buffer beside it, which drives the roots of the two trees. The port
+# buffer and its short net are held; the long net to the roots stays free
+# for repair (holding it cost 570 ps of wire at placement).
+set enable_port_buffer ""
 foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-    set enable_buffer_net [[$inst findITerm Y] getNet]
     set enable_port_buffer $inst
   }
 }
 set block_enables {}
-if {$enable_buffer_net ne ""} {
+if {$enable_port_buffer ne ""} {
+  set enable_buffer_net [[$enable_port_buffer findITerm Y] getNet]
+  set tree_loads {}
   foreach iterm [$enable_buffer_net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend block_enables $iterm
+    } else {
+      lappend tree_loads $iterm
     }
   }
 }
 if {[llength $block_enables]} {
-  $enable_port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set block [ord::get_db_block]
+  set root_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] scan_en_root]
+  set root_net [odb::dbNet_create $block scan_en_root_y]
+  [$root_driver findITerm Y] connect $root_net
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root_driver findITerm A] connect $enable_buffer_net
+  $root_driver setLocation {*}[$enable_port_buffer getLocation]
+  $root_driver setPlacementStatus PLACED
+  $enable_port_buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
   $enable_port_buffer setDoNotTouch 1
   $enable_buffer_net setDoNotTouch 1
-  puts "place: scan_en port buffer drives [llength [$enable_buffer_net getITerms]] pins, [llength $block_enables] of them block pins, held from repair"
+  puts "place: scan_en port buffer drives [llength $block_enables] block pins and the trees' driver, which takes [llength $tree_loads] tree roots"
 }
 repair_design -max_wire_length $max_wire_length
 stage_time repair_design

@@ -22,6 +22,21 @@ global_route -start_incremental
 # against 320.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+# Hold misses on held scan_en nets
+# The registers' scan_en tree is held from the clock tree stage on, so hold
+# repair cannot pad a scan enable that takes scan_en too early in capture.
+# The net at each such pin is released, and only those nets.
+set released_enable_nets {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin direction] ne "input"} continue
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  if {$net ne "NULL" && [$net isDoNotTouch] && [lsearch -exact $released_enable_nets [$net getName]] < 0} {
+    $net setDoNotTouch 0
+    lappend released_enable_nets [$net getName]
+  }
+}
+puts "eco: [llength $released_enable_nets] held nets released for hold repair"
 repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental

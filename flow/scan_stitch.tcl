@@ -138,6 +138,15 @@ proc drop_unloaded {net} {
 }
 
 set lockup_master_db [[ord::get_db] findMaster $lockup_master]
+
+# The last flop that is not a synchroniser's first stage moves to the end.
+proc end_off_sync {names} {
+  set last [expr {[llength $names] - 1}]
+  while {$last >= 0 && [string match $::sync_first_stage_pattern [lindex $names $last]]} {
+    incr last -1
+  }
+  concat [lreplace $names $last $last] [list [lindex $names $last]]
+}
 set stream [open $build_dir/scan_chains.txt w]
 puts $stream "# chain index, flop count, then the chain from scan_in to scan_out"
 set lengths {}
@@ -151,17 +160,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set ring_order [snake $ring_flops]
   }
 
-  # No chain ends on a synchroniser's first stage
-  set tail [expr {[llength $ring_order] ? $ring_order : $order}]
-  set last [expr {[llength $tail] - 1}]
-  while {$last >= 0 && [string match $sync_first_stage_pattern [lindex $tail $last]]} {
-    incr last -1
-  }
-  set tail [concat [lreplace $tail $last $last] [list [lindex $tail $last]]]
+  # No chain ends on a synchroniser's first stage, and neither does the
+  # segment ahead of a lockup latch, which would feed the latch
+  set order [end_off_sync $order]
   if {[llength $ring_order]} {
-    set ring_order $tail
-  } else {
-    set order $tail
+    set ring_order [end_off_sync $ring_order]
   }
 
   if {$hardened ne "NULL"} {

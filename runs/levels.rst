@@ -368,3 +368,125 @@ clock tree stage left capture at -445 ps before repair, and repair did not
 recover it. Neither was kept: run 42's tree, built by placement's repair
 and held from the clock tree on, is still the best of the eight trees tried
 (runs 36 to 44).
+
+Run 45: the block's views with its test pins, the top synthesised on them (RTL of run 42, not kept)
+----------------------------------------------------------------------------------------------------
+
+The block's Liberty views had been written under its functional
+constraints, where ``scan_en`` is held at 0, so they carried no arc at
+``scan_en`` or ``scan_in``, and the top's capture and shift timing never saw
+the block's needs there. The top's synthesis had also never read the
+block's slow view. Run 45 writes the block's views under its capture
+constraints and passes the slow view to the top's synthesis, on the RTL of
+run 42 (commit a458db9). The block's layout has run 35's figures. The top
+synthesises to 89,919 cells (run 36: 89,385).
+
+.. code-block:: text
+
+   block  after fillers func_ss +15.4  capture_ss +10.9 ps, hold +11.1 ps at FF (run 35's)
+          scan_en setup at the block's clk pin 131 to 194 ps, hold 168 to 211 ps (SS view)
+   top    placement -96.8 ps func, -190.3 ps capture
+          clock tree -179.9 ps func, -252.8 ps capture
+          after fillers func_ss -124.6  capture_ss -268.4 ps, TNS -736.5 ns
+
+The top's own timing now shows ``u_store/scan_en`` at -163.7 ps in capture
+at SS (an SS session of our own on the routed netlist). The block's pin
+lies 26 um above the ``scan_en`` port, but placement repair had hung it
+under six buffers of the registers' tree. With the port 300 ps after the
+mean clock arrival and the block's clock pin 172 ps into the tree, the pin
+has about 55 ps for the port buffer and its wire. The registers' tree had
+23 levels and 1,568 buffers, about 720 ps from the port to the farthest
+scan enables, against run 36's placement, which met capture at -30.9 ps.
+
+Runs 46 and 47: the block's scan_en pin held, and the views without test pins (the top only, not kept)
+-------------------------------------------------------------------------------------------------------
+
+Run 46 held the port buffer's net with the block's pin and both tree roots
+on it, from placement on. That kept repair off the wire from the port to the
+roots at the die's centre, which then took 570 ps: placement -295.9 ps in
+func and -671.7 ps in capture. It was stopped after the clock tree. The
+kept form (commit d581882) holds a short net, the port buffer, the block's
+pin and one BUFx16f beside them, which drives the two tree roots on a net
+that repair may buffer.
+
+Run 47 placed run 45's top on block views written the old way, without the
+test arcs: placement -285.2 ps in func. Only the block's Liberty differed
+from run 45, whose placement gave -96.8 ps, so the top's placement moves by
+up to 190 ps on small changes of its timing inputs, and a single run tells
+little about a change of the flow.
+
+Run 48: both levels on the new RTL (RTL of 877ae48, flow of 28c3f97)
+---------------------------------------------------------------------
+
+The RTL changes of this run are the boundary strength rule and the record's
+14-bit vectors in the store's banks, and the bounded wait of an update at a
+map bank. The block's views carry its test pins (run 45), the top places the
+block's ``scan_en`` pin on a held short net (run 46), and the ECO stage
+releases a held ``scan_en`` net where hold misses on it.
+
+.. code-block:: text
+
+   block  synthesis 95,362 cells (run 35: 93,144); placed 108,328 cells, 15,919 um2
+          after fillers func_ss +15.6  capture_ss +9.4  shift_ss +8791.8 ps
+          hold +10.2 ps at FF (all modes); router 0 violations
+          SRAM clocks SS -22.8 to +12.0 ps (misses the 20 ps by 2.8), FF -15.4 to +8.1 ps
+   top    synthesis 90,364 cells; placement -181.0 ps (func, and worst in capture)
+          clock tree -101.9 ps func, -170.4 ps capture, capture hold -40.2 ps
+          global route: 6,963 hold buffers; -238.3 ps; 641 tracks over the adjusted capacity
+          ECO: one held scan_en net released, hold at FF from -4.7 to +9.1 ps
+          after fillers func_ss -168.9  capture_ss -214.2  shift_ss +157.0 ps; TNS -1,250 ns
+          hold +9.1 ps at FF (all modes); router 0 violations
+          SRAM clocks SS -20.9 to +16.1 ps (misses by 0.9), FF -17.5 to +5.5 ps
+
+The block still meets every mode; its new strength logic keeps more than
+180 ps at synthesis. The top is worse than run 42 in both modes. From an SS
+session of our own on the routed netlist (sign-off has the figures of
+record), the worst ends are:
+
+.. code-block:: text
+
+   func     scan_out[13]                                   -168.9 ps  ring_clk tail of chain 13
+            u_ring.u_request_sync.stage1[0]/D              -167.3 ps  ring_clk to clk, max_delay 952
+            u_dispatch.table_address[2]/D                  -147.4 ps  port 7's table request
+            u_map.g_bank[0].map_bank.read_entry[2]/D       -146.4 ps  port to map bank
+   capture  u_map.g_bank[15].map_bank.query_after[2]/SE    -207.6 ps  registers' scan_en tree
+            u_port5.queue_entry[20]/SE                     -199.0 ps  registers' scan_en tree
+            u_store/queue_push[3]                            -1.8 ps  port 3's transport register
+
+The ring paths carry the hold buffers that shift needs, where ``clk`` and
+``ring_clk`` are timed as one clock and the ``clk`` tree is some 500 ps
+longer than the ring's; in func the same paths are bounded at 952 ps, and
+hold repair at global route overshot that bound. The other func misses are
+the long wires from the west and east ports into the map and the
+dispatcher, as in runs 36 to 42, on a placement that came out worse. In
+capture the registers' ``scan_en`` tree again decides, while the block's
+``scan_en`` pin, now beside the port, misses by 26.8 ps in capture at SS:
+hold repair put 90 ps of hold cells between the port and its buffer to
+meet the block's hold arc at FF. Run 48's block is the block's layout of
+record. Sign-off's crossing check failed on its top: chain 13's ``clk``
+segment ended on ``u_ring.u_request_sync.stage1[0]``, which then fed the
+lockup latch ahead of the ``ring_clk`` flops.
+
+Run 49: the segment ahead of a lockup latch kept off a synchroniser (the top only, commit d5ca245)
+-------------------------------------------------------------------------------------------------
+
+Scan stitching now keeps the end of the segment ahead of a lockup latch, as
+well as the chain's own end, off a synchroniser's first stage. Global
+placement comes before stitching, so only repair and what follows differ
+from run 48. The block is run 48's, unchanged.
+
+.. code-block:: text
+
+   top    placement -172.2 ps (func, and worst in capture)
+          clock tree -149.5 ps func, -176.2 ps capture, capture hold -32.8 ps
+          global route: 5,169 hold buffers; -176.2 ps; 636 tracks over the adjusted capacity
+          ECO: no held net released
+          after fillers func_ss -118.6  capture_ss -179.4  shift_ss +141.9 ps; TNS -865 ns
+          hold at FF +9.7 ps (func, shift), +1.9 ps (capture); router 0 violations
+          SRAM clocks SS -4.9 to +41.0 ps (misses the 20 ps by 21.0), FF -10.0 to +15.1 ps
+
+The same repair on a netlist that differs in three scan nets gave 50 ps
+less of func miss and 35 ps less in capture, which again shows how much the
+top's result moves between nearly equal runs. One SRAM's clock now arrives
+41 ps after the registers' mean at SS, since the clock tree was built on a
+different placement of repair buffers. Run 49 is the top's layout of record.

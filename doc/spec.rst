@@ -579,16 +579,18 @@ of record the offsets are these:
      - FF
    * - ``sch_bstore``
      - 8 store macros
-     - -2.4 to +11.7 ps
-     - -7.7 to +6.3 ps
+     - -22.8 to +12.0 ps
+     - -15.4 to +8.1 ps
    * - ``sch``
      - 16 map and 2 slice-table macros
-     - -7.7 to +16.0 ps
-     - -12.9 to +5.1 ps
+     - -4.9 to +41.0 ps
+     - -10.0 to +15.1 ps
 
-The block's figures are run 35's and the top's run 42's. Run 36 of the top,
-with the same placement and clock tree as run 42, put a map SRAM 23.9 ps
-late at SS, so the top's margin rests on how the nets are routed.
+The block's figures are run 48's and the top's run 49's, and both miss the
+20 ps at SS (``signoff/pending``). Earlier layouts met it (run 35's block
+-2.4 to +11.7 ps, run 42's top -7.7 to +16.0 ps), so the offsets rest on
+how the tree builder places its buffers on each placement, not on the
+tree's structure.
 
 Clocking across the levels
 --------------------------

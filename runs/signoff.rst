@@ -842,3 +842,61 @@ reports with run 42's figures and on the sign-off folders as they stand
 Not checked: none of the three was run on run 42's routed layout or on a
 sign-off folder of either level. ``make ir-levels`` will fail as not judged
 until the top's sign-off gives a drop, and ``make signoff`` fails with it.
+
+Runs 48 and 49: the block of run 48 and the top of run 49
+---------------------------------------------------------
+
+Both levels were signed off with ``--only`` over every check but the
+function group's RTL-level checks that CI already runs and, for the block,
+the RTL check (memory, ``signoff/pending``), so that both levels' runs fit
+beside each other on this machine. The block's run (``-j 3``) left out rtl,
+coverage, mutants, frozen, rebuilt, levels, goals, faults and record.
+
+.. code-block:: text
+
+   sch_bstore, run 48 (signoff 1.6d, --only, -j 3)
+   PASS  lock, size, placement, design, structure, grid, macros, crossings, lvs,
+         equiv (6 of 6), parasitics, slack (54 of 54), corners, power, bench (15 of 15),
+         ir, routing
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 7 pins over; worst hold26405/A 0.3371 ns (at most 0.32),
+         load_slew29528/Y 0.3348 ns (at most 0.32)   (the same in shift and capture)
+BLOCK_REST
+
+The block meets timing in every mode and corner at sign-off, but seven nets
+are slower at sign-off's maximum-RC corner than the 0.32 ns slew limit,
+which the flow's repair meets on its own extraction. The mend is an ECO on
+the routed block against sign-off's parasitics; it is listed
+(``sch_bstore:electrical``). Any change to the block's layout would change
+its views and so the top's synthesis and layout, which is why it was not
+tried in this run.
+
+TOP_SIGNOFF_RECORD
+
+The own checks on runs 48 and 49 (``make`` targets, each with its broken
+case first):
+
+.. code-block:: text
+
+   PASS  route-check (both levels; the top's two misses covered at their figures)
+   PASS  equiv-place, equiv-route (both levels)
+   PASS  early (both levels)
+   PASS  check-levels, scan-chains, scan-shift, netlist-bench, xprop
+   PASS  flat-timing          four setup misses at SS, each covered at its figure:
+         func_ss setup block -57.9 ps, func_ss setup top -118.6 ps,
+         capture_ss setup block -57.9 ps, capture_ss setup top -180.5 ps
+         inside each level flat against alone within 10 ps; hold met everywhere;
+         the block's scan enables meet flat in capture (worst +22.3 ps)
+   PASS  bench, coverage, mutants (RTL of 877ae48)
+
+The mutant check passed with two survivors whose equivalence its own proof
+did not settle (the proof ran out of its 30 minutes). Survivor 1 holds the
+map bank's ``sram_enable`` at 1 during reset; survivor 12 holds the ring
+reset synchroniser's bypass inverter input at 0, which in test mode makes
+the reset output ``reset_n | stage2`` instead of ``reset_n``. Our reading is
+that neither can be seen in an RTL simulation: the map is cleared word by
+word after every reset, and ``stage2`` is cleared at once by the reset pin.
+The second can be seen in the netlist only when a scan load leaves
+``stage2`` high while the reset pin is low in test mode. No bench run was
+added for them, and neither reading was proved, so both stand as open
+weaknesses of the bench.

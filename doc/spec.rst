@@ -618,16 +618,16 @@ times every mode at SS and FF through the boundary. Paths that start and end
 inside one level must time the same flat as in that level alone, and every
 path must meet. The block keeps at least 6 ps of hold margin beyond the
 uncertainty in its own timing, since hold inside a block can come out a few
-ps worse in flat timing than alone. On run 42 the paths inside each level
-time the same both ways, to 0.1 ps, and flat hold inside the block keeps the
-6 ps margin. Three boundary budgets are too small for the layout. In func
-at SS, port 5's ``queue_push`` register reaches the block's crossbar
-admission registers 0.8 ps late, since the east ports' wires across the map
-field outrun the 250 ps input budget. In capture the block's registers'
-``scan_en`` misses by 159.3 ps, because it reaches the block's pin later than
-its 400 ps budget, and the map's scan enables in the top miss by 81.4 ps.
-The budgets are to be set again from these figures (``signoff/pending``,
-``runs/signoff.rst``).
+ps worse in flat timing than alone. On the block of run 48 and the top of
+run 49 the paths inside each level time the same both ways within 10 ps,
+hold meets everywhere, and the block's scan enables meet in capture (worst
++22.3 ps) now that the top drives the block's ``scan_en`` pin from a short
+net beside its port. Setup misses at SS in two places. In func and capture,
+port 4's ``queue_entry`` reaches the block's queue storage 57.9 ps late,
+since the east ports' wires across the map field outrun the 250 ps input
+budget. In the top, the port-to-map paths miss by 118.6 ps in func and the
+map's scan enables by 180.5 ps in capture. The budgets and the top's
+placement are open (``signoff/pending``, ``runs/signoff.rst``).
 
 Boundary store pins
 -------------------

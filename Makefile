@@ -45,7 +45,7 @@ PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_
 
 SIGNOFF_THREADS ?= 2
 .PHONY: signoff-groups views block-views level-views bench-block check-levels scan-chains flat-timing ir-levels
-.PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early equiv equiv-place equiv-route route-check model ci signoff clean FORCE
+.PHONY: netlist-bench ir-estimate all synth synth-timing floorplan place cts groute route final picture picture-route bench coverage mutants early early-placed equiv equiv-place equiv-route route-check model ci signoff clean FORCE
 all: place picture
 
 # A stamp holds the sha256 of a stage's inputs and settings, and is rewritten only
@@ -176,13 +176,21 @@ bench-block:
 	signoff run signoff/$(BLOCK).toml -j $(THREADS) --only design,bench --out $(SIGNOFF_OUT)/$(BLOCK).bench
 
 # mutants drawn from the RTL against the bench
-# Each of the check's Yosys proofs can reach 20 GB at SCH's size, so two run at once.
+# Each of the check's Yosys proofs can reach 20 GB at SCH's size, so two run at once at most.
+MUTANT_JOBS ?= 2
 mutants:
-	signoff run signoff/sch.toml -j 2 --only mutants --out $(SIGNOFF_OUT)/sch.mutants
+	signoff run signoff/sch.toml -j $(MUTANT_JOBS) --only mutants --out $(SIGNOFF_OUT)/sch.mutants
 
-# constraints and taps on the placed layout
+# constraints and taps on the placed layout; early-placed takes the placed
+# DEF as it stands, so that it can run beside the later stages of a flow
+# without a second make on the same stamps
+EARLY = signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(LEVEL).early
 early: $(BUILD)/3_place.def
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/3_place.def --out $(SIGNOFF_OUT)/$(LEVEL).early
+	$(EARLY)
+
+early-placed:
+	@test -f $(BUILD)/3_place.def || { echo "early-placed: no $(BUILD)/3_place.def"; exit 1; }
+	$(EARLY)
 
 # synthesised netlist against the RTL
 equiv: $(BUILD)/equiv/passed
@@ -324,25 +332,19 @@ ir-levels:
 model:
 	$(MAKE) -C model model
 
-# Every step runs even after a failure, so one run shows all that is broken.
-# The block is built first, then the top on the block's views, then the
-# checks across both levels. The protocol models run outside CI (make model).
-CI_FUNCTION := bench bench-block coverage mutants xprop
-CI_LEVEL := synth floorplan place picture early equiv-place cts groute route final equiv-route route-check
+# CI runs two lanes side by side, every step even after a failure, so one
+# run shows all that is broken. The function lane runs the bench, coverage,
+# the reset run and the mutants. The layout lane builds the block, then the
+# top on the block's views, then the checks across both levels; each level's
+# early check starts once it is placed and runs beside the later stages. The
+# mutants run one at a time there, since their proofs can take 20 GB each
+# beside a flow. The protocol models run outside CI (make model).
+CI_FUNCTION := bench bench-block coverage xprop mutants
+CI_LEVEL := synth floorplan place picture early-placed& equiv-place cts groute route final equiv-route route-check
 CI_ACROSS := check-levels scan-chains flat-timing scan-shift netlist-bench
-CI_STEPS := $(CI_FUNCTION) $(addprefix $(BLOCK):,$(CI_LEVEL) level-views) $(addprefix sch:,$(CI_LEVEL)) $(CI_ACROSS)
+CI_LAYOUT := $(addprefix $(BLOCK):,$(CI_LEVEL) level-views) $(addprefix sch:,$(CI_LEVEL)) $(CI_ACROSS)
 ci:
-	@passed=0; failed=0; ci_start=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; *) level=sch; target=$$step;; esac; \
-	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then passed=$$((passed + 1)); result=PASS; \
-	  else failed=$$((failed + 1)); result=FAIL; fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	echo "CI time $$(( $$(date +%s) - ci_start )) s"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	python3 scripts/ci.py --log-dir build/ci --make-args "MUTANT_JOBS=1" --lane "$(CI_FUNCTION)" --lane "$(CI_LAYOUT)"
 
 # The whole sign-off from this checkout: the block is built and signed off
 # first, then the top on the block's views, each run recording its figures;

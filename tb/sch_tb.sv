@@ -315,7 +315,13 @@ module sch_tb;
   function automatic void queue_record(int n, int kind, int pos, int gap, bit pause);
     rec_item_t item;
     int key = kind * 512 + pos;
-    item.data = make_record(kind, pos, fixed_payloads.exists(key) ? fixed_payloads[key] : random_payload());
+    logic [255:0] payload;
+    // An if, not a ?:, around the associative array: a simulator may read
+    // fixed_payloads[key] before it tests exists(), which adds the key with
+    // its start value, and every record then takes that one payload.
+    if (fixed_payloads.exists(key)) payload = fixed_payloads[key];
+    else payload = random_payload();
+    item.data = make_record(kind, pos, payload);
     item.gap = gap;
     item.pause = pause;
     rec_items[n].push_back(item);

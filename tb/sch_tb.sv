@@ -72,13 +72,26 @@ module sch_tb;
   // held low from time 0 gives them no edge, so the checks of the first clock
   // edge could see a released reset. The pins rise and fall again within the
   // first picoseconds, before any clock edge.
+  // A run whose first test is test_mode_power_up starts in test mode
+  // instead, with the pins low from time 0 and no edge: the bypass alone
+  // must then hold both domains in reset.
+  bit power_up_test_mode = 0;
+
   initial begin
-    #1ps;
-    rst_n_pin = 1'b1;
-    ring_rst_n_pin = 1'b1;
-    #1ps;
-    rst_n_pin = 1'b0;
-    ring_rst_n_pin = 1'b0;
+    string tests;
+    void'($value$plusargs("test=%s", tests));
+    if (tests.len() >= 18 && tests.substr(0, 17) == "test_mode_power_up") begin
+      power_up_test_mode = 1;
+      test_mode = 1;
+      test_mode_pin = 1'b1;
+    end else begin
+      #1ps;
+      rst_n_pin = 1'b1;
+      ring_rst_n_pin = 1'b1;
+      #1ps;
+      rst_n_pin = 1'b0;
+      ring_rst_n_pin = 1'b0;
+    end
   end
 
   always @(pins_set) begin
@@ -2972,6 +2985,41 @@ module sch_tb;
       delays.push_back(ring_delay);
     endtask
 
+    // Power-up in test mode. With test_mode high each reset synchroniser's
+    // output follows its reset pin directly, whatever state its flops power
+    // up in, so with both pins low from time 0 (no edge to clear the
+    // synchronisers) both domains are in reset from their pins alone:
+    // ring_in_ready is low before the first ring_clk edge, and ring_out_valid
+    // too from that edge on; the core domain's ready and valid outputs are
+    // low from the first clk edge. Then the ring pin rises and the ring
+    // answers at once.
+    task test_mode_power_up();
+      logic [31:0] id;
+      if (!power_up_test_mode || cycle != 0) begin
+        fail("test_mode_power_up must be the first test of its run");
+        return;
+      end
+      @(tick);
+      if (ring_in_ready !== 1'b0)
+        fail($sformatf("test mode power-up: ring_in_ready %b before the first ring_clk edge, with ring_rst_n low",
+                       ring_in_ready));
+      if (rec_ready !== '0 || evt_ready !== '0 || asg_valid !== '0 || rsp_valid !== '0 || prs_desc_ready !== 1'b0 ||
+          pf_task_valid !== 1'b0)
+        fail($sformatf("test mode power-up: core-domain outputs not low after the first clk edge: rec_ready %b evt_ready %b asg_valid %b rsp_valid %b prs_ready %b pf_valid %b",
+                       rec_ready, evt_ready, asg_valid, rsp_valid, prs_desc_ready, pf_task_valid));
+      repeat (3) begin
+        @(ring_tick);
+        if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
+          fail($sformatf("test mode power-up: ring_in_ready %b ring_out_valid %b after ring_clk edge %0d, with ring_rst_n low",
+                         ring_in_ready, ring_out_valid, ring_reset_edges));
+      end
+      ring_rst_n = 1;
+      -> pins_set;
+      ring_read(REG_ID, id);
+      if (id[31:16] !== 16'h5c48)
+        fail($sformatf("test mode power-up: ID reads %h", id));
+    endtask
+
     // With test_mode high the resets act straight from their pins, so every
     // port is ready sooner after its reset pin rises, and the block works as
     // usual
@@ -3894,6 +3942,7 @@ module sch_tb;
       "slices64": runs.test_slices64();
       "queries": runs.test_queries();
       "resets": runs.test_resets();
+      "test_mode_power_up": runs.test_mode_power_up();
       "review": begin
         runs.review_held_record();
         runs.review_parser_stall();

@@ -200,3 +200,78 @@ logic. The one survivor is the earlier draw's survivor 1, which changes no
 output in any run; the check's own try to prove it equivalent was stopped
 out of memory (its Yosys exited with -9), which the check notes and which
 does not change its verdict.
+
+Mutant survivors on the RTL of 877ae48
+--------------------------------------
+
+``signoff run signoff/sch.toml -j 2 --only mutants`` (4,676 s): 26 of 30
+(86.7%) and 15 of 20 in control logic; its equivalence tries did not finish
+in time, so nine survivors stand. Each was run alone against every bench
+run, on the check's own mutated netlist, and the bench answers two of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - outcome
+   * - 100: ``sch_xbar`` queue 3 writes its entry 1 payload at every push
+       but its own
+     - Caught by nine runs, the workload run first. Records without a fixed
+       payload all carried ones in the sign-off simulator, because the
+       bench picked the payload with a ``?:`` that read the associative
+       array before testing for the key, so a payload from the wrong entry
+       changed no task. They now take random payloads.
+   * - 12: ``sch_reset_sync``, ``test_mode`` stuck at 0 into the ring
+       reset bypass's inverter
+     - The ring reset becomes ``(test_mode & ring_rst_n) | stage2``, which
+       differs only while ``stage2`` is 1 with the pin low. The
+       synchroniser clears ``stage2`` at the pin's falling edge, so only a
+       power-up with the pin already low reaches that. The test
+       ``test_mode_power_up`` (run ``resets``) powers up in test mode with
+       both pins low and no edge, and fails the mutant from an all-ones
+       start (``ring_in_ready`` high before the first ``ring_clk`` edge)
+       and from the project's simulator's unknown start; from a zero start
+       the mutant changes no output.
+   * - 1: ``sch_map_bank`` bank 5, ``sram_enable`` set in reset
+     - No output changes. The enable feeds only the macro, and only edges
+       with the reset low differ, which add macro accesses during the
+       reset. After every reset the map is cleared (all 256 words of every
+       bank) before the first assignment, and a port with no slice passes
+       no query or completion to the map, so nothing reads a word before
+       the clear rewrites it. The read data is used only with
+       ``data_valid``, which a read after the reset sets.
+   * - 24: ``sch_map_bank`` bank 14, bit 2 of the entry OR's input at
+       entry 12
+     - No output changes. That input carries what entries 0 to 11 gave,
+       and it is used only when entry 12 is picked. ``data_group`` and
+       ``data_line`` are one-hot shifts of the entry, loaded at the edge
+       that sets ``data_valid``, so with entry 12 picked no other entry is
+       and the input is 0 in both designs. Before a bank's first read the
+       picked bits go nowhere: ``result_bits`` loads and ``old_bit_set``
+       counts only with ``data_valid``.
+   * - 92, 94: ``sch_map_bank`` bank 11, ``writeback_due`` stuck at 0 as
+       the condition that keeps ``read_entry`` and ``read_bit``
+     - No output changes. The next branch loads them only on
+       ``request_valid``, which is already ``!writeback_due && ...``, so
+       with a write-back due both designs keep them. The test is redundant
+       logic.
+   * - 25, 106: ``sch_window``, ``hold_sum[2]`` and ``hold_sum[3]`` lose
+       their reset
+     - No output changes. ``hold_sum[i]`` is read only into
+       ``held_count[i]``, which has no reset and is read only through
+       ``closing[i]``, which needs the entry open. The entry opens at the
+       second edge after the reset at the earliest (``set_open_ready``
+       resets low), and the open sets ``held_count[i]`` to 0, while
+       ``hold_sum[i]`` has taken its normal value at the first edge.
+   * - 108: ``sch_xbar`` queue 4, ``entry_drop`` of entry 3 loses its
+       reset
+     - No output changes. The flag is recomputed at every edge out of
+       reset, and it is read only as the head's drop flag, which counts
+       only with the head eligible. In reset the eligible bits are 0 and
+       the read pointer 0, so entry 3 is not the head until the flag has
+       been recomputed.
+
+With survivors 100 and 12 caught the check would stand at 27 of 30 and 16
+of 20. It was not run again; the other seven still survive, since no test
+can tell them apart from the RTL.

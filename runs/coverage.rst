@@ -272,6 +272,7 @@ run, on the check's own mutated netlist, and the bench answers two of them.
        the read pointer 0, so entry 3 is not the head until the flag has
        been recomputed.
 
-With survivors 100 and 12 caught the check would stand at 27 of 30 and 16
-of 20. It was not run again; the other seven still survive, since no test
+The edits that stand for survivors 100 and 12 are kept in
+``tests/cases/bench``. With both caught the check would stand at 27 of 30
+and 16 of 20. It was not run again; the other seven still survive, since no test
 can tell them apart from the RTL.

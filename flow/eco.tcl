@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] scenes.tcl]
 read_db $build_dir/5_2_route.odb
 load_wire_values
 set_dont_use $dont_use_cells
-allow_hold_cells
 set ::clock_tree_built 1
 define_scenes {SS FF}
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
@@ -37,6 +36,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
   }
 }
 puts "eco: [llength $released_enable_nets] held nets released for hold repair"
+# The hold buffers are freed for this repair alone: taken as slew buffers
+# above, an HB1xp67 drove a detailed-routed wire of 15 fF to 0.355 ns
+# (the block's sign-off read seven such pins over 0.32 ns).
+allow_hold_cells
 repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental

@@ -319,10 +319,12 @@ scan-chains:
 	python3 scripts/scan_chains_whole.py --block-chains build/$(BLOCK)/scan_chains.txt --top-chains build/sch/scan_chains.txt \
 	  --top-netlist build/sch/6_final.v --block-netlist build/$(BLOCK)/6_final.v
 
-FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 4"
+# Eighteen sessions of up to 12 min and 4.3 GB each (the flat ones), most of
+# it single-threaded: four at once.
+FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 3"
 flat-timing:
 	$(FLAT_TIMING) --self-test tests/cases/flat_timing
-	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 2 --pending signoff/pending
+	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 4 --pending signoff/pending
 
 # The drop of both levels added needs both levels' sign-off runs.
 ir-levels:

@@ -429,3 +429,63 @@ means the stage did not produce the figure.
      - 0, 0
      - -
      - levels.rst, runs 43 and 44
+   * - block views with test pins, top synthesised on them (run 45, top, not kept)
+     - a458db9
+     - GDS
+     - top -268.4 (extracted)
+     - top -736,500
+     - -
+     - -
+     - -
+     - -
+     - levels.rst, run 45
+   * - block's scan_en pin held; views without test pins (runs 46 and 47, top, not kept)
+     - d581882
+     - clock tree (46), placement (47)
+     - top -671.7 (46) and -285.2 (47) at placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - levels.rst, runs 46 and 47
+   * - both levels on the new RTL (run 48)
+     - 877ae48 RTL, 28c3f97 flow
+     - GDS, sign-off with --only
+     - block +9.4, top -214.2 (extracted)
+     - top -1,250,000
+     - block +10.2, top +9.1
+     - top 641
+     - 0, 0
+     - block 15,919 (placed)
+     - levels.rst, run 48; signoff.rst
+   * - segment ahead of a lockup latch off a synchroniser (run 49, top)
+     - d5ca245
+     - GDS, sign-off with --only
+     - top -179.4 (extracted); sign-off -171.3
+     - top -865,000
+     - top +1.9
+     - top 636
+     - 0
+     - -
+     - levels.rst, run 49; signoff.rst
+   * - hold buffers kept out of the ECO stage's slew repair (run 50, block)
+     - 56d07a5
+     - GDS, sign-off with --only
+     - block +9.5 (extracted)
+     - 0
+     - block +10.3
+     - -
+     - 0
+     - -
+     - levels.rst, run 50; signoff.rst
+   * - top on run 50's views (run 51)
+     - 56d07a5
+     - GDS, sign-off with --only
+     - top -92.2 (extracted)
+     - top -138,571
+     - top +9.4
+     - top 1,026
+     - 0
+     - -
+     - levels.rst, run 51; signoff.rst

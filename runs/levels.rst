@@ -490,3 +490,48 @@ less of func miss and 35 ps less in capture, which again shows how much the
 top's result moves between nearly equal runs. One SRAM's clock now arrives
 41 ps after the registers' mean at SS, since the clock tree was built on a
 different placement of repair buffers. Run 49 is the top's layout of record.
+
+Run 50: hold buffers kept out of the ECO stage's slew repair (the block only, commit 56d07a5)
+---------------------------------------------------------------------------------------------
+
+The block's sign-off on run 48 read seven pins over the 0.32 ns slew limit
+at SS. All seven sat on HB1xp67 cells that the ECO stage's slew repair had
+inserted as buffers, because the stage freed the hold buffers at its start.
+Such a cell drove a detailed-routed wire of 15 fF to 0.355 ns in the flow's
+own parasitics, which the repair had judged on the incremental global
+route's estimate. The ECO stage now frees the hold buffers just before its
+hold repair, and the block was rerun from the ECO stage on run 48's route.
+
+.. code-block:: text
+
+   ECO slew repair   run 48: 18 resized, 7 HB1xp67 inserted   run 50: 17 resized, 1 BUFx2 inserted
+   after fillers     func_ss +15.6  capture_ss +9.5  shift_ss +8791.8 ps, hold +10.3 ps at FF
+   slew at SS        no cell pin over 0.32 ns in the flow's parasitics (worst hold23053/Y 0.283 ns)
+   router            0 violations; SRAM clocks as run 48
+
+The block's Liberty views changed in their last digits, so the top was
+built again on them (run 51). A build from a clean clone gave the same
+final DEF, byte for byte. Run 50 is the block's layout of record.
+
+Run 51: the top on run 50's views (commit 56d07a5)
+--------------------------------------------------
+
+Nothing in the top's RTL or scripts changed apart from the ECO stage's hold
+buffers, but synthesis read the block's new slow view, so every stage ran
+again.
+
+.. code-block:: text
+
+   top    synthesis 89,830 cells; placement -43.3 ps capture, -32.9 ps func
+          clock tree -115.0 ps func and capture, hold -79.5 ps before repair
+          global route: 7,075 hold buffers; -81.8 ps; 1,026 tracks over the adjusted capacity
+          ECO: no held net released
+          after fillers func_ss -17.0  capture_ss -92.2  shift_ss +209.6 ps; TNS -138.6 ns
+          hold at FF +9.4 ps (all modes); router 0 violations
+          SRAM clocks SS -9.7 to +24.9 ps (misses the 20 ps by 4.9), FF -10.4 to +6.6 ps
+
+Against run 49 the top gains 101.6 ps in func and 87.2 ps in capture. No
+cause in the top's own inputs explains that much: it is the same
+sensitivity to small changes of the timing inputs that runs 45 to 49
+showed, this time in the good direction. Run 51 is the top's layout of
+record.

@@ -337,13 +337,14 @@ model:
 # CI runs two lanes side by side, every step even after a failure, so one
 # run shows all that is broken. The function lane runs the bench, coverage,
 # the reset run and the mutants. The layout lane builds the block, then the
-# top on the block's views, then the checks across both levels; each level's
-# early check starts once it is placed and runs beside the later stages. The
+# top on the block's views, then the checks across both levels, the two
+# simulations beside flat timing; each level's early check starts once it is
+# placed and runs beside the later stages. The
 # mutants run one at a time there, since their proofs can take 20 GB each
 # beside a flow. The protocol models run outside CI (make model).
 CI_FUNCTION := bench bench-block coverage xprop mutants
 CI_LEVEL := synth floorplan place picture early-placed& equiv-place cts groute route final equiv-route route-check
-CI_ACROSS := check-levels scan-chains flat-timing scan-shift netlist-bench
+CI_ACROSS := check-levels scan-chains scan-shift& netlist-bench& flat-timing
 CI_LAYOUT := $(addprefix $(BLOCK):,$(CI_LEVEL) level-views) $(addprefix sch:,$(CI_LEVEL)) $(CI_ACROSS)
 ci:
 	python3 scripts/ci.py --log-dir build/ci --make-args "MUTANT_JOBS=1" --lane "$(CI_FUNCTION)" --lane "$(CI_LAYOUT)"
@@ -359,7 +360,7 @@ signoff:
 	signoff run signoff/$(BLOCK).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=sch level-views || exit 1; \
 	signoff run signoff/sch.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/sch || status=1; \
-	for step in $(BLOCK):equiv-route $(BLOCK):route-check sch:equiv-route sch:route-check $(CI_ACROSS) ir-levels xprop; do \
+	for step in $(BLOCK):equiv-route $(BLOCK):route-check sch:equiv-route sch:route-check $(subst &,,$(CI_ACROSS)) ir-levels xprop; do \
 	  level=sch; target=$$step; case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; esac; \
 	  $(MAKE) --no-print-directory LEVEL=$$level $$target || status=1; \
 	done; \

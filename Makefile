@@ -320,11 +320,11 @@ scan-chains:
 	  --top-netlist build/sch/6_final.v --block-netlist build/$(BLOCK)/6_final.v
 
 # Eighteen sessions of up to 12 min and 4.3 GB each (the flat ones), most of
-# it single-threaded: four at once.
-FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 3"
+# it single-threaded: six at once.
+FLAT_TIMING := python3 scripts/flat_timing.py --timer "sta -no_splash -exit -threads 2"
 flat-timing:
 	$(FLAT_TIMING) --self-test tests/cases/flat_timing
-	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 4 --pending signoff/pending
+	$(FLAT_TIMING) --block build/$(BLOCK) --top build/sch --work $(CHECKS)/flat_timing --jobs 6 --pending signoff/pending
 
 # The drop of both levels added needs both levels' sign-off runs.
 ir-levels:

@@ -583,10 +583,10 @@ of record the offsets are these:
      - -15.4 to +8.1 ps
    * - ``sch``
      - 16 map and 2 slice-table macros
-     - -4.9 to +41.0 ps
-     - -10.0 to +15.1 ps
+     - -9.7 to +24.9 ps
+     - -10.4 to +6.6 ps
 
-The block's figures are run 48's and the top's run 49's, and both miss the
+The block's figures are run 50's and the top's run 51's, and both miss the
 20 ps at SS (``signoff/pending``). Earlier layouts met it (run 35's block
 -2.4 to +11.7 ps, run 42's top -7.7 to +16.0 ps), so the offsets rest on
 how the tree builder places its buffers on each placement, not on the
@@ -618,15 +618,13 @@ times every mode at SS and FF through the boundary. Paths that start and end
 inside one level must time the same flat as in that level alone, and every
 path must meet. The block keeps at least 6 ps of hold margin beyond the
 uncertainty in its own timing, since hold inside a block can come out a few
-ps worse in flat timing than alone. On the block of run 48 and the top of
-run 49 the paths inside each level time the same both ways within 10 ps,
-hold meets everywhere, and the block's scan enables meet in capture (worst
-+22.3 ps) now that the top drives the block's ``scan_en`` pin from a short
-net beside its port. Setup misses at SS in two places. In func and capture,
-port 4's ``queue_entry`` reaches the block's queue storage 57.9 ps late,
-since the east ports' wires across the map field outrun the 250 ps input
-budget. In the top, the port-to-map paths miss by 118.6 ps in func and the
-map's scan enables by 180.5 ps in capture. The budgets and the top's
+ps worse in flat timing than alone. On the block of run 50 and the top of
+run 51 the paths inside each level time the same both ways within 10 ps,
+and hold meets everywhere. Setup misses at SS in two places. In func and
+capture, port 5's ``queue_entry`` reaches the block's queue storage 6.5 ps
+late, since a port's wire outruns the 250 ps input budget. In the top, the
+west port 1's event inputs miss by 29.8 ps in func and the registers' scan
+enables by 101.0 ps in capture. The budgets and the top's
 placement are open (``signoff/pending``, ``runs/signoff.rst``).
 
 Boundary store pins

@@ -295,21 +295,33 @@ right for a top edge, top to bottom for a left edge):
        used
    * - 31:30
      - ignored
-   * - 255:32
-     - motion vectors, 14-bit two's complement in quarter samples: block b,
-       list l, component c (0 horizontal, 1 vertical) at
-       ``32 + 14 (4 b + 2 l + c)``
+   * - 159:32
+     - motion vectors, two slots for each 8x8 partition, each slot a
+       horizontal and a vertical component of 16 bits, two's complement in
+       quarter luma samples: partition p, slot s, component c (0 horizontal,
+       1 vertical) at ``32 + 16 (4 p + 2 s + c)``. A partition that uses
+       both lists has one list 0 and one list 1 vector for both of its blocks
+       along the edge, and slot s holds its list s vector. A partition that
+       uses one list has one vector a block, and slot s holds the vector of
+       its block s (block ``2 p + s``). A partition that uses no list has no
+       vector, and its slots are ignored
+   * - 255:160
+     - ignored
 
 Seven picture numbers are enough because a level 6 stream of 7680x4320
 pictures has at most five frames to reference (MaxDpbMbs 696,320 over
 129,600 macroblocks, ITU-T H.264, Annex A).
 
-The record carries vector components from -8192 to 8191 quarter samples
-(-2048 to 2047.75 luma samples). H.264 allows components up to four times
-that from level 6 (Annex A), and a core must saturate a component outside
-the carried range to the nearest end (-8192 or 8191) before it sends the
-record. Two components beyond the same end are then sent equal, so their
-blocks can get strength 0 where H.264 gives 1.
+A 7680x4320 picture has 129,600 macroblocks, more than level 5.2's MaxFS of
+36,864, so its streams are of level 6 or above (ITU-T H.264, Table A-1). From
+level 6, a vector component lies from -32768 to 32767 quarter samples
+(-8192 to 8191.75 luma samples; Table A-1, MaxVmvR, and clause A.3.1), which
+16 bits carry whole. Two slots a partition are enough for High-profile
+streams from level 3.1: a bi-predicted sub-macroblock partition is at least
+8x8 (Table A-4, MinLumaBiPredSize) and direct prediction is inferred per 8x8
+(direct_8x8_inference_flag is 1 from level 3), so a partition that uses
+both lists has one vector of each list; a partition that uses one list has
+at most one vector a 4x4 block. The store compares every component as sent.
 
 Edges and sets
 --------------

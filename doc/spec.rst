@@ -353,10 +353,13 @@ Boundary strength: the slot stage keeps the arriving record for the cycle in
 which the partner's data leaves the SRAM. Strength stage 1 selects the
 macro's read data and compares each partition's two references with the
 other half's, list for list and crossed, and registers the two matches with
-both records' motion vectors. Stage 2 compares the vectors of the same
-picture in the order that matched, and where one picture is in both lists
-(both orders match) it flags a block only if both comparisons find a vector
-apart. It writes per-block flags (intra, coded, motion) into the task queue,
+both records' vector slots (16-bit components, doc/interface.rst, record
+layout). Stage 2 compares each vector slot of one record with each of the
+other's in the same partition, and for each block takes the comparisons of
+the vectors of the same picture in the order that matched: slot for slot
+list by list where the partition uses both lists, and the block's own slot
+where it uses one. Where one picture is in both lists (both orders match)
+it flags a block only if both comparisons find a vector apart. It writes per-block flags (intra, coded, motion) into the task queue,
 and the four strengths are formed from the flags of the task at the queue's
 head. The vector test needs no
 subtraction: with each component written as ``4 h + l`` (``l`` from 0 to 3),

@@ -50,8 +50,10 @@ module sch_bstore_bank
   localparam int LANE_W = 5;
   localparam int LANES = SLOTS >> LANE_W;
   localparam int LANE_INDEX_W = ADDR_W - LANE_W;
+  // Vectors: two slots of two 16-bit components for each 8x8 partition (doc/interface.rst, record layout)
   localparam int MOTION_LOW = 32;
-  localparam int MOTION_W = REC_W - MOTION_LOW;
+  localparam int VECTOR_W = 16;
+  localparam int MOTION_W = 8 * VECTOR_W;
 
   // Slot state: one bit per half (bit 0 lower or right, bit 1 upper or left) and a generation bit
   typedef struct packed {
@@ -444,8 +446,8 @@ module sch_bstore_bank
     compare_straight <= straight_match;
     compare_crossed <= crossed_match;
     compare_used <= reference_used;
-    compare_kept <= kept_record[REC_W-1:MOTION_LOW];
-    compare_stored <= stored_record[REC_W-1:MOTION_LOW];
+    compare_kept <= kept_record[MOTION_LOW +: MOTION_W];
+    compare_stored <= stored_record[MOTION_LOW +: MOTION_W];
     compare_q_x <= read_q_x;
     compare_q_y <= read_q_y;
     compare_left_edge <= read_left_edge;
@@ -456,14 +458,14 @@ module sch_bstore_bank
   end
 
   // Strength stage 2: motion compare
-  function automatic logic [13:0] motion(input logic [MOTION_W-1:0] vectors, input int block, input int list, input int component);
-    return vectors[14 * (4 * block + 2 * list + component) +: 14];
+  function automatic logic [VECTOR_W-1:0] slot_component(input logic [MOTION_W-1:0] vectors, input int partition, input int slot, input int component);
+    return vectors[VECTOR_W * (4 * partition + 2 * slot + component) +: VECTOR_W];
   endfunction
 
   // x equals y + 1, that is x + ~y is zero, which needs no carry chain to test
-  function automatic logic one_above(input logic [12:0] x, input logic [12:0] y);
-    logic [12:0] sum_bits;
-    logic [12:0] carry_bits;
+  function automatic logic one_above(input logic [VECTOR_W-2:0] x, input logic [VECTOR_W-2:0] y);
+    logic [VECTOR_W-2:0] sum_bits;
+    logic [VECTOR_W-2:0] carry_bits;
     sum_bits = x ^ ~y;
     carry_bits = (x | ~y) << 1;
     return sum_bits == carry_bits;
@@ -471,13 +473,14 @@ module sch_bstore_bank
 
   // Four quarter samples or more apart. With each component split as 4 h + l, the two are closer
   // only when the h parts match, or differ by one with the l parts in the opposite order. That
-  // keeps the subtraction and its carry chain out of the stage.
-  function automatic logic far_apart(input logic [13:0] a, input logic [13:0] b);
-    logic [12:0] a_high;
-    logic [12:0] b_high;
+  // keeps the subtraction and its carry chain out of the stage. The h parts are sign-extended by a
+  // bit, so that h + 1 cannot wrap.
+  function automatic logic far_apart(input logic [VECTOR_W-1:0] a, input logic [VECTOR_W-1:0] b);
+    logic [VECTOR_W-2:0] a_high;
+    logic [VECTOR_W-2:0] b_high;
     logic near;
-    a_high = {a[13], a[13:2]};
-    b_high = {b[13], b[13:2]};
+    a_high = {a[VECTOR_W-1], a[VECTOR_W-1:2]};
+    b_high = {b[VECTOR_W-1], b[VECTOR_W-1:2]};
     near = a_high == b_high;
     if (one_above(a_high, b_high) && a[1:0] < b[1:0])
       near = 1'b1;
@@ -486,10 +489,24 @@ module sch_bstore_bank
     return !near;
   endfunction
 
+  // Slot i of the kept record against slot j of the stored record, each partition
+  logic [1:0][1:0][1:0] slots_apart;
+
+  always_comb begin
+    for (int partition = 0; partition < 2; partition++)
+      for (int i = 0; i < 2; i++)
+        for (int j = 0; j < 2; j++)
+          slots_apart[partition][i][j] = far_apart(slot_component(compare_kept, partition, i, 0), slot_component(compare_stored, partition, j, 0)) ||
+                                         far_apart(slot_component(compare_kept, partition, i, 1), slot_component(compare_stored, partition, j, 1));
+  end
+
   // Vectors of the same picture are compared, the kept list l against the stored list l (straight)
   // or the stored other list (crossed). A block is flagged unless a matching order finds its vectors
   // close. With no match the pictures differ, and with one picture in both lists both orders match
-  // and both comparisons must find a vector apart.
+  // and both comparisons must find a vector apart. A match also means that both records use the
+  // same number of lists in the partition. With both lists, slot l holds list l's vector of both
+  // blocks; with one list, slot s holds the vector of the partition's block s, whichever list it is;
+  // with none, there is no vector to compare.
   logic [3:0] straight_apart;
   logic [3:0] crossed_apart;
   logic [3:0] motion_flags;
@@ -497,13 +514,15 @@ module sch_bstore_bank
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      straight_apart[b] = 1'b0;
-      crossed_apart[b] = 1'b0;
-      for (int l = 0; l < 2; l++) begin
-        if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, l, 1))))
-          straight_apart[b] = 1'b1;
-        if (compare_used[2 * (b / 2) + l] && (far_apart(motion(compare_kept, b, l, 0), motion(compare_stored, b, 1 - l, 0)) || far_apart(motion(compare_kept, b, l, 1), motion(compare_stored, b, 1 - l, 1))))
-          crossed_apart[b] = 1'b1;
+      if (compare_used[2 * (b / 2)] && compare_used[2 * (b / 2) + 1]) begin
+        straight_apart[b] = slots_apart[b / 2][0][0] || slots_apart[b / 2][1][1];
+        crossed_apart[b] = slots_apart[b / 2][0][1] || slots_apart[b / 2][1][0];
+      end else if (compare_used[2 * (b / 2)] || compare_used[2 * (b / 2) + 1]) begin
+        straight_apart[b] = slots_apart[b / 2][b % 2][b % 2];
+        crossed_apart[b] = slots_apart[b / 2][b % 2][b % 2];
+      end else begin
+        straight_apart[b] = 1'b0;
+        crossed_apart[b] = 1'b0;
       end
     end
   end

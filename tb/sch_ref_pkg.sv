@@ -157,7 +157,7 @@ package sch_ref_pkg;
   localparam int REFERENCE_W = 3;
   localparam int REFERENCE_UNUSED = 7;
   localparam int VECTOR_LOW = 32;
-  localparam int VECTOR_W = 14;
+  localparam int VECTOR_W = 16;
 
   function automatic logic [255:0] set_reference(logic [255:0] word, int partition, int list, int picture);
     word[REFERENCE_LOW + REFERENCE_W*(2*partition + list) +: REFERENCE_W] = REFERENCE_W'(picture);
@@ -168,24 +168,42 @@ package sch_ref_pkg;
     return int'(word[REFERENCE_LOW + REFERENCE_W*(2*partition + list) +: REFERENCE_W]);
   endfunction
 
-  function automatic int vector_of(logic [255:0] word, int block, int list, int component);
-    return int'($signed(word[VECTOR_LOW + VECTOR_W*(4*block + 2*list + component) +: VECTOR_W]));
+  // Vector slot s of 8x8 partition p: horizontal, then vertical component
+  function automatic logic [255:0] set_slot(logic [255:0] word, int partition, int slot, int horizontal, int vertical);
+    word[VECTOR_LOW + VECTOR_W*(4*partition + 2*slot) +: VECTOR_W] = VECTOR_W'(horizontal);
+    word[VECTOR_LOW + VECTOR_W*(4*partition + 2*slot + 1) +: VECTOR_W] = VECTOR_W'(vertical);
+    return word;
   endfunction
 
+  // The slot that holds block b's vector of list l: with both lists used,
+  // slot l serves both blocks of the partition; with one list, slot b % 2
+  // holds the block's vector of that list
+  function automatic int slot_of(logic [255:0] word, int block, int list);
+    int partition = block / 2;
+    if (reference_of(word, partition, 0) != REFERENCE_UNUSED && reference_of(word, partition, 1) != REFERENCE_UNUSED)
+      return list;
+    return block % 2;
+  endfunction
+
+  function automatic int vector_of(logic [255:0] word, int block, int list, int component);
+    return int'($signed(word[VECTOR_LOW + VECTOR_W*(4*(block / 2) + 2*slot_of(word, block, list) + component) +: VECTOR_W]));
+  endfunction
+
+  // Block b's vector of list l, once the references are set; a list that the
+  // partition does not use carries no vector
   function automatic logic [255:0] set_vector(logic [255:0] word, int block, int list, int horizontal, int vertical);
-    word[VECTOR_LOW + VECTOR_W*(4*block + 2*list) +: VECTOR_W] = VECTOR_W'(horizontal);
-    word[VECTOR_LOW + VECTOR_W*(4*block + 2*list + 1) +: VECTOR_W] = VECTOR_W'(vertical);
-    return word;
+    if (reference_of(word, block / 2, list) == REFERENCE_UNUSED) return word;
+    return set_slot(word, block / 2, slot_of(word, block, list), horizontal, vertical);
   endfunction
 
   // References come from a small set and vectors from a narrow range, so
   // that both sides of every strength rule are met often; now and then a
-  // vector takes an extreme value to catch a 14-bit wrap in the difference.
+  // vector takes an end of the 16-bit range to catch a wrap in the difference.
   function automatic int random_vector();
     int pick;
     pick = $urandom_range(0, 31);
-    if (pick == 0) return 8191;
-    if (pick == 1) return -8192;
+    if (pick == 0) return 32767;
+    if (pick == 1) return -32768;
     return $signed($urandom_range(0, 12)) - 6;
   endfunction
 
@@ -205,8 +223,8 @@ package sch_ref_pkg;
     word[4] = $urandom_range(0, 9) == 0;
     for (int r = 0; r < 4; r++)
       word = set_reference(word, r / 2, r % 2, random_reference());
-    for (int v = 0; v < 8; v++)
-      word = set_vector(word, v / 2, v % 2, random_vector(), random_vector());
+    for (int v = 0; v < 4; v++)
+      word = set_slot(word, v / 2, v % 2, random_vector(), random_vector());
     return word;
   endfunction
 

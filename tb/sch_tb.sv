@@ -3789,7 +3789,8 @@ module sch_tb;
 
     // An inter half with no coefficients, the same pictures in both
     // partitions and the list 0 and list 1 vectors (x0, y0, x1, y1) in
-    // quarter samples, moved by (8 b, -b) in block b so that blocks differ
+    // quarter samples, moved by (8 p, -p) in partition p so that partitions
+    // differ
     function logic [255:0] inter_half(int picture0, int picture1, int vectors[4]);
       logic [255:0] word = '0;
       word[10:5] = 6'd30;
@@ -3798,21 +3799,21 @@ module sch_tb;
         word = set_reference(word, partition, 1, picture1);
       end
       for (int b = 0; b < 4; b++) begin
-        word = set_vector(word, b, 0, vectors[0] + 8 * b, vectors[1] - b);
-        word = set_vector(word, b, 1, vectors[2] + 8 * b, vectors[3] - b);
+        word = set_vector(word, b, 0, vectors[0] + 8 * (b / 2), vectors[1] - b / 2);
+        word = set_vector(word, b, 1, vectors[2] + 8 * (b / 2), vectors[3] - b / 2);
       end
       return word;
     endfunction
 
-    // One picture of two slices, the second from row 100, so that the 480
-    // edges above row 100 pair the fixed payloads
-    task strength_picture(logic [7:0] picture_id, string where);
-      void'(add_picture('{48000, 81600}, picture_id));
+    // One picture of two slices, the second from the given row, so that the
+    // 480 edges above that row pair the fixed payloads
+    task strength_picture(logic [7:0] picture_id, string where, int row = 100);
+      void'(add_picture('{row * COLUMNS, (ROWS - row) * COLUMNS}, picture_id));
       wait_released(1, 20000, where);
       wait_quiet(64, 5000, {where, " end"});
       check_registers({where, " end"});
       if (strength_expected.size() != 0)
-        fail($sformatf("%s: %0d tasks above row 100 never checked", where, strength_expected.size()));
+        fail($sformatf("%s: %0d tasks above row %0d never checked", where, strength_expected.size(), row));
     endtask
 
     // Reference pictures are compared as pictures, whichever list names
@@ -3848,12 +3849,13 @@ module sch_tb;
             lower = inter_half(5, 5, '{40, 40, 8, 0});
             strength = 12'h249;
           end
-          // crossed lists, block 2's vector of picture 5 four quarter samples apart
+          // crossed lists, partition 1's vector of picture 5 four quarter
+          // samples apart, which both its blocks share
           4: begin
             upper = inter_half(5, 2, '{12, -8, -36, 20});
             lower = inter_half(2, 5, '{-36, 20, 12, -8});
-            lower = set_vector(lower, 2, 1, 12 + 16 + 4, -8 - 2);
-            strength = 12'h040;
+            lower = set_vector(lower, 2, 1, 12 + 8 + 4, -8 - 1);
+            strength = 12'h240;
           end
           // pictures 5 and 2 above, picture 2 twice below
           default: begin
@@ -3870,26 +3872,25 @@ module sch_tb;
     endtask
 
     // An inter half on picture 3 in list 0 alone, every block's list 0
-    // vector (horizontal, 0)
-    function logic [255:0] range_half(int horizontal);
+    // vector (horizontal, vertical)
+    function logic [255:0] range_half(int horizontal, int vertical = 0);
       logic [255:0] word = '0;
       word[10:5] = 6'd30;
       for (int partition = 0; partition < 2; partition++) begin
         word = set_reference(word, partition, 0, 3);
         word = set_reference(word, partition, 1, REFERENCE_UNUSED);
       end
-      for (int b = 0; b < 4; b++) begin
-        word = set_vector(word, b, 0, horizontal, 0);
-        word = set_vector(word, b, 1, 0, 0);
-      end
+      for (int b = 0; b < 4; b++)
+        word = set_vector(word, b, 0, horizontal, vertical);
       return word;
     endfunction
 
-    // Vectors far apart beyond 13 bits, and close at both ends of 14 bits
+    // Vectors far apart across the whole 16-bit range, and close at both of
+    // its ends
     task vector_range();
       string where = "vector range";
-      int upper[4] = '{-4096, 5000, -8192, 8191};
-      int lower[4] = '{4096, 4200, -8189, 8188};
+      int upper[4] = '{-16384, 20000, -32768, 32767};
+      int lower[4] = '{16384, 16800, -32765, 32764};
       logic [11:0] strength[4] = '{12'h249, 12'h249, 12'h000, 12'h000};
       reset_all();
       for (int x = 0; x < COLUMNS; x++) begin
@@ -3898,6 +3899,26 @@ module sch_tb;
         strength_expected[100 * COLUMNS + x] = strength[x % 4];
       end
       strength_picture(8'h52, where);
+    endtask
+
+    // Level 6 vectors (ITU-T H.264, Table A-1, MaxVmvR, and clause A.3.1):
+    // components from -32768 to 32767 quarter samples. Slice 1 starts at row
+    // 50; every top edge between rows 49 and 50 pairs two inter halves on
+    // picture 3 in list 0 without coefficients, and by column modulo 4 the
+    // vectors differ by 1,600 (horizontal), 12,768 (horizontal), 23,767
+    // (vertical) and 100 (horizontal) quarter samples, so that every block
+    // of every edge has strength 1 (clause 8.7.2.1).
+    task level6_vectors();
+      string where = "level 6 vectors";
+      int upper[4][2] = '{'{10000, 0}, '{-20000, 0}, '{0, 32767}, '{8100, 0}};
+      int lower[4][2] = '{'{8400, 0}, '{-32768, 0}, '{0, 9000}, '{8000, 0}};
+      reset_all();
+      for (int x = 0; x < COLUMNS; x++) begin
+        fixed_payloads[KIND_UPPER * 512 + x] = range_half(upper[x % 4][0], upper[x % 4][1]);
+        fixed_payloads[KIND_LOWER * 512 + x] = range_half(lower[x % 4][0], lower[x % 4][1]);
+        strength_expected[50 * COLUMNS + x] = 12'h249;
+      end
+      strength_picture(8'h53, where, 50);
     endtask
 
   endclass
@@ -3974,6 +3995,7 @@ module sch_tb;
       end
       "strength_pictures": runs.strength_pictures();
       "vector_range": runs.vector_range();
+      "level6_vectors": runs.level6_vectors();
       "plane_share": runs.plane_share();
       "plane_order": runs.plane_order();
       "late_repeats": runs.test_late_repeats();

@@ -131,7 +131,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route
 	$(call layout,flow/route.tcl,$(LOGS)/5_2_route.log)
 
 $(STAMPS)/eco: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.def flow/setup.tcl flow/scenes.tcl flow/eco.tcl $(SDC_MODES) $(LEVEL_LIBS))
+	$(call stamp,$(BUILD)/5_2_route.def flow/setup.tcl flow/scenes.tcl flow/sram_clocks.tcl flow/eco.tcl $(SDC_MODES) $(LEVEL_LIBS))
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(call layout,flow/eco.tcl,$(LOGS)/5_3_eco.log)

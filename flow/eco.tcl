@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
 
 read_db $build_dir/5_2_route.odb
 load_wire_values
@@ -16,6 +17,8 @@ report_scene_slacks $build_dir/reports/5_3_eco_before.rpt
 # Last setup, hold and slew misses on extracted wires
 # Only new and resized cells move, and only their nets are routed again.
 global_route -start_incremental
+set_wire_rc -clock -layer M5
+balance_sram_clocks 15 $build_dir/reports/5_3_eco_sram_balance.rpt
 # Slew and capacitance are repaired 10% inside their limits: sign-off's
 # maximum-RC extraction found one buffer input of the block at 321 ps
 # against 320.

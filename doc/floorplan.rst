@@ -345,8 +345,8 @@ pins are those of the flat design and are frozen.
      - M5, M7 alternating
      - 0.576 um
    * - south
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then
-       ``pf_task_*``
+     - ``test_mode``, ``scan_in``, ``scan_out``, then ``pf_task_*``, and
+       ``scan_en`` at the middle
      - M5, M7 alternating
      - 0.576 um
 
@@ -359,8 +359,12 @@ assignment (``valid``, ``ready``, bits 0 to 127). Core 0 and core 4 are
 northmost. The north group runs west to east in the order of the table,
 centred on the dispatcher above the slice table (x 266.3 to 400.5). On the
 south edge the ``pf_task_`` group stands under the block's task pins
-(x 97.7 to 153.6), and the test group eight pitches west of it (x 73.5 to
-92.5).
+(x 97.7 to 153.6), the test group eight pitches west of it (x 74.1 to
+92.5), and ``scan_en`` alone at the middle of the edge (x 214.9). In
+capture ``scan_en`` is timed as data to every register at the functional
+period; from the test group the farthest registers, at the north-east
+corner, lay some 660 um away, and from the middle none lies more than about
+520 um away (Runs of the two levels, run 53).
 
 .. list-table:: Boundary store pins
    :header-rows: 1
@@ -401,8 +405,10 @@ the channel over the SRAMs, on the layers above M4 that they leave free.
 The north group is centred on the block (x 105.5 to 145.8 in the die). On
 the south edge the task group is centred too (x 97.7 to 153.6), right above
 the top's ``pf_task_`` pins, and the test group starts at x 74.1, where
-each of the block's ``scan_en`` and ``scan_in`` pins stands right above the
-top's pin of the same name, 25.9 um higher. The block's 2,658 signal pins
+each of the block's ``scan_in`` pins stands right above the top's pin of
+the same name, 25.9 um higher. The block's ``scan_en`` pin stands there
+too (x 74.1), 141 um west of the top's ``scan_en`` pin, whose input buffer
+drives it. The block's 2,658 signal pins
 and the top's 4,134 are written by the floorplan stage of each level to
 ``build/sch_bstore/pin_order.txt`` and ``build/sch/pin_order.txt`` (edge,
 index, layer, x, y, port), and copied with each level's views.
@@ -544,11 +550,12 @@ medians in x and then in y, each driving at most six below it, with
 sizes the tree and adds repeaters to its long upper nets. In the top the
 block's ``scan_en`` pin stays on the port's net, after the port's buffer and
 ahead of both trees, because the block's own trees need most of its capture
-budget. The two pins stand one above the other, 25.9 um apart. In capture
-the top's register tree has about 530 ps (952 ps less 28.6 ps of
-uncertainty, 300 ps of input delay and about 93 ps of SE setup) to reach the
-far corner of the top, and the block's trees have 523 ps less their SE setup
-from the block's pin (doc/spec.rst, Boundary store pins).
+budget; that net runs 141 um west from the top's pin at the middle of the
+south edge to the block's pin. In capture the top's register tree has about
+530 ps (952 ps less 28.6 ps of uncertainty, 300 ps of input delay and about
+93 ps of SE setup) to reach the far corners of the top, and the block's
+trees have 523 ps less their SE setup from the block's pin (doc/spec.rst,
+Boundary store pins).
 
 Crossing wires
 --------------

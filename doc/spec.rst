@@ -818,9 +818,11 @@ and ``task_data`` the task slice's entry choice.
 
 ``scan_en`` gets 400 ps. It does not come from a register: the top drives
 the block's pin straight from the net of its own ``scan_en`` port, through
-the port's input buffer, because the top's pin lies 25.9 um right below the
-block's pin, both at x 74.1 um in the die. The top's port budget is 300 ps,
-and the buffer and 26 um of wire take about 100 ps more. Of the 952 ps
+the port's input buffer. The top's pin stands at the middle of the south
+edge (x 214.9 um), so that its register tree reaches the far corners of the
+top in capture, and the block's pin at x 74.1 um, 141 um west of it and
+25.9 um higher. The top's port budget is 300 ps, and the buffer and that
+wire take up to 100 ps more. Of the 952 ps
 period less 28.6 ps of uncertainty, that leaves the block 523 ps for its own
 two enable trees, to the registers' scan enables and to the test enables of
 its clock gate copies. ``scan_in`` is wired the same way, from the top's

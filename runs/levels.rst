@@ -535,3 +535,118 @@ cause in the top's own inputs explains that much: it is the same
 sensitivity to small changes of the timing inputs that runs 45 to 49
 showed, this time in the good direction. Run 51 is the top's layout of
 record.
+
+Run 52: the block on the level-6 boundary record (commits a91fab7, 353b1e2)
+-------------------------------------------------------------------------
+
+The bank now compares eight 16-bit vector components, two slots for each
+8x8 partition, in place of sixteen 14-bit ones (doc/interface.rst, record
+layout): 16 comparators in place of 32, and 128 bits a record into the
+strength stage in place of 224. Synthesis gives 92,486 cells and 20,896
+flops (run 50: 95,362 and 21,472). The ECO stage gains the SRAM clock step
+(flow/sram_clocks.tcl), which found every SRAM within 15 ps and made no
+edit.
+
+.. code-block:: text
+
+   placement      -12.5 ps (run 50: -16.8), 104,966 cells, SLVT 4.4 %
+   clock tree     func -57.6, capture -54.8 ps before repair
+   global route   func +14.9, capture +16.4 ps, hold +9.0 ps at FF
+   after fillers  func_ss +24.3  capture_ss +24.5  hold +9.9 ps at FF; router 0 violations
+   SRAM clocks    tree SS -2.2 to +13.7 ps; routed SS -6.2 to +7.3 ps, FF -5.5 to +1.5 ps
+
+Against run 50 the block gains 8.7 ps in func and 15.0 ps in capture, and
+its SRAM clocks come back inside the 20 ps (run 50: -22.8 ps at SS). Both
+gains come with the new placement of the smaller netlist, not with a change
+of the tree or of the new step: the tree put the store SRAMs within 14 ps,
+as it did on run 50 (-6.3 to +9.0 ps), and routing moved them less this
+time. Run 52 is the block's layout of record.
+
+Trees with repeaters for the top's scan_en (not kept)
+-----------------------------------------------------
+
+Run 51's capture miss lies on the registers' ``scan_en`` tree: from the
+port to ``u_port4.forward_bound[13]/SE`` the path crosses 20 buffer stages
+(574 ps against about 485 ps). The tree that stitching builds has 7 levels
+and 1,275 buffers, but its upper nets run unbuffered over up to 200 um;
+electrical repair then strings them with chains (55 buffer levels after
+repair_design, 26 after setup repair, on run 51's floorplan). Four probes of
+placement on run 51's floorplan (scripts not kept) built the tree with
+repeaters on every net longer than a span and held it from electrical
+repair:
+
+.. code-block:: text
+
+   span 60 um, LVT, repeaters on the straight L     worst capture -95.9 ps after setup repair
+                                                    (the flow's own tree on the same floorplan: -103.5 ps)
+   span 90 um, buffers kept out of macros           a repeater's net of 81.6 fF round the store
+   and runs and parts cut at gaps over 20 um        the worst SE pin at 1,652 ps after electrical repair
+   span 70 um, SLVT, paths routed round the store   stages of 40 to 60 ps; -707 ps in capture at placement
+
+Each stage of the large buffers took 40 to 60 ps at SS, against about 25 ps
+for the BUFx6f stages that repair builds, so the trees with fewer stages
+were slower. None was kept. The distance itself decides: the farthest
+registers stand some 660 um from the test group's pins, which leaves about
+0.73 ps a micron for a path that takes about 0.87 in the repaired tree.
+
+Run 53: the top on run 52's views, ``scan_en`` at the middle of the south edge
+------------------------------------------------------------------------------
+
+The top's ``scan_en`` pin moved from the test group (x 74.1 um) to the
+middle of the south edge (x 214.9 um), so that no register lies more than
+about 520 um from it; the block's ``scan_en`` pin stays at x 74.1, on the
+port buffer's net. Everything else is run 51's flow on the new RTL and the
+block's new views.
+
+.. code-block:: text
+
+   top    synthesis 90,129 cells; placement -96.3 ps (func and capture: u_port3.table_request
+          to u_dispatch.table_address, the map's loop); scan_en paths not among the 20 worst
+          clock tree -132.1 ps func, -132.4 ps capture
+          global route: 6,447 hold buffers; func -122.9, capture -142.2 ps;
+          514 tracks over the adjusted capacity (run 51: 1,026)
+          after fillers func_ss -73.2  capture_ss -79.3  shift_ss +141.6 ps; TNS -38.8 ns
+          (run 51: -138.6 ns); hold at FF +9.1 ps; router 0 violations
+          SRAM clocks SS -3.5 to +36.3 ps, FF -9.5 to +14.5 ps
+
+An SS session of our own on the routed netlist (sign-off has the figures of
+record) puts the worst ``scan_en`` end at ``u_port1.slice[31]/SE``, -61.7 ps
+(run 51: ``u_port4.forward_bound[13]/SE``, -88.8 ps in the same session).
+The tree is still the one that repair strings (19 buffer levels), and the
+worst ends are now the west port's registers, at the other far corner. In
+capture the worst path is now the functional one, ``core1_evt_data[13]`` to
+``u_port1.evt_pin[28]`` (-79.4 ps), whose input wire crosses the west strip
+to a pin register that placement put some 300 um from its pin, as in run 51.
+
+Two map SRAMs under clock gate copies arrived late: bank 11 at +36.3 ps and
+bank 13 at +32.9 ps at SS (+14.5 and +13.1 at FF), already on the global
+route (+34.7 ps) after +20.2 ps at the clock tree. Each hangs on a leaf
+buffer right below a gate copy, and the ECO stage's SRAM step of this run
+tried only to feed such a leaf from above its parent buffer, which would
+have crossed the gate, so it did nothing for them. Run 53 is not kept.
+
+Run 54: run 53 with late SRAMs' gate copies a stage higher (the top only)
+-------------------------------------------------------------------------
+
+The ECO stage now moves the clock gate copy above a late SRAM's leaf one
+stage up the tree, to the net above the buffer that drives it, where that
+buffer's delays say that the SRAM then lies within 15 ps at SS and FF; the
+copy's registers move with it. The step decides on those delays alone and
+edits once, since an edit tried and undone leaves its nets to be routed
+again. Run 53's route was taken as it stood.
+
+.. code-block:: text
+
+   ECO    bank 11: copy59 above clkbuf_leaf_39_clk, expected SS -5.1, FF -8.8 ps
+          bank 13: copy106 above clkbuf_leaf_39_clk, expected SS -8.1, FF -9.2 ps
+   after fillers func_ss -98.1  capture_ss -79.3  shift_ss +141.6 ps; TNS -38.8 ns;
+          hold at FF +9.1 ps; router 0 violations
+          SRAM clocks SS -3.6 to +18.3 ps, FF -9.5 to +8.0 ps
+
+The SRAMs now meet the specification's 20 ps at both corners. The flow's
+final report, which loads SS and FF in one session, puts func at -98.1 ps;
+an SS session of our own on the same netlist and parasitics finds the
+worst func end at ``u_port1.evt_pin[28]`` (-79.4 ps, as in run 53) and the
+worst ``scan_en`` end at ``u_port1.slice[31]/SE`` (-77.9 ps). Sign-off times
+one corner at a time and gives the figures of record (runs/signoff.rst).
+Run 54 is the top's layout of record.

@@ -30,11 +30,19 @@ set north_pins [concat ring_out_ready ring_out_valid [bus ring_out_data 48] \
 set north_start [expr {$dispatcher_centre - [llength $north_pins] * $top_pin_pitch / 2}]
 put_pins north $north_pins $north_start $top_pin_pitch $top_pin_layers
 
-# South edge: test pins, then the post-filter under the store's task pins
-set test_pins [concat test_mode scan_en [bus scan_in 16] [bus scan_out 16]]
+# South edge: test pins, then the post-filter under the store's task pins,
+# and scan_en at the middle
+# In capture, scan_en is timed as data to every register at the functional
+# period. From the test group at x = 74 um the farthest registers, at the
+# north-east corner, lay some 660 um away, and the tree's path took 574 ps
+# against about 485 ps (run 51, -92.2 ps); from the middle of the edge no
+# register lies more than about 520 um away. The block's scan_en pin stays
+# by the test group, fed from the port's buffer.
+set test_pins [concat test_mode [bus scan_in 16] [bus scan_out 16]]
 set task_pins [concat pf_task_valid pf_task_ready [bus pf_task_data 96]]
 set south_start [expr {$store_centre - [llength $task_pins] * $top_pin_pitch / 2}]
 put_pins south $task_pins $south_start $top_pin_pitch $top_pin_layers
 put_pins south $test_pins [expr {$south_start - ([llength $test_pins] + 8) * $top_pin_pitch}] $top_pin_pitch $top_pin_layers
+put_pins south [list scan_en] [expr {($core_lx + $core_ux) / 2}] $top_pin_pitch $top_pin_layers
 
 write_pin_order $build_dir/pin_order.txt

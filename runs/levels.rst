@@ -621,9 +621,12 @@ to a pin register that placement put some 300 um from its pin, as in run 51.
 Two map SRAMs under clock gate copies arrived late: bank 11 at +36.3 ps and
 bank 13 at +32.9 ps at SS (+14.5 and +13.1 at FF), already on the global
 route (+34.7 ps) after +20.2 ps at the clock tree. Each hangs on a leaf
-buffer right below a gate copy, and the ECO stage's SRAM step of this run
-tried only to feed such a leaf from above its parent buffer, which would
-have crossed the gate, so it did nothing for them. Run 53 is not kept.
+buffer right below a gate copy. The ECO stage's SRAM step of this run
+tried, for a late SRAM, to feed its leaf from above its parent buffer (for
+these two the parent is the gate, so that was not tried) and then a
+stronger leaf buffer, which read no earlier on estimates; it changed
+nothing for them. For bank 12 (+15.9 ps) it tried the feed from above,
+which read +34.7 ps, and undid it. Run 53 is not kept.
 
 Run 54: run 53 with late SRAMs' gate copies a stage higher (the top only)
 -------------------------------------------------------------------------

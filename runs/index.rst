@@ -489,3 +489,33 @@ means the stage did not produce the figure.
      - 0
      - -
      - levels.rst, run 51; signoff.rst
+   * - level-6 boundary record, SRAM clock step in the ECO stage (run 52, block)
+     - 353b1e2
+     - GDS, whole sign-off
+     - block +24.3 (extracted)
+     - 0
+     - block +9.9
+     - -
+     - 0
+     - -
+     - levels.rst, run 52; signoff.rst
+   * - top on run 52's views, scan_en at the middle of the south edge (run 53, not kept)
+     - 49e12ae without its late-SRAM ECO edit
+     - GDS
+     - top -79.3 (extracted, capture)
+     - top -38,818
+     - top +9.1
+     - top 514
+     - 0
+     - -
+     - levels.rst, run 53
+   * - late SRAMs' gate copies a stage higher (run 54, top)
+     - 49e12ae
+     - GDS, whole sign-off
+     - top -98.1 (extracted, func)
+     - top -38,845
+     - top +9.1
+     - top 514
+     - 0
+     - -
+     - levels.rst, run 54; signoff.rst

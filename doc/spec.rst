@@ -582,18 +582,21 @@ of record the offsets are these:
      - FF
    * - ``sch_bstore``
      - 8 store macros
-     - -22.8 to +12.0 ps
-     - -15.4 to +8.1 ps
+     - -6.2 to +7.3 ps
+     - -5.5 to +1.5 ps
    * - ``sch``
      - 16 map and 2 slice-table macros
-     - -9.7 to +24.9 ps
-     - -10.4 to +6.6 ps
+     - -3.6 to +18.3 ps
+     - -9.5 to +8.0 ps
 
-The block's figures are run 50's and the top's run 51's, and both miss the
-20 ps at SS (``signoff/pending``). Earlier layouts met it (run 35's block
--2.4 to +11.7 ps, run 42's top -7.7 to +16.0 ps), so the offsets rest on
-how the tree builder places its buffers on each placement, not on the
-tree's structure.
+The block's figures are run 52's and the top's run 54's, and both meet the
+20 ps. Routing moves an SRAM's clock against the registers' mean by up to
+about 20 ps from the tree's estimate, so the ECO stage reads every SRAM's
+offset on extracted wires and edits where one is more than 15 ps off at
+SS (``flow/sram_clocks.tcl``): an early SRAM gets a second buffer ahead of
+its clock pin, and a late SRAM right below a clock gate copy has that copy
+take its clock a stage higher in the tree. On run 54 this moved the copies
+above map banks 11 and 13, which had arrived 36.3 and 32.9 ps late.
 
 Clocking across the levels
 --------------------------
@@ -621,13 +624,13 @@ times every mode at SS and FF through the boundary. Paths that start and end
 inside one level must time the same flat as in that level alone, and every
 path must meet. The block keeps at least 6 ps of hold margin beyond the
 uncertainty in its own timing, since hold inside a block can come out a few
-ps worse in flat timing than alone. On the block of run 50 and the top of
-run 51 the paths inside each level time the same both ways within 10 ps,
-and hold meets everywhere. Setup misses at SS in two places. In func and
-capture, port 5's ``queue_entry`` reaches the block's queue storage 6.5 ps
-late, since a port's wire outruns the 250 ps input budget. In the top, the
-west port 1's event inputs miss by 29.8 ps in func and the registers' scan
-enables by 101.0 ps in capture. The budgets and the top's
+ps worse in flat timing than alone. On the block of run 52 and the top of
+run 54 the paths inside each level time the same both ways within 10 ps,
+and hold meets everywhere. Setup misses at SS in two places, the same in
+func and capture. Port 6's ``queue_push`` reaches the block's crossbar
+16.7 ps late, since its wire on the top's side takes 299 ps against the
+250 ps input budget. In the top, the west port 1's event inputs miss by
+86.9 ps. The budgets and the top's
 placement are open (``signoff/pending``, ``runs/signoff.rst``).
 
 Boundary store pins

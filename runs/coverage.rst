@@ -279,3 +279,32 @@ tell them apart from the RTL.
 The check was run again with the new bench, at ``-j 1`` inside ``.ci/run``
 on a clean clone at 71324df (3,926 s): 27 of 30 and 16 of 20, and the
 survivors were exactly the seven above (1, 24, 25, 92, 94, 106 and 108).
+
+Mutants on the RTL of a91fab7 (16-bit vector slots)
+---------------------------------------------------
+
+``signoff run signoff/sch.toml -j 6 --only mutants`` (2,015 s, on the RTL
+and bench of a91fab7, beside the block's whole sign-off run) passed 26 of
+30 and 16 of 20. The survivors are 1, 24, 25, 92, 94, 106 and 108, as
+before, and one new one:
+
+- Survivor 21 inverts bit 219 of ``u_port1.rec_spare``, port 1's spare
+  record register. Bits 255:0 of that register are the record, and bit 219
+  lies in bits 255:160, which the record now leaves ignored: the bit is
+  carried into the store and written to its SRAM, but no logic reads it.
+  By reading, no output can show it; that is not proved (the check's
+  equivalence proof on the survivors ran out of its 30 minutes, and its
+  proof of differences that no output uses was killed for memory).
+
+The block's own configuration draws other mutants from its part of the RTL.
+Its whole run on the same RTL (run 52) caught 25 of 30 against at least 85%
+and fails (``signoff/pending``, ``sch_bstore:mutants``). Its survivors are
+6 (bank 1's ``error_duplicate`` stuck at 0 in the OR of the banks' pulses),
+9 (a crossbar probe candidate of bank 1 stuck at 1), 19 (bit 25 of a 32-bit
+slice of bank 1's granted payload inverted), 22 (bank 1's pending-slot
+bypass of the lane lookup stuck off) and 24 (a constant address bit of
+``u_xbar.entry_drop``'s memory write inverted), and 92, 94, 96, 107 and 108
+in its control draw, which passes. None of them was traced in this session;
+survivor 19 may lie in the ignored bits, as survivor 21 does, but which
+slice it changes was not looked up. Each still needs a test or a shown
+reason why no output can see it.

@@ -39,7 +39,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=slices64", "+test=queries", "+test=resets", "+test=review", "+test=review2", "+test=interface", "+test=late_repeats", "+test=set_tracking", "+test=map_words", "+test=closed_sets,strength_pictures,vector_range",
+    "plusargs": ["+test=workload", "+test=slices64", "+test=queries", "+test=test_mode_power_up,resets", "+test=review", "+test=review2", "+test=interface", "+test=late_repeats", "+test=set_tracking", "+test=map_words,map_updates", "+test=closed_sets,strength_pictures,vector_range,level6_vectors,bank_drops,full_bank_writes,full_bank_races",
             "+test=plane_share,plane_order"]
   },
   "spec": "doc/spec.rst",

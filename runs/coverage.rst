@@ -304,7 +304,83 @@ and fails (``signoff/pending``, ``sch_bstore:mutants``). Its survivors are
 slice of bank 1's granted payload inverted), 22 (bank 1's pending-slot
 bypass of the lane lookup stuck off) and 24 (a constant address bit of
 ``u_xbar.entry_drop``'s memory write inverted), and 92, 94, 96, 107 and 108
-in its control draw, which passes. None of them was traced in this session;
-survivor 19 may lie in the ignored bits, as survivor 21 does, but which
-slice it changes was not looked up. Each still needs a test or a shown
-reason why no output can see it.
+in its control draw, which passes. The five of the main draw are answered
+below.
+
+Survivors of the block's draw on the RTL of a91fab7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four survivors now fail a new test, and one changes no output. The new
+tests ``bank_drops``, ``full_bank_writes`` and ``full_bank_races`` are
+appended to the closed-set run in the lists of both configurations, which
+then takes 15,455 cycles and 0.86 s in the bench check. Each mutant was
+applied by hand to a copy of the RTL, and that run failed on it in the
+simulator with the line below. The run passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - survivor
+     - test
+     - failing line on the mutant
+   * - 6: bank 1's ``error_duplicate`` stuck at 0 in the OR of the banks'
+       pulses
+     - ``bank_drops``
+     - ``bank drops, lower half already held in bank 1: register 04 reads
+       00000000, expected 00000002``
+   * - 9: bank 1's probe candidate of port 6 stuck at 1 in the round robin's
+       ``seen_any``
+     - ``full_bank_writes``
+     - ``full bank writes with the post-filter stalled, OCCUPANCY: register
+       03 reads 00000000, expected 00000004``
+   * - 22: bank 1's probe reads the slot table without the pending update
+       at its first level
+     - ``full_bank_races``
+     - ``task not expected: (23,1) top bs 0011 qp 51/41 tidx q 7 p 0``, one
+       such line for each of the seven offsets
+   * - 24: port 4's flag of entry 3 is written into port 6's word of
+       ``entry_drop``
+     - ``bank_drops``
+     - ``bank drops, records of the closed set 0 in every queue entry of
+       port 4: register 03 reads 00000001, expected 00000000``
+
+``bank_drops`` uses the doubled row of the closed-set tests with the second
+claim on core 4. Core 4 first sends the lower half of column 1 alone while
+core 1's half is held, so only bank 1 drops a record. Under survivor 6 the
+error pulse is lost, because the closed-set tests always had a drop in bank
+0 as well. After set 0 closes, core 4 sends four more records, which take
+every entry of its queue. Survivor 24 leaves port 4's drop flag of entry 3
+at 0, so that record is granted as a normal one and written into the empty
+slot instead of being dropped.
+
+``full_bank_writes`` stalls the post-filter and lets core 7 pair eight
+halves in bank 1, which fill its task queue, the merge and the pin slice,
+so bank 1 has no credit left. Four writes from core 7 must then pass on
+the probe. Port 7 is the only candidate and its probe mask is empty. Under
+survivor 9 the round robin never picks port 7 from that mask, so the
+writes wait for the post-filter.
+
+``full_bank_races`` fills bank 1 in the same way and then releases both
+halves of one bank 1 slot from cores 0 and 7, at offsets of -3 to 3
+cycles. The half granted first is a write. The other half is probed again
+two cycles later, while the write is still in the pending register. Without
+the bypass the probe reads the empty slot, and the half is granted without
+a credit. The pair then overwrites the head of the full task queue, so one
+task is lost and the pair's task leaves twice.
+
+Survivor 19 changes no output. The mutated OR belongs to slice 7 of bank
+1's payload multiplexer (record bits 255:224), and its bit 25 is record bit
+249. The interface leaves bits 255:160 ignored. In ``sch_bstore_bank`` the
+payload passes through ``lookup_payload`` and ``sram_write_data`` into
+the SRAM and ``kept_record``, and comes back as ``stored_record``. The
+strength stages read only bits 3:0, 4, 17:5, 29:18 and 159:32 of those
+two words, so bit 249 reaches no register beyond the SRAM word, and no
+output. A copy of the RTL that inverts bit 249 of every record granted to
+bank 1 passes the workload, review2 and closed-set runs.
+
+The mutant check was not run again. The block's list of runs now also
+holds the runs of the top's list that reach the store. ``resets`` became
+``test_mode_power_up,resets``, ``map_words`` became
+``map_words,map_updates``, and ``level6_vectors`` was added to the
+closed-set run.

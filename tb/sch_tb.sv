@@ -3709,12 +3709,14 @@ module sch_tb;
 
     // Closed sets
 
-    // Slices 1 and 2 both claim row 2, slice 2 by a descriptor that breaks
-    // the cover rule and is stored as it came. Their kind 0 records belong to
-    // set 0 and share its slots, so slice 2's can meet slice 1's half in a
-    // slot, fill a slot again after its edge has paired, or arrive after set
-    // 0 has closed. No record comes for the sets of slices 1 and 2.
-    task start_doubled_row(logic [7:0] picture_id, string where);
+    // Slice 1 claims row 2, slices 2 up to doubled - 1 the rows below it, and
+    // slice doubled claims row 2 again by a descriptor that breaks the cover
+    // rule and is stored as it came. The kind 0 records of slices 1 and
+    // doubled belong to set 0 and share its slots, so slice doubled's can
+    // meet slice 1's half in a slot, fill a slot again after its edge has
+    // paired, or arrive after set 0 has closed. No record comes for the sets
+    // of slices 1 to doubled.
+    task start_doubled_row(logic [7:0] picture_id, string where, int doubled = 2);
       int first;
       plan_t plan;
       reset_all();
@@ -3722,14 +3724,15 @@ module sch_tb;
       plan = plan_default();
       plan.skip_records = 1;
       plan.skip_done = 1;
-      for (int i = 0; i < 3; i++) plans[first + i] = plan;
+      for (int i = 0; i <= doubled; i++) plans[first + i] = plan;
       add_descriptor(make_descriptor(0, 960, 0, picture_id, {$urandom, $urandom}));
+      for (int i = 1; i < doubled; i++)
+        add_descriptor(make_descriptor(480 + 480 * i, 480, 0, picture_id, {$urandom, $urandom}));
       add_descriptor(make_descriptor(960, 480, 0, picture_id, {$urandom, $urandom}));
-      add_descriptor(make_descriptor(960, 480, 0, picture_id, {$urandom, $urandom}));
-      wait_assigned(first + 2, 3000, where);
-      for (int i = 0; i < 3; i++)
+      wait_assigned(first + doubled, 3000, where);
+      for (int i = 0; i <= doubled; i++)
         if (core_of(first + i) != i) fail($sformatf("%s: slice %0d went to core %0d", where, i, core_of(first + i)));
-      expect_error(ERR_DESCRIPTOR, {where, ", slice 2 over slice 1"});
+      expect_error(ERR_DESCRIPTOR, $sformatf("%s, slice %0d over slice 1", where, doubled));
     endtask
 
     // Records of one kind from core n at positions from to to, then quiet
@@ -3783,6 +3786,120 @@ module sch_tb;
       expect_record_error(ERR_DUPLICATE, {where, ", records of the closed set 0"});
       check_registers({where, " end"});
       check_oldest({where, " end"});
+    endtask
+
+    // Core 4 holds the second claim on row 2. Its half for column 1, which
+    // core 1 already holds, comes alone, so that bank 1 drops it with no
+    // other error in flight. After set 0 has closed, four more of its records
+    // take every entry of port 4's queue once and are dropped at the bank.
+    task bank_drops();
+      string where = "bank drops";
+      start_doubled_row(8'hb3, where, 4);
+      send_records(1, KIND_LOWER, 0, 9, where);
+      send_records(4, KIND_LOWER, 1, 1, where);
+      expect_record_error(ERR_DUPLICATE, {where, ", lower half already held in bank 1"});
+      send_records(0, KIND_UPPER, 0, 479, where);
+      send_records(1, KIND_LOWER, 10, 479, where);
+      if (!model.slices[0].set_closed || model.tasks_seen != 480)
+        fail($sformatf("%s: set 0 not closed in the model, %0d tasks", where, model.tasks_seen));
+      send_records(4, KIND_LOWER, 10, 13, where);
+      expect_record_error(ERR_DUPLICATE, {where, ", records of the closed set 0 in every queue entry of port 4"});
+      check_registers({where, " end"});
+    endtask
+
+    // Full task queues
+
+    // Slice 0 holds row 0 on core 0, slices 1 to 6 hold one macroblock each,
+    // and slice 7 holds the rest of row 1 on core 7. Core 7's kind 0 record
+    // at position p pairs core 0's kind 1 record at column p + 6, in set 0.
+    task start_full_bank(logic [7:0] picture_id, string where);
+      int first;
+      plan_t plan;
+      reset_all();
+      first = descriptors_sent;
+      plan = plan_default();
+      plan.skip_records = 1;
+      plan.skip_done = 1;
+      for (int i = 0; i < CORES; i++) plans[first + i] = plan;
+      add_descriptor(make_descriptor(0, COLUMNS, 0, picture_id, {$urandom, $urandom}));
+      for (int i = 1; i < CORES - 1; i++)
+        add_descriptor(make_descriptor(COLUMNS - 1 + i, 1, 0, picture_id, {$urandom, $urandom}));
+      add_descriptor(make_descriptor(COLUMNS + CORES - 2, COLUMNS - CORES + 2, 0, picture_id, {$urandom, $urandom}));
+      wait_assigned(first + CORES - 1, 3000, where);
+      for (int i = 0; i < CORES; i++)
+        if (core_of(first + i) != i) fail($sformatf("%s: slice %0d went to core %0d", where, i, core_of(first + i)));
+    endtask
+
+    // First column from the given one whose top edges go to the bank
+    function int bank_column(int bank, int from);
+      for (int x = from; x < COLUMNS; x++)
+        if ((x + x / 60) % boundary_banks == bank) return x;
+      return -1;
+    endfunction
+
+    // Core 0 writes the upper halves of the next TASK_QUEUE + 4 slots of
+    // bank 1 after the given column, then the post-filter stalls and core 7
+    // pairs them. Their tasks fill bank 1's queue, the merge and the pin
+    // slice, so bank 1 is left with no task credit.
+    task fill_bank1(inout int column, input string where);
+      int columns[$];
+      for (int i = 0; i < TASK_QUEUE + 4; i++) begin
+        column = bank_column(1, column + 1);
+        columns.push_back(column);
+        queue_record(0, KIND_UPPER, column, 0, 0);
+      end
+      wait_quiet(64, 3000, {where, ", upper halves"});
+      pf_mode = 1;
+      foreach (columns[i]) queue_record(CORES - 1, KIND_LOWER, columns[i] - CORES + 2, 0, 0);
+      wait_quiet(64, 3000, {where, ", bank 1 filled"});
+    endtask
+
+    // Writes still pass bank 1 once its task queue is full. Port 7 is then
+    // the only port with a record for bank 1, and its probe was last given to
+    // port 7, so the round robin must wrap to port 7 from a mask with no port.
+    task full_bank_writes();
+      string where = "full bank writes";
+      int column = CORES - 2;
+      start_full_bank(8'hc5, where);
+      fill_bank1(column, where);
+      for (int i = 0; i < 4; i++) begin
+        column = bank_column(1, column + 1);
+        queue_record(CORES - 1, KIND_LOWER, column - CORES + 2, 0, 0);
+      end
+      wait_quiet(64, 3000, {where, " with the post-filter stalled"});
+      check_registers({where, " with the post-filter stalled"});
+      release_post_filter(where);
+      wait_quiet(64, 3000, {where, " end"});
+      if (model.tasks_pending() != 0) fail($sformatf("%s: %0d tasks not sent", where, model.tasks_pending()));
+      check_registers({where, " end"});
+    endtask
+
+    // Both halves of one slot of bank 1 reach their queues while bank 1 has
+    // no task credit, core 7's first when the offset is negative. The half
+    // granted first is a write. The other must wait for a credit, also when
+    // its probe's first lookup level meets the write in the pending register.
+    task full_bank_races();
+      int column = CORES - 2;
+      start_full_bank(8'hc6, "full bank races");
+      for (int offset = -3; offset <= 3; offset++) begin
+        string where = $sformatf("full bank races, offset %0d", offset);
+        int first_core = offset < 0 ? CORES - 1 : 0;
+        fill_bank1(column, where);
+        column = bank_column(1, column + 1);
+        queue_record(0, KIND_UPPER, column, 0, 1);
+        queue_record(CORES - 1, KIND_LOWER, column - CORES + 2, 0, 1);
+        wait_rec_held(0, 100, where);
+        wait_rec_held(CORES - 1, 100, where);
+        @(tick);
+        rec_hold[first_core] = 0;
+        wait_cycles(offset < 0 ? -offset : offset);
+        rec_hold[CORES - 1 - first_core] = 0;
+        wait_quiet(64, 3000, {where, " with the post-filter stalled"});
+        pf_mode = 0;
+        wait_released(0, 3000, {where, " end"});
+        wait_quiet(64, 3000, {where, " end"});
+      end
+      check_registers("full bank races end");
     endtask
 
     // Boundary strength
@@ -4006,6 +4123,9 @@ module sch_tb;
         runs.closed_set_drops();
         runs.closed_set_stale();
       end
+      "bank_drops": runs.bank_drops();
+      "full_bank_writes": runs.full_bank_writes();
+      "full_bank_races": runs.full_bank_races();
       default: fail($sformatf("unknown test %s", tests[t]));
     endcase
     runs.finish_run();

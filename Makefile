@@ -101,7 +101,7 @@ LEVEL_LIBS := $(wildcard $(BLOCK_VIEWS)/*.lib)
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts_tree: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl flow/enable_tree.tcl $(SDC) $(LEVEL_LIBS))
+	$(call stamp,$(BUILD)/3_place.def flow/setup.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_roots.tcl flow/enable_tree.tcl $(SDC) $(LEVEL_LIBS))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts_tree
 	$(call layout,flow/cts.tcl,$(LOGS)/4_1_cts.log)

@@ -27,6 +27,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
   -max_skew 30 -max_sink_slew 60 -apply_ndr root_only
 repair_clock_nets
+source $flow_dir/clock_roots.tcl
 
 # The gate copies load their enable and test enable nets.
 estimate_parasitics -placement

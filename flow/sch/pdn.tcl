@@ -30,12 +30,18 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Rails and M9 straps, nothing on M2 to M7
+# Rails on M1 and M2, and M9 straps, nothing on M3 to M7
+# The M2 rails lie on the M1 rails and are tied to them by V1 along their
+# length, as in the block. With M1 rails alone the rails between two straps
+# of a net (12.96 um) dropped most of the top's 1.49% on VDD and 1.27% on
+# VSS at sign-off (run 54), at the port strips and in the map field.
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
 # A cut pitch of 0.114 keeps the V6 and V8 cuts of the stacks at the deck's spacing.
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
 # M8 straps only over the macros
 # Over rows, an M8 strap of one net sits on the stacks of the other net's

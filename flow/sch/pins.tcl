@@ -38,11 +38,21 @@ put_pins north $north_pins $north_start $top_pin_pitch $top_pin_layers
 # against about 485 ps (run 51, -92.2 ps); from the middle of the edge no
 # register lies more than about 520 um away. The block's scan_en pin stays
 # by the test group, fed from the port's buffer.
-set test_pins [concat test_mode [bus scan_in 16] [bus scan_out 16]]
+set test_pins [concat test_mode [bus scan_in 16] [lsearch -all -inline -not -exact [bus scan_out 16] {scan_out[13]}]]
 set task_pins [concat pf_task_valid pf_task_ready [bus pf_task_data 96]]
 set south_start [expr {$store_centre - [llength $task_pins] * $top_pin_pitch / 2}]
 put_pins south $task_pins $south_start $top_pin_pitch $top_pin_layers
 put_pins south $test_pins [expr {$south_start - ([llength $test_pins] + 8) * $top_pin_pitch}] $top_pin_pitch $top_pin_layers
 put_pins south [list scan_en] [expr {($core_lx + $core_ux) / 2}] $top_pin_pitch $top_pin_layers
+
+# scan_out[13] below the ring's pins
+# Chain 13 ends on the ring node's ring_clk registers, which stand by the
+# ring's pins at the north edge. In shift the pin holds against the core clock's mean arrival, some
+# 250 ps after the ring registers' clock at FF, while in function the path
+# is bound to 652 ps at SS (the crossing's 952 ps less the pin's 300 ps).
+# From the test group at x = 91 um the wire alone took about 450 ps, and the
+# hold buffers on top of it missed that bound by 29.4 ps (run 54).
+set ring_clock_x [expr {$north_start + [lsearch -exact $north_pins ring_clk] * $top_pin_pitch}]
+put_pins south [list {scan_out[13]}] $ring_clock_x $top_pin_pitch $top_pin_layers
 
 write_pin_order $build_dir/pin_order.txt

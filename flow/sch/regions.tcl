@@ -56,6 +56,46 @@ foreach inst [$block getInsts] {
 set fan_out [map_loop_cone $map_registers forward]
 set fan_in [map_loop_cone $map_registers backward]
 
+# The west ports' input cones go with their pin registers
+# Each west port forms its map word ahead of the pin register, inside the
+# input budget. Where the first global placement put a pin register east of
+# the block and some of the gates ahead of it west, the region split that
+# cone across the block: in run 54 the last gate ahead of u_port1.evt_pin[28]
+# stood in the north strip 90 um from its register, which sat in the map
+# field, and the detour cost about 90 ps. So a gate in the input cone of a
+# west port's pin register joins the region whenever one of the registers
+# that it feeds lies east of the line, and stays out otherwise.
+proc west_input_cones {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^core[0-3]_} [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set seen [dict create]
+    set front [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
+    while {[llength $front]} {
+      set next {}
+      foreach inst $front {
+        if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} continue
+        dict set seen $inst 1
+        if {[map_loop_stop $inst]} {
+          dict set registers $inst 1
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isInputSignal]} { lappend next [$other getInst] }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $registers]
+}
+
 set store_box [[$block findInst u_store] getBBox]
 set core_box [$block getCoreArea]
 set map_region [odb::dbRegion_create $block map_loop]
@@ -66,11 +106,30 @@ set region_x [expr {[$store_box xMax] + round($macro_halo * [$block getDefUnits]
 set loop_gates 0
 set moved 0
 set east_cells 0
+
+set west_cone_side [dict create]
+foreach register [west_input_cones] {
+  lassign [$register getLocation] x y
+  set east [expr {$x >= $region_x}]
+  foreach gate [dict keys [map_loop_cone [list $register] backward]] {
+    if {$east || ![dict exists $west_cone_side $gate]} {
+      dict set west_cone_side $gate $east
+    }
+  }
+}
+set cone_east 0
+set cone_west 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   set loop_gate [expr {[dict exists $fan_out $inst] && [dict exists $fan_in $inst]}]
   lassign [$inst getLocation] x y
-  if {$loop_gate} {
+  if {!$loop_gate && [dict exists $west_cone_side $inst]} {
+    if {![dict get $west_cone_side $inst]} {
+      incr cone_west
+      continue
+    }
+    incr cone_east
+  } elseif {$loop_gate} {
     incr loop_gates
     if {$x < $region_x} {
       incr moved
@@ -82,7 +141,7 @@ foreach inst [$block getInsts] {
   }
   $map_region addInst $inst
 }
-puts "regions: $loop_gates gates of the map loop ($moved of them west of the line) and $east_cells other cells kept east of the boundary store"
+puts "regions: $loop_gates gates of the map loop ($moved of them west of the line) and $east_cells other cells kept east of the boundary store; of the west ports' input cones $cone_east gates go with their registers east and $cone_west stay out"
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # The region steers global placement only. Kept, it also barred every

@@ -345,8 +345,8 @@ pins are those of the flat design and are frozen.
      - M5, M7 alternating
      - 0.576 um
    * - south
-     - ``test_mode``, ``scan_in``, ``scan_out``, then ``pf_task_*``, and
-       ``scan_en`` at the middle
+     - ``test_mode``, ``scan_in``, ``scan_out``, then ``pf_task_*``,
+       ``scan_en`` at the middle, and ``scan_out[13]`` below the ring's pins
      - M5, M7 alternating
      - 0.576 um
 
@@ -364,7 +364,15 @@ south edge the ``pf_task_`` group stands under the block's task pins
 capture ``scan_en`` is timed as data to every register at the functional
 period; from the test group the farthest registers, at the north-east
 corner, lay some 660 um away, and from the middle none lies more than about
-520 um away (Runs of the two levels, run 53).
+520 um away (Runs of the two levels, run 53). ``scan_out[13]`` stands apart
+at x 323.9, below the ring's pins, since chain 13 ends on the ring node's
+``ring_clk`` flops. In shift the pin holds against the core clock's mean
+arrival, which comes about 250 ps after the ring flops' clock at FF, and in
+function the same path is bound to 652 ps at SS (the crossing's 952 ps less
+the pin's 300 ps). From the test group the wire alone took about 450 ps,
+and with the hold buffers on top the bound was missed (run 54). Below the
+ring the wire is about 300 um, and the ring clock's root delay
+(doc/spec.rst, Clocks) takes the hold requirement away.
 
 .. list-table:: Boundary store pins
    :header-rows: 1
@@ -417,22 +425,24 @@ Power grid
 ----------
 
 Both levels take their supply through rails along the rows and VDD and
-VSS straps on M9, 0.7 um wide, running north to south. The top's rails are
-on M1; the block's are on M1 and on M2 above them, tied by V1 along their
-whole length. The top has a strap every 3.24 um, each net every 6.48 um
+VSS straps on M9, 0.7 um wide, running north to south. The rails of both
+levels are on M1 and on M2 above them, tied by V1 along their whole
+length. The top has a strap every 3.24 um, each net every 6.48 um
 (VDD at x = 3.78 + k x 6.48 in the die). A via stack joins each strap to
 every rail of its net that it crosses. M3 to M7 carry no straps and stay
-free for signals, and so does M2 in the top. Each stack still blocks about
-its strap's width on the lower layers, about 22% of the vertical tracks.
+free for signals. Each stack still blocks about its strap's width on the
+lower layers, about 22% of the vertical tracks.
 
-The block's M2 rails depart from the plan's M1 rails. Its worst drop at the
+The M2 rails depart from the plan's M1 rails. The block's worst drop at the
 sign-off of run 33, 9.06 mV on VSS (1.29% against its 1.0% share), stood on
 rail stubs between an SRAM and the block's west edge, fed from one stack 5
 um away over an M1 rail of 0.018 um, about 70 ohm a micron. An M2 rail of
 the same width has about 46 ohm a micron, so the pair carries a stub's
 current at about 28 ohm a micron, two fifths of M1's alone. The M2 rails
 take the one M2 track at each row edge, which the cells' own M1 rails
-already crowd.
+already crowd. The top took them in run 55, after its M1 rails alone
+dropped 1.49% on VDD and 1.27% on VSS at the sign-off of run 54, at the
+west port strip and in the map field.
 
 The M9 straps of the top are the supply pins of SCH, where the decoder's top
 level feeds it. The block has a strap of its own under each of the top's

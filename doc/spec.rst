@@ -553,6 +553,13 @@ Clocks
 
 ``clk`` (952 ps) and ``ring_clk`` (10 ns) are asynchronous, and both enter
 on the top's north edge. ``ring_clk`` clocks only the ring node, in the top.
+Its tree is short, so a chain of buffers ahead of the tree's root brings the
+ring flops to within 15 ps of ``clk``'s mean register arrival at SS
+(``flow/clock_roots.tcl``, 25 buffers on run 57). In shift the tester drives
+both clocks from one edge, and chain 13 leaves the ring flops for
+``scan_out[13]``, whose hold counts from ``clk``'s mean arrival. Function and
+capture bound the crossings without clock latency, and the ring's ports
+count from the ring's own mean arrival, so no other check sees the delay.
 Each level builds its own ``clk`` tree with the same settings, the top from
 its port and the block from its ``clk`` pin. The 26 clock gates of the RTL
 (the 16 map bank gates in the top, the 8 queue gates and 2 bank gates in the
@@ -586,11 +593,13 @@ of record the offsets are these:
      - -5.5 to +1.5 ps
    * - ``sch``
      - 16 map and 2 slice-table macros
-     - -3.6 to +18.3 ps
-     - -9.5 to +8.0 ps
+     - -10.5 to +23.4 ps
+     - -10.8 to +6.8 ps
 
-The block's figures are run 52's and the top's run 54's, and both meet the
-20 ps. Routing moves an SRAM's clock against the registers' mean by up to
+The block's figures are run 52's and the top's run 57's. The block meets
+the 20 ps. The top misses it at SS by 3.4 ps at map bank 13 (and bank 14 at
+17.8 ps is inside), whose leaf hangs below no clock gate copy, so the ECO
+stage's step leaves it; run 54 met it (-3.6 to +18.3 ps). Routing moves an SRAM's clock against the registers' mean by up to
 about 20 ps from the tree's estimate, so the ECO stage reads every SRAM's
 offset on extracted wires and edits where one is more than 15 ps off at
 SS (``flow/sram_clocks.tcl``): an early SRAM gets a second buffer ahead of
@@ -838,8 +847,8 @@ the top's pins.
 Power across the levels
 -----------------------
 
-Both levels supply their cells through rails along the rows (M1 in the
-top, M1 with M2 on it in the block) and vertical M9 straps, 0.7 um wide,
+Both levels supply their cells through rails along the rows (M1 with M2
+on it) and vertical M9 straps, 0.7 um wide,
 with a via stack onto every rail that a strap crosses. The top has each net every 6.48 um (VDD at x = 3.78 +
 k x 6.48 um in the die). The block has a strap of each net on the top's
 positions where they cross its place in the die. All the block's straps

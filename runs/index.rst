@@ -519,3 +519,33 @@ means the stage did not produce the figure.
      - 0
      - -
      - levels.rst, run 54; signoff.rst
+   * - west ports' input cones kept whole, M2 rails, scan_out[13] under the ring, shift hold off functional D pins (run 55, top)
+     - the commit of this record, without flow/clock_roots.tcl
+     - GDS
+     - top -62.1 (extracted, func)
+     - top -120,488
+     - top +7.7
+     - top 903
+     - 0
+     - -
+     - levels.rst, run 55
+   * - the tool's repair settings and the ring clock's root delay (run 56, top, not kept)
+     - -
+     - GDS
+     - top -176.4 (extracted, capture)
+     - top -158,101
+     - top +10.0
+     - -
+     - -
+     - -
+     - levels.rst, run 56
+   * - run 55 with the ring clock's root delay (run 57, top)
+     - the commit of this record
+     - GDS, sign-off with --only
+     - top -84.4 (extracted, capture)
+     - top -97,046
+     - top +8.3
+     - top 896
+     - 0
+     - -
+     - levels.rst, run 57; signoff.rst

@@ -653,3 +653,160 @@ worst func end at ``u_port1.evt_pin[28]`` (-79.4 ps, as in run 53) and the
 worst ``scan_en`` end at ``u_port1.slice[31]/SE`` (-77.9 ps). Sign-off times
 one corner at a time and gives the figures of record (runs/signoff.rst).
 Run 54 is the top's layout of record.
+
+Causes of the top's figures between runs 51 and 54
+---------------------------------------------------
+
+Run 54 lost ground against earlier runs in several figures. We traced each
+one on the routed layouts of runs 51 and 54 (``build/sch`` kept from both
+runs), in SS sessions of our own and in a session that loads SS and FF
+together as the flow's final report does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - cause
+   * - func at sign-off, -39.2 ps (run 51) to -96.0 ps (run 54)
+     - The worst path is ``core1_evt_data[13]`` to ``u_port1.evt_pin[28]``.
+       In run 51 the first global placement left port 1's event pin
+       registers in the north and west strips (x 23 to 250 um), and its
+       worst input path read -19.3 ps and its worst path onward to the map
+       -17.0 ps in our SS session. In run 54 that placement put them east of
+       the block (x 248 to 254 um), where the map loop's region held them,
+       while the last gate ahead of ``evt_pin[28]`` stayed west of the
+       region's line, at (184, 285) in the north strip. The input wire ran
+       north up the west strip, east along the north strip to x 248, down to
+       the first gates at y 208, back up to that gate and down again to the
+       register at (248.5, 219): about 550 um in 22 stages, -79.4 ps in our
+       SS session (-3.7 ps onward to the map). The register's clock came 80
+       ps before the mean arrival that the input budget counts from.
+   * - the same in the flow's report, -73.2 ps (run 53) to -98.1 ps (run 54)
+     - The data path is the same in both runs (-79.4 ps in an SS session).
+       The input budget counts from the register nearest the clock's mean
+       arrival at every loaded corner (sign-off's helper). With SS and FF
+       loaded together the chosen register clocks at 555.4 ps at SS, against
+       536.6 ps for the one chosen with SS alone, and run 54's ECO edit (two
+       clock gate copies a stage higher) changed the FF arrivals that pick
+       it. Sign-off, one corner a run, chose a register at 550.7 ps and read
+       -96.0 ps.
+   * - flat into the block, -6.5 ps (run 51) to -16.7 ps (run 54)
+     - Port 6's ``queue_push`` register stood at (355, 86) in the map field,
+       and its wire climbed to y 150 and ran west to the block's pin at
+       (224, 154): 268 ps from its clock pin against 250. Placement of the
+       east ports' registers moves from run to run; the top's own timing
+       against the block's view read -16.4 ps on the same path.
+   * - capture at sign-off, -83.6 ps (run 42) to -96.0 ps (run 54)
+     - The same functional input path as in func. The worst ``scan_en`` end
+       improved to -61.6 ps (run 53, pin at the middle of the south edge).
+   * - ``scan_out[13]``, -13.3 ps (run 51) to -29.4 ps (run 54)
+     - Chain 13 ends on the ring node's ``ring_clk`` flops at the north-east
+       corner, and the pin stood in the test group at x 91 um, about 520 um
+       of wire away. In shift the pin holds against the core clock's mean
+       arrival, about 250 ps after the ring flops' clock at FF, so repair
+       adds hold cells to that path; in function the same path is bound to
+       652 ps. Run 54's ECO stage added three more hold cells on it
+       (``hold112679`` to ``hold112681``, 170 ps at SS), and the path read
+       681.4 ps at sign-off.
+   * - a crossing at -15.6 ps in func (run 54; +12.4 ps in run 51)
+     - ``u_ring.config_request`` to ``u_ring.u_request_sync.stage1[0]``
+       carried 0.83 ns of hold cells, put there for shift mode, where the
+       ring flops' clock comes about 275 ps before the core flops' and the
+       D pin's hold check is timed although ``scan_en`` selects SI. The
+       crossing's 952 ps bound in function then missed.
+   * - VSS drop, 1.09% (run 51) to 1.27% (run 54)
+     - The worst node moved from a hold buffer at (2.4, 278.1) to an input
+       buffer at (2.5, 144.2), both at the west edge. The top's rails were
+       M1 alone, 0.018 um wide, and the west strip's cells draw their
+       current along them to the first VSS strap's stacks at x 7.0 um; the
+       node's current and its neighbours' changed with placement.
+
+Run 55: the west ports' input cones kept whole, M2 rails, scan_out[13] under the ring (the top only)
+-------------------------------------------------------------------------------------------------------
+
+Four changes, each for a cause above:
+
+- ``flow/sch/regions.tcl``: a gate in the input cone of a west port's pin
+  register joins the map loop's region when a register that it feeds lies
+  east of the line, and stays out otherwise, so a cone is no longer split
+  across the block.
+- ``flow/sch/pdn.tcl``: M2 rails on the M1 rails, tied by V1 along their
+  length, as in the block.
+- ``flow/sch/pins.tcl``: ``scan_out[13]`` on the south edge at x 323.9 um,
+  below the ring's pins.
+- ``flow/constraints/sch_shift.sdc``: in shift, hold is no longer checked
+  from ``ring_clk`` registers into the D pins of ``clk`` flops, which take
+  SI there.
+
+A first try of the cone rule kept every cell of the west ports' input
+cones out of the region. The incremental placement then pushed port 1's
+event pin registers and their gates into one column at the region's edge
+(x 248 um), and placement read -252.2 ps at ``u_port1.evt_pin[7]``; it was
+not kept.
+
+.. code-block:: text
+
+   top    placement -89.3 ps (the map loop, u_port2.evt_buffered to bank 0's read_entry)
+          clock tree -69.2 ps func, -103.0 ps capture
+          global route func and capture -116.9 ps; 903 tracks over the adjusted capacity (run 54: 514)
+          after fillers func_ss -62.1  capture_ss -79.9  shift_ss +185.1 ps; TNS -120.5 ns
+          hold at FF +7.7 ps; router 0 violations
+          SRAM clocks SS -6.0 to +22.7 ps (banks 13 and 14 late, on leaves below no clock gate)
+
+In an SS session of our own the worst func paths are the map loop (-62.1
+ps) and port 1's event input (-59.6 ps, against -79.4 in run 54), the
+crossing into ``u_request_sync`` meets with 744 ps to spare, and
+``scan_out[13]`` still misses by 16.5 ps: the path now runs 303 um straight
+down, but repair built it of 20 small buffers and hold cells (668.5 ps). In
+capture the worst end is ``scan_en`` at ``u_map.query_delay[0][38]/SE``,
+-106.9 ps (the tree has 21 levels). The M2 rails raised global-route
+overflow from 514 to 903 tracks; detailed routing ended clean.
+
+Run 56: the tool's repair settings and the ring clock delayed (the top only, not kept)
+---------------------------------------------------------------------------------------
+
+Run 55's repair stopped with 26,000 um2 of the core free, pricing 1% of the
+period at 0.9% of area. Run 56 gave the tool's own repair settings a
+higher price of period, closing of ends within reach and room for long late
+wires (a settings file in ``tools/``, read after the floorplan), and added
+the ring clock's root delay below. The settings reached the first global
+placement too, which came out different:
+
+.. code-block:: text
+
+   top    placement func -56.5, capture -132.6 ps (scan_en tree of 22 levels)
+          global route func -186.5 ps
+          after fillers func_ss -117.5  capture_ss -176.4 ps; TNS -158.1 ns
+          worst: capture scan_en at u_map.g_bank[1].map_bank.sram_write_data[31]/SE -194.1 ps,
+          func u_dispatch.table_address[0] -117.5 ps; scan_out[13] +160.2 ps
+
+The ring clock's delay did what it was for (``scan_out[13]`` +160.2 ps).
+The repair settings were not kept, and run 57 takes the delay alone.
+
+Run 57: run 55 with the ring clock's root delayed (the top only)
+----------------------------------------------------------------
+
+Run 55's placement, taken as it stood, with ``flow/clock_roots.tcl`` after
+the tree: 25 buffers ahead of ``ring_clk``'s root bring the ring flops' mean
+arrival to 529.6 ps against ``clk``'s 531.5 ps at SS.
+
+.. code-block:: text
+
+   top    clock tree -71.1 ps func, -102.9 ps capture; 3,283 ends short of hold before repair
+          global route -130.8 ps func; 896 tracks over the adjusted capacity
+          after fillers func_ss -84.1  capture_ss -84.4  shift_ss +119.3 ps; TNS -97.0 ns
+          hold at FF +8.3 ps; router 0 violations
+          SRAM clocks SS -10.5 to +23.4 ps (bank 13 late, on a leaf below no clock gate),
+          FF -10.8 to +6.8 ps
+
+In an SS session of our own ``scan_out[13]`` now meets with 152.4 ps
+(499.6 ps against 652 ps), and the crossing into ``u_request_sync`` with
+663 ps. The worst func path is port 1's event input again,
+``u_port1.evt_pin[7]``, -83.9 ps, and in capture the same input reads
+-103.6 ps and the worst ``scan_en`` end -91.9 ps
+(``u_map.query_delay[0][38]/SE``). Run 55 on the same placement read -59.6
+and -106.9 ps there: the tree and the repairs after it differ, and with
+them the event input's wire and its register's clock. Run 57 is the top's
+layout of record, for its ``scan_out[13]``, its crossings and its grid;
+its func and capture figures are no better than run 54's.

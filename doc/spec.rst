@@ -634,13 +634,11 @@ inside one level must time the same flat as in that level alone, and every
 path must meet. The block keeps at least 6 ps of hold margin beyond the
 uncertainty in its own timing, since hold inside a block can come out a few
 ps worse in flat timing than alone. On the block of run 52 and the top of
-run 54 the paths inside each level time the same both ways within 10 ps,
-and hold meets everywhere. Setup misses at SS in two places, the same in
-func and capture. Port 6's ``queue_push`` reaches the block's crossbar
-16.7 ps late, since its wire on the top's side takes 299 ps against the
-250 ps input budget. In the top, the west port 1's event inputs miss by
-86.9 ps. The budgets and the top's
-placement are open (``signoff/pending``, ``runs/signoff.rst``).
+run 57 the paths inside each level time the same both ways within 10 ps,
+hold meets everywhere, and every path into the block meets (+9.9 ps).
+Setup misses at SS in the top, the same in func and capture: the west port
+1's event inputs miss by 94.2 ps. The top's placement of those paths is
+open (``signoff/pending``, ``runs/signoff.rst``).
 
 Boundary store pins
 -------------------

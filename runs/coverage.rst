@@ -379,7 +379,15 @@ two words, so bit 249 reaches no register beyond the SRAM word, and no
 output. A copy of the RTL that inverts bit 249 of every record granted to
 bank 1 passes the workload, review2 and closed-set runs.
 
-The mutant check was not run again. The block's list of runs now also
+The block's whole sign-off run on the new bench (layout of run 52, RTL of
+a91fab7, the same draw) then passed the check: 28 of 30 in the main draw and
+15 of 20 in the control draw. Survivors 6, 9 and 24 are caught there.
+Survivor 22 still survives in the check, although ``full_bank_races`` fails
+on our own copy of the mutant in the simulator. The check runs the bench in
+its own simulator on its own mutated netlist, and why our copy and its
+mutant differ was not traced, so survivor 22 stands as a known weakness of
+the bench. The check's two proofs on the survivors were killed for memory
+(exit -9), as before. The block's list of runs now also
 holds the runs of the top's list that reach the store. ``resets`` became
 ``test_mode_power_up,resets``, ``map_words`` became
 ``map_words,map_updates``, and ``level6_vectors`` was added to the

@@ -442,7 +442,8 @@ current at about 28 ohm a micron, two fifths of M1's alone. The M2 rails
 take the one M2 track at each row edge, which the cells' own M1 rails
 already crowd. The top took them in run 55, after its M1 rails alone
 dropped 1.49% on VDD and 1.27% on VSS at the sign-off of run 54, at the
-west port strip and in the map field.
+west port strip and in the map field; with them run 57 drops 0.63% and
+0.55%.
 
 The M9 straps of the top are the supply pins of SCH, where the decoder's top
 level feeds it. The block has a strap of its own under each of the top's

@@ -14,7 +14,7 @@ sch_bstore,bench_pairing_rate_pct,91
 sch_bstore,bench_peak_occupancy,1429
 sch_bstore,bench_query_answers,377
 sch_bstore,bench_query_answers_uncontended,41
-sch_bstore,bench_query_latency_worst,28
+sch_bstore,bench_query_latency_worst,24
 sch_bstore,bench_stall_cycles_core0,30183
 sch_bstore,bench_stall_cycles_core1,28985
 sch_bstore,bench_stall_cycles_core2,28987
@@ -23,18 +23,15 @@ sch_bstore,bench_stall_cycles_core4,31133
 sch_bstore,bench_stall_cycles_core5,30185
 sch_bstore,bench_stall_cycles_core6,31141
 sch_bstore,bench_stall_cycles_core7,29892
-sch_bstore,bench_update_missed_crowded_behind0,16
-sch_bstore,bench_update_missed_crowded_behind1,53
-sch_bstore,bench_update_missed_crowded_behind2,76
-sch_bstore,bench_update_missed_crowded_behind3,101
-sch_bstore,bench_update_missed_queries,1
-sch_bstore,bench_update_seen_alone,6
-sch_bstore,cell_area_um2,16532.2
+sch_bstore,cell_area_um2,16774.5
 sch_bstore,core_area_um2,49443.7
 sch_bstore,die_area_um2,50417.6
-sch_bstore,hold_slack_ns,0.009862
+sch_bstore,excepted_endpoints,0
+sch_bstore,exceptions,2
+sch_bstore,hold_slack_ns,0.010139
 sch_bstore,period_ns,0.952
-sch_bstore,power_mw,61.3869
-sch_bstore,setup_slack_ns,0.026064
-sch_bstore,synth_cells,92478
-sch_bstore,wire_length_um,1.1178e+06
+sch_bstore,power_mw,62.0542
+sch_bstore,setup_slack_ns,0.015835
+sch_bstore,synth_cells,93136
+sch_bstore,timed_endpoints,160911
+sch_bstore,wire_length_um,1.18834e+06
